@@ -1,0 +1,410 @@
+Home slice specification
+========================
+
+The home slice is the directory-based MESI home for one core tile of a 32-core
+server processor.
+It holds 256 KB of last-level cache in eight identical 32 KB sub-banks and keeps the
+directory for every line it caches.
+The top level queues the mesh's request, response and unblock networks, steers
+requests to the sub-banks, arbitrates egress, fans out invalidations and holds the
+AXI4-Lite registers.
+It is built on ASAP7 at 800 MHz at SS, 0.63 V, 100 C.
+
+What is seen at the ports and registers, including the protocol, is specified in
+"Home slice interface". This document describes how the slice is built.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Job
+   * - ``home_slice``
+     -
+     - top level
+   * - ``clock_reset``
+     - ``u_clock_reset``
+     - ``lite_clk`` divider, ``lite_phase``, reset synchronizers, scan clock bypass
+   * - ``ingress``
+     - ``u_ingress``
+     - input queues with credit return, sub-bank steering and hash, broadcast registers
+   * - ``egress``
+     - ``u_egress``
+     - landing registers, round-robin arbiters, invalidation fan-out, output
+       registers and credit counters
+   * - ``lite_regs``
+     - ``u_lite_regs``
+     - AXI4-Lite slave, way mask, hash select, event counters
+   * - ``home_subbank``
+     - ``u_subbank_0`` to ``u_subbank_7``
+     - hardened partition
+   * - ``sb_inq``
+     - ``u_inq``
+     - input queues, wait buffer, issue arbitration
+   * - ``sb_lookup``
+     - ``u_lookup``
+     - same-line check, tag read and compare, victim choice, state update
+   * - ``sb_txn``
+     - ``u_txn``
+     - transaction entries, acknowledgment counters, unblock match
+   * - ``sb_data``
+     - ``u_data``
+     - data SRAMs, line read and write
+   * - ``sb_outq``
+     - ``u_outq``
+     - output queues with reservation, credits to the top
+
+Every SRAM, clock gate and synchronizer is behind a wrapper: ``ram_256x128``,
+``ram_64x256``, ``clock_gate`` and ``reset_sync``.
+The SRAM models are our own, because the kit's 64x256 model is an empty stub and
+its 256x128 model ORs each write into the old row.
+
+Sub-bank partition
+------------------
+
+Ports
+~~~~~
+
+The partitions are identical and know neither their index nor the hash mode.
+The ingress sends them set and tag, and the egress rebuilds line addresses and HIDs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock and synchronized core reset
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - scan controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - scan chains
+   * - ``way_mask``
+     - in
+     - 8
+     - ways that a miss may allocate
+   * - ``req_in_valid``, ``req_in_data``
+     - in
+     - 1, 45
+     - ``{opcode[3:0], node[5:0], tag[28:0], set[5:0]}``
+   * - ``req_in_credit``
+     - out
+     - 1
+     - request queue credit
+   * - ``rsp_in_valid``, ``rsp_in_data``
+     - in
+     - 1, 562
+     - ``{opcode[3:0], node[5:0], entry[4:0], tag[28:0], set[5:0], line[511:0]}``
+   * - ``rsp_in_credit``
+     - out
+     - 1
+     - response queue credit
+   * - ``unb_in_valid``, ``unb_in_data``
+     - in
+     - 1, 15
+     - ``{opcode[3:0], node[5:0], entry[4:0]}``
+   * - ``unb_in_credit``
+     - out
+     - 1
+     - unblock queue credit
+   * - ``req_out_valid``, ``req_out_data``
+     - out
+     - 1, 82
+     - ``{opcode[3:0], node[5:0], entry[4:0], tag[28:0], set[5:0], sharers[31:0]}``
+   * - ``req_out_credit``
+     - in
+     - 1
+     - landing register credit
+   * - ``rsp_out_valid``, ``rsp_out_data``
+     - out
+     - 1, 562
+     - ``{opcode[3:0], node[5:0], entry[4:0], tag[28:0], set[5:0], line[511:0]}``
+   * - ``rsp_out_credit``
+     - in
+     - 1
+     - landing register credit
+   * - ``evt_hit``, ``evt_miss``
+     - out
+     - 1, 1
+     - one-cycle pulse per GetS or GetM lookup that hit or missed
+
+Opcodes are those of the interface. An Inv on ``req_out`` carries the sharers to
+invalidate, and the egress sends one flit to each. ``node`` is unused on an Inv and
+is 32 on MemRead and WbData.
+The partition's input queues hold 4 requests, 2 responses and 4 unblocks, and it
+returns that many credits after its tag clearing.
+The egress returns one credit per network after reset, for its one-entry landing
+registers.
+
+Storage
+~~~~~~~
+
+- Data: eight ``fakeram_256x128``. Ways 0 to 3 are in SRAMs 0 to 3 and ways 4 to 7 in
+  SRAMs 4 to 7. A line is four 128-bit quarters across the four SRAMs of its group,
+  quarter q (``line[128q+127:128q]``) in the group's SRAM q, at row
+  ``{set, way[1:0]}``. One access reads or writes a whole line.
+- Tags: two ``fakeram7_64x256``, row = set, ways 0 to 3 in the first and 4 to 7 in the
+  second, way w in bits ``64(w mod 4)+63`` to ``64(w mod 4)``.
+
+Tag entry, 64 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:35
+     - tag
+   * - 34:33
+     - state: 0 I, 1 V, 2 S, 3 O
+   * - 32
+     - dirty
+   * - 31:0
+     - sharers, or the owner's bit in state O
+
+A line that enters state O is written with dirty set, because its owner may modify
+it without telling the home.
+
+Pipeline
+~~~~~~~~
+
+Every operation takes a slot of two cycles at the tag port: the issue cycle reads the
+tag row, and the next cycle writes it back.
+A new operation can therefore issue every other cycle.
+All data SRAM accesses take place in the second cycle of a slot, so slots never
+contend for the data SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slice cycle
+     - Work
+   * - input
+     - 2
+     - input registers at the partition's west edge, which write the queues or bypass
+       them when they are empty
+   * - issue
+     - 3
+     - arbitration, same-line check, reservation of output space, tag SRAM read
+   * - lookup
+     - 4
+     - tag compare, hit way, victim choice, new tag row written, entry allocated or
+       updated, data SRAM read or write
+   * - read
+     - 5
+     - data SRAM output into the line register
+   * - output
+     - 6
+     - header merged with the line into the output queue
+   * - port
+     - 7
+     - output queue head on the partition's east edge
+
+Issue arbitration takes, in order: a response, a ready send operation, a replay from
+the wait buffer, and a new request.
+Unblocks do not take a slot. Each cycle the head of the unblock queue updates its
+transaction entry directly.
+
+Same-line check
+~~~~~~~~~~~~~~~
+
+In the issue cycle a request's set and tag are compared with the line and the victim
+of every open transaction entry.
+Because slots are two cycles long, the operation ahead of it has already allocated or
+updated its entry, and has already written its tag row, when the next one issues.
+No other in-flight stage can hold a different state for the line.
+A request that matches is moved to the wait buffer with a mask of the entries that
+block it, and is replayed once none of them is open.
+A miss in the lookup cycle that finds no way that the mask allows and no entry
+blocks is moved to the wait buffer with a mask of the set's open entries.
+
+A response (PutM or PutE) is compared with the same lines and also with the owner
+that each recall waits for. RecallData and MemData carry their entry number and need
+no check.
+
+Transaction entries
+~~~~~~~~~~~~~~~~~~~
+
+``TXN_ENTRIES`` entries (16) each record:
+
+- the line's set, tag and way, and the requester;
+- the victim's tag, whether it is blocked and whether it waits for memory's MemWrAck;
+- the number of outstanding InvAcks (up to 32);
+- the recall: the core it waits for, and whether RecallAbsent and the eviction have
+  arrived;
+- whether it waits for MemData, for the requester's Unblock, and which send
+  operation it needs next (data to the requester, or WbData with MemRead).
+
+An entry asks for a send operation when its data is in the data SRAM and every
+acknowledgment that must come first has arrived.
+It closes when nothing is outstanding.
+
+Output reservation
+~~~~~~~~~~~~~~~~~~
+
+A request reserves one response slot and two request slots when it issues, which
+covers its worst case (WbData, Inv and MemRead for a miss that evicts a dirty shared
+line, or Retry).
+The lookup cycle releases what the request does not use.
+A send operation reserves exactly what it sends.
+Responses reserve nothing.
+A transaction that waits therefore holds no output space.
+
+The response output queue holds 3 flits and the request output queue 4.
+A request that cannot reserve its space or a free entry for 16 cycles is answered
+with Retry, which needs one response slot. The wait buffer holds 4 requests. A
+request that must wait when it is full is answered with Retry.
+
+Victim choice
+~~~~~~~~~~~~~
+
+A miss takes the lowest-numbered invalid way that the way mask allows.
+Otherwise it takes the first allowed way that no open entry holds, starting at a
+round-robin pointer of the sub-bank, which moves past each way that it chooses.
+
+Reset
+~~~~~
+
+After the core reset every sub-bank writes zero into all 64 rows of both tag SRAMs,
+one row per cycle, and then returns its input credits.
+
+Top level
+---------
+
+Ingress
+~~~~~~~
+
+Each network has an input register at the west edge and a queue (8 requests,
+4 responses, 8 unblocks) whose entries are returned as credits.
+The head of each queue goes to its sub-bank: a request by its address and the hash
+select in use, RecallData, MemData and the unblocks by the sub-bank field of the HID,
+PutM and PutE by address.
+Each of the two partition rows has one broadcast register per network, which drives
+the four partitions of the row with a valid bit each.
+The ingress holds the partitions' credits (4, 2 and 4 each) and sends a flit only to
+a sub-bank with a credit.
+It drops flits with unknown opcodes and returns their credits.
+
+Egress
+~~~~~~
+
+Each sub-bank has a one-entry landing register per network, whose credit returns to
+the sub-bank when it empties.
+A round-robin arbiter takes one response a cycle into the ``rsp_out`` register, and
+another takes one request landing register at a time into ``req_out``.
+An Inv is sent as one flit to each core in its sharer vector, in ascending order, one
+a cycle.
+The egress rebuilds line addresses from tag, set and sub-bank index and the hash
+select in use, and HIDs from sub-bank index and entry.
+It sends a flit only while it holds a credit from the mesh stop.
+
+AXI4-Lite registers
+~~~~~~~~~~~~~~~~~~~
+
+``lite_regs`` holds ``WAY_MASK`` and ``HASH_SELECT`` on ``lite_clk``, reset by
+``lite_rst_n`` alone, and the event counters on ``clk``.
+Because ``lite_clk`` is ``clk`` gated by a phase register, the two domains are
+synchronous and the core domain samples lite-domain registers directly.
+The way mask is registered once in the core domain and sent to every sub-bank.
+
+Clocks, resets and test
+-----------------------
+
+``lite_clk`` is ``clk`` gated by a phase register through the clock gate wrapper.
+The phase register toggles every cycle and is held low during the core reset, so
+``lite_clk`` stops and restarts in a known phase. ``lite_phase`` is a register that
+holds the phase.
+
+The core reset synchronizer has two stages on ``clk``. Each partition registers its
+reset once more at its edge.
+The lite domain has two synchronizers on ``lite_clk``:
+
+- the bus reset, cleared asynchronously by either reset, which resets the AXI4-Lite
+  state machines and the output gate;
+- the configuration reset, cleared by ``lite_rst_n`` alone, which resets ``WAY_MASK``
+  and ``HASH_SELECT``.
+
+Both release on the second ``lite_clk`` edge after their reset ends or the clock
+restarts.
+The AXI4-Lite ready and valid outputs are gated by a flop that either reset clears
+asynchronously, so they fall at once even with ``lite_clk`` stopped.
+
+``HASH_ACTIVE`` is copied from ``HASH_SELECT`` in the core domain once after each
+core reset, in the first ``clk`` cycle in which the configuration reset has been
+released and at least one ``lite_clk`` edge has passed since the core reset ended.
+No AXI4-Lite write can be accepted before that cycle, because the bus reset releases
+no earlier than the configuration reset.
+The ingress returns its first credits only after the copy and after every sub-bank
+has cleared its tags.
+
+Only the reset synchronizers and the output gate flop use asynchronous reset flops
+(``DFFASRHQNx1``), and they stay out of the scan chains. Every other flop has a
+synchronous reset or none.
+In shift mode (``test_mode`` high) the clock gate is held open, so every flop shifts
+on ``clk`` at 100 MHz.
+Each partition has four scan chains and the top four more, each on its own
+``scan_in`` and ``scan_out`` pair. The RTL declares the scan ports and ties the
+outputs low; the flow swaps flops to ``SDFHx*`` and stitches the chains.
+
+Latency and throughput
+----------------------
+
+A read hit with no invalidation, from the cycle its flit is valid on the west port
+(cycle 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Place
+   * - 0
+     - port to ingress input register
+     - west strip
+   * - 1
+     - queue head, hash, broadcast register
+     - west strip
+   * - 2
+     - partition input register
+     - channels
+   * - 3
+     - issue
+     - partition
+   * - 4
+     - lookup
+     - partition
+   * - 5
+     - data read into the line register
+     - partition
+   * - 6
+     - output queue
+     - partition east edge
+   * - 7
+     - landing register
+     - over the partitions
+   * - 8
+     - arbitration and output register
+     - east strip
+   * - 9
+     - ``rsp_out_valid`` on the east port
+     -
+
+Nine cycles meet the limit of ten. The spare cycle is kept for timing closure.
+
+Eight sub-banks at one slot every other cycle give four lookups a cycle against the
+one needed at one request per cycle.
+Each read hit holds an entry from issue until its Unblock. At one request in eight
+cycles per sub-bank and an Unblock within 40 cycles of issue, a sub-bank holds about
+five entries open, so eight entries carry the rate and sixteen leave room for misses.
