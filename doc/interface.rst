@@ -562,6 +562,10 @@ A request that waits and is replayed counts one lookup each time it is looked up
 after the write response uses the new mask.
 ``HASH_SELECT`` is copied into the core domain once after each core reset ends,
 before the slice returns its first credit. ``HASH_ACTIVE`` shows the copy.
+The copy waits until ``lite_rst_n`` has been released, so the slice returns no
+credits after a core reset while ``lite_rst_n`` is held low.
+To apply a written hash select, ``rst_n`` must be asserted while ``lite_rst_n`` stays
+high, because a lite reset returns ``HASH_SELECT`` to zero first.
 A write to ``HASH_SELECT`` has no effect on traffic until the next core reset.
 
 A write to 0x00 or 0x04 with ``wstrb[0]`` low changes nothing.

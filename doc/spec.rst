@@ -259,6 +259,9 @@ covers its worst case (WbData, Inv and MemRead for a miss that evicts a dirty sh
 line, or Retry).
 The lookup cycle releases what the request does not use.
 A send operation reserves exactly what it sends.
+A GetM that must wait for InvAcks or a recall does not read the data SRAMs in its
+lookup cycle. Its data is read by the send operation that follows the last answer,
+so read hits behind it are not held up in the output queue.
 Responses reserve nothing.
 A transaction that waits therefore holds no output space.
 
