@@ -615,7 +615,7 @@ Core reset:
   the input credits returned.
 - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
   ``s_axil_rvalid`` fall as soon as either reset is asserted, without a ``lite_clk``
-  edge, and stay low until the second rising edge of ``lite_clk`` after both resets
+  edge, and stay low until the third rising edge of ``lite_clk`` after both resets
   have ended. A transfer in progress is dropped.
 
 AXI4-Lite reset:

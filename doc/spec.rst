@@ -142,8 +142,11 @@ The ingress sends them set and tag, and the egress rebuilds line addresses and H
 Opcodes are those of the interface. An Inv on ``req_out`` carries the sharers to
 invalidate, and the egress sends one flit to each. ``node`` is unused on an Inv and
 is 32 on MemRead and WbData.
-The partition's input queues hold 4 requests, 2 responses and 4 unblocks, and it
-returns that many credits after its tag clearing.
+The partition's input queues hold 4 requests and 2 responses, and it returns that
+many credits after its tag clearing.
+An unblock is applied to its entry in the cycle after it arrives and needs no queue,
+but the partition still returns 4 unblock credits so that the top can send one every
+cycle.
 The egress returns one credit per network after reset, for its one-entry landing
 registers.
 
@@ -214,6 +217,11 @@ contend for the data SRAMs.
 
 Issue arbitration takes, in order: a response, a ready send operation, a replay from
 the wait buffer, and a new request.
+Requests bypass their queue when it is empty. Responses do not, because the queue
+head holds the line until the data SRAM write of its lookup cycle, so a response
+issues one cycle after its input register.
+Request flits enter the request output queue one cycle ahead of the response
+flits of the same operation.
 Unblocks do not take a slot. Each cycle the head of the unblock queue updates its
 transaction entry directly.
 
@@ -227,6 +235,10 @@ updated its entry, and has already written its tag row, when the next one issues
 No other in-flight stage can hold a different state for the line.
 A request that matches is moved to the wait buffer with a mask of the entries that
 block it, and is replayed once none of them is open.
+A move to the wait buffer uses no tag slot, and a replay frees its wait buffer slot
+when it issues.
+A request is taken from its queue only when every outcome of its check has room:
+an entry and output space if it is free, a wait buffer slot if it is blocked.
 A miss in the lookup cycle that finds no way that the mask allows and no entry
 blocks is moved to the wait buffer with a mask of the set's open entries.
 
@@ -248,7 +260,9 @@ Transaction entries
   operation it needs next (data to the requester, or WbData with MemRead).
 
 An entry asks for a send operation when its data is in the data SRAM and every
-acknowledgment that must come first has arrived.
+acknowledgment that must come first has arrived. Data to the requester also waits
+for the InvAcks of the victim.
+PutM, RecallData and MemData are written at the entry's set and way.
 It closes when nothing is outstanding.
 
 Output reservation
@@ -267,7 +281,8 @@ A transaction that waits therefore holds no output space.
 
 The response output queue holds 3 flits and the request output queue 4.
 A request that cannot reserve its space or a free entry for 16 cycles is answered
-with Retry, which needs one response slot. The wait buffer holds 4 requests. A
+with Retry, which needs one response slot. One timer serves whichever request is
+next, replay or new, and restarts whenever a request-side operation issues. The wait buffer holds 4 requests. A
 request that must wait when it is full is answered with Retry.
 
 Victim choice
@@ -276,6 +291,7 @@ Victim choice
 A miss takes the lowest-numbered invalid way that the way mask allows.
 Otherwise it takes the first allowed way that no open entry holds, starting at a
 round-robin pointer of the sub-bank, which moves past each way that it chooses.
+The partition registers ``way_mask`` at its edge.
 
 Reset
 ~~~~~
@@ -342,7 +358,8 @@ The lite domain has two synchronizers on ``lite_clk``:
 Both release on the second ``lite_clk`` edge after their reset ends or the clock
 restarts.
 The AXI4-Lite ready and valid outputs are gated by a flop that either reset clears
-asynchronously, so they fall at once even with ``lite_clk`` stopped.
+asynchronously, so they fall at once even with ``lite_clk`` stopped. The gate flop
+samples the released bus reset, so the outputs return on the third ``lite_clk`` edge.
 
 ``HASH_ACTIVE`` is copied from ``HASH_SELECT`` in the core domain once after each
 core reset, in the first ``clk`` cycle in which the configuration reset has been
