@@ -324,6 +324,8 @@ What the slice expects of cores and memory
 - A core sends Unblock with the HID of every DataS, DataE or DataM that it receives,
   and sends nothing after Retry.
 - A core has at most one request outstanding per line.
+- The slice never sends a recall to a core that holds the line in S, nor an Inv to a
+  core that holds it in E or M.
 - Memory answers each MemRead with MemData and each WbData with MemWrAck, and sinks
   both without needing request space.
 
