@@ -1,0 +1,69 @@
+# DESIGN
+set design(top) home_slice
+set design(rtl) {
+    rtl/home_pkg.sv
+    rtl/reset_sync.sv
+    rtl/clock_gate.sv
+    rtl/clock_reset.sv
+    rtl/ingress.sv
+    rtl/egress.sv
+    rtl/lite_regs.sv
+    rtl/home_slice.sv
+}
+set design(sdc) constraints/home_slice_func.sdc
+set design(clock_port) clk
+
+# PARTITION VIEWS
+# The top sees home_subbank only through its abstract: a black box in
+# synthesis and a macro from placement on.
+set design(partition) home_subbank
+set design(views) {
+    build/home_subbank/abstract/home_subbank.lef
+    build/home_subbank/abstract/home_subbank_ss.lib
+}
+lappend tech(macro_lefs) [lindex $design(views) 0]
+lappend tech(macro_libs) [lindex $design(views) 1]
+
+# SYNTHESIS
+set design(abc_script) speed
+
+# SCAN
+set design(scan_chains) 4
+set design(scan_enable) scan_en
+
+# FLOORPLAN
+# Partitions in four columns and two rows, all in R0, with the ingress strip
+# on the west, the egress strip on the east and the bus bands north and south.
+set design(partition_key) {^u_subbank_(\d+)$}   ;# index, 0 to 3 south row, 4 to 7 north row
+set design(columns) 4
+set design(channel) 12.0                        ;# between partitions, um
+set design(west_strip) 30.0                     ;# ingress, um
+set design(east_strip) 45.0                     ;# egress, um
+set design(north_band) 34.0                     ;# AXI4-Lite, clocking, north row bus highway, um
+set design(south_band) 28.0                     ;# south row bus highway, um
+set design(macro_halo) 1.08                     ;# rows kept this far from every partition edge, um
+set design(pin_layers) {M4 M5}
+
+# Pin groups by edge, in order from north to south on the west and east
+# edges and from west to east on each half of the north edge
+set design(pins,west) {
+    {rsp_in_*}
+    {req_in_*}
+    {unb_in_*}
+}
+set design(pins,east) {
+    {rsp_out_*}
+    {req_out_*}
+}
+set design(pins,north_centre) {clk rst_n lite_rst_n lite_phase}
+set design(pins,north_west) {
+    {scan_in* scan_en test_mode}
+    {s_axil_*}
+}
+set design(pins,north_east) {
+    {scan_out*}
+}
+
+# PLACEMENT
+set design(place_density) 0.60
+set design(setup_goal_ps) -62                   ;# placed worst slack that the stage must reach

@@ -1,0 +1,49 @@
+# DESIGN
+set design(top) home_subbank
+set design(rtl) {
+    rtl/home_pkg.sv
+    rtl/ram_256x128.sv
+    rtl/ram_64x256.sv
+    rtl/sb_inq.sv
+    rtl/sb_lookup.sv
+    rtl/sb_txn.sv
+    rtl/sb_data.sv
+    rtl/sb_outq.sv
+    rtl/home_subbank.sv
+}
+set design(sdc) constraints/home_subbank_func.sdc
+set design(clock_port) clk
+
+# SYNTHESIS
+set design(abc_script) speed
+
+# SCAN
+set design(scan_chains) 4
+set design(scan_enable) scan_en
+
+# FLOORPLAN
+set design(utilization) 0.53                    ;# cells and macros over the core, at floorplan
+set design(data_ram) fakeram_256x128
+set design(data_ram_key) {g_group\[(\d+)\]\.g_quarter\[(\d+)\]}   ;# group, quarter
+set design(tag_ram) fakeram7_64x256
+set design(tag_ram_key) {g_tag\[(\d+)\]}
+set design(macro_halo) 2.0                      ;# rows kept this far from every SRAM edge, um
+set design(pin_layers) {M4 M5}
+
+# Pin groups by edge, in order from north to south along each edge
+set design(pins,west) {
+    {clk rst_n scan_en test_mode scan_in* way_mask*}
+    {rsp_in_*}
+    {req_in_*}
+    {unb_in_*}
+}
+set design(pins,east) {
+    {scan_out*}
+    {rsp_out_*}
+    {req_out_*}
+    {evt_*}
+}
+
+# PLACEMENT
+set design(place_density) 0.62
+set design(setup_goal_ps) -62                   ;# placed worst slack that the stage must reach

@@ -1,0 +1,60 @@
+source flow/common.tcl
+
+load_stage grid
+set block [ord::get_db_block]
+set_dont_use_cells
+set_parasitic_estimates
+read_constraints
+
+# UNCONSTRAINED ENDPOINTS
+# Scan inputs are open until the chains are stitched, so only those are let pass.
+check_setup -verbose -unconstrained_endpoints > $build/reports/place_check_setup.txt
+set channel [open $build/reports/place_check_setup.txt]
+set open_scan 0
+set unconstrained {}
+foreach line [split [read $channel] "\n"] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match Warning:* $pin]} continue
+    set iterm [$block findITerm $pin]
+    if {[string match */SI $pin] && $iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+        incr open_scan
+    } else {
+        lappend unconstrained $pin
+    }
+}
+close $channel
+puts "place: $open_scan open scan inputs"
+if {[llength $unconstrained]} {
+    puts [join [lrange $unconstrained 0 19] "\n"]
+    fail "[llength $unconstrained] endpoints are unconstrained, see $build/reports/place_check_setup.txt"
+}
+
+# GLOBAL PLACEMENT
+global_placement -density $design(place_density) -timing_driven -routability_driven
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# TIMING AT THE SLOW CORNER
+# Reported in functional mode, with the scan controls held low again.
+set_case_analysis 0 [get_ports $design(scan_enable)]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $build/reports/place_setup.txt
+report_checks -path_delay max -group_path_count 200 -format end > $build/reports/place_setup_ends.txt
+set wns [sta::worst_slack_cmd max]
+set tns [sta::total_negative_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+report_design_area
+set channel [open $build/reports/place_summary.txt w]
+puts $channel [format "setup_wns_ps %.1f" [sta::time_sta_ui $wns]]
+puts $channel [format "setup_tns_ps %.1f" [sta::time_sta_ui $tns]]
+puts $channel [format "hold_wns_ps %.1f" [sta::time_sta_ui $hold]]
+puts $channel "cells [llength [$block getInsts]]"
+close $channel
+puts "place: worst setup slack [sta::time_sta_ui $wns] ps, total [sta::time_sta_ui $tns] ps, worst hold [sta::time_sta_ui $hold] ps"
+
+write_stage place

@@ -1,0 +1,121 @@
+# Usage: tclsh flow/stage.tcl LEVEL STAGE
+# Runs one stage of one level when the content of its scripts or inputs has
+# changed since its last good run, and fails on the messages listed below.
+
+lassign $argv level stage
+set build build/$level
+set tech_file build/tech/asap7.tcl
+set threads [expr {[info exists env(FLOW_THREADS)] ? $env(FLOW_THREADS) : 8}]
+
+proc fail {message} {
+    puts stderr "stage: $message"
+    exit 1
+}
+
+if {![file exists flow/$level/setup.tcl]} { fail "no level $level" }
+if {![file exists $tech_file]} { fail "$tech_file missing, run the tech target first" }
+
+# Level settings, read in a child interpreter because only the file lists are needed here
+set settings [interp create]
+$settings eval [list source flow/$level/setup.tcl]
+set rtl [$settings eval {set design(rtl)}]
+set sdc [$settings eval {set design(sdc)}]
+set views [$settings eval {expr {[info exists design(views)] ? $design(views) : {}}}]   ;# partition views read by every stage
+interp delete $settings
+
+# STAGES
+# name: tool, entry script, scripts it sources, inputs, output
+set stages [dict create \
+    synth     [list yosys    flow/synth.tcl     {}                                        $rtl                         synth.v] \
+    scan      [list openroad flow/scan.tcl      {flow/common.tcl}                         [list $build/synth.v]       scan.odb] \
+    floorplan [list openroad flow/floorplan.tcl [list flow/common.tcl flow/$level/floorplan.tcl] [list $build/scan.odb] floorplan.odb] \
+    grid      [list openroad flow/grid.tcl      [list flow/common.tcl flow/$level/grid.tcl] [list $build/floorplan.odb] grid.odb] \
+    place     [list openroad flow/place.tcl     {flow/common.tcl}                         [list $build/grid.odb $sdc] place.odb] \
+]
+
+# Partition views, one corner a session, from the stage named by
+# ABSTRACT_SOURCE (place unless given)
+set abstract_source [expr {[info exists env(ABSTRACT_SOURCE)] ? $env(ABSTRACT_SOURCE) : "place"}]
+foreach corner {ss tt ff} {
+    dict set stages abstract_$corner [list openroad flow/abstract.tcl {flow/common.tcl} [list $build/$abstract_source.odb $sdc] abstract/${level}_$corner.lib]
+}
+
+if {![dict exists $stages $stage]} { fail "unknown stage $stage" }
+lassign [dict get $stages $stage] tool entry sourced inputs output
+lappend inputs {*}$views
+set scripts [concat [list $entry] $sourced]
+
+# Messages that fail a stage even when the tool carries on
+set fatal {
+    {\[ERROR}
+    {FLOW-ERROR}
+    {\[WARNING STA-\d+\].*not found}
+    {\[WARNING STA-\d+\].*matches nothing}
+    {ERROR:}
+}
+
+# STAMP
+set files [concat [list flow/stage.tcl flow/$level/setup.tcl $tech_file] $scripts $inputs]
+foreach file $files {
+    if {![file exists $file]} { fail "input $file missing" }
+}
+if {$tool eq "yosys"} {
+    set version [exec yosys -V]
+} else {
+    set version [exec openroad -version]
+}
+set lines [list "tool $version" "threads $threads"]
+foreach {sum name} [exec sha256sum {*}$files] {
+    lappend lines "$sum $name"
+}
+set stamp [join $lines "\n"]
+set stamp_file $build/$stage.stamp
+if {[file exists $stamp_file] && [file exists $build/$output]} {
+    set channel [open $stamp_file]
+    set old [read $channel]
+    close $channel
+    if {$old eq $stamp} {
+        puts "stage: $level $stage is up to date"
+        exit 0
+    }
+}
+file delete $stamp_file
+
+# RUN
+file mkdir $build/logs
+set log $build/logs/$stage.log
+set env(FLOW_LEVEL) $level
+set env(FLOW_BUILD) $build
+set env(FLOW_TECH) $tech_file
+set env(FLOW_THREADS) $threads
+set env(FLOW_STAGE) $stage
+set env(FLOW_ABSTRACT_SOURCE) $abstract_source
+puts "stage: $level $stage (log in $log)"
+set start [clock seconds]
+if {$tool eq "yosys"} {
+    set command [list yosys -c $entry]
+} else {
+    set command [list openroad -no_init -no_splash -threads $threads -exit $entry]
+}
+set status [catch {exec {*}$command > $log 2>@1} result]
+set seconds [expr {[clock seconds] - $start}]
+if {$status} {
+    fail "$level $stage failed after $seconds s, see $log"
+}
+
+set channel [open $log]
+set text [read $channel]
+close $channel
+foreach pattern $fatal {
+    set hits [regexp -all -inline -line "^.*$pattern.*\$" $text]
+    if {[llength $hits]} {
+        puts stderr [join [lrange $hits 0 9] "\n"]
+        fail "$level $stage: [llength $hits] lines match '$pattern' in $log"
+    }
+}
+if {![file exists $build/$output]} { fail "$level $stage wrote no $output" }
+
+set channel [open $stamp_file w]
+puts -nonewline $channel $stamp
+close $channel
+puts "stage: $level $stage done in $seconds s"

@@ -1,0 +1,61 @@
+# Physical flow. Every stage target is phony: flow/stage.tcl reruns a stage
+# only when the content of its scripts or inputs has changed.
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export FLOW_THREADS := $(THREADS)
+
+FLOW_STAGES := synth scan floorplan grid place
+SUBBANK := build/home_subbank
+
+.PHONY: tech $(addprefix home_subbank-,$(FLOW_STAGES)) ci-flow check-floorplan early-home_subbank
+
+tech:
+	tclsh flow/tech/asap7.tcl build/tech
+
+home_subbank-synth: tech
+	tclsh flow/stage.tcl home_subbank synth
+home_subbank-scan: home_subbank-synth
+	tclsh flow/stage.tcl home_subbank scan
+home_subbank-floorplan: home_subbank-scan
+	tclsh flow/stage.tcl home_subbank floorplan
+home_subbank-grid: home_subbank-floorplan
+	tclsh flow/stage.tcl home_subbank grid
+home_subbank-place: home_subbank-grid
+	tclsh flow/stage.tcl home_subbank place
+
+ci-flow: home_subbank-place check-floorplan
+
+check-floorplan: home_subbank-place
+	for stage in floorplan place; do \
+	  CHECK_STAGE=$$stage FLOW_LEVEL=home_subbank FLOW_BUILD=$(SUBBANK) FLOW_TECH=build/tech/asap7.tcl \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl || exit 1; \
+	done
+
+early-home_subbank: home_subbank-place
+	signoff run signoff/home_subbank.toml --early $(SUBBANK)/place.odb --out build/signoff/home_subbank.early
+
+# PARTITION VIEWS
+# LEF and one Liberty view a corner, from the stage named by ABSTRACT_SOURCE.
+ABSTRACT_SOURCE ?= place
+export ABSTRACT_SOURCE
+
+.PHONY: home_subbank-abstract $(addprefix home_slice-,$(FLOW_STAGES)) early-home_slice
+
+home_subbank-abstract: home_subbank-$(ABSTRACT_SOURCE)
+	for corner in ss tt ff; do tclsh flow/stage.tcl home_subbank abstract_$$corner || exit 1; done
+
+# TOP LEVEL
+home_slice-synth: tech home_subbank-abstract
+	tclsh flow/stage.tcl home_slice synth
+home_slice-scan: home_slice-synth
+	tclsh flow/stage.tcl home_slice scan
+home_slice-floorplan: home_slice-scan
+	tclsh flow/stage.tcl home_slice floorplan
+home_slice-grid: home_slice-floorplan
+	tclsh flow/stage.tcl home_slice grid
+home_slice-place: home_slice-grid
+	tclsh flow/stage.tcl home_slice place
+
+early-home_slice: home_slice-synth
+	signoff run signoff/home_slice.toml --early build/home_slice/synth.v --out build/signoff/home_slice.early

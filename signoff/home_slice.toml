@@ -1,0 +1,30 @@
+include = "signoff/home_slice.limits.toml"
+design = "$design_json"
+
+[vars]
+design_json = "designs/home_slice.json"
+
+[files]
+synth = "build/home_slice/synth.v"
+odb = "build/home_slice/final.odb"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/home_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/home_slice_shift.sdc"]
+
+[[timing.port]]
+name = ["clk"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
