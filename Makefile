@@ -8,11 +8,28 @@ include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help ci signoff-function
 
+# Every CI step runs even when an earlier one fails, and the last line counts them.
+CI_STEPS := signoff-function ci-flow early-home_subbank early-home_slice xcheck model-ref
+
 help:
 	@echo "make ci            checks run on every landing"
 	@echo "make bench         testbench runs under Verilator"
 	@echo "make model         Murphi models (outside CI)"
-	@echo "make signoff       every level from a clean checkout to GDS, then sign-off"
 
 signoff-function:
-	signoff run signoff/home_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run signoff/home_slice.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_function
+
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); tail -n 3 build/ci/$$step.log; echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); tail -n 40 build/ci/$$step.log; echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -2,7 +2,7 @@ include = "signoff/home_slice.limits.toml"
 design = "$design_json"
 
 [vars]
-design_json = "designs/home_slice.json"
+design_json = "design.json"
 
 [files]
 synth = "build/home_slice/synth.v"

@@ -1,0 +1,2256 @@
+// Self-checking top-level testbench of the home slice: mesh, cores, memory and configuration bus.
+
+module home_slice_tb;
+
+  import home_pkg::*;
+  import bench_pkg::*;
+
+  // CLOCK
+  real period_ns = 1.25;
+  logic clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // DESIGN
+  logic rst_n = 1'b0;
+  logic lite_rst_n = 1'b0;
+  logic lite_phase;
+  logic req_in_valid = 1'b0;
+  logic [REQ_W-1:0] req_in_data = '0;
+  logic req_in_credit;
+  logic rsp_in_valid = 1'b0;
+  logic [RSP_W-1:0] rsp_in_data = '0;
+  logic rsp_in_credit;
+  logic unb_in_valid = 1'b0;
+  logic [UNB_W-1:0] unb_in_data = '0;
+  logic unb_in_credit;
+  logic req_out_valid;
+  logic [REQ_W-1:0] req_out_data;
+  logic req_out_credit = 1'b0;
+  logic rsp_out_valid;
+  logic [RSP_W-1:0] rsp_out_data;
+  logic rsp_out_credit = 1'b0;
+  logic [31:0] s_axil_awaddr;
+  logic [2:0] s_axil_awprot;
+  logic s_axil_awvalid;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_wvalid;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready;
+  logic [31:0] s_axil_araddr;
+  logic [2:0] s_axil_arprot;
+  logic s_axil_arvalid;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+
+  home_slice dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .lite_rst_n     (lite_rst_n),
+    .lite_phase     (lite_phase),
+    .req_in_valid   (req_in_valid),
+    .req_in_data    (req_in_data),
+    .req_in_credit  (req_in_credit),
+    .rsp_in_valid   (rsp_in_valid),
+    .rsp_in_data    (rsp_in_data),
+    .rsp_in_credit  (rsp_in_credit),
+    .unb_in_valid   (unb_in_valid),
+    .unb_in_data    (unb_in_data),
+    .unb_in_credit  (unb_in_credit),
+    .req_out_valid  (req_out_valid),
+    .req_out_data   (req_out_data),
+    .req_out_credit (req_out_credit),
+    .rsp_out_valid  (rsp_out_valid),
+    .rsp_out_data   (rsp_out_data),
+    .rsp_out_credit (rsp_out_credit),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awprot  (s_axil_awprot),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arprot  (s_axil_arprot),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  axil_master u_axil (
+    .clk        (clk),
+    .lite_phase (lite_phase),
+    .bus_reset  (!rst_n || !lite_rst_n),
+    .awaddr     (s_axil_awaddr),
+    .awprot     (s_axil_awprot),
+    .awvalid    (s_axil_awvalid),
+    .awready    (s_axil_awready),
+    .wdata      (s_axil_wdata),
+    .wstrb      (s_axil_wstrb),
+    .wvalid     (s_axil_wvalid),
+    .wready     (s_axil_wready),
+    .bresp      (s_axil_bresp),
+    .bvalid     (s_axil_bvalid),
+    .bready     (s_axil_bready),
+    .araddr     (s_axil_araddr),
+    .arprot     (s_axil_arprot),
+    .arvalid    (s_axil_arvalid),
+    .arready    (s_axil_arready),
+    .rdata      (s_axil_rdata),
+    .rresp      (s_axil_rresp),
+    .rvalid     (s_axil_rvalid),
+    .rready     (s_axil_rready)
+  );
+
+  // RUN CONTROL
+  longint cycle = 0;
+  longint cycle_limit = 40000;
+  int errors = 0;
+  string test_name = "directed";
+  event stepped;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 10) $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    errors += u_axil.protocol_errors;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors in %s", errors, test_name);
+    $finish;
+  endtask
+
+  // RANDOM NUMBERS
+  // A bench-owned xorshift keeps every run the same whatever seeds the simulator uses.
+  logic [63:0] random_state = 64'h2545F4914F6CDD1D;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return limit <= 0 ? 0 : int'(random_word() % limit);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic data_t random_data();
+    data_t value;
+    /*verilator unroll_disable*/
+    for (int word = 0; word < 16; word++) value[32 * word +: 32] = random_word();
+    return value;
+  endfunction
+
+  // MODEL STATE
+  typedef struct {
+    longint ready;
+    longint order;
+    int net;
+    int path;
+    logic [RSP_W-1:0] flit;
+  } transit_t;
+
+  typedef struct {
+    longint cycle;
+    int net;
+    logic [3:0] opcode;
+    int node;
+    logic [7:0] hid;
+    line_t line;
+  } message_t;
+
+  typedef struct {
+    longint due;
+    line_t line;
+    data_t data;
+    logic [7:0] hid;
+    int path;
+  } write_t;
+
+  // mesh into the slice, mesh stop queues, mesh out to the agents
+  transit_t to_slice[$];
+  transit_t stop_queue[$];
+  transit_t to_agents[$];
+  longint transit_order = 0;
+  longint path_ready[int];
+
+  // credits
+  int in_credits[3] = '{0, 0, 0};
+  int in_depth[3] = '{REQ_DEPTH, RSP_DEPTH, UNB_DEPTH};
+  int in_stall[3] = '{0, 0, 0};
+  bit watch_stall[3] = '{0, 0, 0};
+  int out_granted[2] = '{0, 0};
+  int out_used[2] = '{0, 0};
+  int stop_received[2] = '{0, 0};
+  bit hold_output[2] = '{0, 0};
+  bit stop_in_reset = 1'b1;
+  longint stop_release_cycle = 0;
+  int stop_credit_wait = 5;
+  int stop_grants_left[2] = '{0, 0};
+
+  // delays, in cycles
+  int into_slice_max[3] = '{0, 0, 0};
+  int stop_delay_max = 0;
+  int transit_max = 0;
+  int memory_read_min = 2;
+  int memory_read_max = 2;
+  int memory_write_min = 2;
+  int memory_write_max = 2;
+  int answer_min = 0;
+  int answer_max = 0;
+  int answer_fixed[int];
+  int unblock_min = 0;
+  int unblock_max = 0;
+  bit junk_fields = 1'b1;
+
+  // cores, keyed by {core, line}
+  logic [1:0] core_state[logic [43:0]];
+  data_t core_data[logic [43:0]];
+  logic [3:0] pending_op[logic [43:0]];
+  longint pending_issue[logic [43:0]];
+  logic [3:0] result_op[logic [43:0]];
+  longint latency_of[logic [43:0]];
+  int core_pending[32];
+  bit drop_shared = 1'b0;
+
+  // memory and the latest value of each line
+  data_t memory[line_t];
+  data_t latest[line_t];
+  write_t memory_writes[$];
+
+  // transactions, by HID
+  int owed[256];
+  bit unblock_owed[256];
+  longint unblock_issue[256];
+  int last_inv_node[256];
+  line_t writeback_line[256];
+  bit writeback_open[line_t];
+  bit probe_line[line_t];
+  bit check_unblock_delay = 1'b0;
+
+  // what crossed the ports
+  message_t seen[$];
+  message_t sent[$];
+  bit keep_log = 1'b1;
+
+  // configuration as the bench expects it
+  logic [7:0] way_mask_model = 8'hFF;
+  bit hash_select_model = 1'b0;
+  bit hash_active_model = 1'b0;
+  bit hash_active_pending = 1'b1;
+  logic [4:0] slice_id = 5'd11;
+
+  // event counters as the bench counts them since the core reset
+  longint count_requests = 0;
+  longint count_responses = 0;
+
+  // reset observation
+  int reset_age = 0;
+  longint rise_cycle = 0;
+  longint credit_allowed_cycle = 0;
+  int lite_edges_after_reset = 0;
+  bit phase_restart_pending = 1'b0;
+  longint phase_restart_delay = -1;
+  bit phase_running = 1'b0;
+  logic last_phase = 1'b0;
+  bit first_credit_seen = 1'b0;
+
+  // traffic
+  bit random_traffic = 1'b0;
+  line_t pool[$];
+  int request_percent = 30;
+  int getm_percent = 40;
+  int evict_percent = 10;
+  int write_percent = 20;
+  int core_limit = 3;
+  int outstanding_limit = 40;
+
+  initial begin
+    /*verilator unroll_disable*/
+    for (int hid = 0; hid < 256; hid++) begin
+      owed[hid] = 0;
+      unblock_owed[hid] = 1'b0;
+      unblock_issue[hid] = 0;
+      last_inv_node[hid] = -1;
+      writeback_line[hid] = '0;
+    end
+    /*verilator unroll_disable*/
+    for (int core = 0; core < 32; core++) core_pending[core] = 0;
+  end
+
+  // HELPERS
+  function automatic logic [43:0] key(int core, line_t line);
+    return {core[5:0], line};
+  endfunction
+
+  function automatic data_t memory_value(line_t line);
+    return memory.exists(line) ? memory[line] : initial_data(line);
+  endfunction
+
+  function automatic data_t expected_data(line_t line);
+    return latest.exists(line) ? latest[line] : memory_value(line);
+  endfunction
+
+  function automatic logic [1:0] state_of(int core, line_t line);
+    logic [43:0] index;
+    index = key(core, line);
+    return core_state.exists(index) ? core_state[index] : CORE_I;
+  endfunction
+
+  function automatic int outstanding();
+    int total;
+    total = 0;
+    /*verilator unroll_disable*/
+    for (int core = 0; core < 32; core++) total += core_pending[core];
+    return total;
+  endfunction
+
+  function automatic int answer_delay(int core);
+    return answer_fixed.exists(core) ? answer_fixed[core] : random_range(answer_min, answer_max);
+  endfunction
+
+  function automatic void check_coherence(line_t line);
+    int owners;
+    int sharers;
+    owners = 0;
+    sharers = 0;
+    /*verilator unroll_disable*/
+    for (int core = 0; core < 32; core++) begin
+      case (state_of(core, line))
+        CORE_S: sharers++;
+        CORE_E, CORE_M: owners++;
+        default: ;
+      endcase
+    end
+    if (owners > 1 || owners == 1 && sharers > 0)
+      fail($sformatf("line %h has %0d owners and %0d sharers", line, owners, sharers));
+  endfunction
+
+  function automatic void set_state(int core, line_t line, logic [1:0] state);
+    if (state == CORE_I) begin
+      core_state.delete(key(core, line));
+      core_data.delete(key(core, line));
+    end
+    else begin
+      core_state[key(core, line)] = state;
+    end
+    check_coherence(line);
+  endfunction
+
+  function automatic void log_message(ref message_t log[$], input int net, logic [3:0] opcode, int node, logic [7:0] hid, line_t line);
+    message_t entry;
+    if (!keep_log) return;
+    entry.cycle = cycle;
+    entry.net = net;
+    entry.opcode = opcode;
+    entry.node = node;
+    entry.hid = hid;
+    entry.line = line;
+    log.push_back(entry);
+  endfunction
+
+  // MESH INTO THE SLICE
+  // Each path (network and source) keeps its order, and paths overtake each other by their random delays.
+  function automatic void send_to_slice(int net, int source, logic [RSP_W-1:0] flit, int delay);
+    transit_t entry;
+    int path;
+    path = net * 256 + source;
+    entry.ready = cycle + delay;
+    if (path_ready.exists(path) && path_ready[path] > entry.ready) entry.ready = path_ready[path];
+    path_ready[path] = entry.ready;
+    entry.order = transit_order;
+    transit_order++;
+    entry.net = net;
+    entry.path = path;
+    entry.flit = flit;
+    to_slice.push_back(entry);
+  endfunction
+
+  function automatic int into_delay(int net);
+    return random_below(into_slice_max[net] + 1);
+  endfunction
+
+  function automatic logic [7:0] junk8();
+    return junk_fields ? 8'(random_word()) : 8'h00;
+  endfunction
+
+  // CORE AGENTS
+  function automatic void core_request(int core, line_t line, logic [3:0] opcode, int delay);
+    logic [43:0] index;
+    index = key(core, line);
+    if (pending_op.exists(index)) begin
+      fail($sformatf("bench: core %0d already waits on line %h", core, line));
+      return;
+    end
+    pending_op[index] = opcode;
+    pending_issue[index] = -1;
+    result_op.delete(index);
+    core_pending[core]++;
+    send_to_slice(NET_REQ, core, RSP_W'(request_flit(opcode, core, junk8(), line, junk8())), delay);
+  endfunction
+
+  function automatic void core_write(int core, line_t line);
+    data_t value;
+    if (!(state_of(core, line) inside {CORE_E, CORE_M})) return;
+    value = random_data();
+    core_data[key(core, line)] = value;
+    latest[line] = value;
+    set_state(core, line, CORE_M);
+  endfunction
+
+  function automatic void core_evict(int core, line_t line, int delay);
+    case (state_of(core, line))
+      CORE_M: send_to_slice(NET_RSP, core, response_flit(OP_PUTM, core, junk8(), line, junk8(), core_data[key(core, line)]), delay);
+      CORE_E: send_to_slice(NET_RSP, core, response_flit(OP_PUTE, core, junk8(), line, junk8(), random_data()), delay);
+      default: ;
+    endcase
+    set_state(core, line, CORE_I);
+  endfunction
+
+  function automatic void core_receive_request(int core, logic [REQ_W-1:0] flit);
+    logic [3:0] opcode;
+    logic [7:0] hid;
+    line_t line;
+    logic [1:0] state;
+    opcode = request_opcode(flit);
+    hid = request_hid(flit);
+    line = request_line(flit);
+    state = state_of(core, line);
+    case (opcode)
+      OP_INV: begin
+        if (state inside {CORE_E, CORE_M}) fail($sformatf("Inv to core %0d, which owns line %h", core, line));
+        if (state == CORE_S) set_state(core, line, CORE_I);
+        send_to_slice(NET_UNB, core, RSP_W'(unblock_flit(OP_INVACK, core, hid, 14'(random_word()))), answer_delay(core));
+      end
+      OP_RECALLS, OP_RECALLI: begin
+        if (state == CORE_S) fail($sformatf("%s to core %0d, which shares line %h", request_name(opcode), core, line));
+        if (state inside {CORE_E, CORE_M}) begin
+          send_to_slice(NET_RSP, core, response_flit(OP_RECALLDATA, core, hid, line, junk8(), core_data[key(core, line)]),
+                        answer_delay(core));
+          set_state(core, line, opcode == OP_RECALLS ? CORE_S : CORE_I);
+        end
+        else begin
+          send_to_slice(NET_UNB, core, RSP_W'(unblock_flit(OP_RECALLABSENT, core, hid, 14'(random_word()))), answer_delay(core));
+        end
+      end
+      default: fail($sformatf("core %0d received %s", core, request_name(opcode)));
+    endcase
+  endfunction
+
+  function automatic void core_receive_response(int core, logic [RSP_W-1:0] flit);
+    logic [3:0] opcode;
+    logic [7:0] hid;
+    line_t line;
+    logic [43:0] index;
+    logic [3:0] asked;
+    opcode = response_opcode(flit);
+    hid = response_hid(flit);
+    line = response_line(flit);
+    index = key(core, line);
+    if (!pending_op.exists(index)) begin
+      fail($sformatf("core %0d received %s for line %h with no request open", core, response_name(opcode), line));
+      return;
+    end
+    asked = pending_op[index];
+    pending_op.delete(index);
+    core_pending[core]--;
+    result_op[index] = opcode;
+    if (opcode == OP_RETRY) return;
+    if (asked == OP_GETS && !(opcode inside {OP_DATAS, OP_DATAE}) || asked == OP_GETM && opcode != OP_DATAM)
+      fail($sformatf("core %0d asked %s for line %h and received %s", core, request_name(asked), line, response_name(opcode)));
+    if (state_of(core, line) inside {CORE_E, CORE_M}) fail($sformatf("core %0d received %s for line %h that it owns", core,
+                                                                      response_name(opcode), line));
+    core_data[index] = response_data(flit);
+    case (opcode)
+      OP_DATAS: set_state(core, line, CORE_S);
+      OP_DATAE: set_state(core, line, CORE_E);
+      default: set_state(core, line, CORE_M);
+    endcase
+    send_to_slice(NET_UNB, core, RSP_W'(unblock_flit(OP_UNBLOCK, core, hid, 14'(random_word()))), unblock_delay(hid));
+    if (drop_shared && opcode == OP_DATAS) set_state(core, line, CORE_I);
+  endfunction
+
+  // In the workload every Unblock is queued between 24 and 31 cycles after its request was issued.
+  function automatic int unblock_delay(logic [7:0] hid);
+    longint target;
+    if (!check_unblock_delay) return random_range(unblock_min, unblock_max);
+    target = unblock_issue[hid] + 24 + random_below(8);
+    return target > cycle ? int'(target - cycle) : 0;
+  endfunction
+
+  // MEMORY AGENT
+  // A write takes effect only when it is acknowledged, so a read that overtakes it would return stale data.
+  function automatic void memory_receive(logic [REQ_W-1:0] request, logic [RSP_W-1:0] response, int net);
+    write_t entry;
+    if (net == NET_REQ) begin
+      if (request_opcode(request) != OP_MEMREAD) begin
+        fail($sformatf("memory received %s", request_name(request_opcode(request))));
+        return;
+      end
+      send_to_slice(NET_RSP, 32 + int'(request_line(request) % 4),
+                    response_flit(OP_MEMDATA, 32, request_hid(request), request_line(request), junk8(),
+                                  memory_value(request_line(request))),
+                    random_range(memory_read_min, memory_read_max));
+    end
+    else begin
+      if (response_opcode(response) != OP_WBDATA) begin
+        fail($sformatf("memory received %s", response_name(response_opcode(response))));
+        return;
+      end
+      entry.due = cycle + random_range(memory_write_min, memory_write_max);
+      entry.line = response_line(response);
+      entry.data = response_data(response);
+      entry.hid = response_hid(response);
+      entry.path = 32 + int'(entry.line % 4);
+      memory_writes.push_back(entry);
+    end
+  endfunction
+
+  function automatic void memory_step();
+    write_t keep[$];
+    foreach (memory_writes[index]) begin
+      if (memory_writes[index].due <= cycle) begin
+        memory[memory_writes[index].line] = memory_writes[index].data;
+        send_to_slice(NET_UNB, memory_writes[index].path,
+                      RSP_W'(unblock_flit(OP_MEMWRACK, 32, memory_writes[index].hid, 14'(random_word()))), 0);
+      end
+      else begin
+        keep.push_back(memory_writes[index]);
+      end
+    end
+    memory_writes = keep;
+  endfunction
+
+  // MONITORS OF THE SLICE OUTPUTS
+  function automatic logic [3:0] quarters_differing(data_t seen_data, data_t expected);
+    logic [3:0] differing;
+    for (int quarter = 0; quarter < 4; quarter++) differing[quarter] = seen_data[128 * quarter +: 128] != expected[128 * quarter +: 128];
+    return differing;
+  endfunction
+
+  function automatic void check_hid(logic [7:0] hid, line_t line, string what);
+    if (hid[7:5] != subbank_of(line, hash_active_model))
+      fail($sformatf("%s for line %h carries HID %h, sub-bank %0d, expected %0d", what, line, hid, hid[7:5],
+                     subbank_of(line, hash_active_model)));
+    if (unblock_owed[hid]) fail($sformatf("%s for line %h reuses HID %h before its Unblock", what, line, hid));
+  endfunction
+
+  function automatic void monitor_request(logic [REQ_W-1:0] flit);
+    logic [3:0] opcode;
+    int node;
+    logic [7:0] hid;
+    line_t line;
+    opcode = request_opcode(flit);
+    node = request_node(flit);
+    hid = request_hid(flit);
+    line = request_line(flit);
+    log_message(seen, NET_REQ, opcode, node, hid, line);
+    if (flit[7:0] != 8'h00) fail($sformatf("req_out %s with low bits %h", request_name(opcode), flit[7:0]));
+    if (probe_line.exists(line)) fail($sformatf("req_out %s for line %h of a dropped flit", request_name(opcode), line));
+    case (opcode)
+      OP_INV, OP_RECALLS, OP_RECALLI: begin
+        if (node >= 32) fail($sformatf("%s to node %0d", request_name(opcode), node));
+        if (opcode == OP_INV) begin
+          if (node <= last_inv_node[hid]) fail($sformatf("Inv to core %0d after core %0d for HID %h", node, last_inv_node[hid], hid));
+          last_inv_node[hid] = node;
+        end
+      end
+      OP_MEMREAD: begin
+        if (node != 32) fail($sformatf("MemRead to node %0d", node));
+        if (writeback_open.exists(line)) fail($sformatf("MemRead of line %h before MemWrAck of its WbData", line));
+      end
+      default: begin
+        fail($sformatf("req_out opcode %0d", opcode));
+        return;
+      end
+    endcase
+    check_hid(hid, line, request_name(opcode));
+    owed[hid]++;
+  endfunction
+
+  function automatic void monitor_response(logic [RSP_W-1:0] flit);
+    logic [3:0] opcode;
+    int node;
+    logic [7:0] hid;
+    line_t line;
+    data_t data;
+    logic [43:0] index;
+    opcode = response_opcode(flit);
+    node = response_node(flit);
+    hid = response_hid(flit);
+    line = response_line(flit);
+    data = response_data(flit);
+    index = key(node, line);
+    log_message(seen, NET_RSP, opcode, node, hid, line);
+    count_responses++;
+    if (flit[519:512] != 8'h00) fail($sformatf("rsp_out %s with low header bits %h", response_name(opcode), flit[519:512]));
+    if (probe_line.exists(line)) fail($sformatf("rsp_out %s for line %h of a dropped flit", response_name(opcode), line));
+    case (opcode)
+      OP_DATAS, OP_DATAE, OP_DATAM: begin
+        if (node >= 32) fail($sformatf("%s to node %0d", response_name(opcode), node));
+        check_hid(hid, line, response_name(opcode));
+        if (data != expected_data(line))
+          fail($sformatf("%s to core %0d for line %h holds stale data, quarters %b differ", response_name(opcode), node, line,
+                         quarters_differing(data, expected_data(line))));
+        if (pending_op.exists(index)) begin
+          latency_of[index] = cycle - pending_issue[index];
+          unblock_issue[hid] = pending_issue[index];
+        end
+        unblock_owed[hid] = 1'b1;
+        last_inv_node[hid] = -1;
+      end
+      OP_RETRY: begin
+        if (node >= 32) fail($sformatf("Retry to node %0d", node));
+        if (data != '0) fail($sformatf("Retry to core %0d carries data", node));
+        if (pending_op.exists(index)) latency_of[index] = cycle - pending_issue[index];
+      end
+      OP_WBDATA: begin
+        if (node != 32) fail($sformatf("WbData to node %0d", node));
+        check_hid(hid, line, "WbData");
+        if (data != expected_data(line))
+          fail($sformatf("WbData of line %h holds stale data, quarters %b differ", line, quarters_differing(data, expected_data(line))));
+        if (writeback_open.exists(line)) fail($sformatf("second WbData of line %h before MemWrAck", line));
+        writeback_open[line] = 1'b1;
+        writeback_line[hid] = line;
+        owed[hid]++;
+      end
+      default: fail($sformatf("rsp_out opcode %0d", opcode));
+    endcase
+  endfunction
+
+  // What the slice is owed shrinks as the mesh hands it each answer.
+  function automatic void on_sent(int net, logic [RSP_W-1:0] flit);
+    logic [43:0] index;
+    logic [7:0] hid;
+    case (net)
+      NET_REQ: begin
+        log_message(sent, net, request_opcode(flit[REQ_W-1:0]), request_node(flit[REQ_W-1:0]), 8'h00, request_line(flit[REQ_W-1:0]));
+        if (request_opcode(flit[REQ_W-1:0]) inside {OP_GETS, OP_GETM}) begin
+          count_requests++;
+          index = key(request_node(flit[REQ_W-1:0]), request_line(flit[REQ_W-1:0]));
+          if (pending_op.exists(index) && pending_issue[index] < 0) pending_issue[index] = cycle;
+        end
+      end
+      NET_RSP: begin
+        hid = response_hid(flit);
+        log_message(sent, net, response_opcode(flit), response_node(flit), hid, response_line(flit));
+        if (response_opcode(flit) inside {OP_RECALLDATA, OP_MEMDATA} && !probe_line.exists(response_line(flit))) owed[hid]--;
+      end
+      default: begin
+        hid = unblock_hid(flit[UNB_W-1:0]);
+        log_message(sent, net, unblock_opcode(flit[UNB_W-1:0]), unblock_node(flit[UNB_W-1:0]), hid, '0);
+        case (unblock_opcode(flit[UNB_W-1:0]))
+          OP_UNBLOCK: begin
+            if (check_unblock_delay && cycle - unblock_issue[hid] > 40)
+              fail($sformatf("Unblock for HID %h sent %0d cycles after its request", hid, cycle - unblock_issue[hid]));
+            unblock_owed[hid] = 1'b0;
+          end
+          OP_INVACK, OP_RECALLABSENT: owed[hid]--;
+          OP_MEMWRACK: begin
+            owed[hid]--;
+            writeback_open.delete(writeback_line[hid]);
+          end
+          default: ;
+        endcase
+      end
+    endcase
+  endfunction
+
+  // TILE RESET
+  // The core reset is the tile reset, so cores, mesh stop and in-flight messages restart with the slice.
+  function automatic void tile_reset();
+    to_slice.delete();
+    stop_queue.delete();
+    to_agents.delete();
+    path_ready.delete();
+    memory_writes.delete();
+    core_state.delete();
+    core_data.delete();
+    pending_op.delete();
+    pending_issue.delete();
+    result_op.delete();
+    latest.delete();
+    writeback_open.delete();
+    /*verilator unroll_disable*/
+    for (int core = 0; core < 32; core++) core_pending[core] = 0;
+    /*verilator unroll_disable*/
+    for (int hid = 0; hid < 256; hid++) begin
+      owed[hid] = 0;
+      unblock_owed[hid] = 1'b0;
+      last_inv_node[hid] = -1;
+    end
+    /*verilator unroll_disable*/
+    for (int net = 0; net < 3; net++) in_credits[net] = 0;
+    /*verilator unroll_disable*/
+    for (int net = 0; net < 2; net++) begin
+      out_granted[net] = 0;
+      out_used[net] = 0;
+      stop_grants_left[net] = 0;
+    end
+    stop_in_reset = 1'b1;
+    stop_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    count_requests = 0;
+    count_responses = 0;
+    first_credit_seen = 1'b0;
+  endfunction
+
+  // CYCLE STEP
+  // Everything is sampled and driven at the falling clk edge, half a cycle away from every design edge.
+  function automatic void sample_credits();
+    logic credit[3];
+    credit[NET_REQ] = req_in_credit;
+    credit[NET_RSP] = rsp_in_credit;
+    credit[NET_UNB] = unb_in_credit;
+    /*verilator unroll_disable*/
+    for (int net = 0; net < 3; net++) begin
+      if (!credit[net]) continue;
+      if (!rst_n && reset_age >= 1) fail($sformatf("input credit %0d during the core reset", net));
+      else if (cycle < credit_allowed_cycle)
+        fail($sformatf("input credit %0d only %0d cycles after the core reset", net, cycle - rise_cycle));
+      if (stop_in_reset) continue;
+      if (!first_credit_seen) begin
+        first_credit_seen = 1'b1;
+        if (hash_active_pending) begin
+          hash_active_model = hash_select_model;
+          hash_active_pending = 1'b0;
+        end
+      end
+      in_credits[net]++;
+      if (in_credits[net] > in_depth[net]) fail($sformatf("input network %0d returned more credits than its %0d entries", net, in_depth[net]));
+    end
+  endfunction
+
+  function automatic void sample_outputs();
+    transit_t entry;
+    logic valid[2];
+    logic [RSP_W-1:0] flit[2];
+    valid[NET_REQ] = req_out_valid;
+    valid[NET_RSP] = rsp_out_valid;
+    flit[NET_REQ] = RSP_W'(req_out_data);
+    flit[NET_RSP] = rsp_out_data;
+    /*verilator unroll_disable*/
+    for (int net = 0; net < 2; net++) begin
+      if (!valid[net]) continue;
+      if (!rst_n) begin
+        if (reset_age >= 3) fail($sformatf("output network %0d valid %0d cycles into the core reset", net, reset_age));
+        continue;
+      end
+      out_used[net]++;
+      if (out_used[net] > out_granted[net]) fail($sformatf("output network %0d sent a flit without a credit", net));
+      if (net == NET_REQ) monitor_request(flit[net][REQ_W-1:0]);
+      else monitor_response(flit[net]);
+      if (stop_in_reset) continue;
+      entry.ready = cycle + random_below(stop_delay_max + 1);
+      entry.order = transit_order;
+      transit_order++;
+      entry.net = net;
+      entry.path = 0;
+      entry.flit = flit[net];
+      stop_queue.push_back(entry);
+      stop_received[net]++;
+    end
+  endfunction
+
+  // The mesh stop returns a credit for each flit that leaves its queue, one a cycle per network.
+  function automatic void drain_stop();
+    logic pulse[2];
+    int node;
+    int path;
+    transit_t entry;
+    pulse[0] = 1'b0;
+    pulse[1] = 1'b0;
+    if (stop_in_reset && rst_n && cycle >= stop_release_cycle) stop_in_reset = 1'b0;
+    if (!stop_in_reset && stop_grants_left[0] == 0 && stop_grants_left[1] == 0 && out_granted[0] == 0 && out_granted[1] == 0
+        && cycle == stop_release_cycle) begin
+      stop_grants_left[0] = STOP_DEPTH;
+      stop_grants_left[1] = STOP_DEPTH;
+    end
+    /*verilator unroll_disable*/
+    for (int net = 0; net < 2; net++) begin
+      if (stop_in_reset) break;
+      if (stop_grants_left[net] > 0) begin
+        if (cycle >= stop_release_cycle + stop_credit_wait) begin
+          stop_grants_left[net]--;
+          pulse[net] = 1'b1;
+        end
+        continue;
+      end
+      if (hold_output[net]) continue;
+      foreach (stop_queue[index]) begin
+        if (stop_queue[index].net != net) continue;
+        if (stop_queue[index].ready <= cycle) begin
+          entry = stop_queue[index];
+          stop_queue.delete(index);
+          node = net == NET_REQ ? request_node(entry.flit[REQ_W-1:0]) : response_node(entry.flit);
+          path = node == 32 ? 32 + int'((net == NET_REQ ? request_line(entry.flit[REQ_W-1:0]) : response_line(entry.flit)) % 4) : node;
+          path = 1000 + net * 256 + path;
+          entry.ready = cycle + random_below(transit_max + 1);
+          if (path_ready.exists(path) && path_ready[path] > entry.ready) entry.ready = path_ready[path];
+          path_ready[path] = entry.ready;
+          entry.path = node;
+          to_agents.push_back(entry);
+          pulse[net] = 1'b1;
+        end
+        break;
+      end
+    end
+    req_out_credit = pulse[NET_REQ];
+    rsp_out_credit = pulse[NET_RSP];
+    /*verilator unroll_disable*/
+    for (int net = 0; net < 2; net++) if (pulse[net]) out_granted[net]++;
+  endfunction
+
+  function automatic void deliver_to_agents();
+    transit_t keep[$];
+    transit_t entry;
+    foreach (to_agents[index]) begin
+      entry = to_agents[index];
+      if (entry.ready > cycle) begin
+        keep.push_back(entry);
+        continue;
+      end
+      if (entry.path == 32) memory_receive(entry.flit[REQ_W-1:0], entry.flit, entry.net);
+      else if (entry.path < 32 && entry.net == NET_REQ) core_receive_request(entry.path, entry.flit[REQ_W-1:0]);
+      else if (entry.path < 32) core_receive_response(entry.path, entry.flit);
+      else fail($sformatf("flit to node %0d", entry.path));
+    end
+    to_agents = keep;
+  endfunction
+
+  function automatic void drive_inputs();
+    logic valid[3];
+    logic [RSP_W-1:0] flit[3];
+    int best;
+    /*verilator unroll_disable*/
+    for (int net = 0; net < 3; net++) begin
+      valid[net] = 1'b0;
+      flit[net] = '0;
+      best = -1;
+      if (!stop_in_reset && in_credits[net] > 0) begin
+        foreach (to_slice[index]) begin
+          if (to_slice[index].net != net || to_slice[index].ready > cycle) continue;
+          if (best < 0 || to_slice[index].ready < to_slice[best].ready
+              || to_slice[index].ready == to_slice[best].ready && to_slice[index].order < to_slice[best].order)
+            best = index;
+        end
+      end
+      if (best >= 0) begin
+        valid[net] = 1'b1;
+        flit[net] = to_slice[best].flit;
+        to_slice.delete(best);
+        in_credits[net]--;
+        in_stall[net] = 0;
+        on_sent(net, flit[net]);
+      end
+      else if (in_credits[net] == 0 && waiting_for(net)) begin
+        in_stall[net]++;
+        if (watch_stall[net] && in_stall[net] == 60) fail($sformatf("input network %0d returned no credit for 60 cycles", net));
+      end
+      else begin
+        in_stall[net] = 0;
+      end
+    end
+    req_in_valid = valid[NET_REQ];
+    req_in_data = flit[NET_REQ][REQ_W-1:0];
+    rsp_in_valid = valid[NET_RSP];
+    rsp_in_data = flit[NET_RSP];
+    unb_in_valid = valid[NET_UNB];
+    unb_in_data = flit[NET_UNB][UNB_W-1:0];
+  endfunction
+
+  function automatic bit waiting_for(int net);
+    foreach (to_slice[index]) if (to_slice[index].net == net && to_slice[index].ready <= cycle) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // RESET AND CLOCK OBSERVATION
+  function automatic bit axil_outputs_quiet();
+    return !s_axil_awready && !s_axil_wready && !s_axil_arready && !s_axil_bvalid && !s_axil_rvalid;
+  endfunction
+
+  function automatic void observe_resets();
+    if (!rst_n) begin
+      reset_age++;
+      if (reset_age >= 3 && lite_phase) fail("lite_phase toggles during the core reset");
+      phase_running = 1'b0;
+    end
+    else if (phase_restart_pending && lite_phase) begin
+      phase_restart_pending = 1'b0;
+      phase_running = 1'b1;
+      if (phase_restart_delay < 0) phase_restart_delay = cycle - rise_cycle;
+      else if (cycle - rise_cycle != phase_restart_delay)
+        fail($sformatf("lite_clk restarted %0d cycles after the core reset, before %0d", cycle - rise_cycle, phase_restart_delay));
+    end
+    else if (phase_running && lite_phase == last_phase) begin
+      fail("lite_phase does not alternate");
+    end
+    last_phase = lite_phase;
+    if (!rst_n || !lite_rst_n) begin
+      lite_edges_after_reset = 0;
+      if (!axil_outputs_quiet()) fail("AXI4-Lite ready or valid high during a reset");
+    end
+    else if (lite_edges_after_reset < 2) begin
+      if (!axil_outputs_quiet()) fail($sformatf("AXI4-Lite ready or valid high before lite_clk edge %0d after reset", lite_edges_after_reset + 1));
+      if (lite_phase) lite_edges_after_reset++;
+    end
+  endfunction
+
+  // TRAFFIC
+  function automatic void generate_traffic();
+    int core;
+    line_t line;
+    logic [1:0] state;
+    if (!random_traffic || pool.size() == 0 || stop_in_reset) return;
+    if (chance(request_percent) && outstanding() < outstanding_limit) begin
+      core = random_below(32);
+      line = pool[random_below(pool.size())];
+      state = state_of(core, line);
+      if (!pending_op.exists(key(core, line)) && core_pending[core] < core_limit) begin
+        if (state == CORE_I) core_request(core, line, chance(getm_percent) ? OP_GETM : OP_GETS, into_delay(NET_REQ));
+        else if (state == CORE_S && chance(getm_percent)) core_request(core, line, OP_GETM, into_delay(NET_REQ));
+      end
+    end
+    if (chance(write_percent)) begin
+      core = random_below(32);
+      line = pool[random_below(pool.size())];
+      core_write(core, line);
+    end
+    if (chance(evict_percent)) begin
+      core = random_below(32);
+      line = pool[random_below(pool.size())];
+      if (state_of(core, line) != CORE_I && !(pending_op.exists(key(core, line)) && state_of(core, line) != CORE_S))
+        core_evict(core, line, into_delay(NET_RSP));
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    observe_resets();
+    sample_credits();
+    sample_outputs();
+    drain_stop();
+    deliver_to_agents();
+    memory_step();
+    generate_traffic();
+    drive_inputs();
+    if (cycle >= cycle_limit) begin
+      fail($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle));
+      finish_run();
+    end
+    if (errors >= 10) finish_run();
+    -> stepped;
+  end
+
+  // TEST HELPERS
+  task automatic cycles(int count);
+    repeat (count) @(stepped);
+  endtask
+
+  task automatic check_axil_quiet(string what);
+    #(period_ns / 4.0);
+    if (!axil_outputs_quiet()) fail($sformatf("AXI4-Lite ready or valid still high just after %s asserted", what));
+  endtask
+
+  // Called just after a step; the reset pins change half a cycle before the next rising edge.
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    reset_age = 0;
+    tile_reset();
+    check_axil_quiet("rst_n");
+  endtask
+
+  // stop_offset is how many cycles the mesh stop's own synchronizer releases after the slice's.
+  task automatic release_core_reset(int stop_offset);
+    rst_n = 1'b1;
+    rise_cycle = cycle;
+    stop_release_cycle = cycle + 2 + stop_offset;
+    credit_allowed_cycle = cycle + 70;
+    hash_active_pending = 1'b1;
+    phase_restart_pending = 1'b1;
+  endtask
+
+  task automatic assert_lite_reset();
+    lite_rst_n = 1'b0;
+    way_mask_model = 8'hFF;
+    hash_select_model = 1'b0;
+    check_axil_quiet("lite_rst_n");
+  endtask
+
+  task automatic release_lite_reset();
+    lite_rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset(int length, int stop_offset);
+    @(stepped);
+    assert_core_reset();
+    cycles(length);
+    release_core_reset(stop_offset);
+  endtask
+
+  task automatic lite_reset(int length);
+    @(stepped);
+    assert_lite_reset();
+    cycles(length);
+    release_lite_reset();
+  endtask
+
+  task automatic wait_ready();
+    /*verilator unroll_disable*/
+    for (int wait_cycle = 0; wait_cycle < 300; wait_cycle++) begin
+      if (!stop_in_reset && in_credits[0] == REQ_DEPTH && in_credits[1] == RSP_DEPTH && in_credits[2] == UNB_DEPTH
+          && stop_grants_left[0] == 0 && stop_grants_left[1] == 0) return;
+      @(stepped);
+    end
+    fail($sformatf("credits after reset: %0d %0d %0d", in_credits[0], in_credits[1], in_credits[2]));
+  endtask
+
+  task automatic bring_up();
+    cycles(3);
+    assert_core_reset();
+    assert_lite_reset();
+    cycles(10);
+    release_lite_reset();
+    release_core_reset(0);
+    wait_ready();
+  endtask
+
+  function automatic bit idle();
+    if (outstanding() != 0 || to_slice.size() != 0 || stop_queue.size() != 0 || to_agents.size() != 0 || memory_writes.size() != 0)
+      return 1'b0;
+    /*verilator unroll_disable*/
+    for (int hid = 0; hid < 256; hid++) if (owed[hid] != 0 || unblock_owed[hid]) return 1'b0;
+    return in_credits[0] == REQ_DEPTH && in_credits[1] == RSP_DEPTH && in_credits[2] == UNB_DEPTH;
+  endfunction
+
+  // Every request answered, every message acknowledged and every credit back where it started.
+  task automatic drain(int limit);
+    int wait_cycle;
+    random_traffic = 1'b0;
+    /*verilator unroll_disable*/
+    for (wait_cycle = 0; wait_cycle < limit && !idle(); wait_cycle++) @(stepped);
+    if (!idle()) begin
+      fail($sformatf("no drain after %0d cycles: %0d requests open, %0d flits to the slice, %0d in the mesh stop, credits %0d %0d %0d",
+                     limit, outstanding(), to_slice.size(), stop_queue.size(), in_credits[0], in_credits[1], in_credits[2]));
+      /*verilator unroll_disable*/
+      for (int hid = 0; hid < 256; hid++)
+        if (owed[hid] != 0 || unblock_owed[hid]) $display("  HID %h owed %0d unblock %0d", hid, owed[hid], unblock_owed[hid]);
+      return;
+    end
+    cycles(4);
+    if (out_granted[0] - out_used[0] != STOP_DEPTH || out_granted[1] - out_used[1] != STOP_DEPTH)
+      fail($sformatf("slice holds %0d and %0d output credits after drain", out_granted[0] - out_used[0], out_granted[1] - out_used[1]));
+    if (req_out_valid || rsp_out_valid) fail("output valid after drain");
+  endtask
+
+  task automatic wait_answer(int core, line_t line, int limit);
+    /*verilator unroll_disable*/
+    for (int wait_cycle = 0; wait_cycle < limit && pending_op.exists(key(core, line)); wait_cycle++) @(stepped);
+    if (pending_op.exists(key(core, line))) fail($sformatf("core %0d has no answer for line %h after %0d cycles", core, line, limit));
+  endtask
+
+  task automatic serve(int core, line_t line, logic [3:0] opcode, output logic [3:0] answer);
+    answer = 4'h0;
+    /*verilator unroll_disable*/
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      core_request(core, line, opcode, 0);
+      wait_answer(core, line, 600);
+      if (!result_op.exists(key(core, line))) return;
+      answer = result_op[key(core, line)];
+      if (answer != OP_RETRY) return;
+      cycles(random_range(4, 30));
+    end
+  endtask
+
+  task automatic expect_answer(int core, line_t line, logic [3:0] opcode, string what);
+    logic [3:0] answer;
+    serve(core, line, opcode == OP_DATAM ? OP_GETM : OP_GETS, answer);
+    if (answer != opcode) fail($sformatf("%s: core %0d received %s, expected %s", what, core, response_name(answer), response_name(opcode)));
+  endtask
+
+  function automatic int count_seen(int mark, int net, logic [3:0] opcode, int node, line_t line);
+    int total;
+    total = 0;
+    /*verilator unroll_disable*/
+    for (int index = mark; index < seen.size(); index++)
+      if (seen[index].net == net && seen[index].opcode == opcode && (node < 0 || seen[index].node == node) && seen[index].line == line)
+        total++;
+    return total;
+  endfunction
+
+  function automatic longint first_seen(int mark, int net, logic [3:0] opcode, line_t line);
+    /*verilator unroll_disable*/
+    for (int index = mark; index < seen.size(); index++)
+      if (seen[index].net == net && seen[index].opcode == opcode && seen[index].line == line) return seen[index].cycle;
+    return -1;
+  endfunction
+
+  function automatic longint last_sent(int mark, int net, logic [3:0] opcode, int node);
+    longint found;
+    found = -1;
+    /*verilator unroll_disable*/
+    for (int index = mark; index < sent.size(); index++)
+      if (sent[index].net == net && sent[index].opcode == opcode && (node < 0 || sent[index].node == node)) found = sent[index].cycle;
+    return found;
+  endfunction
+
+  function automatic void expect_seen(int mark, int net, logic [3:0] opcode, int node, line_t line, int count, string what);
+    int found;
+    found = count_seen(mark, net, opcode, node, line);
+    if (found != count)
+      fail($sformatf("%s: %0d %s for line %h, expected %0d", what, found, net == NET_REQ ? request_name(opcode) : response_name(opcode),
+                     line, count));
+  endfunction
+
+  function automatic void expect_no_requests(int mark, line_t line, string what);
+    /*verilator unroll_disable*/
+    for (int index = mark; index < seen.size(); index++)
+      if (seen[index].net == NET_REQ && seen[index].line == line)
+        fail($sformatf("%s: unexpected %s to node %0d", what, request_name(seen[index].opcode), seen[index].node));
+  endfunction
+
+  function automatic void expect_hit_latency(int core, line_t line, string what);
+    longint latency;
+    latency = latency_of.exists(key(core, line)) ? latency_of[key(core, line)] : -1;
+    if (latency < 0 || latency > 10) fail($sformatf("%s: hit latency %0d cycles", what, latency));
+  endfunction
+
+  // REGISTER ACCESS
+  task automatic register_write(logic [31:0] address, logic [31:0] data, logic [3:0] strobe, int order, logic [1:0] expected);
+    logic [1:0] response;
+    bit completed;
+    u_axil.write(address, data, strobe, order, response, completed);
+    if (!completed) begin
+      fail($sformatf("write to %h did not complete", address));
+      return;
+    end
+    if (response != expected) fail($sformatf("write to %h answered %b, expected %b", address, response, expected));
+    if (strobe[0] && address == REG_WAY_MASK) way_mask_model = data[7:0];
+    if (strobe[0] && address == REG_HASH_SELECT) hash_select_model = data[0];
+  endtask
+
+  task automatic register_read(logic [31:0] address, output logic [31:0] data, input logic [1:0] expected);
+    logic [1:0] response;
+    bit completed;
+    u_axil.read(address, data, response, completed);
+    if (!completed) fail($sformatf("read of %h did not complete", address));
+    else if (response != expected) fail($sformatf("read of %h answered %b, expected %b", address, response, expected));
+  endtask
+
+  task automatic register_check(logic [31:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    register_read(address, data, RESP_OKAY);
+    if (data != expected) fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  task automatic set_way_mask(logic [7:0] mask);
+    register_write(REG_WAY_MASK, {24'h0, mask}, 4'hF, 0, RESP_OKAY);
+    cycles(10);
+  endtask
+
+  // LINES
+  int next_upper = 1;
+
+  function automatic line_t fresh_line(int subbank, int set);
+    line_t line;
+    line = make_line(subbank, set, 24'(next_upper * 24'h5A3 + 24'h1), slice_id, hash_active_model);
+    next_upper++;
+    return line;
+  endfunction
+
+  // Sets 32 and up are left to the cases that need an empty set.
+  int next_set = 32;
+
+  function automatic int empty_set();
+    next_set++;
+    return next_set - 1;
+  endfunction
+
+  // SETUPS
+  task automatic make_owned(int core, line_t line, bit modified);
+    expect_answer(core, line, modified ? OP_DATAM : OP_DATAE, "setup of an owned line");
+    if (modified) core_write(core, line);
+  endtask
+
+  task automatic make_valid(int core, line_t line);
+    make_owned(core, line, 1'b1);
+    core_evict(core, line, 0);
+    cycles(20);
+  endtask
+
+  task automatic make_shared(int first, int second, int third, line_t line);
+    expect_answer(first, line, OP_DATAE, "setup of a shared line");
+    expect_answer(second, line, OP_DATAS, "setup of a shared line");
+    if (third >= 0) expect_answer(third, line, OP_DATAS, "setup of a shared line");
+  endtask
+
+  // DIRECTED CASES
+  task automatic test_directed();
+    line_t line;
+    line_t other;
+    int mark;
+    logic [3:0] answer;
+    longint data_cycle;
+    bring_up();
+
+    // GetS on V
+    line = fresh_line(0, 1);
+    make_valid(1, line);
+    mark = seen.size();
+    expect_answer(2, line, OP_DATAE, "GetS on V");
+    expect_no_requests(mark, line, "GetS on V");
+    expect_hit_latency(2, line, "GetS on V");
+
+    // GetS on S
+    line = fresh_line(1, 2);
+    make_shared(3, 4, -1, line);
+    mark = seen.size();
+    expect_answer(5, line, OP_DATAS, "GetS on S");
+    expect_no_requests(mark, line, "GetS on S");
+    expect_hit_latency(5, line, "GetS on S");
+
+    // GetS on O
+    line = fresh_line(2, 3);
+    make_owned(6, line, 1'b1);
+    mark = seen.size();
+    expect_answer(7, line, OP_DATAS, "GetS on O");
+    expect_seen(mark, NET_REQ, OP_RECALLS, 6, line, 1, "GetS on O");
+    if (state_of(6, line) != CORE_S) fail("GetS on O: the owner does not keep a shared copy");
+
+    // GetM on V
+    line = fresh_line(3, 4);
+    make_valid(8, line);
+    mark = seen.size();
+    expect_answer(9, line, OP_DATAM, "GetM on V");
+    expect_no_requests(mark, line, "GetM on V");
+
+    // GetM on S from a sharer
+    line = fresh_line(4, 5);
+    make_shared(10, 12, 11, line);
+    answer_fixed[10] = 25;
+    answer_fixed[11] = 3;
+    mark = seen.size();
+    expect_answer(12, line, OP_DATAM, "GetM on S from a sharer");
+    expect_seen(mark, NET_REQ, OP_INV, 10, line, 1, "GetM on S from a sharer");
+    expect_seen(mark, NET_REQ, OP_INV, 11, line, 1, "GetM on S from a sharer");
+    expect_seen(mark, NET_REQ, OP_INV, 12, line, 0, "GetM on S from a sharer");
+    data_cycle = first_seen(mark, NET_RSP, OP_DATAM, line);
+    if (data_cycle <= last_sent(mark, NET_UNB, OP_INVACK, 10)) fail("GetM on S: DataM before the last InvAck");
+    answer_fixed.delete();
+
+    // GetM on S from another core
+    line = fresh_line(5, 6);
+    make_shared(13, 14, -1, line);
+    mark = seen.size();
+    expect_answer(15, line, OP_DATAM, "GetM on S from another core");
+    expect_seen(mark, NET_REQ, OP_INV, 13, line, 1, "GetM on S from another core");
+    expect_seen(mark, NET_REQ, OP_INV, 14, line, 1, "GetM on S from another core");
+
+    // GetM on O
+    line = fresh_line(6, 7);
+    make_owned(16, line, 1'b1);
+    mark = seen.size();
+    expect_answer(17, line, OP_DATAM, "GetM on O");
+    expect_seen(mark, NET_REQ, OP_RECALLI, 16, line, 1, "GetM on O");
+    if (state_of(16, line) != CORE_I) fail("GetM on O: the owner keeps a copy");
+
+    // GetS on O owned by the requester, whose PutM is late
+    line = fresh_line(7, 8);
+    make_owned(18, line, 1'b1);
+    core_evict(18, line, 30);
+    mark = seen.size();
+    expect_answer(18, line, OP_DATAE, "GetS on O owned by the requester");
+    expect_seen(mark, NET_REQ, OP_RECALLI, 18, line, 1, "GetS on O owned by the requester");
+    if (first_seen(mark, NET_RSP, OP_DATAE, line) <= last_sent(mark, NET_RSP, OP_PUTM, 18)) fail("GetS on O: DataE before the PutM");
+
+    // GetM on O owned by the requester, whose PutE is late
+    line = fresh_line(0, 9);
+    make_owned(19, line, 1'b0);
+    core_evict(19, line, 30);
+    mark = seen.size();
+    expect_answer(19, line, OP_DATAM, "GetM on O owned by the requester");
+    expect_seen(mark, NET_REQ, OP_RECALLI, 19, line, 1, "GetM on O owned by the requester");
+
+    // misses
+    line = fresh_line(1, 10);
+    memory[line] = random_data();
+    mark = seen.size();
+    expect_answer(20, line, OP_DATAE, "GetS miss");
+    expect_seen(mark, NET_REQ, OP_MEMREAD, 32, line, 1, "GetS miss");
+    line = fresh_line(2, 10);
+    mark = seen.size();
+    expect_answer(21, line, OP_DATAM, "GetM miss");
+    expect_seen(mark, NET_REQ, OP_MEMREAD, 32, line, 1, "GetM miss");
+
+    // VICTIMS
+    // One allowed way makes every second miss in an empty set evict the first line.
+    set_way_mask(8'h01);
+    memory_write_min = 30;
+    memory_write_max = 30;
+
+    // V dirty, requested again at once
+    line = fresh_line(3, empty_set());
+    other = make_line(3, set_of(line), 24'(next_upper * 24'h5A3 + 24'h1), slice_id, 1'b0);
+    next_upper++;
+    make_valid(22, line);
+    memory[other] = ~expected_data(line);
+    mark = seen.size();
+    core_request(23, other, OP_GETS, 0);
+    cycles(2);
+    core_request(24, line, OP_GETS, 0);
+    wait_answer(23, other, 400);
+    wait_answer(24, line, 600);
+    expect_seen(mark, NET_RSP, OP_WBDATA, 32, line, 1, "victim V dirty");
+    expect_seen(mark, NET_REQ, OP_MEMREAD, 32, other, 1, "victim V dirty");
+    expect_seen(mark, NET_REQ, OP_MEMREAD, 32, line, 1, "victim V dirty requested again");
+
+    // S
+    line = fresh_line(4, empty_set());
+    other = make_line(4, set_of(line), 24'(next_upper * 24'h5A3 + 24'h1), slice_id, 1'b0);
+    next_upper++;
+    make_shared(25, 26, -1, line);
+    mark = seen.size();
+    expect_answer(27, other, OP_DATAE, "victim S");
+    expect_seen(mark, NET_REQ, OP_INV, 25, line, 1, "victim S");
+    expect_seen(mark, NET_REQ, OP_INV, 26, line, 1, "victim S");
+    expect_seen(mark, NET_RSP, OP_WBDATA, 32, line, 1, "victim S");
+    expect_seen(mark, NET_REQ, OP_MEMREAD, 32, other, 1, "victim S");
+
+    // O, refilled with the complement of the victim's data
+    line = fresh_line(5, empty_set());
+    other = make_line(5, set_of(line), 24'(next_upper * 24'h5A3 + 24'h1), slice_id, 1'b0);
+    next_upper++;
+    make_owned(28, line, 1'b1);
+    memory[other] = ~expected_data(line);
+    answer_fixed[28] = 12;
+    mark = seen.size();
+    expect_answer(29, other, OP_DATAE, "victim O");
+    answer_fixed.delete();
+    expect_seen(mark, NET_REQ, OP_RECALLI, 28, line, 1, "victim O");
+    expect_seen(mark, NET_RSP, OP_WBDATA, 32, line, 1, "victim O");
+    expect_seen(mark, NET_REQ, OP_MEMREAD, 32, other, 1, "victim O");
+    if (first_seen(mark, NET_REQ, OP_MEMREAD, other) <= last_sent(mark, NET_RSP, OP_RECALLDATA, 28))
+      fail("victim O: MemRead before the recall completed");
+    set_way_mask(8'hFF);
+    memory_write_min = 2;
+    memory_write_max = 2;
+
+    // EVICTIONS BY CORES
+    line = fresh_line(6, 11);
+    make_owned(30, line, 1'b1);
+    core_evict(30, line, 0);
+    cycles(15);
+    mark = seen.size();
+    expect_answer(31, line, OP_DATAE, "PutM by the owner");
+    expect_no_requests(mark, line, "PutM by the owner");
+
+    line = fresh_line(7, 11);
+    make_owned(0, line, 1'b0);
+    core_evict(0, line, 0);
+    cycles(15);
+    mark = seen.size();
+    expect_answer(1, line, OP_DATAM, "PutE by the owner");
+    expect_no_requests(mark, line, "PutE by the owner");
+
+    // a PutM from a core that is not the owner is dropped
+    line = fresh_line(0, 12);
+    make_shared(2, 3, -1, line);
+    send_to_slice(NET_RSP, 4, response_flit(OP_PUTM, 4, 8'h00, line, 8'h00, random_data()), 0);
+    cycles(15);
+    mark = seen.size();
+    expect_answer(5, line, OP_DATAS, "PutM from a sharer");
+    expect_no_requests(mark, line, "PutM from a sharer");
+
+    // a PutE from a core that is not the owner is dropped
+    line = fresh_line(1, 12);
+    make_owned(6, line, 1'b0);
+    send_to_slice(NET_RSP, 7, response_flit(OP_PUTE, 7, 8'h00, line, 8'h00, '0), 0);
+    cycles(15);
+    mark = seen.size();
+    expect_answer(8, line, OP_DATAS, "PutE from another core");
+    expect_seen(mark, NET_REQ, OP_RECALLS, 6, line, 1, "PutE from another core");
+
+    // RETRY
+    // A GetM waits on slow InvAcks while more requests for its line than the wait buffer holds arrive.
+    line = fresh_line(2, 13);
+    make_shared(9, 10, -1, line);
+    answer_fixed[9] = 150;
+    answer_fixed[10] = 150;
+    mark = seen.size();
+    core_request(11, line, OP_GETM, 0);
+    cycles(8);
+    /*verilator unroll_disable*/
+    for (int core = 12; core < 20; core++) core_request(core, line, OP_GETS, 0);
+    /*verilator unroll_disable*/
+    for (int core = 11; core < 20; core++) wait_answer(core, line, 600);
+    answer_fixed.delete();
+    if (count_seen(mark, NET_RSP, OP_RETRY, -1, line) == 0) fail("no Retry with eight requests waiting on one line");
+    /*verilator unroll_disable*/
+    for (int core = 12; core < 20; core++) begin
+      if (count_seen(mark, NET_RSP, OP_RETRY, core, line) + count_seen(mark, NET_RSP, OP_DATAS, core, line)
+          + count_seen(mark, NET_RSP, OP_DATAE, core, line) != 1)
+        fail($sformatf("Retry case: core %0d did not receive exactly one answer", core));
+    end
+
+    // DROPPED OPCODES
+    line = fresh_line(3, 14);
+    probe_line[line] = 1'b1;
+    /*verilator unroll_disable*/
+    for (int opcode = 0; opcode < 16; opcode++) begin
+      if (!(opcode inside {OP_GETS, OP_GETM}))
+        send_to_slice(NET_REQ, 33, RSP_W'(request_flit(4'(opcode), 13, 8'h00, line, 8'h00)), 0);
+      if (!(opcode inside {OP_PUTM, OP_PUTE, OP_RECALLDATA, OP_MEMDATA}))
+        send_to_slice(NET_RSP, 33, response_flit(4'(opcode), 13, 8'(random_word()), line, 8'h00, random_data()), 0);
+      if (!(opcode inside {OP_UNBLOCK, OP_INVACK, OP_RECALLABSENT, OP_MEMWRACK}))
+        send_to_slice(NET_UNB, 33, RSP_W'(unblock_flit(4'(opcode), 13, 8'(random_word()), 14'h0)), 0);
+    end
+    drain(300);
+    probe_line.delete();
+    mark = seen.size();
+    expect_answer(14, line, OP_DATAE, "line after dropped flits");
+    expect_seen(mark, NET_REQ, OP_MEMREAD, 32, line, 1, "line after dropped flits");
+
+    drain(400);
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic test_random(int seed);
+    int sets;
+    int tags;
+    int mask;
+    int hashed;
+    int length;
+    sets = 4;
+    tags = 6;
+    mask = 255;
+    hashed = 0;
+    length = 2500;
+    void'($value$plusargs("sets=%d", sets));
+    void'($value$plusargs("tags=%d", tags));
+    void'($value$plusargs("mask=%h", mask));
+    void'($value$plusargs("hash=%d", hashed));
+    void'($value$plusargs("length=%d", length));
+    random_state ^= 64'(seed) * 64'h9E3779B97F4A7C15;
+    if (hashed != 0) begin
+      bring_up();
+      register_write(REG_HASH_SELECT, 32'h1, 4'hF, 0, RESP_OKAY);
+      core_reset(8, 0);
+      wait_ready();
+    end
+    else begin
+      bring_up();
+    end
+    if (mask != 255) set_way_mask(8'(mask));
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++)
+      for (int set = 0; set < sets; set++)
+        for (int tag = 0; tag < tags; tag++) pool.push_back(fresh_line(subbank, set * 9 + 1));
+    into_slice_max = '{6, 10, 10};
+    stop_delay_max = 2;
+    transit_max = 12;
+    memory_read_min = 4;
+    memory_read_max = 30;
+    memory_write_min = 4;
+    memory_write_max = 60;
+    answer_min = 0;
+    answer_max = 20;
+    unblock_min = 0;
+    unblock_max = 15;
+    request_percent = 45;
+    random_traffic = 1'b1;
+    cycles(length);
+    drain(3000);
+    closing_sweep();
+  endtask
+
+  // A line left blocked by a transaction that never closed would hang its request here.
+  task automatic closing_sweep();
+    int core;
+    core = 0;
+    foreach (pool[index]) begin
+      /*verilator unroll_disable*/
+      for (int tries = 0; tries < 32 && (state_of(core, pool[index]) != CORE_I || pending_op.exists(key(core, pool[index]))); tries++)
+        core = (core + 1) % 32;
+      if (state_of(core, pool[index]) == CORE_I && !pending_op.exists(key(core, pool[index])))
+        core_request(core, pool[index], OP_GETM, random_below(4));
+      core = (core + 1) % 32;
+      if (index % 4 == 3) cycles(2);
+    end
+    drain(3000);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    line_t lines[8][$];
+    int order[8];
+    int previous;
+    int next_line[8];
+    int core;
+    line_t line;
+    longint window_start;
+    longint window_cycles;
+    longint requests_start;
+    longint responses_start;
+    longint requests_in_window;
+    longint responses_in_window;
+    longint latency;
+    real rsp_gbps;
+    real req_mps;
+    logic [31:0] value;
+    int misses;
+
+    bring_up();
+    register_write(REG_HASH_SELECT, 32'h1, 4'hF, 0, RESP_OKAY);
+    core_reset(8, 0);
+    wait_ready();
+    register_check(REG_HASH_ACTIVE, 32'h1, "workload hash select");
+    keep_log = 1'b0;
+
+    // warm-up: eight lines in state S per sub-bank
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++)
+      for (int index = 0; index < 8; index++) lines[subbank].push_back(fresh_line(subbank, index * 7 + subbank));
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++)
+      for (int index = 0; index < 8; index++) begin
+        core_request((subbank * 8 + index) % 32, lines[subbank][index], OP_GETS, 0);
+        cycles(1);
+      end
+    drain(800);
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++)
+      for (int index = 0; index < 8; index++) begin
+        core_request((subbank * 8 + index + 1) % 32, lines[subbank][index], OP_GETS, 0);
+        cycles(1);
+      end
+    drain(800);
+    misses = 64;
+
+    // Every core then drops its shared copies silently, and keeps dropping them after each Unblock.
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++)
+      for (int index = 0; index < 8; index++)
+        for (int each = 0; each < 32; each++)
+          if (state_of(each, lines[subbank][index]) == CORE_S) set_state(each, lines[subbank][index], CORE_I);
+    drop_shared = 1'b1;
+
+    // hit latency with the slice idle
+    line = lines[3][0];
+    core_request(5, line, OP_GETS, 0);
+    wait_answer(5, line, 100);
+    latency = latency_of.exists(key(5, line)) ? latency_of[key(5, line)] : -1;
+    if (latency < 0 || latency > 10) fail($sformatf("hit latency %0d cycles", latency));
+    drain(200);
+
+    // stream: one GetS a cycle, each group of eight visiting every sub-bank once
+    check_unblock_delay = 1'b1;
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++) next_line[subbank] = 1;
+    previous = -1;
+    core = 0;
+    window_start = 0;
+    requests_start = 0;
+    responses_start = 0;
+    window_cycles = 3000;
+    /*verilator unroll_disable*/
+    for (int group = 0; group < 430; group++) begin
+      /*verilator unroll_disable*/
+      for (int index = 0; index < 8; index++) order[index] = index;
+      // The first sub-bank of a group differs from the last of the one before, because a sub-bank takes a
+      // request only every other cycle.
+      do begin
+        /*verilator unroll_disable*/
+        for (int index = 7; index > 0; index--) begin
+          int other;
+          int swap;
+          other = random_below(index + 1);
+          swap = order[index];
+          order[index] = order[other];
+          order[other] = swap;
+        end
+      end while (order[0] == previous);
+      previous = order[7];
+      /*verilator unroll_disable*/
+      for (int index = 0; index < 8; index++) begin
+        line = lines[order[index]][next_line[order[index]]];
+        next_line[order[index]] = (next_line[order[index]] + 1) % 8;
+        while (state_of(core, line) != CORE_I || pending_op.exists(key(core, line))) core = (core + 1) % 32;
+        core_request(core, line, OP_GETS, 0);
+        core = (core + 1) % 32;
+        if (group == 30 && index == 0) begin
+          window_start = cycle + 1;
+          requests_start = count_requests;
+          responses_start = count_responses;
+        end
+        if (window_start > 0 && cycle + 1 == window_start + window_cycles) begin
+          requests_in_window = count_requests - requests_start;
+          responses_in_window = count_responses - responses_start;
+        end
+        @(stepped);
+      end
+    end
+    drain(600);
+    check_unblock_delay = 1'b0;
+    rsp_gbps = real'(responses_in_window) * 64.0 / (real'(window_cycles) * period_ns);
+    req_mps = real'(requests_in_window) * 1000.0 / (real'(window_cycles) * period_ns);
+
+    // counters after the stream
+    register_check(REG_EVT_REQUESTS, 32'(count_requests), "EVT_REQUESTS after the workload");
+    register_check(REG_EVT_RESPONSES, 32'(count_responses), "EVT_RESPONSES after the workload");
+    register_check(REG_EVT_MISSES, 32'(misses), "EVT_MISSES after the workload");
+    register_check(REG_EVT_HITS, 32'(count_requests - misses), "EVT_HITS after the workload");
+
+    $display("workload: %0d requests and %0d responses in %0d cycles, HASH_SELECT 1, Unblock at most 40 cycles after issue",
+             requests_in_window, responses_in_window, window_cycles);
+    $display("FIGURE rsp_gbps %.2f", rsp_gbps);
+    $display("FIGURE req_mps %.1f", req_mps);
+    $display("FIGURE hit_latency_cycles %0d", latency);
+  endtask
+
+  // CONFIGURATION REGISTERS
+  task automatic test_axil();
+    logic [31:0] data;
+    logic [31:0] unlisted[8];
+    line_t lines[5];
+    longint count_before;
+    bit together;
+    bring_up();
+
+    // reset values
+    register_check(REG_WAY_MASK, 32'hFF, "WAY_MASK after reset");
+    register_check(REG_HASH_SELECT, 32'h0, "HASH_SELECT after reset");
+    register_check(REG_HASH_ACTIVE, 32'h0, "HASH_ACTIVE after reset");
+    register_check(REG_EVT_REQUESTS, 32'h0, "EVT_REQUESTS after reset");
+    register_check(REG_EVT_RESPONSES, 32'h0, "EVT_RESPONSES after reset");
+    register_check(REG_EVT_HITS, 32'h0, "EVT_HITS after reset");
+    register_check(REG_EVT_MISSES, 32'h0, "EVT_MISSES after reset");
+
+    // addresses outside the map
+    unlisted = '{32'h0C, 32'h20, 32'h24, 32'h40, 32'h100, 32'h1000_0000, 32'h8000_0000, 32'hFFFF_FFFC};
+    foreach (unlisted[index]) begin
+      register_read(unlisted[index], data, RESP_SLVERR);
+      if (data != 32'h0) fail($sformatf("read of unlisted address %h returns %h", unlisted[index], data));
+      register_write(unlisted[index], 32'hFFFF_FFFF, 4'hF, index % 3, RESP_SLVERR);
+    end
+    register_check(REG_WAY_MASK, 32'hFF, "WAY_MASK after writes elsewhere");
+
+    // address and data in each order, unused bits
+    register_write(REG_WAY_MASK, 32'hFFFF_FF5A, 4'hF, 0, RESP_OKAY);
+    register_check(REG_WAY_MASK, 32'h5A, "WAY_MASK written together");
+    register_write(REG_WAY_MASK, 32'hA5, 4'hF, 1, RESP_OKAY);
+    register_check(REG_WAY_MASK, 32'hA5, "WAY_MASK written address first");
+    register_write(REG_WAY_MASK, 32'h3C, 4'hF, 2, RESP_OKAY);
+    register_check(REG_WAY_MASK, 32'h3C, "WAY_MASK written data first");
+
+    // byte strobes
+    register_write(REG_WAY_MASK, 32'h11, 4'hE, 0, RESP_OKAY);
+    way_mask_model = 8'h3C;
+    register_check(REG_WAY_MASK, 32'h3C, "WAY_MASK with wstrb[0] low");
+    register_write(REG_WAY_MASK, 32'hFFFF_FF12, 4'h1, 0, RESP_OKAY);
+    register_check(REG_WAY_MASK, 32'h12, "WAY_MASK with wstrb 0001");
+    register_write(REG_HASH_SELECT, 32'hFFFF_FFFF, 4'hE, 1, RESP_OKAY);
+    hash_select_model = 1'b0;
+    register_check(REG_HASH_SELECT, 32'h0, "HASH_SELECT with wstrb[0] low");
+    register_write(REG_HASH_SELECT, 32'hFFFF_FFFF, 4'hF, 2, RESP_OKAY);
+    register_check(REG_HASH_SELECT, 32'h1, "HASH_SELECT written");
+    register_check(REG_HASH_ACTIVE, 32'h0, "HASH_ACTIVE before the core reset");
+
+    // read-only registers take writes and keep their values
+    register_write(REG_HASH_ACTIVE, 32'h1, 4'hF, 0, RESP_OKAY);
+    register_check(REG_HASH_ACTIVE, 32'h0, "HASH_ACTIVE after a write");
+    register_write(REG_EVT_REQUESTS, 32'h1234, 4'hF, 0, RESP_OKAY);
+    register_check(REG_EVT_REQUESTS, 32'h0, "EVT_REQUESTS after a write");
+
+    // read and write of one register in the same lite_clk cycle
+    together = 1'b0;
+    /*verilator unroll_disable*/
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      logic [31:0] old_value;
+      logic [31:0] address;
+      address = attempt % 2 == 0 ? REG_WAY_MASK : REG_HASH_SELECT;
+      old_value = address == REG_WAY_MASK ? {24'h0, way_mask_model} : {31'h0, hash_select_model};
+      fork
+        register_write(address, address == REG_WAY_MASK ? 32'(8'h40 + attempt) : 32'(attempt % 4 == 0), 4'hF, attempt % 3, RESP_OKAY);
+        register_read(address, data, RESP_OKAY);
+      join
+      if (u_axil.ar_edge == u_axil.aw_edge && u_axil.ar_edge == u_axil.w_edge) begin
+        together = 1'b1;
+        if (data != old_value) fail($sformatf("read with a write in the same cycle returns %h, expected the old %h", data, old_value));
+      end
+      cycles(random_range(0, 3));
+    end
+    if (!together) $display("note: no read and write were taken in the same lite_clk cycle");
+    set_way_mask(8'hFF);
+    register_write(REG_HASH_SELECT, 32'h0, 4'hF, 0, RESP_OKAY);
+
+    // event counters over a quiet sequence of five misses and five hits
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 5; index++) begin
+      lines[index] = fresh_line(index, 20 + index);
+      expect_answer(1, lines[index], OP_DATAE, "counted miss");
+    end
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 5; index++) expect_answer(2, lines[index], OP_DATAS, "counted hit");
+    drain(200);
+    register_check(REG_EVT_REQUESTS, 32'd10, "EVT_REQUESTS");
+    register_check(REG_EVT_RESPONSES, 32'd10, "EVT_RESPONSES");
+    register_check(REG_EVT_HITS, 32'd5, "EVT_HITS");
+    register_check(REG_EVT_MISSES, 32'd5, "EVT_MISSES");
+
+    // a counter read while requests arrive
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++)
+      for (int tag = 0; tag < 4; tag++) pool.push_back(fresh_line(subbank, 30 + tag));
+    request_percent = 80;
+    getm_percent = 30;
+    random_traffic = 1'b1;
+    cycles(60);
+    count_before = count_requests;
+    register_read(REG_EVT_REQUESTS, data, RESP_OKAY);
+    if (longint'(data) + 4 < count_before || longint'(data) > count_requests)
+      fail($sformatf("EVT_REQUESTS reads %0d during traffic, bench counted %0d to %0d", data, count_before, count_requests));
+    drain(2000);
+    register_check(REG_EVT_REQUESTS, 32'(count_requests), "EVT_REQUESTS after traffic");
+    register_check(REG_EVT_RESPONSES, 32'(count_responses), "EVT_RESPONSES after traffic");
+  endtask
+
+  // HASH SELECT
+  // Lines whose direct and hashed sub-banks differ, two per sub-bank, each read once.
+  task automatic hash_lines(string what);
+    line_t line;
+    bit used[8];
+    logic [3:0] answer;
+    int mark;
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++) used[subbank] = 1'b0;
+    mark = seen.size();
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++)
+      for (int copy = 0; copy < 2; copy++) begin
+        do line = fresh_line(subbank, 40 + copy); while (fold(line) == 3'd0);
+        core_request((subbank * 2 + copy) % 32, line, OP_GETS, 0);
+        cycles(1);
+      end
+    drain(400);
+    /*verilator unroll_disable*/
+    for (int index = mark; index < seen.size(); index++) if (seen[index].opcode == OP_DATAE) used[seen[index].hid[7:5]] = 1'b1;
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++) if (!used[subbank]) fail($sformatf("%s: no HID names sub-bank %0d", what, subbank));
+  endtask
+
+  task automatic test_hash();
+    bit values[3];
+    bring_up();
+    hash_lines("hash select 0");
+    values = '{1'b1, 1'b0, 1'b1};
+    foreach (values[index]) begin
+      register_write(REG_HASH_SELECT, 32'(values[index]), 4'hF, index, RESP_OKAY);
+      register_check(REG_HASH_ACTIVE, 32'(hash_active_model), "HASH_ACTIVE before the core reset");
+      hash_lines("hash select written, core not reset");
+      core_reset(8, 0);
+      wait_ready();
+      register_check(REG_HASH_ACTIVE, 32'(values[index]), "HASH_ACTIVE after the core reset");
+      register_check(REG_HASH_SELECT, 32'(values[index]), "HASH_SELECT kept through the core reset");
+      hash_lines($sformatf("hash select %0d", values[index]));
+    end
+
+    // lite reset over the core reset, released first
+    @(stepped);
+    assert_lite_reset();
+    cycles(3);
+    assert_core_reset();
+    cycles(6);
+    release_lite_reset();
+    cycles(5);
+    release_core_reset(0);
+    wait_ready();
+    register_check(REG_HASH_ACTIVE, 32'h0, "HASH_ACTIVE after overlapping resets, lite released first");
+    hash_lines("overlapping resets, lite released first");
+
+    // core reset over the lite reset, core released first
+    register_write(REG_HASH_SELECT, 32'h1, 4'hF, 0, RESP_OKAY);
+    @(stepped);
+    assert_core_reset();
+    cycles(2);
+    assert_lite_reset();
+    cycles(8);
+    release_core_reset(0);
+    cycles(3);
+    release_lite_reset();
+    wait_ready();
+    register_check(REG_HASH_ACTIVE, 32'h0, "HASH_ACTIVE after overlapping resets, core released first");
+    register_check(REG_HASH_SELECT, 32'h0, "HASH_SELECT after overlapping resets");
+    hash_lines("overlapping resets, core released first");
+  endtask
+
+  // WAY MASK
+  function automatic int victims_since(int mark);
+    int total;
+    total = 0;
+    /*verilator unroll_disable*/
+    for (int index = mark; index < seen.size(); index++)
+      if (seen[index].net == NET_REQ && seen[index].opcode inside {OP_RECALLI, OP_INV} || seen[index].net == NET_RSP
+          && seen[index].opcode == OP_WBDATA)
+        total++;
+    return total;
+  endfunction
+
+  task automatic test_waymask();
+    line_t lines[$];
+    int set;
+    int mark;
+    line_t line;
+    bring_up();
+
+    // a zero mask allocates from all eight ways
+    set_way_mask(8'h00);
+    set = empty_set();
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 20; index++) lines.push_back(fresh_line(2, set));
+    mark = seen.size();
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 8; index++) begin
+      core_request(index, lines[index], OP_GETS, 0);
+      cycles(3);
+    end
+    drain(400);
+    if (victims_since(mark) != 0) fail($sformatf("zero mask: %0d victims among the first eight lines of a set", victims_since(mark)));
+    mark = seen.size();
+    /*verilator unroll_disable*/
+    for (int index = 8; index < 20; index++) begin
+      core_request(index, lines[index], OP_GETS, 0);
+      cycles(3);
+    end
+    drain(1500);
+    if (victims_since(mark) < 12) fail($sformatf("zero mask: %0d victims for twelve misses in a full set", victims_since(mark)));
+
+    // a stream of misses, one a cycle, with a zero mask
+    lines.delete();
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 48; index++) lines.push_back(fresh_line(index % 8, 2 + index / 8));
+    foreach (lines[index]) begin
+      core_request(index % 32, lines[index], chance(50) ? OP_GETM : OP_GETS, 0);
+      cycles(1);
+    end
+    drain(1500);
+
+    // one allowed way, then two
+    set_way_mask(8'h01);
+    set = empty_set();
+    lines.delete();
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 5; index++) lines.push_back(fresh_line(6, set));
+    mark = seen.size();
+    expect_answer(1, lines[0], OP_DATAE, "mask 01, first line");
+    if (victims_since(mark) != 0) fail("mask 01: victim for the first line of an empty set");
+    mark = seen.size();
+    expect_answer(2, lines[1], OP_DATAE, "mask 01, second line");
+    expect_seen(mark, NET_REQ, OP_RECALLI, 1, lines[0], 1, "mask 01, second line");
+    set_way_mask(8'h03);
+    mark = seen.size();
+    expect_answer(3, lines[2], OP_DATAE, "mask 03, third line");
+    if (victims_since(mark) != 0) fail("mask 03: victim while way 1 is free");
+    mark = seen.size();
+    expect_answer(4, lines[3], OP_DATAE, "mask 03, fourth line");
+    if (victims_since(mark) != 1) fail($sformatf("mask 03: %0d victims for a miss in a full pair of ways", victims_since(mark)));
+
+    // the lite reset gives every way back
+    lite_reset(8);
+    cycles(16);
+    register_check(REG_WAY_MASK, 32'hFF, "WAY_MASK after the lite reset");
+    mark = seen.size();
+    expect_answer(5, lines[4], OP_DATAE, "mask after lite reset");
+    if (victims_since(mark) != 0) fail("victim after the lite reset restored every way");
+    drain(400);
+  endtask
+
+  // DEADLOCK
+  // The mesh stop stops draining, so the slice runs out of output credits while answers keep arriving.
+  task automatic test_deadlock();
+    line_t shared_lines[4];
+    line_t miss_lines[8];
+    line_t owned_lines[4];
+    bring_up();
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 4; index++) begin
+      shared_lines[index] = fresh_line(index * 2, 3);
+      make_shared(index, index + 4, index + 8, shared_lines[index]);
+      owned_lines[index] = fresh_line(index * 2 + 1, 4);
+      make_owned(20 + index, owned_lines[index], 1'b1);
+    end
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 8; index++) miss_lines[index] = fresh_line(index, 5);
+    memory_read_min = 40;
+    memory_read_max = 60;
+    answer_min = 30;
+    answer_max = 50;
+
+    // GetM on shared lines, misses and contended reads
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 4; index++) core_request(12 + index, shared_lines[index], OP_GETM, 0);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 8; index++) core_request(16 + index % 4, miss_lines[index], index % 2 ? OP_GETM : OP_GETS, index);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 4; index++) core_request(24 + index, shared_lines[index], OP_GETS, 2 + index);
+    cycles(14);
+    hold_output = '{1'b1, 1'b1};
+    watch_stall[NET_RSP] = 1'b1;
+    watch_stall[NET_UNB] = 1'b1;
+    cycles(40);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 4; index++) core_evict(20 + index, owned_lines[index], index * 3);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 4; index++) core_request(28 + index, owned_lines[index], OP_GETS, 0);
+    cycles(250);
+    if (in_credits[NET_RSP] != RSP_DEPTH || in_credits[NET_UNB] != UNB_DEPTH)
+      fail($sformatf("with no output credits the slice holds %0d response and %0d unblock credits", RSP_DEPTH - in_credits[NET_RSP],
+                     UNB_DEPTH - in_credits[NET_UNB]));
+    if (stop_received[NET_REQ] == 0 || stop_received[NET_RSP] == 0) fail("deadlock case sent nothing before the hold");
+    watch_stall[NET_RSP] = 1'b0;
+    watch_stall[NET_UNB] = 1'b0;
+    hold_output = '{1'b0, 1'b0};
+    memory_read_min = 2;
+    memory_read_max = 10;
+    answer_min = 0;
+    answer_max = 5;
+    drain(2000);
+  endtask
+
+  // RACES
+  task automatic test_races();
+    line_t line;
+    line_t other;
+    line_t hits[6];
+    int mark;
+    longint data_cycle;
+    bring_up();
+
+    // a writeback in each cycle around a competing request
+    /*verilator unroll_disable*/
+    for (int offset = -3; offset <= 3; offset++) begin
+      /*verilator unroll_disable*/
+      for (int variant = 0; variant < 2; variant++) begin
+        line = fresh_line((offset + 3) % 8, 2 + variant);
+        make_owned(1, line, variant == 0);
+        @(stepped);
+        if (offset < 0) begin
+          core_evict(1, line, 0);
+          cycles(-offset);
+          core_request(2, line, variant == 0 ? OP_GETM : OP_GETS, 0);
+        end
+        else begin
+          core_request(2, line, variant == 0 ? OP_GETM : OP_GETS, 0);
+          cycles(offset);
+          core_evict(1, line, 0);
+        end
+        wait_answer(2, line, 300);
+        drain(300);
+      end
+    end
+
+    // RecallAbsent before and after the writeback
+    /*verilator unroll_disable*/
+    for (int variant = 0; variant < 4; variant++) begin
+      line = fresh_line(variant, 6);
+      make_owned(3, line, variant < 2);
+      answer_fixed[3] = variant % 2 == 0 ? 0 : 40;
+      mark = seen.size();
+      core_evict(3, line, variant % 2 == 0 ? 40 : 6);
+      core_request(4, line, OP_GETM, 0);
+      wait_answer(4, line, 400);
+      expect_seen(mark, NET_REQ, OP_RECALLI, 3, line, 1, "RecallAbsent race");
+      data_cycle = first_seen(mark, NET_RSP, OP_DATAM, line);
+      if (data_cycle <= last_sent(mark, NET_RSP, variant < 2 ? OP_PUTM : OP_PUTE, 3)
+          || data_cycle <= last_sent(mark, NET_UNB, OP_RECALLABSENT, 3))
+        fail("DataM before both RecallAbsent and the writeback arrived");
+      answer_fixed.delete();
+      drain(300);
+    end
+
+    // a dirty victim requested again in the next cycles, memory serving reads ahead of writes
+    set_way_mask(8'h01);
+    memory_read_min = 1;
+    memory_read_max = 2;
+    memory_write_min = 40;
+    memory_write_max = 50;
+    /*verilator unroll_disable*/
+    for (int gap = 1; gap <= 4; gap++) begin
+      line = fresh_line(gap, empty_set());
+      other = make_line(gap, set_of(line), 24'(next_upper * 24'h5A3 + 24'h1), slice_id, 1'b0);
+      next_upper++;
+      make_valid(5, line);
+      mark = seen.size();
+      @(stepped);
+      core_request(6, other, OP_GETS, 0);
+      cycles(gap);
+      core_request(7, line, OP_GETM, 0);
+      wait_answer(6, other, 400);
+      wait_answer(7, line, 600);
+      expect_seen(mark, NET_RSP, OP_WBDATA, 32, line, 1, "dirty victim requested again");
+      expect_seen(mark, NET_REQ, OP_MEMREAD, 32, line, 1, "dirty victim requested again");
+      drain(400);
+    end
+    set_way_mask(8'hFF);
+    memory_write_min = 2;
+    memory_write_max = 2;
+
+    // read hits in one sub-bank behind a GetM that waits for InvAcks
+    line = fresh_line(4, 12);
+    make_shared(8, 9, 10, line);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 6; index++) begin
+      hits[index] = fresh_line(4, 13 + index);
+      make_shared(11, 12, -1, hits[index]);
+    end
+    drain(200);
+    answer_fixed[8] = 120;
+    answer_fixed[9] = 120;
+    answer_fixed[10] = 120;
+    mark = seen.size();
+    core_request(13, line, OP_GETM, 0);
+    cycles(6);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 6; index++) begin
+      core_request(14 + index, hits[index], OP_GETS, 0);
+      cycles(4);
+    end
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 6; index++) begin
+      wait_answer(14 + index, hits[index], 100);
+      expect_hit_latency(14 + index, hits[index], "read hit behind a GetM on a shared line");
+    end
+    wait_answer(13, line, 400);
+    if (first_seen(mark, NET_RSP, OP_DATAM, line) <= last_sent(mark, NET_UNB, OP_INVACK, 10)) fail("DataM before the last InvAck");
+    answer_fixed.delete();
+    drain(400);
+  endtask
+
+  // CREDITS
+  // The slice and the mesh stop leave the tile reset up to four cycles apart. Each must still see every credit.
+  task automatic test_credits();
+    line_t lines[10];
+    logic [3:0] answer;
+    bring_up();
+    /*verilator unroll_disable*/
+    for (int offset = -4; offset <= 4; offset++) begin
+      core_reset(8 + random_below(4), offset);
+      wait_ready();
+      if (offset % 4 != 0) begin
+        /*verilator unroll_disable*/
+        for (int index = 0; index < 3; index++) expect_answer(index, fresh_line(index, 1), OP_DATAE, "after reset");
+        continue;
+      end
+
+      // only eight MemReads leave while the mesh stop holds its queue
+      hold_output = '{1'b1, 1'b1};
+      stop_received = '{0, 0};
+      /*verilator unroll_disable*/
+      for (int index = 0; index < 10; index++) begin
+        lines[index] = fresh_line(index % 8, 2 + index / 8);
+        core_request(index, lines[index], OP_GETS, 0);
+      end
+      cycles(80);
+      if (stop_received[NET_REQ] != STOP_DEPTH) fail($sformatf("offset %0d: %0d MemReads with eight credits", offset, stop_received[NET_REQ]));
+
+      // and only eight DataE
+      hold_output[NET_REQ] = 1'b0;
+      cycles(120);
+      if (stop_received[NET_RSP] != STOP_DEPTH) fail($sformatf("offset %0d: %0d DataE with eight credits", offset, stop_received[NET_RSP]));
+      hold_output[NET_RSP] = 1'b0;
+      drain(600);
+    end
+  endtask
+
+  // RESETS
+  task automatic check_recovered(string what);
+    line_t line;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 4; index++) begin
+      line = fresh_line(random_below(8), 50 + index);
+      expect_answer(random_below(32), line, OP_DATAE, what);
+    end
+  endtask
+
+  task automatic start_traffic();
+    into_slice_max = '{4, 8, 8};
+    transit_max = 6;
+    memory_read_min = 4;
+    memory_read_max = 20;
+    memory_write_min = 4;
+    memory_write_max = 30;
+    answer_max = 10;
+    unblock_max = 10;
+    request_percent = 50;
+    random_traffic = 1'b1;
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    line_t cached[$];
+    int mark;
+    bring_up();
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++)
+      for (int tag = 0; tag < 4; tag++) pool.push_back(fresh_line(subbank, 2 + tag));
+    register_write(REG_WAY_MASK, 32'h7E, 4'hF, 0, RESP_OKAY);
+    register_write(REG_HASH_SELECT, 32'h0, 4'hF, 0, RESP_OKAY);
+
+    // core reset alone in mid-traffic, with a register read under way
+    start_traffic();
+    cycles(150);
+    foreach (pool[index]) if (state_of(0, pool[index]) != CORE_I || state_of(1, pool[index]) != CORE_I) cached.push_back(pool[index]);
+    fork
+      u_axil.read(REG_EVT_REQUESTS, data, response, completed);
+      begin
+        cycles(1 + random_below(3));
+        assert_core_reset();
+        random_traffic = 1'b0;
+      end
+    join
+    if (completed) fail("a register read completed across the core reset");
+    cycles(8 + random_below(8));
+    release_core_reset(0);
+
+    // a register access in the first cycle after the reset
+    fork
+      register_check(REG_WAY_MASK, 32'h7E, "WAY_MASK kept through the core reset");
+      wait_ready();
+    join
+    register_check(REG_EVT_REQUESTS, 32'h0, "EVT_REQUESTS after the core reset");
+
+    // a request in the first cycle with a credit, to a line that was cached before the reset
+    if (cached.size() == 0) cached.push_back(pool[0]);
+    mark = seen.size();
+    expect_answer(2, cached[0], OP_DATAE, "first request after the core reset");
+    expect_seen(mark, NET_REQ, OP_MEMREAD, 32, cached[0], 1, "line cached before the core reset");
+    drain(400);
+
+    // lite reset alone in mid-traffic, with a register write under way
+    start_traffic();
+    cycles(100);
+    fork
+      u_axil.write(REG_WAY_MASK, 32'h0F, 4'hF, 1, response, completed);
+      begin
+        cycles(1);
+        assert_lite_reset();
+      end
+    join
+    cycles(8 + random_below(8));
+    release_lite_reset();
+    register_check(REG_WAY_MASK, 32'hFF, "WAY_MASK after the lite reset");
+    register_check(REG_HASH_ACTIVE, 32'(hash_active_model), "HASH_ACTIVE kept through the lite reset");
+    cycles(100);
+    drain(2000);
+
+    // minimum lengths from a random start, alone and together
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 6; trial++) begin
+      start_traffic();
+      cycles(random_range(20, 120));
+      @(stepped);
+      if (trial % 3 != 1) begin
+        assert_core_reset();
+        random_traffic = 1'b0;
+      end
+      if (trial % 3 != 0) assert_lite_reset();
+      cycles(8);
+      if (trial % 3 != 1) release_core_reset(0);
+      if (trial % 3 != 0) release_lite_reset();
+      if (trial % 3 == 1) begin
+        cycles(60);
+        drain(2000);
+      end
+      else begin
+        wait_ready();
+      end
+      check_recovered("after minimum resets");
+    end
+
+    // a reset in each cycle of a counter read, the clk to lite_clk transfer
+    /*verilator unroll_disable*/
+    for (int kind = 0; kind < 3; kind++)
+      for (int delay = 0; delay < 6; delay++) begin
+        longint edge_before;
+        edge_before = u_axil.ar_edge;
+        fork
+          u_axil.read(REG_EVT_RESPONSES, data, response, completed);
+          begin
+            while (u_axil.ar_edge == edge_before && u_axil.arvalid) @(stepped);
+            cycles(delay);
+            if (kind != 1) assert_core_reset();
+            if (kind != 0) assert_lite_reset();
+          end
+        join
+        cycles(8);
+        if (kind != 1) release_core_reset(0);
+        if (kind != 0) release_lite_reset();
+        if (kind != 1) wait_ready();
+        else cycles(12);
+        register_check(REG_EVT_RESPONSES, 32'(count_responses), "EVT_RESPONSES after a reset during a read");
+        check_recovered("after a reset during a register read");
+        drain(300);
+      end
+    drain(600);
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cycles=%d", cycle_limit));
+    case (test_name)
+      "directed": test_directed();
+      "random": test_random(seed);
+      "workload": test_workload();
+      "axil": test_axil();
+      "hash": test_hash();
+      "waymask": test_waymask();
+      "deadlock": test_deadlock();
+      "races": test_races();
+      "credits": test_credits();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
