@@ -59,3 +59,10 @@ home_slice-place: home_slice-grid
 
 early-home_slice: home_slice-synth
 	signoff run signoff/home_slice.toml --early build/home_slice/synth.v --out build/signoff/home_slice.early
+
+# LAYOUT PICTURES
+# doc/images/LEVEL_STAGE.png, made from build/LEVEL/STAGE.odb
+doc/images/%.png: FORCE
+	lvl=$$(echo $* | sed 's/_[a-z]*$$//'); stage=$$(echo $* | sed 's/.*_//'); \
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=build/$$lvl/$$stage.odb PICTURE_PNG=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl
