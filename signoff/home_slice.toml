@@ -9,6 +9,11 @@ synth = "build/home_slice/synth.v"
 odb = "build/home_slice/final.odb"
 
 [[macro]]
+name = "home_subbank"
+lef = "build/home_subbank/abstract/home_subbank.lef"
+lib = { slow = "build/home_subbank/abstract/home_subbank_ss.lib", typical = "build/home_subbank/abstract/home_subbank_tt.lib", fast = "build/home_subbank/abstract/home_subbank_ff.lib" }
+
+[[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
@@ -28,3 +33,10 @@ sdc = ["constraints/home_slice_shift.sdc"]
 name = ["clk"]
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
+
+# The resets are asynchronous inputs, bounded by set_max_delay in the SDC.
+[[timing.port]]
+name = ["rst_n", "lite_rst_n"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
