@@ -9,6 +9,7 @@ RTL_FILES := rtl/home_pkg.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/clock_reset
   rtl/ram_64x256.sv rtl/sb_inq.sv rtl/sb_lookup.sv rtl/sb_txn.sv rtl/sb_data.sv rtl/sb_outq.sv \
   rtl/home_subbank.sv rtl/ingress.sv rtl/egress.sv rtl/lite_regs.sv rtl/home_slice.sv
 SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv
+CELL_MODELS := tb/cell_models.sv
 BENCH_FILES := tb/bench_pkg.sv tb/axil_master.sv tb/home_slice_tb.sv
 BENCH_RUNS := workload directed "random +seed=1" "random +seed=2 +sets=2 +tags=12 +mask=0f" \
   "random +seed=3 +hash=1 +mask=03" resets axil hash waymask deadlock races credits
@@ -18,21 +19,22 @@ VERILATOR_FLAGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-
 
 .PHONY: bench bench-build bench-run bench-workload-8 xcheck
 
-# The kit ships only the regular-threshold models; the low-threshold cells behave the same.
+# Icarus takes the kit's own models. The kit ships only the regular-threshold ones, and the
+# low-threshold cells behave the same.
 $(BENCH_DIR)/kit_cells.v: $(KIT_SEQ)
 	@mkdir -p $(BENCH_DIR)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
 
-$(BENCH_DIR)/rtl/bench: $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) $(BENCH_DIR)/kit_cells.v
+$(BENCH_DIR)/rtl/bench: $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/rtl
 	verilator $(VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/rtl/obj -o ../bench -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-	  $(BENCH_DIR)/kit_cells.v $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/rtl/build.log 2>&1 \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/rtl/build.log 2>&1 \
 	  || { tail -20 $(BENCH_DIR)/rtl/build.log; exit 1; }
 
-$(BENCH_DIR)/entries8/bench: $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) $(BENCH_DIR)/kit_cells.v
+$(BENCH_DIR)/entries8/bench: $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/entries8
 	verilator $(VERILATOR_FLAGS) -DHOME_TXN_ENTRIES=8 --Mdir $(BENCH_DIR)/entries8/obj -o ../bench -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-	  $(BENCH_DIR)/kit_cells.v $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/entries8/build.log 2>&1 \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/entries8/build.log 2>&1 \
 	  || { tail -20 $(BENCH_DIR)/entries8/build.log; exit 1; }
 
 bench-build: $(BENCH_DIR)/rtl/bench
@@ -63,4 +65,4 @@ xcheck: $(BENCH_DIR)/kit_cells.v
 	iverilog -g2012 -o $(BENCH_DIR)/xcheck/xcheck.vvp -s xcheck_tb $(BENCH_DIR)/kit_cells.v $(SRAM_MODELS) \
 	  $(XCHECK_DUT) tb/xcheck_tb.sv > $(BENCH_DIR)/xcheck/build.log 2>&1 || { tail -20 $(BENCH_DIR)/xcheck/build.log; exit 1; }
 	vvp -n $(BENCH_DIR)/xcheck/xcheck.vvp > $(BENCH_DIR)/xcheck/run.log 2>&1; tail -3 $(BENCH_DIR)/xcheck/run.log
-	@tail -1 $(BENCH_DIR)/xcheck/run.log | grep -qx "XCHECK PASS"
+	@grep -qx "XCHECK PASS" $(BENCH_DIR)/xcheck/run.log && ! grep -q "XCHECK FAIL" $(BENCH_DIR)/xcheck/run.log

@@ -117,10 +117,9 @@ module home_subbank
   logic update_memdata;
   logic update_sent_data;
   logic update_sent_writeback;
-  logic data_read;
-  logic data_write;
-  logic [SET_W-1:0] data_set;
-  logic [2:0] data_way;
+  logic [1:0] data_enable;
+  logic [1:0] data_write;
+  logic [1:0][7:0] data_address;
   logic rsp_valid;
   sb_hdr_t rsp_header;
   logic rsp_has_data;
@@ -248,10 +247,9 @@ module home_subbank
     .wait_push_mask(wait_push_mask),
     .release_rsp(release_rsp),
     .release_req(release_req),
-    .data_read(data_read),
+    .data_enable(data_enable),
     .data_write(data_write),
-    .data_set(data_set),
-    .data_way(data_way),
+    .data_address(data_address),
     .rsp_valid(rsp_valid),
     .rsp_header(rsp_header),
     .rsp_has_data(rsp_has_data),
@@ -321,10 +319,9 @@ module home_subbank
   sb_data u_data (
     .clk(clk),
     .reset(reset),
-    .data_read(data_read),
+    .data_enable(data_enable),
     .data_write(data_write),
-    .data_set(data_set),
-    .data_way(data_way),
+    .data_address(data_address),
     .write_line(response_line),
     .rsp_valid(rsp_valid),
     .rsp_header(rsp_header),

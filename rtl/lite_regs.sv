@@ -103,10 +103,14 @@ module lite_regs
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
       write_response_valid <= 1'b0;
+      s_axil_bresp <= 2'b00;
     end else begin
       write_address_held <= (write_address_held || (s_axil_awvalid && s_axil_awready)) && !write_apply;
       write_data_held <= (write_data_held || (s_axil_wvalid && s_axil_wready)) && !write_apply;
       write_response_valid <= write_apply || (write_response_valid && !s_axil_bready);
+      if (write_apply) begin
+        s_axil_bresp <= {write_select == SELECT_UNMAPPED, 1'b0};
+      end
     end
   end
 
@@ -117,9 +121,6 @@ module lite_regs
     if (s_axil_wvalid && s_axil_wready) begin
       write_byte <= s_axil_wdata[7:0];
       write_strobe <= s_axil_wstrb[0];
-    end
-    if (write_apply) begin
-      s_axil_bresp <= {write_select == SELECT_UNMAPPED, 1'b0};
     end
   end
 
@@ -154,9 +155,13 @@ module lite_regs
     if (!bus_rst_n) begin
       read_address_held <= 1'b0;
       read_data_valid <= 1'b0;
+      s_axil_rresp <= 2'b00;
     end else begin
       read_address_held <= s_axil_arvalid && s_axil_arready;
       read_data_valid <= read_address_held || (read_data_valid && !s_axil_rready);
+      if (read_address_held) begin
+        s_axil_rresp <= {read_select == SELECT_UNMAPPED, 1'b0};
+      end
     end
   end
 
@@ -179,7 +184,6 @@ module lite_regs
     end
     if (read_address_held) begin
       s_axil_rdata <= read_value;
-      s_axil_rresp <= {read_select == SELECT_UNMAPPED, 1'b0};
     end
   end
 

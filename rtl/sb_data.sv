@@ -5,11 +5,10 @@ module sb_data
   input  logic clk,
   input  logic reset,
 
-  // ACCESS AT LOOKUP
-  input  logic data_read,
-  input  logic data_write,
-  input  logic [SET_W-1:0] data_set,
-  input  logic [2:0] data_way,
+  // ACCESS AT LOOKUP, ONE SET PER WAY GROUP
+  input  logic [1:0] data_enable,
+  input  logic [1:0] data_write,
+  input  logic [1:0][7:0] data_address,
   input  logic [LINE_W-1:0] write_line,
 
   // RESPONSE HEADER IN THE READ CYCLE
@@ -26,32 +25,24 @@ module sb_data
 
   // DATA SRAMS
   logic [1:0][3:0][QUARTER_W-1:0] read_data;
-  logic [7:0] address;
   logic read_group;
 
-  assign address = {data_set, data_way[1:0]};
-
   for (genvar g = 0; g < 2; g++) begin : g_group
-    logic group_enable;
-    logic group_write;
-
-    assign group_enable = (data_read || data_write) && data_way[2] == 1'(g);
-    assign group_write = data_write && data_way[2] == 1'(g);
-
     for (genvar q = 0; q < 4; q++) begin : g_quarter
       ram_256x128 u_data (
         .clk(clk),
-        .enable(group_enable),
-        .write(group_write),
-        .address(address),
+        .enable(data_enable[g]),
+        .write(data_write[g]),
+        .address(data_address[g]),
         .write_data(write_line[QUARTER_W*q +: QUARTER_W]),
         .read_data(read_data[g][q])
       );
     end
   end
 
+  // A read enables one group only.
   always_ff @(posedge clk) begin
-    read_group <= data_way[2];
+    read_group <= data_enable[1];
   end
 
   // LINE REGISTER

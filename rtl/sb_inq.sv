@@ -14,7 +14,10 @@ module sb_inq
   input  sb_rsp_t rsp_in_data,
   output logic rsp_in_credit,
   input  logic unb_in_valid,
+  // The source node of an unblock is not needed here.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  sb_unb_t unb_in_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic unb_in_credit,
 
   // UNBLOCKS TO THE ENTRIES

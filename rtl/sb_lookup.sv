@@ -77,11 +77,10 @@ module sb_lookup
   output logic release_rsp,
   output logic [1:0] release_req,
 
-  // DATA SRAM ACCESS
-  output logic data_read,
-  output logic data_write,
-  output logic [SET_W-1:0] data_set,
-  output logic [2:0] data_way,
+  // DATA SRAM ACCESS, ONE SET PER WAY GROUP
+  output logic [1:0] data_enable,
+  output logic [1:0] data_write,
+  output logic [1:0][7:0] data_address,
 
   // MESSAGES
   output logic rsp_valid,
@@ -155,25 +154,26 @@ module sb_lookup
   end
 
   // Issue-cycle results for the lookup
+  logic [2:0] rotate_way;
   logic [TXN_ENTRIES-1:0] lookup_set_open;
-  logic lookup_rotate_found;
   logic [2:0] lookup_rotate_way;
+  logic [WAYS-1:0] lookup_rotate_vector;        // zero when every allowed way is held
+
+  assign rotate_way = rotate_pointer + rotate_offset;
 
   always_ff @(posedge clk) begin
     lookup_set_open <= set_open;
-    lookup_rotate_found <= |free_allowed;
-    lookup_rotate_way <= rotate_pointer + rotate_offset;
+    lookup_rotate_way <= rotate_way;
+    lookup_rotate_vector <= |free_allowed ? WAYS'(1) << rotate_way : '0;
   end
 
   // TAG SRAMS
-  logic tag_write;
-  logic [2:0] tag_way;
-  tag_entry_t tag_new;
   logic [1:0] tag_enable;
   logic [1:0] tag_write_enable;
   logic [SET_W-1:0] tag_address;
   logic [WAYS-1:0][63:0] tag_row;
   logic [WAYS-1:0][63:0] tag_row_new;
+  logic [WAYS-1:0] way_write;
 
   always_comb begin
     tag_address = issue_set;
@@ -184,17 +184,8 @@ module sb_lookup
     end
   end
 
-  always_comb begin
-    for (int w = 0; w < WAYS; w++) begin
-      tag_row_new[w] = tag_way == 3'(w) ? tag_new : tag_row[w];
-      if (clearing) begin
-        tag_row_new[w] = '0;
-      end
-    end
-  end
-
   for (genvar g = 0; g < 2; g++) begin : g_tag
-    assign tag_write_enable[g] = clearing || (tag_write && tag_way[2] == 1'(g));
+    assign tag_write_enable[g] = clearing || |way_write[4*g +: 4];
     assign tag_enable[g] = tag_write_enable[g] || (!lookup_valid && issue_read);
 
     ram_64x256 u_tag (
@@ -207,141 +198,178 @@ module sb_lookup
     );
   end
 
-  // TAG COMPARE
+  // OPERATION FLAGS
+  logic request_now;
+  logic is_gets;
+  logic is_put;
+  logic is_recall_data;
+  logic is_memdata;
+  logic put_check;
+  logic [CORES-1:0] requester_bit;
+
+  assign request_now = lookup_valid && lookup_request;
+  assign is_gets = lookup_opcode == OP_GETS;
+  assign is_put = lookup_response && (lookup_opcode == OP_PUTM || lookup_opcode == OP_PUTE);
+  assign is_recall_data = lookup_opcode == OP_RECALLDATA;
+  assign is_memdata = lookup_opcode == OP_MEMDATA;
+  assign put_check = lookup_valid && lookup_response && is_put && !lookup_recall_hit;
+  assign requester_bit = CORES'(1) << lookup_node[4:0];
+
+  // PER-WAY DECODE
+  // Every way is compared and decoded as if it were the hit or the victim, and the
+  // results are selected with one-hot vectors. The data SRAM controls and the tag
+  // write then sit a few gates behind the compare.
   tag_entry_t [WAYS-1:0] way_entry;
   logic [WAYS-1:0] way_valid;
   logic [WAYS-1:0] hit_vector;
-  logic hit;
-  logic [2:0] hit_way;
-  tag_entry_t hit_entry;
+  logic [WAYS-1:0] way_shared;
+  logic [WAYS-1:0] way_owned;
+  logic [WAYS-1:0] way_requester;               // requester is in the sharer vector
+  logic [WAYS-1:0] way_others;                  // another core is in the sharer vector
+  logic [WAYS-1:0] way_new_shared;
+  logic [WAYS-1:0] way_data_now;
+  logic [WAYS-1:0] way_inv;
+  logic [WAYS-1:0] way_written_back;
+  logic [WAYS-1:0] way_owner_put;
+  logic [WAYS-1:0][NODE_W-1:0] way_owner;
 
   always_comb begin
-    hit_way = '0;
-    hit_entry = '0;
     for (int w = 0; w < WAYS; w++) begin
       way_entry[w] = tag_row[w];
       way_valid[w] = way_entry[w].state != DIR_I;
       hit_vector[w] = way_valid[w] && way_entry[w].tag == lookup_tag;
-      if (hit_vector[w]) begin
-        hit_way = hit_way | 3'(w);
-        hit_entry = hit_entry | way_entry[w];
+      way_shared[w] = way_entry[w].state == DIR_S;
+      way_owned[w] = way_entry[w].state == DIR_O;
+      way_requester[w] = |(way_entry[w].sharers & requester_bit);
+      way_others[w] = |(way_entry[w].sharers & ~requester_bit);
+      way_new_shared[w] = is_gets && (way_shared[w] || (way_owned[w] && !way_requester[w]));
+      way_data_now[w] = way_entry[w].state == DIR_V || (way_shared[w] && (is_gets || !way_others[w]));
+      way_inv[w] = way_shared[w] && !is_gets && way_others[w];
+      way_written_back[w] = way_entry[w].dirty && (way_entry[w].state == DIR_V || way_shared[w]);
+      way_owner_put[w] = put_check && hit_vector[w] && way_owned[w] && way_requester[w];
+    end
+  end
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_owner
+    logic [CORES-1:0] sharers;
+    logic [NODE_W-1:0] owner;
+
+    assign sharers = way_entry[w].sharers;
+    assign way_owner[w] = owner;
+
+    always_comb begin
+      owner = '0;
+      for (int c = 0; c < CORES; c++) begin
+        if (sharers[c]) begin
+          owner = owner | NODE_W'(c);
+        end
       end
     end
-    hit = |hit_vector;
   end
 
   // VICTIM CHOICE
   logic [WAYS-1:0] invalid_allowed;
-  logic [2:0] invalid_way;
+  logic [WAYS-1:0] invalid_first;
+  logic invalid_any;
   logic victim_found;
-  logic [2:0] victim_way;
-  tag_entry_t victim_entry;
+  logic [WAYS-1:0] victim_vector;               // zero when no way can be taken
 
   assign invalid_allowed = way_allowed & ~way_valid;
-  assign victim_found = |invalid_allowed || lookup_rotate_found;
+  assign invalid_first = invalid_allowed & ~(invalid_allowed - 1'b1);
+  assign invalid_any = |invalid_allowed;
+  assign victim_found = invalid_any || |lookup_rotate_vector;
+  assign victim_vector = invalid_any ? invalid_first : lookup_rotate_vector;
 
-  always_comb begin
-    invalid_way = '0;
-    for (int w = WAYS - 1; w >= 0; w--) begin
-      if (invalid_allowed[w]) begin
-        invalid_way = 3'(w);
-      end
-    end
-  end
-
-  assign victim_way = |invalid_allowed ? invalid_way : lookup_rotate_way;
-  assign victim_entry = way_entry[victim_way];
-
-  // REQUEST DECISION
-  logic is_gets;
-  logic [CORES-1:0] requester_bit;
-  logic [CORES-1:0] hit_sharers;
-  logic [CORES-1:0] victim_sharers;
-  logic [CORES-1:0] other_sharers;
-  logic owner_is_requester;
-  logic [NODE_W-1:0] hit_owner;
-  logic [NODE_W-1:0] victim_owner;
-  logic new_shared;
+  // SELECTED WAY
+  logic hit;
+  logic [WAYS-1:0] way_select;
+  logic [2:0] select_way;
   logic data_now;
+  logic new_shared;
   logic hit_inv;
   logic hit_recall;
+  logic owner_is_requester;
+  logic [CORES-1:0] hit_sharers;
+  logic [NODE_W-1:0] hit_owner;
   logic victim_written_back;
   logic victim_shared;
   logic victim_owned;
-  logic request_served;
-  logic request_waits;
+  logic [CORES-1:0] victim_sharers;
+  logic [NODE_W-1:0] victim_owner;
+  logic [TAG_W-1:0] victim_tag;
 
-  assign is_gets = lookup_opcode == OP_GETS;
-  assign requester_bit = CORES'(1) << lookup_node[4:0];
-  assign hit_sharers = hit_entry.sharers;
-  assign victim_sharers = victim_entry.sharers;
-  assign other_sharers = hit_sharers & ~requester_bit;
-  assign owner_is_requester = |(hit_sharers & requester_bit);
+  assign hit = |hit_vector;
+  assign way_select = hit ? hit_vector : victim_vector;
+  assign data_now = |(hit_vector & way_data_now);
+  assign new_shared = |(hit_vector & way_new_shared);
+  assign hit_inv = |(hit_vector & way_inv);
+  assign hit_recall = |(hit_vector & way_owned);
+  assign owner_is_requester = |(hit_vector & way_requester);
+  assign victim_written_back = |(victim_vector & way_written_back);
+  assign victim_shared = |(victim_vector & way_shared);
+  assign victim_owned = |(victim_vector & way_owned);
 
   always_comb begin
+    select_way = '0;
+    hit_sharers = '0;
     hit_owner = '0;
+    victim_sharers = '0;
     victim_owner = '0;
-    for (int c = 0; c < CORES; c++) begin
-      if (hit_sharers[c]) begin
-        hit_owner = hit_owner | NODE_W'(c);
+    victim_tag = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (way_select[w]) begin
+        select_way = select_way | 3'(w);
       end
-      if (victim_sharers[c]) begin
-        victim_owner = victim_owner | NODE_W'(c);
+      if (hit_vector[w]) begin
+        hit_sharers = hit_sharers | way_entry[w].sharers;
+        hit_owner = hit_owner | way_owner[w];
+      end
+      if (victim_vector[w]) begin
+        victim_sharers = victim_sharers | way_entry[w].sharers;
+        victim_owner = victim_owner | way_owner[w];
+        victim_tag = victim_tag | way_entry[w].tag;
       end
     end
   end
 
-  assign new_shared = is_gets
-                      && (hit_entry.state == DIR_S || (hit_entry.state == DIR_O && !owner_is_requester));
-  assign data_now = hit_entry.state == DIR_V
-                    || (hit_entry.state == DIR_S && (is_gets || other_sharers == '0));
-  assign hit_inv = hit_entry.state == DIR_S && !is_gets && other_sharers != '0;
-  assign hit_recall = hit_entry.state == DIR_O;
-  assign victim_written_back = victim_entry.dirty && (victim_entry.state == DIR_V || victim_entry.state == DIR_S);
-  assign victim_shared = victim_entry.state == DIR_S;
-  assign victim_owned = victim_entry.state == DIR_O;
+  // REQUEST DECISION
+  logic [CORES-1:0] other_sharers;
+  logic request_served;
+  logic request_waits;
+
+  assign other_sharers = hit_sharers & ~requester_bit;
   assign request_served = lookup_request && (hit || victim_found);
   assign request_waits = lookup_request && !hit && !victim_found;
 
-  // RESPONSE DECISION
-  logic is_put;
-  logic owner_put;
+  // NEW TAG ROW
+  // A way is written when the request selects it or when its owner puts it back.
+  tag_entry_t [WAYS-1:0] way_new;
 
-  assign is_put = lookup_opcode == OP_PUTM || lookup_opcode == OP_PUTE;
-  assign owner_put = lookup_response
-                     && is_put
-                     && !lookup_recall_hit
-                     && hit
-                     && hit_entry.state == DIR_O
-                     && hit_sharers[lookup_node[4:0]];
-
-  // NEW TAG ENTRY
   always_comb begin
-    tag_write = lookup_valid && (request_served || owner_put);
-    tag_way = hit ? hit_way : victim_way;
-    tag_new.tag = lookup_tag;
-    tag_new.state = DIR_O;
-    tag_new.dirty = 1'b1;
-    tag_new.sharers = requester_bit;
-    if (owner_put) begin
-      tag_new.state = DIR_V;
-      tag_new.sharers = '0;
-    end else if (new_shared && hit) begin
-      tag_new.state = DIR_S;
-      tag_new.dirty = hit_entry.dirty;
-      tag_new.sharers = hit_sharers | requester_bit;
+    for (int w = 0; w < WAYS; w++) begin
+      way_write[w] = (request_now && way_select[w]) || way_owner_put[w];
+      way_new[w] = {lookup_tag, DIR_O, 1'b1, requester_bit};
+      if (way_owner_put[w]) begin
+        way_new[w] = {lookup_tag, DIR_V, 1'b1, CORES'(0)};
+      end else if (hit_vector[w] && way_new_shared[w]) begin
+        way_new[w] = {lookup_tag, DIR_S, way_entry[w].dirty, way_entry[w].sharers | requester_bit};
+      end
+      tag_row_new[w] = way_write[w] ? way_new[w] : tag_row[w];
+      if (clearing) begin
+        tag_row_new[w] = '0;
+      end
     end
   end
 
   // ENTRY ALLOCATION
   always_comb begin
     alloc_valid = lookup_valid && request_served;
-    alloc_way = tag_way;
-    alloc_data_op = is_gets ? (new_shared && hit ? OP_DATAS : OP_DATAE) : OP_DATAM;
+    alloc_way = select_way;
+    alloc_data_op = is_gets ? (new_shared ? OP_DATAS : OP_DATAE) : OP_DATAM;
     alloc_need_data = !hit || !data_now;
     alloc_wait_memdata = !hit;
     alloc_victim = !hit && (victim_written_back || victim_shared || victim_owned);
-    alloc_victim_tag = victim_entry.tag;
+    alloc_victim_tag = victim_tag;
     alloc_wait_memwrack = !hit && (victim_written_back || victim_owned);
     alloc_need_writeback = !hit && victim_owned;
     alloc_recall = hit ? hit_recall : victim_owned;
@@ -350,12 +378,6 @@ module sb_lookup
   end
 
   // ENTRY UPDATE
-  logic is_recall_data;
-  logic is_memdata;
-
-  assign is_recall_data = lookup_opcode == OP_RECALLDATA;
-  assign is_memdata = lookup_opcode == OP_MEMDATA;
-
   always_comb begin
     update_valid = lookup_valid && (lookup_send || (lookup_response && (lookup_recall_hit || is_recall_data || is_memdata)));
     update_recall_data = lookup_response && is_recall_data;
@@ -366,22 +388,46 @@ module sb_lookup
   end
 
   // DATA SRAM ACCESS
-  logic put_with_data;
+  // Requests and owner puts use the selected way. Send operations and the other
+  // responses use their entry's way, which needs no tag data. A send operation
+  // carries the opcode of the waiting request, so the put check is qualified.
+  logic entry_way_used;
+  logic entry_read;
+  logic entry_write;
+  logic [SET_W-1:0] data_set;
+  logic [WAYS-1:0] way_read;
+  logic [WAYS-1:0] way_put_data;
 
-  assign put_with_data = lookup_opcode == OP_PUTM && (lookup_recall_hit || owner_put);
+  assign entry_way_used = !lookup_request && !(lookup_response && is_put && !lookup_recall_hit);
+  assign entry_read = lookup_valid && lookup_send;
+  assign entry_write = lookup_valid
+                       && lookup_response
+                       && (is_recall_data || is_memdata || (lookup_opcode == OP_PUTM && lookup_recall_hit));
+  assign data_set = (lookup_send || (lookup_response && !is_put)) ? read_set : lookup_set;
 
   always_comb begin
-    data_read = lookup_valid
-                && (lookup_send || (request_served && (hit ? data_now : victim_written_back)));
-    data_write = lookup_valid && lookup_response && (put_with_data || is_recall_data || is_memdata);
-    data_set = lookup_set;
-    data_way = read_way;
-    if (lookup_request || (is_put && !lookup_recall_hit)) begin
-      data_way = tag_way;
+    for (int w = 0; w < WAYS; w++) begin
+      way_read[w] = request_now
+                    && ((hit_vector[w] && way_data_now[w]) || (!hit && victim_vector[w] && way_written_back[w]));
+      way_put_data[w] = lookup_opcode == OP_PUTM && way_owner_put[w];
     end
-    if (lookup_send || (lookup_response && !is_put)) begin
-      data_set = read_set;
-    end
+  end
+
+  // A group is enabled for a request only by a hit or a victim in its own ways,
+  // so its row bits are encoded from those four ways alone.
+  for (genvar g = 0; g < 2; g++) begin : g_access
+    logic [3:0] group_hit;
+    logic [3:1] group_way;
+    logic [1:0] group_row;
+    logic entry_group;
+
+    assign group_hit = hit_vector[4*g +: 4];
+    assign group_way = |group_hit ? group_hit[3:1] : victim_vector[4*g+1 +: 3];
+    assign group_row = {group_way[3] || group_way[2], group_way[3] || group_way[1]};
+    assign entry_group = read_way[2] == 1'(g);
+    assign data_enable[g] = |way_read[4*g +: 4] || |way_put_data[4*g +: 4] || ((entry_read || entry_write) && entry_group);
+    assign data_write[g] = |way_put_data[4*g +: 4] || (entry_write && entry_group);
+    assign data_address[g] = {data_set, entry_way_used ? read_way[1:0] : group_row};
   end
 
   // MESSAGES
@@ -448,9 +494,9 @@ module sb_lookup
       rsp_data_next = 1'b1;
       rsp_header_next.opcode = OP_WBDATA;
       rsp_header_next.node = MEMORY_NODE;
-      rsp_header_next.tag = victim_entry.tag;
+      rsp_header_next.tag = victim_tag;
       req_a_next = victim_shared || victim_owned;
-      req_a_next_flit.hdr.tag = victim_entry.tag;
+      req_a_next_flit.hdr.tag = victim_tag;
       req_a_next_flit.sharers = victim_sharers;
       count_next = victim_shared;
       count_sharers_next = victim_sharers;
@@ -527,7 +573,7 @@ module sb_lookup
       count_valid <= count_next;
       evt_hit <= lookup_valid && lookup_request && hit;
       evt_miss <= lookup_valid && lookup_request && !hit;
-      if (alloc_valid && !hit && !(|invalid_allowed)) begin
+      if (alloc_valid && !hit && !invalid_any) begin
         rotate_pointer <= rotate_next;
       end
     end

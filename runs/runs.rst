@@ -22,3 +22,21 @@ Runs
      - not routed
      - not routed
      - 19,488 (54%)
+   * - Sub-bank placement, lookup restructured
+     - ``home_subbank``
+     - global placement, legalized
+     - +16.4
+     - 0
+     - -7.5
+     - not routed
+     - not routed
+     - 19,436 (54%)
+   * - Home slice placement, first run
+     - ``home_slice``
+     - global placement, legalized
+     - -2,707.8
+     - -1,306,939
+     - -7.5
+     - not routed
+     - not routed
+     - 12,451 top cells (11.6% outside the partitions)

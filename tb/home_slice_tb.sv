@@ -1,5 +1,6 @@
 // Self-checking top-level testbench of the home slice: mesh, cores, memory and configuration bus.
 
+// Loops carry /*verilator unroll_disable*/ so that Verilator does not unroll them into one huge function.
 module home_slice_tb;
 
   import home_pkg::*;
@@ -316,22 +317,27 @@ module home_slice_tb;
   end
 
   // HELPERS
+  // A read of a missing key creates that entry of an associative array under Verilator, even in the arm
+  // of a ?: or && that is not taken. Every such read here therefore sits behind an if statement.
   function automatic logic [43:0] key(int core, line_t line);
     return {core[5:0], line};
   endfunction
 
   function automatic data_t memory_value(line_t line);
-    return memory.exists(line) ? memory[line] : initial_data(line);
+    if (memory.exists(line)) return memory[line];
+    return initial_data(line);
   endfunction
 
   function automatic data_t expected_data(line_t line);
-    return latest.exists(line) ? latest[line] : memory_value(line);
+    if (latest.exists(line)) return latest[line];
+    return memory_value(line);
   endfunction
 
   function automatic logic [1:0] state_of(int core, line_t line);
     logic [43:0] index;
     index = key(core, line);
-    return core_state.exists(index) ? core_state[index] : CORE_I;
+    if (core_state.exists(index)) return core_state[index];
+    return CORE_I;
   endfunction
 
   function automatic int outstanding();
@@ -343,7 +349,8 @@ module home_slice_tb;
   endfunction
 
   function automatic int answer_delay(int core);
-    return answer_fixed.exists(core) ? answer_fixed[core] : random_range(answer_min, answer_max);
+    if (answer_fixed.exists(core)) return answer_fixed[core];
+    return random_range(answer_min, answer_max);
   endfunction
 
   function automatic void check_coherence(line_t line);
@@ -393,7 +400,9 @@ module home_slice_tb;
     int path;
     path = net * 256 + source;
     entry.ready = cycle + delay;
-    if (path_ready.exists(path) && path_ready[path] > entry.ready) entry.ready = path_ready[path];
+    if (path_ready.exists(path)) begin
+      if (path_ready[path] > entry.ready) entry.ready = path_ready[path];
+    end
     path_ready[path] = entry.ready;
     entry.order = transit_order;
     transit_order++;
@@ -665,7 +674,9 @@ module home_slice_tb;
         if (request_opcode(flit[REQ_W-1:0]) inside {OP_GETS, OP_GETM}) begin
           count_requests++;
           index = key(request_node(flit[REQ_W-1:0]), request_line(flit[REQ_W-1:0]));
-          if (pending_op.exists(index) && pending_issue[index] < 0) pending_issue[index] = cycle;
+          if (pending_op.exists(index)) begin
+            if (pending_issue[index] < 0) pending_issue[index] = cycle;
+          end
         end
       end
       NET_RSP: begin
@@ -796,9 +807,10 @@ module home_slice_tb;
     transit_t entry;
     pulse[0] = 1'b0;
     pulse[1] = 1'b0;
-    if (stop_in_reset && rst_n && cycle >= stop_release_cycle) stop_in_reset = 1'b0;
-    if (!stop_in_reset && stop_grants_left[0] == 0 && stop_grants_left[1] == 0 && out_granted[0] == 0 && out_granted[1] == 0
-        && cycle == stop_release_cycle) begin
+    // A mesh stop released ahead of the slice is seen here in the first step with rst_n high, and its
+    // grants still start from its own release cycle.
+    if (stop_in_reset && rst_n && cycle >= stop_release_cycle) begin
+      stop_in_reset = 1'b0;
       stop_grants_left[0] = STOP_DEPTH;
       stop_grants_left[1] = STOP_DEPTH;
     end
@@ -822,7 +834,9 @@ module home_slice_tb;
           path = node == 32 ? 32 + int'((net == NET_REQ ? request_line(entry.flit[REQ_W-1:0]) : response_line(entry.flit)) % 4) : node;
           path = 1000 + net * 256 + path;
           entry.ready = cycle + random_below(transit_max + 1);
-          if (path_ready.exists(path) && path_ready[path] > entry.ready) entry.ready = path_ready[path];
+          if (path_ready.exists(path)) begin
+            if (path_ready[path] > entry.ready) entry.ready = path_ready[path];
+          end
           path_ready[path] = entry.ready;
           entry.path = node;
           to_agents.push_back(entry);
@@ -905,7 +919,11 @@ module home_slice_tb;
     return !s_axil_awready && !s_axil_wready && !s_axil_arready && !s_axil_bvalid && !s_axil_rvalid;
   endfunction
 
+  // The reset pins change only after this step, so the pins seen now are those of the edge that has just
+  // passed, and that edge was a lite_clk edge when lite_phase was high one step earlier.
   function automatic void observe_resets();
+    bit lite_edge_passed;
+    lite_edge_passed = last_phase && rst_n && lite_rst_n;
     if (!rst_n) begin
       reset_age++;
       if (reset_age >= 3 && lite_phase) fail("lite_phase toggles during the core reset");
@@ -926,9 +944,10 @@ module home_slice_tb;
       lite_edges_after_reset = 0;
       if (!axil_outputs_quiet()) fail("AXI4-Lite ready or valid high during a reset");
     end
-    else if (lite_edges_after_reset < 2) begin
-      if (!axil_outputs_quiet()) fail($sformatf("AXI4-Lite ready or valid high before lite_clk edge %0d after reset", lite_edges_after_reset + 1));
-      if (lite_phase) lite_edges_after_reset++;
+    else if (lite_edges_after_reset < 3) begin
+      if (lite_edge_passed) lite_edges_after_reset++;
+      if (lite_edges_after_reset < 3 && !axil_outputs_quiet())
+        fail($sformatf("AXI4-Lite ready or valid high before lite_clk edge 3 after reset, %0d edges so far", lite_edges_after_reset));
     end
   endfunction
 
@@ -1146,7 +1165,8 @@ module home_slice_tb;
 
   function automatic void expect_hit_latency(int core, line_t line, string what);
     longint latency;
-    latency = latency_of.exists(key(core, line)) ? latency_of[key(core, line)] : -1;
+    latency = -1;
+    if (latency_of.exists(key(core, line))) latency = latency_of[key(core, line)];
     if (latency < 0 || latency > 10) fail($sformatf("%s: hit latency %0d cycles", what, latency));
   endfunction
 
@@ -1236,9 +1256,10 @@ module home_slice_tb;
     expect_no_requests(mark, line, "GetS on V");
     expect_hit_latency(2, line, "GetS on V");
 
-    // GetS on S
+    // GetS on S, once the last sharer's Unblock has closed its transaction
     line = fresh_line(1, 2);
     make_shared(3, 4, -1, line);
+    cycles(20);
     mark = seen.size();
     expect_answer(5, line, OP_DATAS, "GetS on S");
     expect_no_requests(mark, line, "GetS on S");
@@ -1573,7 +1594,8 @@ module home_slice_tb;
     line = lines[3][0];
     core_request(5, line, OP_GETS, 0);
     wait_answer(5, line, 100);
-    latency = latency_of.exists(key(5, line)) ? latency_of[key(5, line)] : -1;
+    latency = -1;
+    if (latency_of.exists(key(5, line))) latency = latency_of[key(5, line)];
     if (latency < 0 || latency > 10) fail($sformatf("hit latency %0d cycles", latency));
     drain(200);
 
@@ -1819,15 +1841,15 @@ module home_slice_tb;
   endtask
 
   // WAY MASK
+  // Victims are counted by line, because a victim in O shows as a RecallI and then a WbData.
   function automatic int victims_since(int mark);
-    int total;
-    total = 0;
+    bit victim_line[line_t];
     /*verilator unroll_disable*/
     for (int index = mark; index < seen.size(); index++)
       if (seen[index].net == NET_REQ && seen[index].opcode inside {OP_RECALLI, OP_INV} || seen[index].net == NET_RSP
           && seen[index].opcode == OP_WBDATA)
-        total++;
-    return total;
+        victim_line[seen[index].line] = 1'b1;
+    return victim_line.num();
   endfunction
 
   task automatic test_waymask();
