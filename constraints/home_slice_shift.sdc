@@ -48,8 +48,8 @@ set_input_delay {*}$core -max 5000 [get_ports {req_out_credit rsp_out_credit}]
 set_input_delay {*}$core -min 0 [get_ports {req_out_credit rsp_out_credit}]
 
 # North edge
-set_input_delay {*}$lite -max 5000 [get_ports {s_axil_aw* s_axil_w* s_axil_bready s_axil_ar* s_axil_rready}]
-set_input_delay {*}$lite -min 0 [get_ports {s_axil_aw* s_axil_w* s_axil_bready s_axil_ar* s_axil_rready}]
+set_input_delay {*}$lite -max 5000 [get_ports {s_axil_awaddr* s_axil_awprot* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arprot* s_axil_arvalid s_axil_rready}]
+set_input_delay {*}$lite -min 0 [get_ports {s_axil_awaddr* s_axil_awprot* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arprot* s_axil_arvalid s_axil_rready}]
 set_output_delay {*}$lite -max 5000 [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
 set_output_delay {*}$lite -min 0 [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
 set_output_delay {*}$core -max 5000 [get_ports lite_phase]

@@ -18,7 +18,7 @@ its findings are added to this table.
 Every serious finding must be covered by a test or run.
 The last column names it as a bench run (``+test=NAME``), a Murphi model, a make
 target or a run record.
-Entries marked planned do not exist yet.
+Entries marked planned have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ Entries marked planned do not exist yet.
        fill or the last acknowledgment writes only the SRAM and the entry, which then
        asks for a send operation. A request blocked by its line waits in the wait
        buffer or gets Retry. Acknowledgments without data use the unblock network.
-     - planned: ``model/messages.m``, ``+test=deadlock``
+     - ``model/messages.m``, ``+test=deadlock``
    * - R2
      - A miss evicts a dirty line V and overwrites its tag. A GetS for V then finds no
        open transaction, misses and reads V from memory before the writeback has
@@ -49,7 +49,7 @@ Entries marked planned do not exist yet.
        request with the line and the victim of every open entry. The victim stays
        blocked until its MemWrAck, every InvAck and, for an owned victim, the recall
        have arrived.
-     - planned: ``model/messages.m``, ``model/pipeline.m``, ``+test=races``
+     - ``model/messages.m``, ``model/pipeline.m``, ``+test=races``
    * - R3
      - ``lite_clk`` stops during the core reset and the lite-domain flops had
        synchronous resets, so a half-finished AXI4-Lite write survived a core reset
@@ -59,7 +59,7 @@ Entries marked planned do not exist yet.
        releases on the second ``lite_clk`` edge after the clock restarts. The ready
        and valid outputs are gated by a flop that either reset clears at once. Each
        reset lasts at least 8 ``clk`` cycles.
-     - planned: ``+test=resets``, ``+test=axil``
+     - ``+test=resets``, ``+test=axil``
    * - R4
      - Nothing cleared the tag SRAMs, so the first lookups after power-up or a core
        reset read random or stale rows and could send invalidations and recalls to
@@ -67,27 +67,27 @@ Entries marked planned do not exist yet.
      - serious
      - After each core reset every sub-bank writes zero (state I) into all 64 rows of
        both tag SRAMs before it returns its first credit.
-     - planned: ``+test=resets``
+     - ``+test=resets``
    * - R5
      - The core reset that applies the hash select also reset the register, so a
        written value never took effect.
      - serious
      - ``WAY_MASK`` and ``HASH_SELECT`` are reset by ``lite_rst_n`` alone.
        ``HASH_SELECT`` is copied to ``HASH_ACTIVE`` once after each core reset (S5).
-     - planned: ``+test=hash``
+     - ``+test=hash``
    * - R6
      - A way mask of zero leaves a miss with no way to allocate. It blocks its
        sub-bank and then the top's request queue.
      - serious
      - ``WAY_MASK`` resets to 0xFF, and zero allows every way.
-     - planned: ``+test=waymask``
+     - ``+test=waymask``
    * - R7
      - The kit's 256x128 model ORs each write into the old row, so the first refill of
        a row reads back the old and new lines ORed together.
      - serious
      - Both SRAM types use our own models behind ``ram_256x128`` and ``ram_64x256``,
        with the pins of the kit's LEF.
-     - planned: ``+test=directed``
+     - ``+test=directed``
    * - R8
      - With data SRAMs on both the north and south edges of the partition, the band
        between them is 15 um (about 674 tracks on M2 and M4) for about 660 signals
@@ -96,7 +96,7 @@ Entries marked planned do not exist yet.
      - All eight data SRAMs stand in one row along the north edge as four facing
        pairs that share pin channels (about 174 um). Tags and logic use the 99 um
        band below.
-     - planned: ``make check-floorplan``, partition global-route congestion report
+     - ``make check-floorplan``; planned: partition global-route congestion report
    * - R9
      - At the planned unblock delay of 60 cycles, eight entries carried only 0.73,
        0.82 and 0.91 requests a cycle with request queues of 2, 4 and 8, against the
@@ -105,14 +105,14 @@ Entries marked planned do not exist yet.
      - Sub-bank request queues are 4 deep, and the bench's mesh model returns every
        Unblock within 40 cycles of issue, at which eight entries carry 0.99 a cycle.
        ``TXN_ENTRIES`` stays at 16.
-     - planned: ``+test=workload``, ``make bench8``
+     - ``+test=workload``, ``make bench-workload-8`` (51.2 GB/s, 800 requests per us, 9 cycles at eight entries)
    * - R10
      - The cell estimates left out about 8,000 repeaters on the top's buses and
        several thousand hold buffers on SRAM inputs.
      - minor
      - Cell counts are compared as placed at every level, and ``TXN_ENTRIES`` is
        chosen with those counts.
-     - planned: run record of the cell counts at first synthesis and placement
+     - runs "Sub-bank placement, first run" and "Sub-bank placement, lookup restructured"; the top at placement is planned
    * - R11
      - About 2,000 tracks of bus demand cross the third column, which leaves the top
        close to a 60% share of its free tracks there.
@@ -126,13 +126,13 @@ Entries marked planned do not exist yet.
      - minor
      - Every sender starts at zero credits, and every receiver returns one credit per
        queue entry after its own reset (S6).
-     - planned: ``+test=credits``, ``+test=resets``
+     - ``+test=credits``, ``+test=resets``
    * - R13
      - Event counters on ``lite_clk`` miss the events of ``clk`` cycles without a
        ``lite_clk`` edge, about half of them at one request a cycle.
      - minor
      - The counters count on ``clk`` and are read through a ``lite_clk`` register.
-     - planned: ``+test=workload``, ``+test=axil``
+     - ``+test=workload``, ``+test=axil``
    * - R14
      - Core A sends PutM for line X while B's GetM, already looked up, makes B the
        owner and recalls X from A. Applying the writeback then clears B's ownership,
@@ -142,7 +142,7 @@ Entries marked planned do not exist yet.
      - PutM and PutE are always accepted. An eviction from the core that an open
        recall waits for counts toward that recall, and PutM's data is written. The
        core answers the recall with RecallAbsent (S1).
-     - planned: ``model/messages.m``, ``+test=races``
+     - ``model/messages.m``, ``+test=races``
    * - R15
      - A GetM to a line with other sharers read its data at issue and held it at the
        head of the output queue for a mesh round trip, so read hits behind it filled
@@ -150,7 +150,7 @@ Entries marked planned do not exist yet.
      - minor
      - The data is read only by the send operation that the last InvAck starts, and
        that operation reserves its own output slot (S3).
-     - planned: ``+test=directed``
+     - ``+test=directed``
    * - S1
      - A recall answered without data on one network can overtake the owner's
        writeback on the other. The entry then sends stale data, or closes and is
@@ -161,7 +161,7 @@ Entries marked planned do not exist yet.
        that no longer holds the line answers RecallAbsent instead of RecallData. The
        recall completes only when both RecallAbsent and the PutM or PutE have
        arrived, in either order, so the entry cannot be freed earlier.
-     - planned: ``model/messages.m``, ``+test=races``
+     - ``model/messages.m``, ``+test=races``
    * - S2
      - A request that waits at the input for request-network output space stops its
        home's request credits. Two homes whose outgoing requests sit behind each
@@ -170,7 +170,7 @@ Entries marked planned do not exist yet.
      - A request that has found neither output space nor a free entry for 16 cycles
        is answered with Retry, which needs one response slot. The input then depends
        only on the response network, which cores and memory always drain.
-     - planned: ``model/messages.m``, ``+test=deadlock``
+     - ``model/messages.m``, ``+test=deadlock``
    * - S3
      - Entries waiting for acknowledgments kept their response slot reservations. A
        few of them stop issue for a mesh round trip, and the requests that back up
@@ -179,7 +179,7 @@ Entries marked planned do not exist yet.
      - Nothing is reserved while an entry waits. A request reserves at issue and its
        lookup releases what it does not use, and a send operation reserves exactly
        what it sends when it issues.
-     - planned: ``model/pipeline.m``, ``+test=deadlock``
+     - ``model/pipeline.m``, ``+test=deadlock``
    * - S4
      - The sub-bank and set index overlapped the low line-address bits that the mesh
        uses to choose the slice. Every line of one slice has the same low bits, so a
@@ -188,7 +188,7 @@ Entries marked planned do not exist yet.
      - The slice is chosen by ``L[4:0]``, the sub-bank index is ``L[7:5]`` (XOR the
        fold when hashed) and the set is ``L[13:8]``. The 29-bit tag keeps
        ``L[37:14]`` and the slice bits.
-     - planned: ``+test=hash``, ``+test=random``
+     - ``+test=hash``, ``+test=random``
    * - S5
      - When both resets end together, the hash select was copied in the first cycle
        after the core reset, before its own configuration reset had released on the
@@ -198,7 +198,7 @@ Entries marked planned do not exist yet.
      - ``HASH_ACTIVE`` is copied in the first ``clk`` cycle after the configuration
        reset has released and a ``lite_clk`` edge has passed since the core reset
        ended. No credit is returned before the copy.
-     - planned: ``+test=resets``, ``+test=hash``
+     - ``+test=resets``, ``+test=hash``
    * - S6
      - The slice and the mesh stop release the tile reset through their own
        synchronizers. Initial credits that one side returns while the other is still
@@ -207,4 +207,4 @@ Entries marked planned do not exist yet.
      - The release skew is at most 4 ``clk`` cycles in either order, and every
        receiver waits more than that after its own reset before its first credit.
        The slice waits at least 70 cycles.
-     - planned: ``+test=credits``, ``+test=resets``
+     - ``+test=credits``, ``+test=resets``

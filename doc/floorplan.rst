@@ -108,70 +108,141 @@ Power grid
 
 The partition's share of the static drop is 1%. It has not been analysed yet.
 
-Home slice outline
-------------------
+Top level
+---------
 
-The top places the partitions in four columns and two rows with 12 um
-channels. The strips and bands hold the top's logic and the repeaters.
+The eight partitions stand in four columns and two rows, all in R0, so every
+copy has its inputs on its west edge, facing the ingress strip, and its
+outputs on its east edge, facing the egress strip. ``u_subbank_0`` to
+``u_subbank_3`` form the south row and ``u_subbank_4`` to ``u_subbank_7`` the
+north row, and index i stands in column i mod 4 from the west. The floorplan
+script finds the partitions by name and places them from these rules.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Direction
-     - Parts
-     - Length (um)
-   * - west to east
-     - west strip 30, four partitions of 194.4, three channels of 12, east strip 45
-     - 888.6
-   * - south to north
-     - south band 28, two partitions of 194.4, one channel of 12, north band 34
-     - 462.8
-
-The outline is about 889 by 463 um, 1.92 to 1.
-
-Track demand across the columns
--------------------------------
-
-Over the partitions the top routes east to west on M6 only (0.064 um pitch).
-A column boundary offers 3,037 M6 tracks over each partition row, 531 over
-the north band, 437 over the south band and 187 over the channel between the
-rows, 7,230 in all. We count the signals that cross each boundary:
-
-- the inbound buses of each row (request 46, response 563, unblock 16 bits),
-  625 per row, until the last column;
-- each partition's egress buses (request 83, response 563, two events) and its
-  returned credits, about 650, from its own column to the east strip.
+Every strip, band and channel is a whole number of 2.16 um steps (8 rows and
+40 sites), so the partitions' own rows and tracks continue at the top.
 
 .. list-table::
    :header-rows: 1
 
-   * - Boundary
+   * - Item
+     - Size (um)
+     - Holds
+   * - partition
+     - 194.40 x 194.40
+     - abstract of ``home_subbank``
+   * - channel
+     - 10.80
+     - repeaters and the inbound buses of each row
+   * - west strip
+     - 30.24
+     - ingress queues and the two broadcast register sets
+   * - east strip
+     - 45.36
+     - landing registers, arbiters and output registers
+   * - north band
+     - 34.56
+     - AXI4-Lite registers, event counters, clocking, north row bus highway
+   * - south band
+     - 28.08
+     - south row bus highway
+
+The channel is the largest multiple of 2.16 um below the specification's
+12 um. The core is then
+
+- 30.24 + 4 x 194.40 + 3 x 10.80 + 45.36 = 885.60 um from west to east;
+- 28.08 + 2 x 194.40 + 10.80 + 34.56 = 462.24 um from south to north.
+
+That is 1.92 to 1. A margin of 2.16 um on every side holds the pins, so the
+die is 889.92 x 466.56 um. The partitions take 302,330 um2 of the
+409,360 um2 core, which leaves 107,030 um2 for the top's own cells.
+Placement blockages cover every partition, and rows are cut 1.08 um around
+them.
+
+Pins
+~~~~
+
+Pins are on M4 on the west and east edges and on M5 on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Groups in order
+   * - west, north to south
+     - ``rsp_in_*``; ``req_in_*``; ``unb_in_*``
+   * - east, north to south
+     - ``rsp_out_*``; ``req_out_*``
+   * - north, west half
+     - scan inputs and controls; ``s_axil_*``
+   * - north, middle 17.28 um
+     - ``clk``, ``rst_n``, ``lite_rst_n``, ``lite_phase``
+   * - north, east half
+     - ``scan_out``
+
+Track demand
+~~~~~~~~~~~~
+
+Over the partitions the top routes east to west on M6 only (0.064 um
+pitch). A vertical cut through the slice offers 3,037 tracks over each
+partition row, 540 over the north band, 438 over the south band and 168 over
+the middle channel, 7,220 in all. We count
+
+- the inbound buses of each row (request 46, response 563 and unblock 16
+  bits), 625 a row, up to the west edge of the fourth column;
+- the egress buses and returned credits of each partition, about 648, from
+  its east edge to the east strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
      - Inbound
      - Egress
      - Demand
-     - Share of 7,230
-   * - columns 1 and 2
+     - Share of 7,220
+   * - over the second column
      - 1,250
-     - 1,300
-     - 2,550
+     - 1,296
+     - 2,546
      - 35%
-   * - columns 2 and 3
+   * - over the third column
      - 1,250
-     - 2,600
-     - 3,850
+     - 2,592
+     - 3,842
      - 53%
-   * - columns 3 and 4
+   * - channel between the third and fourth columns
      - 1,250
-     - 3,900
-     - 5,150
+     - 3,888
+     - 5,138
      - 71%
-   * - column 4 and the east strip
+   * - over the fourth column
      - 0
-     - 5,200
-     - 5,200
+     - 3,888
+     - 3,888
+     - 54%
+   * - east edge of the fourth column
+     - 0
+     - 5,184
+     - 5,184
      - 72%
 
-Over the third column we agree with the plan (about 55%). Over the fourth
-column and into the east strip the demand is about 71%, above the 60% that
-we aim for. Global routing of the top must confirm this, and the egress
-buses of the fourth column may need to leave over the bands.
+Over the partitions the demand stays at or below 54%. It peaks at about 71%
+in the 10.8 um channel west of the fourth column, where that column's
+inbound buses end and the third column's egress buses start, and at the
+entry to the east strip, where all eight egress buses arrive. Both are above
+the 60% that we aim for, over short stretches. Global routing of the top must
+confirm them, and the fourth column's egress may have to leave over the
+bands.
+
+Top grid
+~~~~~~~~
+
+- M1 and M2 rails in the top's rows.
+- M5 straps, 0.12 um wide, every 10.8 um in the channels, strips and bands.
+- M8 and M9 straps, 1.6 um wide, every 21.6 um over the whole slice.
+- Each partition's supply pins are its own M5 straps. Via stacks through M6
+  and M7 join them to the M8 straps, 153 or 154 vias a net a partition (grid
+  stage report).
+
+M6 and M7 carry no straps, so over the partitions they are left to the top's
+signals.

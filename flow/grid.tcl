@@ -23,14 +23,33 @@ if {$open} {
     fail "$open supply pins are on no net"
 }
 
-# SRAM SUPPLY VIAS
-# Count the vias that land on each macro's supply bars, net by net.
-set macro_boxes {}
+# MACRO SUPPLY VIAS
+# Count the vias that land on each macro's supply pins, net by net. The
+# landing layer is read from the pins, so SRAMs (M4) and partitions (M5)
+# are checked alike.
+set macros {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set layers {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer ne "NULL" && [$layer getName] ni $layers} {
+                    lappend layers [$layer getName]
+                }
+            }
+        }
+    }
+    if {![llength $layers]} {
+        fail "[$inst getName] has no supply pin shapes"
+    }
     set box [$inst getBBox]
-    lappend macro_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend macros [list [$inst getName] $layers [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+
 set macro_vias [dict create]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
@@ -39,31 +58,36 @@ foreach net_name {VDD VSS} {
             if {![$wire isVia]} continue
             set via [$wire getBlockVia]
             if {$via eq "NULL"} {
-                set bottom [[$wire getTechVia] getBottomLayer]
+                set bottom [[[$wire getTechVia] getBottomLayer] getName]
             } else {
-                set bottom [$via getBottomLayer]
+                set bottom [[$via getBottomLayer] getName]
             }
-            if {[$bottom getName] ne "M4"} continue
             set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
             set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
-            foreach entry $macro_boxes {
-                lassign $entry name x0 y0 x1 y1
-                if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-                    dict incr macro_vias "$name $net_name M4"
+            foreach entry $macros {
+                lassign $entry name layers x0 y0 x1 y1
+                if {$bottom in $layers && $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                    dict incr macro_vias "$name $net_name $bottom"
                 }
             }
         }
     }
 }
 set channel [open $build/reports/grid_macros.txt w]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+foreach entry $macros {
+    lassign $entry name layers
     foreach net_name {VDD VSS} {
-        set key "[$inst getName] $net_name M4"
-        set count [expr {[dict exists $macro_vias $key] ? [dict get $macro_vias $key] : 0}]
-        puts $channel "$key $count"
+        set count 0
+        foreach layer $layers {
+            set key "$name $net_name $layer"
+            if {[dict exists $macro_vias $key]} {
+                incr count [dict get $macro_vias $key]
+            }
+        }
+        puts $channel "$name $net_name [join $layers ,] $count"
         if {!$count} {
-            fail "[$inst getName] has no via from the grid on its $net_name pins"
+            close $channel
+            fail "$name has no via from the grid on its $net_name pins ([join $layers ,])"
         }
     }
 }

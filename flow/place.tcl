@@ -7,10 +7,33 @@ set_parasitic_estimates
 read_constraints
 
 # UNCONSTRAINED ENDPOINTS
-# Scan inputs are open until the chains are stitched, so only those are let pass.
+# Scan inputs are open until the chains are stitched, so those are let pass.
+# So is an endpoint driven straight from a partition pin without a timing arc
+# in the abstract. The partitions tie such pins (scan outputs until their own
+# chains are stitched, and constant flit bits), so nothing arrives there.
+proc arcless_macro_driver {block pin} {
+    if {[string first / $pin] < 0} {
+        set bterm [$block findBTerm $pin]
+        set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    } else {
+        set iterm [$block findITerm $pin]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    }
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} { return 0 }
+        set driver [get_pins -quiet [list [$inst getName]/[[$iterm getMTerm] getName]]]
+        return [expr {[llength $driver] == 1 && ![llength [get_timing_edges -to $driver]]}]
+    }
+    return 0
+}
+
 check_setup -verbose -unconstrained_endpoints > $build/reports/place_check_setup.txt
 set channel [open $build/reports/place_check_setup.txt]
 set open_scan 0
+set tied {}
 set unconstrained {}
 foreach line [split [read $channel] "\n"] {
     set pin [string trim $line]
@@ -18,12 +41,17 @@ foreach line [split [read $channel] "\n"] {
     set iterm [$block findITerm $pin]
     if {[string match */SI $pin] && $iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
         incr open_scan
+    } elseif {[arcless_macro_driver $block $pin]} {
+        lappend tied $pin
     } else {
         lappend unconstrained $pin
     }
 }
 close $channel
-puts "place: $open_scan open scan inputs"
+puts "place: $open_scan open scan inputs, [llength $tied] endpoints on tied partition pins"
+set channel [open $build/reports/place_tied_endpoints.txt w]
+puts $channel [join $tied "\n"]
+close $channel
 if {[llength $unconstrained]} {
     puts [join [lrange $unconstrained 0 19] "\n"]
     fail "[llength $unconstrained] endpoints are unconstrained, see $build/reports/place_check_setup.txt"
@@ -35,7 +63,15 @@ global_placement -density $design(place_density) -timing_driven -routability_dri
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
-detailed_placement
+
+# Repeaters on buses that cross a partition are dropped on the straight line
+# over it, up to half a partition from the nearest row. A level can widen the
+# legalizer's search (um) so that those reach the channels.
+if {[info exists design(place_displacement)]} {
+    detailed_placement -max_displacement $design(place_displacement)
+} else {
+    detailed_placement
+}
 check_placement
 
 # TIMING AT THE SLOW CORNER

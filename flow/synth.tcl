@@ -35,6 +35,19 @@ hierarchy -check -top $design(top)
 # GENERIC SYNTHESIS
 synth -top $design(top) -flatten -run :fine
 
+# FLOPS TO BITS
+# Queues and landing buffers are mapped to flops, and every flop is split to
+# single bits, so that the gate threshold below counts bits, not words.
+memory_map
+opt -full
+techmap
+opt -fast
+
+# Clock gating drops the enable of every flop it gates. A flop whose
+# synchronous reset overrides its enable would then miss a reset while its
+# gate is closed, so such flops become plain enabled flops first.
+dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFF_P??_} 01 -cell {$_DFFE_PP_} 01 -cell {$_DFFE_P??P_} 01 -cell {$_SDFF_P??_} 01 -cell {$_SDFFCE_P??P_} 01
+
 # Enables of eight or more flops become clock gates. SE is tied low here and
 # moved to test_mode by the scan stage.
 clockgate -pos ICGx1_ASAP7_75t_$tech(vt_free) ENA:CLK:GCLK -tie_lo SE -min_net_size 8

@@ -66,4 +66,5 @@ set design(pins,north_east) {
 
 # PLACEMENT
 set design(place_density) 0.60
+set design(place_displacement) {110 110}          ;# half a partition and the channel, um
 set design(setup_goal_ps) -62                   ;# placed worst slack that the stage must reach
