@@ -19,7 +19,7 @@ help:
 signoff-function:
 	signoff run signoff/home_slice.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_function
 
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 ci:
 	@mkdir -p build/ci

@@ -40,3 +40,12 @@ Runs
      - not routed
      - not routed
      - 12,451 top cells (11.6% outside the partitions)
+   * - Sub-bank placement, gated synthesis
+     - ``home_subbank``
+     - global placement, legalized
+     - +20.2
+     - 0
+     - -7.5
+     - not routed
+     - not routed
+     - 18,907 (54%)

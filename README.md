@@ -9,8 +9,9 @@ invalidations and holds the AXI4-Lite registers.
 It is built on ASAP7 with Yosys and OpenROAD for 800 MHz at SS, 0.63 V, 100 C.
 
 The design is **not signed off**. Both levels are at the trial-netlist stage: the
-partition is placed, the top level is being floorplanned, and the testbench still
-has failing runs (listed in `signoff/pending`).
+partition meets setup after global placement, the top level is placed but misses
+timing by 2.7 ns, nothing is routed yet, and the bench catches too few mutants.
+Every miss is listed in `signoff/pending`.
 
 ![Sub-bank partition after global placement](doc/images/home_subbank_place.png)
 
@@ -22,22 +23,25 @@ power grid over the logic band.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock `clk` | 1.25 ns | partition placed WNS -147 ps (SS, 5% OCV, no repair yet) | runs, "Sub-bank placement, first run" |
-| Placed slack at both levels | no worse than -62 ps | partition -147 ps; top not placed yet | runs |
+| Placed slack, partition | no worse than -62 ps | +20.2 ps (SS, 5% OCV, before repair) | runs, "Sub-bank placement, gated synthesis" |
+| Placed slack, top | no worse than -62 ps | -2,708 ps | runs, "Home slice placement, first run" |
 | Read-hit latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
-| Response throughput | at least 51.2 GB/s | 51.2 GB/s | bench `+test=workload` |
-| Request rate | at least 800 per us | 800 per us | bench `+test=workload` |
-| Partition cells | about 28,000 | 28,590 synthesized, 36,991 placed instances | runs, "Sub-bank placement, first run" |
-| Partition utilization | 53% at floorplan | 52.4% | same run |
-| Top outline | about 1.9:1, channels at most 12 um | 889 x 463 um planned (1.92:1) | "Floorplan" |
-| SLVT share | at most 32% of cells | 0% (LVT only so far) | same run |
+| Response throughput | at least 51.2 GB/s | 51.2 GB/s (also at 8 entries) | bench `+test=workload`, `make bench-workload-8` |
+| Request rate | at least 800 per us | 800 per us (also at 8 entries) | same |
+| Partition cells | about 28,000 | 24,801 synthesized, 32,217 placed instances | runs, "Sub-bank placement, gated synthesis" |
+| Top cells (own logic) | about 17,000 | 23,419 synthesized | runs, "Home slice placement, first run" |
+| Partition utilization | 53% at floorplan | 52.3% | same partition run |
+| Top outline | about 1.9:1, channels at most 12 um | 889.9 x 466.6 um (1.91:1), 10.8 um channels | "Floorplan", Top level |
+| SLVT share | at most 32% of cells | 0% (LVT only so far) | `make check-floorplan` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 63% of 30 | `signoff run --only mutants` |
 | Static IR drop | 1% partition, 2% top | not run | |
 | RC correlation, stage margins | within 5% and 15 ps; written margins | not run | |
-| Sign-off | SIGNOFF PASS at both levels | not run beyond lock, design and bench | |
+| Sign-off | SIGNOFF PASS at both levels | lock, design and bench pass; the rest not run | |
 
-The bench figures come from `signoff run signoff/home_slice.toml --only
-lock,design,bench`, which printed `bench_rsp_gbps=51.2 bench_req_mps=800
-bench_hit_latency_cycles=9` while other runs of the bench still failed.
+All twelve bench runs pass in `signoff run signoff/home_slice.toml --only
+lock,design,bench`, which reports `bench_rsp_gbps=51.2 bench_req_mps=800
+bench_hit_latency_cycles=9`. Slacks rest on the kit's typical-only SRAM views and
+are estimates.
 
 ## Tools
 
