@@ -7,7 +7,8 @@
   "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "lite_rst_n", "active": "low", "sync": false}],
-  "macros": [{"name": "fakeram_256x128", "model": ["tb/models/fakeram_256x128.sv"]},
+  "macros": [{"name": "home_subbank", "model": []},
+             {"name": "fakeram_256x128", "model": ["tb/models/fakeram_256x128.sv"]},
              {"name": "fakeram7_64x256", "model": ["tb/models/fakeram7_64x256.sv"]}],
   "bench": {"top": "home_slice_tb", "files": ["tb/bench_pkg.sv", "tb/axil_master.sv", "tb/home_slice_tb.sv"], "inc": [],
             "data": null, "timescale": "1ns/1ps",
