@@ -140,6 +140,112 @@ module axil_master (
     end
   endtask
 
+  // TWO WRITES
+  // The second address is offered as soon as the first is taken, and the first data follows after hold
+  // lite_clk edges. second_early tells whether the second address was taken before the first response.
+  task automatic write_pair(input logic [31:0] first_address, input logic [31:0] first_data,
+                            input logic [31:0] second_address, input logic [31:0] second_data, input int hold,
+                            output logic [1:0] first_response, output logic [1:0] second_response,
+                            output bit second_early, output bit completed);
+    bit first_address_done;
+    bit second_address_done;
+    bit first_data_done;
+    bit second_data_done;
+    bit first_response_done;
+    bit address_taken;
+    bit data_taken;
+    bit response_taken;
+    bit edge_pending;
+    logic [1:0] response;
+    int held;
+    int edges;
+    first_address_done = 1'b0;
+    second_address_done = 1'b0;
+    first_data_done = 1'b0;
+    second_data_done = 1'b0;
+    first_response_done = 1'b0;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    response_taken = 1'b0;
+    edge_pending = 1'b0;
+    response = 2'b11;
+    held = 0;
+    edges = 0;
+    first_response = 2'b11;
+    second_response = 2'b11;
+    second_early = 1'b0;
+    completed = 1'b0;
+    @(negedge clk);
+    awaddr = first_address;
+    awprot = 3'b000;
+    awvalid = 1'b1;
+    wdata = first_data;
+    wstrb = 4'hF;
+    wvalid = 1'b0;
+    bready = 1'b1;
+    forever begin
+      if (bus_reset || edges > 64) begin
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        bready = 1'b0;
+        return;
+      end
+      if (edge_pending) begin
+        edge_pending = 1'b0;
+        if (address_taken) begin
+          if (!first_address_done) begin
+            first_address_done = 1'b1;
+            awaddr = second_address;
+          end
+          else begin
+            second_address_done = 1'b1;
+            awvalid = 1'b0;
+            if (!first_response_done) second_early = 1'b1;
+          end
+        end
+        if (data_taken) begin
+          wvalid = 1'b0;
+          if (!first_data_done) first_data_done = 1'b1;
+          else second_data_done = 1'b1;
+        end
+        if (response_taken) begin
+          if (!first_response_done) begin
+            first_response_done = 1'b1;
+            first_response = response;
+          end
+          else begin
+            second_response = response;
+            bready = 1'b0;
+            completed = 1'b1;
+            return;
+          end
+        end
+        if (first_address_done && !first_data_done && !wvalid) begin
+          if (held >= hold) wvalid = 1'b1;
+          held++;
+        end
+        if (first_response_done && second_address_done && first_data_done && !second_data_done && !wvalid) begin
+          wdata = second_data;
+          wvalid = 1'b1;
+        end
+      end
+      if (lite_phase) begin
+        address_taken = awvalid && awready;
+        data_taken = wvalid && wready;
+        response_taken = bvalid && bready;
+        if (address_taken) aw_edge = edge_count;
+        if (data_taken) w_edge = edge_count;
+        if (response_taken) begin
+          b_edge = edge_count;
+          response = bresp;
+        end
+        edges++;
+        edge_pending = 1'b1;
+      end
+      @(negedge clk);
+    end
+  endtask
+
   // READ
   task automatic read(input logic [31:0] address, output logic [31:0] data, output logic [1:0] response,
                       output bit completed);

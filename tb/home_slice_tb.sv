@@ -266,6 +266,16 @@ module home_slice_tb;
   bit probe_line[line_t];
   bit check_unblock_delay = 1'b0;
 
+  // Unblocks that a test holds back, so that their transaction entries stay open
+  typedef struct {
+    int core;
+    logic [UNB_W-1:0] flit;
+  } held_t;
+
+  bit hold_unblock[line_t];
+  held_t held_unblocks[$];
+  bit held_hid[256];
+
   // what crossed the ports
   message_t seen[$];
   message_t sent[$];
@@ -309,6 +319,7 @@ module home_slice_tb;
       owed[hid] = 0;
       unblock_owed[hid] = 1'b0;
       unblock_issue[hid] = 0;
+      held_hid[hid] = 1'b0;
       last_inv_node[hid] = -1;
       writeback_line[hid] = '0;
     end
@@ -512,7 +523,16 @@ module home_slice_tb;
       OP_DATAE: set_state(core, line, CORE_E);
       default: set_state(core, line, CORE_M);
     endcase
-    send_to_slice(NET_UNB, core, RSP_W'(unblock_flit(OP_UNBLOCK, core, hid, 14'(random_word()))), unblock_delay(hid));
+    if (hold_unblock.exists(line)) begin
+      held_t held;
+      held.core = core;
+      held.flit = unblock_flit(OP_UNBLOCK, core, hid, 14'(random_word()));
+      held_unblocks.push_back(held);
+      held_hid[hid] = 1'b1;
+    end
+    else begin
+      send_to_slice(NET_UNB, core, RSP_W'(unblock_flit(OP_UNBLOCK, core, hid, 14'(random_word()))), unblock_delay(hid));
+    end
     if (drop_shared && opcode == OP_DATAS) set_state(core, line, CORE_I);
   endfunction
 
@@ -726,7 +746,10 @@ module home_slice_tb;
       owed[hid] = 0;
       unblock_owed[hid] = 1'b0;
       last_inv_node[hid] = -1;
+      held_hid[hid] = 1'b0;
     end
+    held_unblocks.delete();
+    hold_unblock.delete();
     /*verilator unroll_disable*/
     for (int net = 0; net < 3; net++) in_credits[net] = 0;
     /*verilator unroll_disable*/
@@ -1069,6 +1092,31 @@ module home_slice_tb;
     wait_ready();
   endtask
 
+  function automatic void release_unblocks();
+    foreach (held_unblocks[index]) send_to_slice(NET_UNB, held_unblocks[index].core, RSP_W'(held_unblocks[index].flit), 0);
+    held_unblocks.delete();
+    hold_unblock.delete();
+    /*verilator unroll_disable*/
+    for (int hid = 0; hid < 256; hid++) held_hid[hid] = 1'b0;
+  endfunction
+
+  // Nothing in flight or owed, apart from the Unblocks that are held back.
+  function automatic bit settled();
+    if (outstanding() != 0 || to_slice.size() != 0 || stop_queue.size() != 0 || to_agents.size() != 0 || memory_writes.size() != 0)
+      return 1'b0;
+    /*verilator unroll_disable*/
+    for (int hid = 0; hid < 256; hid++) if (owed[hid] != 0 || unblock_owed[hid] && !held_hid[hid]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic settle(int limit, string what);
+    int wait_cycle;
+    /*verilator unroll_disable*/
+    for (wait_cycle = 0; wait_cycle < limit && !settled(); wait_cycle++) @(stepped);
+    if (!settled()) fail($sformatf("%s: traffic still open after %0d cycles", what, limit));
+    cycles(4);
+  endtask
+
   function automatic bit idle();
     if (outstanding() != 0 || to_slice.size() != 0 || stop_queue.size() != 0 || to_agents.size() != 0 || memory_writes.size() != 0)
       return 1'b0;
@@ -1170,6 +1218,28 @@ module home_slice_tb;
     if (latency < 0 || latency > 10) fail($sformatf("%s: hit latency %0d cycles", what, latency));
   endfunction
 
+  function automatic void expect_result(int core, line_t line, logic [3:0] opcode, string what);
+    logic [3:0] answer;
+    answer = 4'h0;
+    if (result_op.exists(key(core, line))) answer = result_op[key(core, line)];
+    if (answer != opcode)
+      fail($sformatf("%s: core %0d received %s for line %h, expected %s", what, core, response_name(answer), line, response_name(opcode)));
+  endfunction
+
+  function automatic longint sent_cycle(int mark, int net, logic [3:0] opcode, line_t line);
+    longint found;
+    found = -1;
+    /*verilator unroll_disable*/
+    for (int index = mark; index < sent.size(); index++)
+      if (sent[index].net == net && sent[index].opcode == opcode && sent[index].line == line) found = sent[index].cycle;
+    return found;
+  endfunction
+
+  task automatic wait_all(int core, line_t lines[8], int limit);
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++) wait_answer(core, lines[subbank], limit);
+  endtask
+
   // REGISTER ACCESS
   task automatic register_write(logic [31:0] address, logic [31:0] data, logic [3:0] strobe, int order, logic [1:0] expected);
     logic [1:0] response;
@@ -1243,6 +1313,7 @@ module home_slice_tb;
   task automatic test_directed();
     line_t line;
     line_t other;
+    line_t contended[8];
     int mark;
     logic [3:0] answer;
     longint data_cycle;
@@ -1447,6 +1518,52 @@ module home_slice_tb;
           + count_seen(mark, NET_RSP, OP_DATAE, core, line) != 1)
         fail($sformatf("Retry case: core %0d did not receive exactly one answer", core));
     end
+
+    // Four requests blocked on one line fill the wait buffer of its sub-bank, and a fifth is retried.
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++) begin
+      contended[subbank] = fresh_line(subbank, 15);
+      core_request(0, contended[subbank], OP_GETS, 0);
+      @(stepped);
+    end
+    drain(300);
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++) begin
+      core_request(1, contended[subbank], OP_GETS, 0);
+      @(stepped);
+    end
+    drain(300);
+    answer_fixed[0] = 150;
+    answer_fixed[1] = 150;
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++) begin
+      core_request(2, contended[subbank], OP_GETM, 0);
+      @(stepped);
+    end
+    cycles(8);
+    /*verilator unroll_disable*/
+    for (int core = 3; core < 7; core++)
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        core_request(core, contended[subbank], OP_GETS, 0);
+        @(stepped);
+      end
+    cycles(12);
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++) begin
+      core_request(7, contended[subbank], OP_GETS, 0);
+      @(stepped);
+    end
+    /*verilator unroll_disable*/
+    for (int core = 2; core < 8; core++) wait_all(core, contended, 600);
+    answer_fixed.delete();
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++) begin
+      expect_result(2, contended[subbank], OP_DATAM, "GetM ahead of a full wait buffer");
+      /*verilator unroll_disable*/
+      for (int core = 3; core < 7; core++) expect_result(core, contended[subbank], OP_DATAS, "request in a full wait buffer");
+      expect_result(7, contended[subbank], OP_RETRY, "request beyond a full wait buffer");
+    end
+    drain(400);
 
     // DROPPED OPCODES
     line = fresh_line(3, 14);
@@ -1712,6 +1829,21 @@ module home_slice_tb;
     register_check(REG_HASH_SELECT, 32'h1, "HASH_SELECT written");
     register_check(REG_HASH_ACTIVE, 32'h0, "HASH_ACTIVE before the core reset");
 
+    // a second write address waits until the first write has its response
+    begin
+      logic [1:0] first_response;
+      logic [1:0] second_response;
+      bit second_early;
+      bit completed;
+      u_axil.write_pair(REG_WAY_MASK, 32'h66, 32'h20, 32'h99, 3, first_response, second_response, second_early, completed);
+      if (!completed) fail("overlapped writes did not complete");
+      if (second_early) fail("second write address taken before the first write's response");
+      if (first_response != RESP_OKAY || second_response != RESP_SLVERR)
+        fail($sformatf("overlapped writes answered %b and %b, expected OKAY and SLVERR", first_response, second_response));
+      way_mask_model = 8'h66;
+      register_check(REG_WAY_MASK, 32'h66, "WAY_MASK after overlapped writes");
+    end
+
     // read-only registers take writes and keep their values
     register_write(REG_HASH_ACTIVE, 32'h1, 4'hF, 0, RESP_OKAY);
     register_check(REG_HASH_ACTIVE, 32'h0, "HASH_ACTIVE after a write");
@@ -1840,6 +1972,44 @@ module home_slice_tb;
     hash_lines("overlapping resets, core released first");
   endtask
 
+  // FULL SETS
+  // Eight lines fill each of seven sets in every sub-bank. Sets 0, 9, 10, 12, 24 and 40 differ from set 8 in
+  // one address bit each. Every line is given back by its owner, with PutM or PutE, and then read by another
+  // core, which must hit.
+  task automatic full_sets();
+    int sets[7] = '{8, 0, 9, 10, 12, 24, 40};
+    line_t lines[$];
+    bit filled[line_t];
+    int mark;
+    /*verilator unroll_disable*/
+    for (int way = 0; way < 8; way++)
+      for (int set = 0; set < 7; set++)
+        for (int subbank = 0; subbank < 8; subbank++) lines.push_back(fresh_line(subbank, sets[set]));
+    foreach (lines[index]) begin
+      core_request(index % 32, lines[index], index % 2 == 0 ? OP_GETM : OP_GETS, 0);
+      filled[lines[index]] = 1'b1;
+      @(stepped);
+    end
+    drain(1500);
+    foreach (lines[index]) begin
+      if (index % 2 == 0) core_write(index % 32, lines[index]);
+      core_evict(index % 32, lines[index], 0);
+    end
+    drain(1500);
+    mark = seen.size();
+    foreach (lines[index]) begin
+      core_request((index + 1) % 32, lines[index], OP_GETS, 0);
+      @(stepped);
+    end
+    drain(1500);
+    foreach (lines[index]) expect_result((index + 1) % 32, lines[index], OP_DATAE, "full set read again");
+    /*verilator unroll_disable*/
+    for (int index = mark; index < seen.size(); index++)
+      if (seen[index].net == NET_REQ && filled.exists(seen[index].line))
+        fail($sformatf("full set read again: %s to node %0d for line %h", request_name(seen[index].opcode), seen[index].node,
+                       seen[index].line));
+  endtask
+
   // WAY MASK
   // Victims are counted by line, because a victim in O shows as a RecallI and then a WbData.
   function automatic int victims_since(int mark);
@@ -1857,7 +2027,36 @@ module home_slice_tb;
     int set;
     int mark;
     line_t line;
+    line_t first[8];
+    line_t second[8];
     bring_up();
+
+    full_sets();
+
+    // one allowed way at a time in every sub-bank, where the second miss of a set evicts the first
+    /*verilator unroll_disable*/
+    for (int way = 0; way < 8; way++) begin
+      set_way_mask(8'(1 << way));
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        first[subbank] = fresh_line(subbank, 48 + way);
+        second[subbank] = fresh_line(subbank, 48 + way);
+        core_request(1, first[subbank], OP_GETS, 0);
+        @(stepped);
+      end
+      drain(400);
+      mark = seen.size();
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        core_request(2, second[subbank], OP_GETS, 0);
+        @(stepped);
+      end
+      drain(400);
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++)
+        expect_seen(mark, NET_REQ, OP_RECALLI, 1, first[subbank], 1, $sformatf("mask %h, second miss of a set", 8'(1 << way)));
+    end
+    set_way_mask(8'hFF);
 
     // a zero mask allocates from all eight ways
     set_way_mask(8'h00);
@@ -1971,6 +2170,88 @@ module home_slice_tb;
     answer_min = 0;
     answer_max = 5;
     drain(2000);
+
+    output_queues_full();
+  endtask
+
+  // OUTPUT QUEUES
+  // While the mesh stop holds one network, every sub-bank fills its landing register and output queue
+  // on that network. Each request must still get exactly one intact answer once the network drains.
+  task automatic output_queues_full();
+    line_t cached[8][6];
+    line_t shared_lines[8][2];
+    line_t requests[8][6];
+    int sent_before;
+
+    // six dirty valid lines per sub-bank, read again while responses are held
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 6; index++)
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        cached[subbank][index] = fresh_line(subbank, 8 + index);
+        core_request(index, cached[subbank][index], OP_GETM, 0);
+        @(stepped);
+      end
+    drain(800);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 6; index++)
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        core_write(index, cached[subbank][index]);
+        core_evict(index, cached[subbank][index], 0);
+      end
+    drain(800);
+    hold_output[NET_RSP] = 1'b1;
+    sent_before = stop_received[NET_RSP];
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 6; index++)
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        core_request(8 + index, cached[subbank][index], OP_GETS, 0);
+        @(stepped);
+      end
+    cycles(150);
+    if (stop_received[NET_RSP] - sent_before != STOP_DEPTH)
+      fail($sformatf("%0d responses left with %0d credits", stop_received[NET_RSP] - sent_before, STOP_DEPTH));
+    hold_output[NET_RSP] = 1'b0;
+    drain(800);
+
+    // Misses, some evicting a shared line with an Inv and a MemRead together, while requests are held.
+    // Each round puts the pairs at other places in the queues.
+    set_way_mask(8'h01);
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 3; round++) begin
+      /*verilator unroll_disable*/
+      for (int sharer = 0; sharer < 2; sharer++) begin
+        /*verilator unroll_disable*/
+        for (int subbank = 0; subbank < 8; subbank++)
+          for (int pair = 0; pair < 2; pair++) begin
+            if (sharer == 0) shared_lines[subbank][pair] = fresh_line(subbank, 20 + 2 * round + pair);
+            core_request(sharer, shared_lines[subbank][pair], OP_GETS, 0);
+            @(stepped);
+          end
+        drain(600);
+      end
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++)
+        for (int index = 0; index < 6; index++) begin
+          int position;
+          position = (index + round + subbank) % 6;
+          if (position < 2) requests[subbank][index] = fresh_line(subbank, set_of(shared_lines[subbank][position]));
+          else requests[subbank][index] = fresh_line(subbank, 30 + 4 * round + position - 2);
+        end
+      hold_output[NET_REQ] = 1'b1;
+      sent_before = stop_received[NET_REQ];
+      /*verilator unroll_disable*/
+      for (int index = 0; index < 6; index++)
+        for (int subbank = 0; subbank < 8; subbank++) begin
+          core_request(2, requests[subbank][index], OP_GETS, 0);
+          @(stepped);
+        end
+      cycles(150);
+      if (stop_received[NET_REQ] - sent_before != STOP_DEPTH)
+        fail($sformatf("round %0d: %0d requests left with %0d credits", round, stop_received[NET_REQ] - sent_before, STOP_DEPTH));
+      hold_output[NET_REQ] = 1'b0;
+      drain(1000);
+    end
+    set_way_mask(8'hFF);
   endtask
 
   // RACES
@@ -2080,6 +2361,152 @@ module home_slice_tb;
     if (first_seen(mark, NET_RSP, OP_DATAM, line) <= last_sent(mark, NET_UNB, OP_INVACK, 10)) fail("DataM before the last InvAck");
     answer_fixed.delete();
     drain(400);
+
+    entry_sweep();
+  endtask
+
+  // ENTRY SWEEP
+  // Read hits whose Unblocks are held keep a growing number of entries open in every sub-bank, so that the
+  // cases of each round run on other transaction entries. Sets 0 to 47 take the cases and sets 62 and 63
+  // the held lines.
+  task automatic entry_sweep();
+    line_t holders[8][15];
+    line_t evicted[8];
+    line_t filler[8];
+    line_t recalled[8];
+    line_t incoming[8];
+    line_t returning[8];
+    int mark;
+    string what;
+
+    // held lines, valid and clean
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 15; index++)
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        holders[subbank][index] = fresh_line(subbank, 62 + index / 8);
+        core_request(16 + index, holders[subbank][index], OP_GETS, 0);
+        @(stepped);
+      end
+    drain(800);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 15; index++)
+      for (int subbank = 0; subbank < 8; subbank++) core_evict(16 + index, holders[subbank][index], 0);
+    drain(800);
+    set_way_mask(8'h01);
+
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 16; round++) begin
+      what = $sformatf("entry sweep round %0d", round);
+
+      // dirty valid lines to evict, owned lines to recall
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        evicted[subbank] = fresh_line(subbank, round);
+        filler[subbank] = fresh_line(subbank, round);
+        recalled[subbank] = fresh_line(subbank, 16 + round);
+        incoming[subbank] = fresh_line(subbank, 16 + round);
+        returning[subbank] = fresh_line(subbank, 32 + round);
+        core_request(3, evicted[subbank], OP_GETM, 0);
+        core_request(4, recalled[subbank], OP_GETM, 0);
+        core_request(6, returning[subbank], OP_GETM, 0);
+      end
+      drain(600);
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        core_write(3, evicted[subbank]);
+        core_evict(3, evicted[subbank], 0);
+        core_write(4, recalled[subbank]);
+        core_write(6, returning[subbank]);
+      end
+      drain(600);
+
+      // hold the lowest entries
+      /*verilator unroll_disable*/
+      for (int index = 0; index < round; index++)
+        for (int subbank = 0; subbank < 8; subbank++) begin
+          hold_unblock[holders[subbank][index]] = 1'b1;
+          core_request(16 + index, holders[subbank][index], OP_GETS, 0);
+          @(stepped);
+        end
+      settle(800, what);
+
+      // A dirty victim requested again while its WbData waits for MemWrAck. In the last round the filler
+      // takes the sixteenth entry, and a request that finds no entry for 16 cycles may be answered with
+      // Retry, so that round leaves this case out.
+      if (round < 15) begin
+        memory_write_min = 80;
+        memory_write_max = 80;
+        mark = seen.size();
+        /*verilator unroll_disable*/
+        for (int subbank = 0; subbank < 8; subbank++) begin
+          core_request(1, filler[subbank], OP_GETS, 0);
+          @(stepped);
+        end
+        set_way_mask(8'h03);
+        /*verilator unroll_disable*/
+        for (int subbank = 0; subbank < 8; subbank++) core_request(2, evicted[subbank], OP_GETM, 0);
+        memory_write_min = 2;
+        memory_write_max = 2;
+        wait_all(1, filler, 300);
+        wait_all(2, evicted, 400);
+        /*verilator unroll_disable*/
+        for (int subbank = 0; subbank < 8; subbank++) begin
+          expect_result(1, filler[subbank], OP_DATAE, what);
+          expect_result(2, evicted[subbank], OP_DATAM, what);
+          expect_seen(mark, NET_RSP, OP_WBDATA, 32, evicted[subbank], 1, what);
+          expect_seen(mark, NET_REQ, OP_MEMREAD, 32, evicted[subbank], 1, what);
+        end
+        set_way_mask(8'h01);
+        settle(400, what);
+      end
+
+      // an owned victim whose owner's PutM crosses the RecallI
+      mark = seen.size();
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        core_evict(4, recalled[subbank], 25);
+        core_request(5, incoming[subbank], OP_GETS, 0);
+        @(stepped);
+      end
+      wait_all(5, incoming, 400);
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        expect_result(5, incoming[subbank], OP_DATAE, what);
+        expect_seen(mark, NET_REQ, OP_RECALLI, 4, recalled[subbank], 1, what);
+        expect_seen(mark, NET_RSP, OP_WBDATA, 32, recalled[subbank], 1, what);
+        expect_seen(mark, NET_REQ, OP_MEMREAD, 32, incoming[subbank], 1, what);
+        if (first_seen(mark, NET_REQ, OP_MEMREAD, incoming[subbank]) <= sent_cycle(mark, NET_RSP, OP_PUTM, recalled[subbank]))
+          fail($sformatf("%s: MemRead of line %h before the victim's PutM arrived", what, incoming[subbank]));
+      end
+      settle(400, what);
+
+      // the requester's own line, with its PutM late
+      mark = seen.size();
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        core_evict(6, returning[subbank], 25);
+        core_request(6, returning[subbank], OP_GETS, 0);
+        @(stepped);
+      end
+      wait_all(6, returning, 400);
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        expect_result(6, returning[subbank], OP_DATAE, what);
+        expect_seen(mark, NET_REQ, OP_RECALLI, 6, returning[subbank], 1, what);
+        if (first_seen(mark, NET_RSP, OP_DATAE, returning[subbank]) <= sent_cycle(mark, NET_RSP, OP_PUTM, returning[subbank]))
+          fail($sformatf("%s: DataE of line %h before its PutM arrived", what, returning[subbank]));
+      end
+      settle(400, what);
+
+      // give the held entries back
+      release_unblocks();
+      drain(400);
+      /*verilator unroll_disable*/
+      for (int index = 0; index < round; index++)
+        for (int subbank = 0; subbank < 8; subbank++) core_evict(16 + index, holders[subbank][index], 0);
+      drain(800);
+    end
+    set_way_mask(8'hFF);
   endtask
 
   // CREDITS
