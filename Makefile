@@ -9,17 +9,19 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: help ci signoff-function
 
 # Every CI step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := signoff-function ci-flow early-home_subbank early-home_slice xcheck model-ref
+CI_STEPS := signoff-function ci-flow early-home_subbank scan-shift-home_subbank early-home_slice xcheck model-ref
 
 help:
 	@echo "make ci            checks run on every landing"
 	@echo "make bench         testbench runs under Verilator"
 	@echo "make model         Murphi models (outside CI)"
+	@echo "make scan-shift LEVEL=home_subbank   scan shift through every chain of a stitched level"
+	@echo "make LEVEL-STAGE   one flow stage of home_subbank or home_slice (synth to gds)"
 
 signoff-function:
 	signoff run signoff/home_slice.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_function
 
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
 	@mkdir -p build/ci

@@ -39,7 +39,15 @@ set model_sdc $out_dir/${level}_model.sdc
 set channel [open $model_sdc w]
 puts $channel [join $kept "\n"]
 close $channel
+# Once the tree stands, the port budgets count from its mean arrival
+set clocked [expr {$source in {cts groute route final}}]
+if {$clocked} {
+    set ::clock_tree_built 1
+}
 read_sdc $model_sdc
+if {$clocked} {
+    set_propagated_clock [all_clocks]
+}
 
 # WIRES
 # Placed cells get estimated wires. Before placement the model rests on
@@ -50,6 +58,8 @@ foreach inst [$block getInsts] {
 }
 if {$unplaced} {
     puts "abstract: $unplaced instances unplaced in $source.odb, wires are ideal"
+} elseif {[file exists $build/$source.spef]} {
+    read_spef $build/$source.spef
 } else {
     set_parasitic_estimates
     estimate_parasitics -placement

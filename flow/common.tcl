@@ -66,7 +66,71 @@ proc read_constraints {} {
     unset_case_analysis [get_ports test_mode]
 }
 
+# The scan controls themselves are timed in shift mode only, at 10 ns. At
+# the functional period their buffer trees fail by a whole cycle and would
+# draw timing repair away from real paths, so repair stages drop them.
+proc drop_scan_control_paths {} {
+    global design
+    set_false_path -from [get_ports [list $design(scan_enable) test_mode]]
+}
+
 proc write_stage {stage} {
     global build
     write_db $build/$stage.odb
+}
+
+# Libraries of several corners for the stages that repair setup and hold.
+# A partition's view is taken for each corner from the file that names it.
+proc load_corners {corners} {
+    global tech
+    suppress_message STA 1212
+    define_corners {*}$corners
+    foreach corner $corners {
+        set suffix _[string tolower $corner].lib
+        foreach lib $tech(libs,$corner) {
+            read_liberty -corner $corner $lib
+        }
+        foreach lib $tech(macro_libs) {
+            set view [regsub {_ss\.lib$} $lib $suffix]
+            if {![file exists $view]} {
+                set view $lib
+            }
+            read_liberty -corner $corner $view
+        }
+    }
+}
+
+# Clocks propagated through the built tree. The SDC is read again because
+# its port budgets count from the mean arrival at the registers once the
+# tree stands.
+proc read_constraints_after_tree {} {
+    set ::clock_tree_built 1
+    read_constraints
+    drop_scan_control_paths
+    set_propagated_clock [all_clocks]
+}
+
+# Timing summary of one stage, setup at the slow corner and hold at the fast
+proc report_stage_timing {stage} {
+    global build design
+    set_case_analysis 0 [get_ports $design(scan_enable)]
+    set_case_analysis 0 [get_ports test_mode]
+    report_checks -path_delay max -scenes SS -group_path_count 20 -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $build/reports/${stage}_setup.txt
+    report_checks -path_delay min -scenes FF -group_path_count 20 -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $build/reports/${stage}_hold.txt
+    report_checks -path_delay max -scenes SS -group_path_count 200 -format end > $build/reports/${stage}_setup_ends.txt
+    report_checks -path_delay min -scenes FF -group_path_count 200 -format end > $build/reports/${stage}_hold_ends.txt
+    report_clock_skew -setup -scenes SS > $build/reports/${stage}_skew.txt
+    report_clock_skew -hold -scenes FF >> $build/reports/${stage}_skew.txt
+    set wns [worst_slack -max -scene SS]
+    set tns [total_negative_slack -max -scene SS]
+    set hold [worst_slack -min -scene FF]
+    set channel [open $build/reports/${stage}_summary.txt w]
+    puts $channel [format "setup_wns_ps %.1f" $wns]
+    puts $channel [format "setup_tns_ps %.1f" $tns]
+    puts $channel [format "hold_wns_ps %.1f" $hold]
+    puts $channel "cells [llength [[ord::get_db_block] getInsts]]"
+    close $channel
+    puts [format "%s: worst setup slack %.1f ps, total %.1f ps, worst hold %.1f ps" $stage $wns $tns $hold]
+    unset_case_analysis [get_ports $design(scan_enable)]
+    unset_case_analysis [get_ports test_mode]
 }

@@ -57,8 +57,18 @@ if {[llength $unconstrained]} {
     fail "[llength $unconstrained] endpoints are unconstrained, see $build/reports/place_check_setup.txt"
 }
 
+# LEVEL SET-UP
+# A level's own placement file is sourced here. It may define
+# after_global_placement, which runs before repair and legalization.
+if {[file exists flow/$level/place.tcl]} {
+    source flow/$level/place.tcl
+}
+
 # GLOBAL PLACEMENT
 global_placement -density $design(place_density) -timing_driven -routability_driven
+if {[llength [info procs after_global_placement]]} {
+    after_global_placement
+}
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement

@@ -5,7 +5,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export FLOW_THREADS := $(THREADS)
 
-FLOW_STAGES := synth scan floorplan grid place
+FLOW_STAGES := synth scan floorplan grid place stitch cts groute route final gds
+PREVIOUS_STAGES := synth scan floorplan grid place stitch cts groute route final
 SUBBANK := build/home_subbank
 
 .PHONY: tech $(addprefix home_subbank-,$(FLOW_STAGES)) ci-flow check-floorplan early-home_subbank
@@ -13,16 +14,16 @@ SUBBANK := build/home_subbank
 tech:
 	tclsh flow/tech/asap7.tcl build/tech
 
-home_subbank-synth: tech
-	tclsh flow/stage.tcl home_subbank synth
-home_subbank-scan: home_subbank-synth
-	tclsh flow/stage.tcl home_subbank scan
-home_subbank-floorplan: home_subbank-scan
-	tclsh flow/stage.tcl home_subbank floorplan
-home_subbank-grid: home_subbank-floorplan
-	tclsh flow/stage.tcl home_subbank grid
-home_subbank-place: home_subbank-grid
-	tclsh flow/stage.tcl home_subbank place
+# Each stage of a level depends on the stage before it
+define level_stages
+$(1)-synth: tech $(2)
+	tclsh flow/stage.tcl $(1) synth
+$(foreach pair,$(join $(wordlist 2,99,$(FLOW_STAGES)),$(addprefix :,$(PREVIOUS_STAGES))),
+$(1)-$(firstword $(subst :, ,$(pair))): $(1)-$(lastword $(subst :, ,$(pair)))
+	tclsh flow/stage.tcl $(1) $(firstword $(subst :, ,$(pair))))
+endef
+
+$(eval $(call level_stages,home_subbank,))
 
 ci-flow: home_subbank-place check-floorplan
 
@@ -46,16 +47,7 @@ home_subbank-abstract: home_subbank-$(ABSTRACT_SOURCE)
 	for corner in ss tt ff; do tclsh flow/stage.tcl home_subbank abstract_$$corner || exit 1; done
 
 # TOP LEVEL
-home_slice-synth: tech home_subbank-abstract
-	tclsh flow/stage.tcl home_slice synth
-home_slice-scan: home_slice-synth
-	tclsh flow/stage.tcl home_slice scan
-home_slice-floorplan: home_slice-scan
-	tclsh flow/stage.tcl home_slice floorplan
-home_slice-grid: home_slice-floorplan
-	tclsh flow/stage.tcl home_slice grid
-home_slice-place: home_slice-grid
-	tclsh flow/stage.tcl home_slice place
+$(eval $(call level_stages,home_slice,home_subbank-abstract))
 
 early-home_slice: home_slice-synth
 	signoff run signoff/home_slice.toml --early build/home_slice/synth.v --out build/signoff/home_slice.early

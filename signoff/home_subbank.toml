@@ -7,6 +7,7 @@ design_json = "designs/home_subbank.json"
 [files]
 synth = "build/home_subbank/synth.v"
 odb = "build/home_subbank/final.odb"
+gds = "build/home_subbank/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -30,6 +30,7 @@ set design(abc_script) speed
 # SCAN
 set design(scan_chains) 4
 set design(scan_enable) scan_en
+set design(scan_first_port) 32                  ;# scan_in and scan_out bit of the level's own chain 0
 
 # FLOORPLAN
 # Partitions in four columns and two rows, all in R0, with the ingress strip

@@ -20,6 +20,7 @@ set design(abc_script) speed
 # SCAN
 set design(scan_chains) 4
 set design(scan_enable) scan_en
+set design(scan_first_port) 0                   ;# scan_in and scan_out bit of the level's own chain 0
 
 # FLOORPLAN
 set design(utilization) 0.53                    ;# cells and macros over the core, at floorplan
@@ -47,3 +48,10 @@ set design(pins,east) {
 # PLACEMENT
 set design(place_density) 0.62
 set design(setup_goal_ps) -62                   ;# placed worst slack that the stage must reach
+
+# CLOCK TREE AND REPAIR
+set design(cts_setup_margin_ps) 20               ;# kept for the move from estimated to extracted wires
+set design(cts_hold_margin_ps) 15                ;# fast corner, flat timing reads 4 to 6 ps worse
+
+# ROUTING
+set design(route_adjustment) {M2 0.3 M3 0.1 M4 0.1 M5 0.1}   ;# share of tracks kept free, per layer

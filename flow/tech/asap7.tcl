@@ -23,6 +23,7 @@ set vt_free L                                   ;# LVT, no limit
 set vt_capped SL                                ;# SLVT, at most 32% of cells
 set vt_capped_pct 32
 set macros {fakeram_256x128 fakeram7_64x256}
+set macro_clock_pin clk
 set corners {SS TT FF}
 
 # Kit defaults first, then ours. DFFHQx4 has no scan twin, and the scan and
@@ -149,6 +150,26 @@ foreach {layer resistance} $upper_rc {
     lappend layer_rc [list -layer $layer -resistance $resistance]
 }
 
+# EXTRACTION AND STREAM-OUT
+# The SRAM models have no layout, so their cells stay empty in the GDS.
+set rcx_rules $kit/rcx_patterns.rules
+set cell_gds {}
+foreach vt [list $vt_free $vt_capped] {
+    lappend cell_gds $kit/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+set layer_props $kit/KLayout/asap7.lyp
+set klayout_tech $kit/KLayout/asap7.lyt
+foreach file [concat [list $rcx_rules $layer_props $klayout_tech] $cell_gds] {
+    if {![file exists $file]} { fail "$file missing from the kit" }
+}
+foreach macro $macros {
+    set lef $kit/lef/$macro.lef
+    set channel [open $lef]
+    set text [read $channel]
+    close $channel
+    if {![regexp [format {PIN %s\M} $macro_clock_pin] $text]} { fail "$macro has no pin $macro_clock_pin" }
+}
+
 # WRITE
 set file $out_dir/asap7.tcl
 set channel [open $file.part w]
@@ -159,6 +180,11 @@ puts $channel "set tech(cell_lefs) [list $cell_lefs]"
 puts $channel "set tech(macro_lefs) [list $macro_lefs]"
 puts $channel "set tech(macro_libs) [list $macro_libs]"
 puts $channel "set tech(macros) [list $macros]"
+puts $channel "set tech(macro_clock_pin) $macro_clock_pin"
+puts $channel "set tech(rcx_rules) [list $rcx_rules]"
+puts $channel "set tech(cell_gds) [list $cell_gds]"
+puts $channel "set tech(layer_props) [list $layer_props]"
+puts $channel "set tech(klayout_tech) [list $klayout_tech]"
 puts $channel "set tech(tracks) [list $kit/openRoad/make_tracks.tcl]"
 foreach corner $corners {
     puts $channel "set tech(libs,$corner) [list [dict get $libs $corner]]"
