@@ -492,6 +492,11 @@ entries.
 When the wait buffer is full, or when a transaction entry or output space for the
 request's messages has been unavailable for 16 cycles, the request is answered with
 Retry and no transaction is opened.
+A request blocked by its line needs no entry, so it goes to the wait buffer whenever
+the buffer has room, however long entries have been busy.
+Once the 16 cycles have passed, the request issues as soon as response-network space
+is free: as an ordinary request if an entry and request-network space have come back
+by then, and with Retry otherwise.
 A request therefore waits at the input only for response-network space, which cores
 and memory always free.
 
@@ -579,7 +584,10 @@ Writes to any other address change nothing.
 Reads and writes of addresses other than those listed get ``SLVERR``, and reads of
 them return zero. Every listed address answers ``OKAY``.
 The slice takes one write and one read at a time. A write's address and data may
-arrive in either order or together. When a read and a write to ``WAY_MASK`` or
+arrive in either order or together. Once a write's address or data has been taken,
+``s_axil_awready`` and ``s_axil_wready`` take no address or data of a second write
+until the first write's response handshake, and ``s_axil_arready`` likewise holds off a second read
+until the first read's data handshake. When a read and a write to ``WAY_MASK`` or
 ``HASH_SELECT`` are taken in the same ``lite_clk`` cycle, the read returns the old
 value.
 
