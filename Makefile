@@ -23,6 +23,8 @@ signoff-function:
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
+# CI builds the top on the placed partition's views
+ci: export ABSTRACT_SOURCE := place
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

@@ -8,6 +8,12 @@ set_parasitic_estimates
 read_constraints
 drop_scan_control_paths
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, the scan outputs too,
+# which the stitch stage joined straight to their last flops.
+buffer_ports -inputs -outputs
+detailed_placement
+
 # TREE
 # The SRAMs stay on the tree builder's macro tree. Moved onto the leaves of
 # the register tree after the build, they needed more hold buffers on their

@@ -37,8 +37,9 @@ early-home_subbank: home_subbank-place
 	signoff run signoff/home_subbank.toml --early $(SUBBANK)/place.odb --out build/signoff/home_subbank.early
 
 # PARTITION VIEWS
-# LEF and one Liberty view a corner, from the stage named by ABSTRACT_SOURCE.
-ABSTRACT_SOURCE ?= place
+# LEF and one Liberty view a corner, from the stage named by ABSTRACT_SOURCE:
+# the routed and extracted partition by default, its placement in CI.
+ABSTRACT_SOURCE ?= final
 export ABSTRACT_SOURCE
 
 .PHONY: home_subbank-abstract $(addprefix home_slice-,$(FLOW_STAGES)) early-home_slice
@@ -48,6 +49,7 @@ home_subbank-abstract: home_subbank-$(ABSTRACT_SOURCE)
 
 # TOP LEVEL
 $(eval $(call level_stages,home_slice,home_subbank-abstract))
+home_slice-gds: home_subbank-gds
 
 early-home_slice: home_slice-synth
 	signoff run signoff/home_slice.toml --early build/home_slice/synth.v --out build/signoff/home_slice.early
@@ -58,3 +60,10 @@ doc/images/%.png: FORCE
 	lvl=$$(echo $* | sed 's/_[a-z]*$$//'); stage=$$(echo $* | sed 's/.*_//'); \
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=build/$$lvl/$$stage.odb PICTURE_PNG=$@ \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
+
+# BUMP SITES
+# The top's supply feed points for sign-off, written from its power grid.
+.PHONY: bumps
+bumps: home_slice-grid
+	BUMP_DB=build/home_slice/grid.odb BUMP_TOML=signoff/home_slice_bumps.toml \
+	  openroad -no_init -no_splash -exit scripts/bump_sources.tcl

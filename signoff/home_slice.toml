@@ -1,4 +1,4 @@
-include = "signoff/home_slice.limits.toml"
+include = ["signoff/home_slice.limits.toml", "signoff/home_slice_bumps.toml"]
 design = "$design_json"
 
 [vars]
@@ -7,10 +7,12 @@ design_json = "design.json"
 [files]
 synth = "build/home_slice/synth.v"
 odb = "build/home_slice/final.odb"
+gds = "build/home_slice/final.gds"
 
 [[macro]]
 name = "home_subbank"
 lef = "build/home_subbank/abstract/home_subbank.lef"
+gds = "build/home_subbank/final.gds"
 lib = { slow = "build/home_subbank/abstract/home_subbank_ss.lib", typical = "build/home_subbank/abstract/home_subbank_tt.lib", fast = "build/home_subbank/abstract/home_subbank_ff.lib" }
 
 [[macro]]
