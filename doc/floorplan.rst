@@ -91,9 +91,15 @@ the partition each port therefore sees only a pin buffer, a short wire and
 the setup or clock-to-output of the edge register, about 100 ps. We give the
 outside 1,000 ps of the 1,250 ps period at both edges, which leaves 212 ps
 inside after the 38 ps uncertainty, and 1,000 ps for the top's wire and
-repeaters across up to 800 um. The minimum delays are zero, counted from the
-mean clock arrival at the registers. In shift mode every port gets half of
-the 10 ns period.
+repeaters across up to 800 um. Delays count from the mean clock arrival at
+the registers. The minimum output delay is zero. The minimum input delay is
+30 ps, which the top's launching register alone gives (its clock-to-output is
+about 25 ps at FF, and its pin buffer adds the rest). With a minimum of zero,
+the partition's input registers, clocked about 18 ps after the mean, needed
+five or six hold buffers a port at FF, which took the setup slack below zero
+at SS and crowded the west edge (run "Sub-bank route, first run"). Flat
+timing across both levels checks the assumption. In shift mode every port
+gets half of the 10 ns period.
 
 Power grid
 ----------

@@ -18,8 +18,10 @@ detailed_placement
 # The SRAMs stay on the tree builder's macro tree. Moved onto the leaves of
 # the register tree after the build, they needed more hold buffers on their
 # inputs (run "Sub-bank clock tree, first trials").
+# The root nets get no wider rule: with one, the router's incremental
+# update after repair stopped on them (GRT-0183).
 clock_tree_synthesis -root_buf $tech(clock_root) -buf_list $tech(clock_buffers) \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # REPAIR
 # Hold is repaired at the fast corner with a margin kept for the difference

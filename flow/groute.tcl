@@ -21,15 +21,12 @@ estimate_parasitics -global_routing
 report_stage_timing groute_before_repair
 
 # REPAIR ON ROUTED WIRES
-# Incremental global routing stops on a clock net here (GRT-0183, heap
-# underflow in the 3D maze), so the design is repaired on the first route's
-# parasitics and then routed again in full.
+global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $design(cts_hold_margin_ps) -max_buffer_percent 30
 detailed_placement
-global_route -congestion_iterations 30 -verbose \
-    -congestion_report_file $build/reports/groute_congestion_final.rpt
+global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_final.rpt
 write_guides $build/route.guide
 check_placement
 

@@ -29,7 +29,7 @@ sdc = ["constraints/home_subbank_shift.sdc"]
 [[timing.port]]
 name = ["req_in_*", "rsp_in_*", "unb_in_*", "req_out_*", "rsp_out_*", "evt_*", "way_mask*", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 1.0]
+input_ns = [0.03, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
@@ -37,7 +37,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func"]
-input_ns = [0.0, 1.0]
+input_ns = [0.03, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
