@@ -63,3 +63,25 @@ run with ``-allow_setup_violations`` met hold with 3,734 more buffers but left
 setup at -49.8 ps, so the flow does not take it. The real cause is the skew
 between gated and ungated branches (256 ps at SS), which also decides the
 port-register skew that sign-off measures.
+
+SRAM clock buffers (trial, not in the flow yet)
+-----------------------------------------------
+
+With port buffers and the 30 ps minimum input delay, the macro tree clocked
+the tag SRAMs at 428 ps at SS, 117 ps after the flops that capture their read
+data, and the global-route parasitics put the worst setup slack at -443 ps on
+the tag read path::
+
+   428.2 ^ u_lookup.g_tag[0].u_tag.u_macro/clk (fakeram7_64x256)
+   668.0 ^ u_lookup.g_tag[0].u_tag.u_macro/rd_out[162] (fakeram7_64x256)
+   ...
+  1942.0 ^ _42667_/D (SDFHx1_ASAP7_75t_L)
+
+An SRAM clock pin loads 25 fF, as much as twenty flops. A trial stage took
+the ten SRAM clock pins off before the tree was built and then gave each
+SRAM a BUFx12f of its own, driven from the net one level above the nearest
+ungated leaf. On the same stitched database it ended at +6.2 ps setup and
++8.7 ps hold after repair (8,116 hold buffers, against 7,295 with the macro
+tree and -30.9 ps hold). It was run on a copy only. Its script is not in
+the flow yet, because the routed run ("Sub-bank route, first run") was already under way with the
+macro tree.
