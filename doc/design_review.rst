@@ -96,7 +96,7 @@ Entries marked planned have not been run yet.
      - All eight data SRAMs stand in one row along the north edge as four facing
        pairs that share pin channels (about 174 um). Tags and logic use the 99 um
        band below.
-     - ``make check-floorplan``; planned: partition global-route congestion report
+     - ``make check-floorplan``; the partition's global route (run "Sub-bank route, first run"): 34 overflows, all within 6 um of the west pins, none over the SRAM row or its pin channels, and a detailed route with no violation
    * - R9
      - At the planned unblock delay of 60 cycles, eight entries carried only 0.73,
        0.82 and 0.91 requests a cycle with request queues of 2, 4 and 8, against the

@@ -9,14 +9,20 @@ read_constraints_after_tree
 # The guides of the global route are read back from the stage before.
 set_routing_layers -signal [join $tech(signal_layers,$level) -] -clock [join $tech(clock_layers,$level) -]
 read_guides $build/route.guide
-detailed_route -output_drc $build/reports/route_drc.rpt \
-    -bottom_routing_layer [lindex $tech(signal_layers,$level) 0] \
-    -top_routing_layer [lindex $tech(signal_layers,$level) end] \
-    -verbose 1
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/route_antennas.txt
 
+# The routed database is kept before fill, so that a fill problem costs no
+# second detailed route.
+write_db $build/route_unfilled.odb
+
 # FILL
-filler_placement $tech(fill_cells)
+# Rows next to SLVT cells need the SLVT fillers.
+set fill_cells $tech(fill_cells)
+foreach cell $tech(fill_cells) {
+    lappend fill_cells [regsub {_L$} $cell _$tech(vt_capped)]
+}
+filler_placement $fill_cells
 check_placement
 
 set channel [open $build/reports/route_drc.rpt]

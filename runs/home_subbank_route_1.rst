@@ -63,3 +63,63 @@ A trial tree with ``-balance_levels`` gave exactly the same result.
 The minimum input delay is now 30 ps, which the top's launching register
 gives by its own clock-to-output, and the hold margin is 10 ps (see
 "Floorplan", Port budgets).
+
+Global route without repair
+---------------------------
+
+The same input buffers, with the 30 ps minimum input delay, left the tree
+stage at +4.1 ps setup and -30.9 ps hold (41,801 instances, 7,295 hold
+buffers, most of them on SRAM inputs). Two more attempts at repair on the
+global-route parasitics stopped in the router's incremental update: the first
+on the 15 overflows that the full route had been allowed to keep
+(``GRT-0116`` at ``-end_incremental``), the second inside ``repair_timing``::
+
+   [WARNING GRT-0704] Try reduce the layer adjustment from 10% to 8%
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Before it stopped, that repair had taken the worst slack from -325.8 ps to
+-57.4 ps (78 failing endpoints). Hold repair on the same parasitics legalized
+and rerouted after every few buffers, about a minute for three, and was
+stopped. The stage now routes globally once, with 15 iterations against
+overflow, and leaves repair to the stages around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the tree (placement estimates)
+     - After global route (route estimates)
+   * - Worst setup slack at SS (ps)
+     - +4.1
+     - -330.5
+   * - Total negative slack (ps)
+     - 0
+     - -225,392
+   * - Worst hold slack at FF (ps)
+     - -30.9
+     - -53.4
+   * - Overflow (M2, M3, M4, M5)
+     - none
+     - 11, 0, 22, 1, all at x 4.6 to 5.7 um beside the west pins
+
+The worst paths after global route start at the tag SRAMs, which the macro
+tree clocks at 428 ps at SS against about 311 ps for the flops that capture
+their data (see "Sub-bank clock tree, first trials").
+
+Detailed route
+--------------
+
+The detailed router cleared every violation in 13 iterations (40 minutes on
+8 threads, 9.9 GB)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+Fill then stopped the stage before it wrote its database::
+
+   [ERROR DPL-0050] No fillers found for SLVTN.
+
+Repair had swapped cells to SLVT, and only LVT fillers were given. The stage
+now writes the routed database before fill and fills with both flavours. The
+detailed route was started again with that change and had not finished when
+this record was written, so no extraction, GDS or sign-off run exists yet.

@@ -49,3 +49,21 @@ Runs
      - not routed
      - not routed
      - 18,907 (54%)
+   * - Sub-bank clock tree, first trials
+     - ``home_subbank``
+     - clock tree and repair, copies outside the stage runner
+     - +3.8 (macro tree), -6.2 (SRAMs on register leaves)
+     - 0
+     - -38.2, -30.8
+     - over 10,000 markers with SRAMs on register leaves
+     - not routed
+     - +2.1% and +3.2% for hold buffers
+   * - Sub-bank route, first run
+     - ``home_subbank``
+     - detailed route, 0 violations; stopped at fill (DPL-0050)
+     - +4.1 after the tree, -330.5 at global route
+     - -225,392 at global route
+     - -30.9 after the tree, -53.4 at global route
+     - 34 (11 M2, 22 M4, 1 M5), beside the west pins
+     - 0 after 13 router iterations; no GDS
+     - 41,801 instances
