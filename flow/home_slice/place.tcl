@@ -20,6 +20,14 @@ foreach port [list $design(clock_port) $design(scan_enable) test_mode] {
     dict set untraced [[$block findBTerm $port] getNet] 1
 }
 
+proc is_port {object} {
+    return [string match *dbBTerm $object]
+}
+
+proc is_partition {inst} {
+    return [[$inst getMaster] isBlock]
+}
+
 proc input_nets {inst} {
     set nets {}
     foreach iterm [$inst getITerms] {
@@ -96,146 +104,324 @@ proc trace_forward {nets} {
     return [dict keys $found]
 }
 
-proc is_port {object} {
-    return [string match *dbBTerm $object]
-}
-
-proc is_partition {inst} {
-    return [[$inst getMaster] isBlock]
-}
-
-# OUTPUT REGISTERS
-# Each east output port is driven by one register or by a constant. Its pin
-# group decides the band that the register and its landing registers are
-# placed in.
-set constant_ports 0
-set bands {}
-set output_port [dict create]
-set east_ports [dict create]
-set band_of [dict create]
-foreach patterns $design(pins,east) {
-    set band [llength $bands]
-    lappend bands $patterns
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "OUTPUT"} continue
-        set name [$bterm getName]
-        set match 0
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} { set match 1 }
-        }
-        if {!$match} continue
-        set drivers [trace_back [list [$bterm getNet]]]
-        if {![llength $drivers]} {
-            incr constant_ports
-            continue
-        }
-        if {[llength $drivers] > 1 || [is_port $drivers] || [is_partition [$drivers getInst]]} {
-            fail "east port $name is not driven by exactly one register"
-        }
-        set inst [$drivers getInst]
-        dict set output_port $inst $bterm
-        dict set east_ports $bterm 1
-        dict set band_of $inst $band
+proc driver_registers {nets} {
+    set registers {}
+    foreach found [trace_back $nets] {
+        if {[is_port $found] || [is_partition [$found getInst]]} continue
+        lappend registers [$found getInst]
     }
+    return [lsort -unique $registers]
 }
 
-# Partition input pins on the east edge take the credits back
-set east_pins [dict create]
-foreach inst [$block getInsts] {
-    if {![is_partition $inst]} continue
-    set edge [[$inst getBBox] xMax]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getBBox] xMax] == $edge} {
-            dict set east_pins $iterm 1
-        }
-    }
-}
-
-# EGRESS REGISTERS
-# Candidates are the registers and clock gates up to three stages before the
-# output registers and the credit pins. Any candidate that also feeds
-# logic elsewhere (reset, configuration, ingress) is dropped, until every
-# remaining one feeds only the egress.
-set egress [dict create]
-dict for {inst port} $output_port {
-    dict set egress $inst 1
-}
-set frontier [concat [dict keys $egress] [lmap iterm [dict keys $east_pins] {$iterm getInst}]]
-set frontier_nets [lmap iterm [dict keys $east_pins] {$iterm getNet}]
-foreach inst [dict keys $egress] {
-    lappend frontier_nets {*}[input_nets $inst]
-}
-for {set stage 0} {$stage < 3} {incr stage} {
-    set next {}
-    foreach found [trace_back $frontier_nets] {
-        if {[is_port $found]} continue
-        set inst [$found getInst]
-        if {[is_partition $inst] || [dict exists $egress $inst]} continue
-        dict set egress $inst 1
-        lappend next $inst
-    }
-    set frontier_nets {}
-    foreach inst $next {
-        lappend frontier_nets {*}[input_nets $inst]
-    }
-}
-
-set loads [dict create]
-foreach inst [dict keys $egress] {
-    dict set loads $inst [trace_forward [output_nets $inst]]
-}
-set changed 1
-while {$changed} {
-    set changed 0
-    foreach inst [dict keys $egress] {
-        if {[dict exists $output_port $inst]} continue
-        foreach load [dict get $loads $inst] {
-            if {[is_port $load]} {
-                set inside [dict exists $east_ports $load]
-            } elseif {[dict exists $east_pins $load]} {
-                set inside 1
-            } else {
-                set inside [dict exists $egress [$load getInst]]
-            }
-            if {!$inside} {
-                dict unset egress $inst
-                set changed 1
-                break
-            }
-        }
-    }
-}
-
-# EGRESS CLASSES
-# A landing register is loaded from a partition and feeds few output
-# registers. Arbiters, credit counters and the landed flags feed many or
-# none, and clock gates are found by their output clocking the egress.
+# EDGES
+# Partition pins by edge and direction, and the ports of each edge
 set partition_index [dict create]
+set edge_pins [dict create west,in {} west,out {} east,in {} east,out {}]
 foreach inst [$block getInsts] {
     if {![is_partition $inst]} continue
     if {![regexp $design(partition_key) [$inst getName] -> index]} {
         fail "partition [$inst getName] does not match $design(partition_key)"
     }
     dict set partition_index $inst $index
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL"} continue
+        set direction [expr {[$iterm isInputSignal] ? "in" : [$iterm isOutputSignal] ? "out" : ""}]
+        if {$direction eq ""} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMin] == [$box xMin]} {
+            dict lappend edge_pins west,$direction $iterm
+        } elseif {[$pin xMax] == [$box xMax]} {
+            dict lappend edge_pins east,$direction $iterm
+        }
+    }
 }
 
+proc edge_ports {patterns_list direction} {
+    global block
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne $direction} continue
+        foreach patterns $patterns_list {
+            foreach pattern $patterns {
+                if {[string match $pattern [$bterm getName]]} {
+                    lappend ports $bterm
+                }
+            }
+        }
+    }
+    return [lsort -unique $ports]
+}
+
+# STRIP REGISTERS
+# Candidates are the registers and clock gates up to three stages before the
+# seeds. A candidate that feeds more logic outside the strip than inside it
+# (reset, configuration, the other strip) is dropped, until every remaining
+# one feeds mainly the strip, its own edge pins and ports. A register's
+# load on itself does not count, and the registers of the other strip are
+# never candidates.
+proc strip_registers {seeds allowed taken} {
+    set members [dict create]
+    foreach inst $seeds {
+        dict set members $inst 1
+    }
+    set frontier $seeds
+    for {set stage 0} {$stage < 3} {incr stage} {
+        set nets {}
+        foreach inst $frontier {
+            lappend nets {*}[input_nets $inst]
+        }
+        set frontier {}
+        foreach inst [driver_registers $nets] {
+            if {[dict exists $members $inst] || [dict exists $taken $inst]} continue
+            dict set members $inst 1
+            lappend frontier $inst
+        }
+    }
+
+    set loads [dict create]
+    foreach inst [dict keys $members] {
+        dict set loads $inst [trace_forward [output_nets $inst]]
+    }
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [dict keys $members] {
+            set inside 0
+            set outside 0
+            foreach load [dict get $loads $inst] {
+                if {[dict exists $allowed $load]} {
+                    incr inside
+                } elseif {[is_port $load]} {
+                    incr outside
+                } elseif {[$load getInst] eq $inst} {
+                    continue
+                } elseif {[dict exists $members [$load getInst]]} {
+                    incr inside
+                } else {
+                    incr outside
+                }
+            }
+            if {$outside > $inside} {
+                dict unset members $inst
+                dict unset loads $inst
+                set changed 1
+            }
+        }
+    }
+    return $loads
+}
+
+proc is_gate {inst loads} {
+    set clocks 0
+    foreach load [dict get $loads $inst] {
+        if {![is_port $load] && [$load isClocked]} { incr clocks }
+    }
+    return [expr {$clocks > 0 && $clocks == [llength [dict get $loads $inst]]}]
+}
+
+# STRIP ROWS
+# Each strip holds the row segments between the partitions and the core
+# edge, kept south to north with a map of the sites already taken.
+set core [$block getCoreArea]
+set partition_west [$core xMax]
+set partition_east [$core xMin]
+dict for {inst index} $partition_index {
+    set partition_west [expr {min($partition_west, [[$inst getBBox] xMin])}]
+    set partition_east [expr {max($partition_east, [[$inst getBBox] xMax])}]
+}
+
+set strips [dict create]
+foreach side {west east} {
+    set rows {}
+    set x0 [$core xMin]
+    set x1 [$core xMax]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$side eq "east" && [$box xMax] == [$core xMax]} {
+            if {[$box xMin] > $partition_east} { set x0 [expr {max($x0, [$box xMin])}] }
+        } elseif {$side eq "west" && [$box xMin] == [$core xMin]} {
+            if {[$box xMax] < $partition_west} { set x1 [expr {min($x1, [$box xMax])}] }
+        } else {
+            continue
+        }
+        lappend rows [list [$box yMin] $row]
+    }
+    set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+    set site [[lindex $rows 0] getSite]
+    set sites [expr {($x1 - $x0) / [$site getWidth]}]
+    dict set strips $side [dict create rows $rows x0 $x0 sites $sites \
+        y0 [[[lindex $rows 0] getBBox] yMin] \
+        occupied [lrepeat [llength $rows] [string repeat 0 $sites]]]
+}
+set site_width [[[lindex [dict get $strips east rows] 0] getSite] getWidth]
+set row_height [[[lindex [dict get $strips east rows] 0] getSite] getHeight]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc take {side row_index first count} {
+    global strips
+    set occupied [dict get $strips $side occupied]
+    set line [lindex $occupied $row_index]
+    lset occupied $row_index [string replace $line $first [expr {$first + $count - 1}] [string repeat 1 $count]]
+    dict set strips $side occupied $occupied
+}
+
+# Sites taken by the tap cells
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [is_partition $inst]} continue
+    set box [$inst getBBox]
+    foreach side {west east} {
+        set x0 [dict get $strips $side x0]
+        set sites [dict get $strips $side sites]
+        set first [expr {max(0, ([$box xMin] - $x0) / $site_width)}]
+        set last [expr {min($sites, ([$box xMax] - $x0 + $site_width - 1) / $site_width)}]
+        if {$last <= $first} continue
+        for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+            take $side [expr {($y - [dict get $strips $side y0]) / $row_height}] $first [expr {$last - $first}]
+        }
+    }
+}
+
+proc row_of {side y} {
+    global strips row_height
+    set index [expr {round(double($y - [dict get $strips $side y0]) / $row_height)}]
+    return [expr {min([llength [dict get $strips $side rows]] - 1, max(0, $index))}]
+}
+
+proc site_of {side x} {
+    global strips site_width
+    set index [expr {round(double($x - [dict get $strips $side x0]) / $site_width)}]
+    return [expr {min([dict get $strips $side sites] - 1, max(0, $index))}]
+}
+
+# Free sites nearest to a wanted row and site, no further than reach sites
+# along a row, with a margin of free sites on either side so that the logic
+# between registers has room
+set held {}
+proc place_near {side inst row_index site margin reach} {
+    global strips site_width held
+    set rows [dict get $strips $side rows]
+    set sites [dict get $strips $side sites]
+    set width [expr {[[$inst getMaster] getWidth] / $site_width}]
+    set span [expr {$width + 2 * $margin}]
+    for {set distance 0} {$distance < [llength $rows]} {incr distance} {
+        foreach candidate [lsort -unique [list [expr {$row_index - $distance}] [expr {$row_index + $distance}]]] {
+            if {$candidate < 0 || $candidate >= [llength $rows]} continue
+            set line [lindex [dict get $strips $side occupied] $candidate]
+            for {set offset 0} {$offset <= $reach} {incr offset} {
+                foreach start [lsort -unique [list [expr {$site - $margin - $offset}] [expr {$site - $margin + $offset}]]] {
+                    if {$start < 0 || $start + $span > $sites} continue
+                    if {[string first 1 [string range $line $start [expr {$start + $span - 1}]]] >= 0} continue
+                    take $side $candidate [expr {$start + $margin}] $width
+                    set row [lindex $rows $candidate]
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation [expr {[dict get $strips $side x0] + ($start + $margin) * $site_width}] [[$row getBBox] yMin]
+                    $inst setPlacementStatus FIRM
+                    lappend held $inst
+                    return
+                }
+            }
+        }
+    }
+    fail "no room in the $side strip for [$inst getName]"
+}
+
+# Clock gates sit level with the middle of the registers that they clock
+proc place_gates {side gates loads} {
+    global site_width
+    foreach inst $gates {
+        set x 0
+        set y 0
+        set count 0
+        foreach load [dict get $loads $inst] {
+            set box [[$load getInst] getBBox]
+            incr x [$box xMin]
+            incr y [$box yMin]
+            incr count
+        }
+        place_near $side $inst [row_of $side [expr {$y / $count}]] [site_of $side [expr {$x / $count}]] 4 40
+    }
+}
+
+# EGRESS
+# Each east output port is driven by one register or by a constant. The
+# output registers, the credit registers and whatever feeds only them make
+# up the egress.
+set output_port [dict create]
+set egress_allowed [dict create]
+set seeds {}
+set constant_ports 0
+foreach bterm [edge_ports $design(pins,east) OUTPUT] {
+    set drivers [trace_back [list [$bterm getNet]]]
+    if {![llength $drivers]} {
+        incr constant_ports
+        continue
+    }
+    if {[llength $drivers] > 1 || [is_port $drivers] || [is_partition [$drivers getInst]]} {
+        fail "east port [$bterm getName] is not driven by exactly one register"
+    }
+    dict set output_port [$drivers getInst] $bterm
+    dict set egress_allowed $bterm 1
+    lappend seeds [$drivers getInst]
+}
+foreach iterm [dict get $edge_pins east,in] {
+    dict set egress_allowed $iterm 1
+    lappend seeds {*}[driver_registers [list [$iterm getNet]]]
+}
+set egress_loads [strip_registers [lsort -unique $seeds] $egress_allowed {}]
+
+# INGRESS
+# The broadcast registers drive the partitions' west edges and the credit
+# registers the west output ports. They and whatever feeds mainly them make
+# up the ingress.
+set ingress_allowed [dict create]
+set seeds {}
+foreach iterm [dict get $edge_pins west,in] {
+    dict set ingress_allowed $iterm 1
+    lappend seeds {*}[driver_registers [list [$iterm getNet]]]
+}
+foreach bterm [edge_ports $design(pins,west) OUTPUT] {
+    dict set ingress_allowed $bterm 1
+    lappend seeds {*}[driver_registers [list [$bterm getNet]]]
+}
+set ingress_loads [strip_registers [lsort -unique $seeds] $ingress_allowed $egress_loads]
+
+# A register that feeds both strips is held by neither. The ingress ready
+# flag is one, and held in the east it took its own loop across the slice
+# twice.
+foreach pair {{egress_loads ingress_loads} {ingress_loads egress_loads}} {
+    lassign $pair own other
+    foreach inst [dict keys [set $own]] {
+        foreach load [dict get [set $own] $inst] {
+            if {![is_port $load] && [dict exists [set $other] [$load getInst]]} {
+                dict unset $own $inst
+                break
+            }
+        }
+    }
+}
+dict for {inst port} $output_port {
+    if {![dict exists $egress_loads $inst]} {
+        fail "output register [$inst getName] of [$port getName] also feeds logic outside the egress"
+    }
+}
+
+# A landing register is loaded from one partition and feeds few output
+# registers. Arbiters, counters and the landed flags feed many or none.
 set landing [dict create]
 set control {}
 set gates {}
-foreach inst [dict keys $egress] {
+dict for {inst loads_of} $egress_loads {
     if {[dict exists $output_port $inst]} continue
-    set outputs {}
-    set clocks 0
-    foreach load [dict get $loads $inst] {
-        if {[is_port $load]} continue
-        if {[$load isClocked]} { incr clocks }
-        if {[dict exists $output_port [$load getInst]]} {
-            lappend outputs [$load getInst]
-        }
-    }
-    if {$clocks && $clocks == [llength [dict get $loads $inst]]} {
+    if {[is_gate $inst $egress_loads]} {
         lappend gates $inst
         continue
+    }
+    set outputs {}
+    foreach load $loads_of {
+        if {![is_port $load] && [dict exists $output_port [$load getInst]]} {
+            lappend outputs [$load getInst]
+        }
     }
     set sources {}
     foreach found [trace_back [input_nets $inst]] {
@@ -246,39 +432,33 @@ foreach inst [dict keys $egress] {
     set sources [lsort -unique $sources]
     if {[llength $sources] == 1 && [llength $outputs] > 0 && [llength $outputs] < 16} {
         dict set landing $inst [list $sources $outputs]
-        dict set band_of $inst [dict get $band_of [lindex $outputs 0]]
     } else {
         lappend control $inst
     }
 }
 
-# A control register or gate joins the band that most of its loads and
-# drivers are in. Two passes reach the credit registers, which see the
-# bands only through other control registers.
-proc majority_band {inst neighbours} {
-    global band_of
-    set votes [dict create]
-    foreach neighbour $neighbours {
-        if {[dict exists $band_of $neighbour]} {
-            dict incr votes [dict get $band_of $neighbour]
+# Each pin group of the east edge makes a band. A control register or gate
+# joins the band that most of its neighbours are in. Two passes reach the
+# credit registers, which see the bands only through other control
+# registers.
+set band_of [dict create]
+set band 0
+foreach patterns $design(pins,east) {
+    foreach bterm [edge_ports [list $patterns] OUTPUT] {
+        dict for {inst port} $output_port {
+            if {$port eq $bterm} { dict set band_of $inst $band }
         }
     }
-    set best 0
-    set most 0
-    dict for {band count} $votes {
-        if {$count > $most} {
-            set best $band
-            set most $count
-        }
-    }
-    return $best
+    incr band
 }
-
+dict for {inst entry} $landing {
+    dict set band_of $inst [dict get $band_of [lindex $entry 1 0]]
+}
 set neighbours [dict create]
 foreach inst [concat $control $gates] {
     set list {}
-    foreach found [concat [dict get $loads $inst] [trace_back [input_nets $inst]]] {
-        if {![is_port $found] && [dict exists $egress [$found getInst]]} {
+    foreach found [concat [dict get $egress_loads $inst] [trace_back [input_nets $inst]]] {
+        if {![is_port $found] && [dict exists $egress_loads [$found getInst]]} {
             lappend list [$found getInst]
         }
     }
@@ -286,99 +466,37 @@ foreach inst [concat $control $gates] {
 }
 foreach pass {1 2} {
     foreach inst [concat $control $gates] {
-        dict set band_of $inst [majority_band $inst [dict get $neighbours $inst]]
-    }
-}
-
-# STRIP ROWS
-# The strip holds the row segments east of the partitions, south to north.
-set partition_edge 0
-dict for {inst index} $partition_index {
-    set partition_edge [expr {max($partition_edge, [[$inst getBBox] xMax])}]
-}
-set core [$block getCoreArea]
-set strip_x0 [$core xMax]
-set strip_rows {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMax] != [$core xMax]} continue
-    if {[$box xMin] > $partition_edge} {
-        set strip_x0 [expr {min($strip_x0, [$box xMin])}]
-    }
-    lappend strip_rows [list [$box yMin] $row]
-}
-set strip_rows [lmap entry [lsort -integer -index 0 $strip_rows] {lindex $entry 1}]
-set strip_x1 [$core xMax]
-set site_width [[[lindex $strip_rows 0] getSite] getWidth]
-set row_height [[[lindex $strip_rows 0] getSite] getHeight]
-set strip_sites [expr {($strip_x1 - $strip_x0) / $site_width}]
-
-# Sites taken by the tap cells
-set occupied {}
-foreach row $strip_rows {
-    lappend occupied [string repeat 0 $strip_sites]
-}
-proc take {row_index first count} {
-    global occupied
-    set line [lindex $occupied $row_index]
-    set line [string replace $line $first [expr {$first + $count - 1}] [string repeat 1 $count]]
-    lset occupied $row_index $line
-}
-set strip_y0 [[[lindex $strip_rows 0] getBBox] yMin]
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "NONE" || [is_partition $inst]} continue
-    set box [$inst getBBox]
-    if {[$box xMax] <= $strip_x0} continue
-    set first [expr {max(0, ([$box xMin] - $strip_x0) / $site_width)}]
-    set last [expr {min($strip_sites, ([$box xMax] - $strip_x0 + $site_width - 1) / $site_width)}]
-    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
-        take [expr {($y - $strip_y0) / $row_height}] $first [expr {$last - $first}]
-    }
-}
-
-# Free sites nearest to a wanted row and site, no further than reach sites
-# along a row, with a margin of free sites on either side so that the logic
-# between registers has room
-proc place_near {inst row_index site margin reach} {
-    global occupied strip_rows strip_sites strip_x0 site_width held
-    set width [expr {[[$inst getMaster] getWidth] / $site_width}]
-    set span [expr {$width + 2 * $margin}]
-    for {set distance 0} {$distance < [llength $strip_rows]} {incr distance} {
-        foreach candidate [lsort -unique [list [expr {$row_index - $distance}] [expr {$row_index + $distance}]]] {
-            if {$candidate < 0 || $candidate >= [llength $strip_rows]} continue
-            set line [lindex $occupied $candidate]
-            for {set offset 0} {$offset <= $reach} {incr offset} {
-                foreach start [lsort -unique [list [expr {$site - $margin - $offset}] [expr {$site - $margin + $offset}]]] {
-                    if {$start < 0 || $start + $span > $strip_sites} continue
-                    if {[string first 1 [string range $line $start [expr {$start + $span - 1}]]] >= 0} continue
-                    take $candidate [expr {$start + $margin}] $width
-                    set row [lindex $strip_rows $candidate]
-                    $inst setOrient [$row getOrient]
-                    $inst setLocation [expr {$strip_x0 + ($start + $margin) * $site_width}] [[$row getBBox] yMin]
-                    $inst setPlacementStatus FIRM
-                    lappend held $inst
-                    return
-                }
+        set votes [dict create]
+        foreach neighbour [dict get $neighbours $inst] {
+            if {[dict exists $band_of $neighbour]} {
+                dict incr votes [dict get $band_of $neighbour]
             }
         }
+        set best 0
+        set most 0
+        dict for {candidate count} $votes {
+            if {$count > $most} {
+                set best $candidate
+                set most $count
+            }
+        }
+        dict set band_of $inst $best
     }
-    fail "no room in the east strip for [$inst getName]"
 }
 
-# BANDS
+# EGRESS BANDS
 # Each band has one row for every output bit, with that bit's landing
 # registers in the same row, one column a partition from west to east and
 # the output register at the east end. The bits keep the north to south
-# order of their pins. The band is centred on its pins and has free rows in
+# order of their pins. A band is centred on its pins and has free rows in
 # its middle for the arbiter, the counters and the clock gates.
 set gap_rows 16
-set column_margin 0.5
-set held {}
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set flop_width [tcl::mathfunc::max {*}[lmap inst [dict keys $output_port] {[$inst getMaster] getWidth}]]
-set column_first [expr {round($column_margin * $dbu / $site_width)}]
-set output_site [expr {$strip_sites - $column_first - $flop_width / $site_width}]
-set column_pitch [expr {double($output_site - $column_first) / [dict size $partition_index]}]
+set column_margin [expr {round(0.5 * $dbu / $site_width)}]
+set east_sites [dict get $strips east sites]
+set east_rows [llength [dict get $strips east rows]]
+set flop_sites [expr {[tcl::mathfunc::max {*}[lmap inst [dict keys $output_port] {[$inst getMaster] getWidth}]] / $site_width}]
+set output_site [expr {$east_sites - $column_margin - $flop_sites}]
+set column_pitch [expr {double($output_site - $column_margin) / [dict size $partition_index]}]
 
 proc slot_row {slot top split gap} {
     expr {$top - $slot - ($slot >= $split ? $gap : 0)}
@@ -386,7 +504,7 @@ proc slot_row {slot top split gap} {
 
 set previous_bottom -1
 set band_rows {}
-foreach patterns $bands {
+foreach patterns $design(pins,east) {
     set band [llength $band_rows]
     set outputs {}
     set pin_sum 0
@@ -407,8 +525,8 @@ foreach patterns $bands {
     set columns [dict create]
     dict for {inst entry} $landing {
         if {[dict get $band_of $inst] != $band} continue
-        lassign $entry source loads_out
-        set slots_fed [lmap load $loads_out {
+        lassign $entry source fed
+        set slots_fed [lmap load $fed {
             expr {[dict exists $slot_of $load] ? [dict get $slot_of $load] : [continue]}
         }]
         set mean [expr {[tcl::mathop::+ {*}$slots_fed] / double([llength $slots_fed])}]
@@ -420,68 +538,184 @@ foreach patterns $bands {
     }
 
     set total [expr {$slots + $gap_rows}]
-    set centre [expr {(double($pin_sum) / [llength $outputs] - $strip_y0) / $row_height}]
-    set top [expr {round($centre + $total / 2.0)}]
-    set top [expr {min([llength $strip_rows] - 1, max($top, $total - 1))}]
+    set centre [row_of east [expr {$pin_sum / [llength $outputs]}]]
+    set top [expr {min($east_rows - 1, max($centre + $total / 2, $total - 1))}]
     if {$previous_bottom >= 0 && $top > $previous_bottom - 2} {
         set top [expr {$previous_bottom - 2}]
     }
     if {$top - $total + 1 < 0} {
-        fail "band $band of [llength $outputs] outputs does not fit south of the one before"
+        fail "east band $patterns does not fit south of the one before"
     }
     set previous_bottom [expr {$top - $total + 1}]
     set split [expr {$slots / 2}]
     set gap_row [expr {$top - $split - $gap_rows / 2}]
-    lappend band_rows [list $top [expr {$top - $total + 1}] $gap_row]
+    lappend band_rows [list $top $previous_bottom $gap_row]
 
     set index 0
     foreach inst $outputs {
-        place_near $inst [slot_row [expr {round($index * double($slots) / [llength $outputs])}] $top $split $gap_rows] $output_site 0 $strip_sites
+        set slot [expr {round($index * double($slots) / [llength $outputs])}]
+        place_near east $inst [slot_row $slot $top $split $gap_rows] $output_site 0 $east_sites
         incr index
     }
     dict for {source list} $columns {
         set index 0
-        set site [expr {round($column_first + $source * $column_pitch)}]
+        set site [expr {round($column_margin + $source * $column_pitch)}]
         foreach entry [lsort -real -index 0 $list] {
-            place_near [lindex $entry 1] [slot_row [expr {round($index * double($slots) / [llength $list])}] $top $split $gap_rows] $site 0 $strip_sites
+            set slot [expr {round($index * double($slots) / [llength $list])}]
+            place_near east [lindex $entry 1] [slot_row $slot $top $split $gap_rows] $site 0 $east_sites
             incr index
         }
     }
     foreach inst $control {
         if {[dict get $band_of $inst] != $band} continue
-        place_near $inst $gap_row [expr {$strip_sites / 2}] 10 100
+        place_near east $inst $gap_row [expr {$east_sites / 2}] 10 100
     }
 }
+place_gates east $gates $egress_loads
 
-# Clock gates sit in their band's gap, level with the middle of the
-# registers that they clock
-foreach inst $gates {
-    set sum 0
-    set count 0
-    foreach load [dict get $loads $inst] {
-        incr sum [[[$load getInst] getBBox] xMin]
-        incr count
-    }
-    set site [expr {($sum / $count - $strip_x0) / $site_width}]
-    place_near $inst [lindex $band_rows [dict get $band_of $inst] 2] $site 4 40
-}
-
-puts [format "place: %d output, %d landing and %d control registers and %d clock gates held in the east strip" \
+puts [format "place: egress of %d output, %d landing and %d control registers and %d clock gates held in the east strip" \
     [dict size $output_port] [dict size $landing] [llength $control] [llength $gates]]
-foreach rows $band_rows patterns $bands {
+foreach rows $band_rows patterns $design(pins,east) {
     lassign $rows top bottom gap
+    set rows_east [dict get $strips east rows]
     puts [format "place: band %s from %.2f to %.2f um, gap at %.2f um" $patterns \
-        [expr {[[[lindex $strip_rows $bottom] getBBox] yMin] / double($dbu)}] \
-        [expr {[[[lindex $strip_rows $top] getBBox] yMax] / double($dbu)}] \
-        [expr {[[[lindex $strip_rows $gap] getBBox] yMin] / double($dbu)}]]
+        [expr {[[[lindex $rows_east $bottom] getBBox] yMin] / double($dbu)}] \
+        [expr {[[[lindex $rows_east $top] getBBox] yMax] / double($dbu)}] \
+        [expr {[[[lindex $rows_east $gap] getBBox] yMin] / double($dbu)}]]
 }
 
-# Held through global placement only, so that repair and legalization can
-# still move them a little
+# INGRESS PLACEMENT
+# An input register sits level with its port on the west side of the strip,
+# a broadcast register level with the partition pins that it drives on the
+# east side. Every other register goes between them, level with the input
+# and broadcast registers that it exchanges data with. Registers with many
+# such neighbours (pointers, credit counters) keep a margin.
+set west_sites [dict get $strips west sites]
+set west_margin [expr {round(0.5 * $dbu / $site_width)}]
+set target [dict create]
+set inputs {}
+set broadcasts {}
+set gates {}
+set others {}
+dict for {inst loads_of} $ingress_loads {
+    if {[is_gate $inst $ingress_loads]} {
+        lappend gates $inst
+        continue
+    }
+    set ports [lmap found [trace_back [input_nets $inst]] {
+        expr {[is_port $found] ? $found : [continue]}
+    }]
+    set pins [lmap load $loads_of {
+        expr {[dict exists $ingress_allowed $load] && ![is_port $load] ? $load : [continue]}
+    }]
+    if {[llength $ports] == 1} {
+        dict set target $inst [[[lindex $ports 0] getBBox] yCenter]
+        lappend inputs $inst
+    } elseif {[llength $pins]} {
+        set y 0
+        foreach pin $pins {
+            incr y [[$pin getBBox] yCenter]
+        }
+        dict set target $inst [expr {$y / [llength $pins]}]
+        lappend broadcasts $inst
+    } else {
+        lappend others $inst
+    }
+}
+set ingress_neighbours [dict create]
+foreach inst $others {
+    set list {}
+    foreach found [concat [dict get $ingress_loads $inst] [trace_back [input_nets $inst]]] {
+        if {![is_port $found] && [dict exists $ingress_loads [$found getInst]]} {
+            lappend list [$found getInst]
+        }
+    }
+    dict set ingress_neighbours $inst [lsort -unique $list]
+}
+set busy {}
+foreach pass {1 2 3} {
+    foreach inst $others {
+        if {[dict exists $target $inst]} continue
+        set known [lmap neighbour [dict get $ingress_neighbours $inst] {
+            expr {[dict exists $target $neighbour] ? [dict get $target $neighbour] : [continue]}
+        }]
+        if {![llength $known]} continue
+        dict set target $inst [expr {[tcl::mathop::+ {*}$known] / [llength $known]}]
+        if {[llength $known] > 16} { lappend busy $inst }
+    }
+}
+set unplaced [lmap inst $others {expr {[dict exists $target $inst] ? [continue] : $inst}}]
+if {[llength $unplaced]} {
+    fail "[llength $unplaced] ingress registers exchange no data with an input or broadcast register"
+}
+
+foreach inst $inputs {
+    place_near west $inst [row_of west [dict get $target $inst]] $west_margin 0 $west_sites
+}
+foreach inst $broadcasts {
+    place_near west $inst [row_of west [dict get $target $inst]] [expr {$west_sites - $west_margin - $flop_sites}] 0 $west_sites
+}
+# The others keep the order of their targets but are spread evenly over
+# the height of the input and broadcast registers, because most of the
+# queue entries would otherwise aim at the same few rows between the two
+# partition rows.
+set anchors [lmap inst [concat $inputs $broadcasts] {dict get $target $inst}]
+set low [row_of west [tcl::mathfunc::min {*}$anchors]]
+set high [row_of west [tcl::mathfunc::max {*}$anchors]]
+set middle [expr {$west_sites / 2}]
+set index 0
+foreach entry [lsort -integer -index 0 [lmap inst $others {list [dict get $target $inst] $inst}]] {
+    set inst [lindex $entry 1]
+    set row [expr {$low + round(($index + 0.5) * ($high - $low) / [llength $others])}]
+    if {$inst in $busy} {
+        place_near west $inst $row $middle 10 100
+    } else {
+        place_near west $inst $row $middle 0 $west_sites
+    }
+    incr index
+}
+place_gates west $gates $ingress_loads
+
+puts [format "place: ingress of %d input, %d broadcast and %d other registers and %d clock gates held in the west strip" \
+    [llength $inputs] [llength $broadcasts] [llength $others] [llength $gates]]
+
+# Cells before global placement, so that its buffers can be told apart
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] 1
+}
+
+# The strip cells are held through global placement only, so that repair
+# and legalization can still move them a little.
+#
+# The buffers that timing-driven global placement keeps are spread over the
+# channels and strips out of order, and the repair then joined them into
+# chains that crossed the slice up to three times. They are removed, and
+# repair_design buffers the nets again along their own routes.
+#
+# The partition views carry no slew limit on their inputs, so repair left
+# wires of several hundred um unbuffered in front of them. The design gets
+# the cell libraries' own limit of 320 ps, after global placement so that
+# the placer's own buffering is not steered by it.
 proc after_global_placement {} {
-    global held
+    global held placed_before
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
-    puts "place: [llength $held] egress cells released"
+    puts "place: [llength $held] strip cells released"
+
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $placed_before [$inst getName]]} continue
+        set cell [get_cells [$inst getName]]
+        if {[get_property [get_property $cell liberty_cell] is_buffer]} {
+            lappend buffers $cell
+        }
+    }
+    if {[llength $buffers]} {
+        remove_buffers $buffers
+    }
+    puts "place: [llength $buffers] buffers of global placement removed"
+
+    set_max_transition 320 [current_design]
 }

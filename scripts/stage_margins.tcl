@@ -1,0 +1,63 @@
+lassign $argv level root
+set failures {}
+
+proc finish {} {
+    global failures
+    if {[llength $failures]} {
+        puts "stage-margins: FAIL ([join $failures {, }])"
+        exit 1
+    }
+    puts "stage-margins: PASS"
+    exit 0
+}
+
+# MARGINS
+set margins_file flow/$level/margins.tcl
+if {![file exists $margins_file]} {
+    lappend failures "$margins_file missing"
+    finish
+}
+source $margins_file
+foreach stage {place cts groute} {
+    if {![info exists margin($stage)] || ![string is double -strict $margin($stage)] || $margin($stage) < 0} {
+        lappend failures "no margin for $stage in $margins_file"
+    }
+}
+if {[llength $failures]} { finish }
+
+# SUMMARIES
+foreach stage {place cts groute final} {
+    set file $root/$level/reports/${stage}_summary.txt
+    if {![file exists $file]} {
+        lappend failures "$file missing"
+        continue
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^setup_wns_ps\s+(\S+)\s*$} $text -> value] || ![string is double -strict $value]} {
+        lappend failures "no setup_wns_ps in $file"
+        continue
+    }
+    set wns($stage) $value
+    set written($stage) [file mtime $file]
+}
+if {[llength $failures]} { finish }
+
+# A summary older than the stage before it comes from an earlier build.
+foreach {earlier later} {place cts cts groute groute final} {
+    if {$written($later) < $written($earlier)} {
+        lappend failures "${later}_summary.txt is older than ${earlier}_summary.txt"
+    }
+}
+
+# MOVES TO THE EXTRACTED RESULT
+puts [format "final setup WNS %.1f ps (SS, extracted)" $wns(final)]
+foreach stage {place cts groute} {
+    set move [expr {$wns(final) - $wns($stage)}]
+    puts [format "%s: setup WNS %.1f ps, moved %+.1f ps to final, margin %g ps" $stage $wns($stage) $move $margin($stage)]
+    if {abs($move) > $margin($stage)} {
+        lappend failures [format "%s moved %+.1f ps, margin %g ps" $stage $move $margin($stage)]
+    }
+}
+finish
