@@ -28,7 +28,7 @@ power grid over the logic band.
 | Partition slack after the clock tree | met | +4.1 ps setup (SS), -30.9 ps hold (FF) | runs, "Sub-bank route, first run" |
 | Partition slack at global route | met | -330.5 ps setup, -53.4 ps hold | same |
 | Partition routing | no overflow, no violation | 34 overflows beside the west pins; 0 violations after detailed route | same |
-| Placed slack, top | no worse than -62 ps | -2,708 ps | runs, "Home slice placement, first run" |
+| Placed slack, top | no worse than -62 ps | -5,182 ps (-2,240 ps without the scan pass-through) | runs, "Home slice placement, strips held" |
 | Read-hit latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | Response throughput | at least 51.2 GB/s | 51.2 GB/s (also at 8 entries) | bench `+test=workload`, `make bench-workload-8` |
 | Request rate | at least 800 per us | 800 per us (also at 8 entries) | same |
@@ -69,6 +69,8 @@ repository. The technology set-up is generated into `build/tech/` at build time.
 | `make LEVEL-STAGE` | one level through one stage (`synth`, `scan`, `floorplan`, `grid`, `place`, `stitch`, `cts`, `groute`, `route`, `final`, `gds`) for `home_subbank` or `home_slice` |
 | `make scan-shift LEVEL=home_subbank` | scan shift simulation through every chain of a stitched level |
 | `make bumps` | the top's supply feed points for sign-off, from its power grid |
+| `make vt-share`, `stage-margins`, `rc-correlation` (with `LEVEL=`), `flat-timing` | our own checks of what `signoff` does not measure; not yet run on an extracted level |
+| `make signoff` | every level to GDS, then `signoff` on both and our own checks (hours, outside CI) |
 | `make check-floorplan` | the placed partition against the floorplan and scan targets |
 
 The test command is `make ci`. A trial in a fresh clone took 14 min 47 s with `THREADS=4` on a loaded machine, all seven steps passing. `build/` may be a link to a cache folder. Every
