@@ -26,8 +26,8 @@ file mkdir $out
 # SCENES
 # One sta session for each mode and corner, as the signoff command times a
 # level. In one session with both modes, the second mode lost the input
-# delays that its SDC set against a reference pin, and with both corners a
-# generated clock's latency can mix them.
+# delays that its SDC sets against a reference pin. With both corners loaded,
+# a generated clock's latency mixes them ('signoff help closing').
 set failures {}
 foreach mode {func shift} {
     foreach corner {SS FF} {

@@ -27,7 +27,7 @@ proc reading {command} {
     set text [sta::redirect_string_end]
     set found {}
     foreach line [split $text "\n"] {
-        if {[regexp {module (\S+) not found} $line -> cell] && $cell in $physical} continue
+        if {[regexp {module (\S+) not found} $line -> cell] && [regsub {_ASAP7_75t_[A-Z]+$} $cell {}] in $physical} continue
         if {$line ne ""} { puts $line }
         if {[regexp {^Warning.*not found} $line]} { lappend found $line }
     }
@@ -60,14 +60,15 @@ file mkdir $out
 set libs [concat $tech(libs,$corner) $tech(macro_libs)]
 
 # LIBRARIES AND NETLISTS
-# Fill, decap and tap cells have no Liberty view and stay empty boxes. Any
-# other cell or module that is not found fails the check, and each partition
-# instance must be linked to the partition's netlist rather than left empty.
+# Fill, decap and tap cells of every threshold flavor have no Liberty view
+# and stay empty boxes. Any other cell or module that is not found fails the
+# check, and each partition instance must be linked to the partition's
+# netlist rather than left empty.
 suppress_msg 1212
 foreach lib $libs {
     read_liberty $lib
 }
-set physical [concat $tech(fill_cells) [list $tech(tap_cell)]]
+set physical [lmap cell [concat $tech(fill_cells) [list $tech(tap_cell)]] {regsub {_ASAP7_75t_[A-Z]+$} $cell {}}]
 set problems {}
 lappend problems {*}[reading [list read_verilog $root/$top/final.v]]
 lappend problems {*}[reading [list read_verilog $root/$partition/final.v]]

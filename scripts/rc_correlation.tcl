@@ -57,6 +57,33 @@ proc constrain {} {
     set_propagated_clock [all_clocks]
 }
 
+# Routed length of a net in database units, summed over the segments
+# between the points of each path. A junction or short starts a new path.
+# One decoder serves every net. With one created and deleted for each net,
+# openroad crashed.
+set decoder [odb::dbWireDecoder]
+proc routed_length {wire} {
+    global decoder
+    set length 0
+    set anchored 0
+    $decoder begin $wire
+    while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$code in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set anchored 0
+        } elseif {$code == $::odb::dbWireDecoder_POINT || $code == $::odb::dbWireDecoder_POINT_EXT} {
+            lassign [expr {$code == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] x y
+            if {$anchored} {
+                incr length [expr {abs($x - $last_x) + abs($y - $last_y)}]
+            }
+            set last_x $x
+            set last_y $y
+            set anchored 1
+        }
+    }
+    return $length
+}
+
 # Capacitance of every signal net in fF with its routed length in um (zero
 # before detailed routing), and the setup slack of every constrained
 # endpoint in ps.
@@ -68,7 +95,7 @@ proc measure {} {
         set db_net [sta::sta_to_db_net $net]
         if {[$db_net getSigType] in {POWER GROUND}} continue
         set wire [$db_net getWire]
-        set length [expr {$wire eq "NULL" ? 0.0 : double([$wire length]) / $dbu}]
+        set length [expr {$wire eq "NULL" ? 0.0 : double([routed_length $wire]) / $dbu}]
         dict set nets [get_full_name $net] [list [expr {1e15 * [$net capacitance $scene max]}] \
             [expr {1e15 * [$net wire_capacitance $scene max]}] $length]
     }
