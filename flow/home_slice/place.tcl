@@ -154,6 +154,31 @@ proc edge_ports {patterns_list direction} {
 }
 
 # STRIP REGISTERS
+# Only cells clocked by the core clock alone can join a strip. The AXI4-Lite
+# configuration registers on lite_clk feed the ingress almost alone, and
+# would otherwise be drawn into the west strip with their clock gate.
+set core_clock {}
+foreach clock [all_clocks] {
+    if {[lsearch -exact [lmap source [get_property $clock sources] {get_full_name $source}] $design(clock_port)] >= 0} {
+        set core_clock [get_full_name $clock]
+    }
+}
+if {$core_clock eq ""} {
+    fail "no clock is defined on port $design(clock_port)"
+}
+proc core_clocked {inst} {
+    global core_clock
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {![llength $pin]} continue
+        foreach clock [get_property $pin clocks] {
+            if {[get_full_name $clock] ne $core_clock} { return 0 }
+        }
+    }
+    return 1
+}
+
 # Candidates are the registers and clock gates up to three stages before the
 # seeds. A candidate that feeds more logic outside the strip than inside it
 # (reset, configuration, the other strip) is dropped, until every remaining
@@ -173,7 +198,7 @@ proc strip_registers {seeds allowed taken} {
         }
         set frontier {}
         foreach inst [driver_registers $nets] {
-            if {[dict exists $members $inst] || [dict exists $taken $inst]} continue
+            if {[dict exists $members $inst] || [dict exists $taken $inst] || ![core_clocked $inst]} continue
             dict set members $inst 1
             lappend frontier $inst
         }
@@ -345,7 +370,7 @@ proc place_gates {side gates loads} {
 
 # EGRESS
 # Each east output port is driven by one register or by a constant. The
-# output registers, the credit registers and whatever feeds only them make
+# output registers, the credit registers and whatever feeds mainly them make
 # up the egress.
 set output_port [dict create]
 set egress_allowed [dict create]
@@ -709,11 +734,14 @@ proc after_global_placement {} {
         if {[dict exists $placed_before [$inst getName]]} continue
         set cell [get_cells [$inst getName]]
         if {[get_property [get_property $cell liberty_cell] is_buffer]} {
-            lappend buffers $cell
+            lappend buffers [$inst getName]
         }
     }
+
+    # Given no name, remove_buffers strips every buffer, so it is called
+    # only with some, each as an argument of its own.
     if {[llength $buffers]} {
-        remove_buffers $buffers
+        remove_buffers {*}$buffers
     }
     puts "place: [llength $buffers] buffers of global placement removed"
 
