@@ -47,14 +47,20 @@ proc set_dont_use_cells {} {
     }
 }
 
-# Layer RC of the kit, then wire estimates from this level's own layers.
+# Layer RC of the kit, then wire estimates from this level's own layers,
+# or from the layers that a level names for its long wires.
 proc set_parasitic_estimates {} {
-    global tech level
+    global tech level design
     foreach entry $tech(layer_rc) {
         set_layer_rc {*}$entry
     }
-    set_wire_rc -signal -layers $tech(signal_layers,$level)
-    set_wire_rc -clock -layers $tech(clock_layers,$level)
+    if {[info exists design(estimate_layers)]} {
+        set_wire_rc -signal -layers $design(estimate_layers)
+        set_wire_rc -clock -layers $design(estimate_layers)
+    } else {
+        set_wire_rc -signal -layers $tech(signal_layers,$level)
+        set_wire_rc -clock -layers $tech(clock_layers,$level)
+    }
 }
 
 # The functional SDC, with the scan controls freed so that the flow also
@@ -72,6 +78,37 @@ proc read_constraints {} {
 proc drop_scan_control_paths {} {
     global design
     set_false_path -from [get_ports [list $design(scan_enable) test_mode]]
+}
+
+# Legalization. Buffers that repair drops over a partition at the top stand
+# up to half a partition from the nearest row, so a level can widen the
+# search (um) to reach the channels.
+proc legalize {} {
+    global design
+    if {[info exists design(place_displacement)]} {
+        detailed_placement -max_displacement $design(place_displacement)
+    } else {
+        detailed_placement
+    }
+}
+
+# Fill, with the SLVT fillers in rows next to SLVT cells
+proc fill_rows {} {
+    global tech
+    set fill_cells $tech(fill_cells)
+    foreach cell $tech(fill_cells) {
+        lappend fill_cells [regsub {_L$} $cell _$tech(vt_capped)]
+    }
+    filler_placement $fill_cells
+    check_placement
+}
+
+# Violations in a detailed router's report
+proc router_violations {report} {
+    set channel [open $report]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    return $violations
 }
 
 proc write_stage {stage} {

@@ -12,16 +12,93 @@ drop_scan_control_paths
 # Every port that switches gets a buffer of its own, the scan outputs too,
 # which the stitch stage joined straight to their last flops.
 buffer_ports -inputs -outputs
-detailed_placement
+legalize
+
+# SRAM CLOCK PINS
+# An SRAM clock pin loads 25 fF, as much as twenty flops. On the tree
+# builder's macro tree the tag SRAMs were clocked over 100 ps after the flops
+# at SS, which their read paths can't afford. The pins are taken off before
+# the tree is built, and each SRAM gets a buffer of its own, driven from the
+# net one level above the nearest ungated leaf, so that it is clocked with
+# the flops around it.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $tech(macros)} continue
+    set iterm [$inst findITerm $tech(macro_clock_pin)]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        fail "[$inst getName] has no clock net on $tech(macro_clock_pin)"
+    }
+    lappend sram_clocks $iterm
+    $iterm disconnect
+}
 
 # TREE
-# The SRAMs stay on the tree builder's macro tree. Moved onto the leaves of
-# the register tree after the build, they needed more hold buffers on their
-# inputs (run "Sub-bank clock tree, first trials").
+# The tree builder balances the top's registers against the insertion
+# delay that the partition views give for their clock pins.
 # The root nets get no wider rule: with one, the router's incremental
 # update after repair stopped on them (GRT-0183).
 clock_tree_synthesis -root_buf $tech(clock_root) -buf_list $tech(clock_buffers) \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# A leaf buffer is on the ungated tree when its input traces back to the
+# clock port through buffers alone.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+proc ungated_leaf {inst} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+        if {[llength [$net getBTerms]]} { return 1 }
+        set inst [driver_of $net]
+        if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    }
+    return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf* [$inst getName]]} continue
+    if {[ungated_leaf $inst]} {
+        lappend leaves $inst
+    }
+}
+if {[llength $sram_clocks] && ![llength $leaves]} {
+    fail "no ungated leaf buffer found for the SRAM clock pins"
+}
+
+set sram_buffer [[ord::get_db] findMaster [lindex $tech(clock_buffers) end-1]]   ;# BUFx12f
+set index 0
+foreach iterm $sram_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set best NULL
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set parent [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $sram_buffer sram_clkbuf_$index]
+    set net [odb::dbNet_create $block sram_clknet_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+global_connect
+legalize
+puts "cts: $index SRAM clock buffers on [llength $leaves] ungated leaves"
 
 # REPAIR
 # Hold is repaired at the fast corner with a margin kept for the difference
@@ -33,7 +110,7 @@ repair_clock_nets
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $design(cts_setup_margin_ps)
 repair_timing -hold -hold_margin $design(cts_hold_margin_ps) -max_buffer_percent 30
-detailed_placement
+legalize
 check_placement
 estimate_parasitics -placement
 

@@ -1,9 +1,12 @@
 source flow/common.tcl
 
 load_corners {SS FF}
-read_db $build/route.odb
+read_db $build/eco.odb
 set block [ord::get_db_block]
 read_constraints_after_tree
+
+# Cells added after the grid stage have their supply pins tied here.
+global_connect
 
 # HAND-OFF
 # Written before extraction, which drops the router's patches.

@@ -18,13 +18,25 @@ foreach {layer adjustment} $design(route_adjustment) {
 # A few overflows beside the west pins are left to the detailed router, and
 # the congestion report counts them.
 global_route -congestion_iterations 15 -verbose -allow_congestion \
-    -congestion_report_file $build/reports/groute_congestion.rpt
+    -congestion_report_file $build/reports/groute_before_repair_congestion.rpt
 
 # ROUTED-WIRE REPAIR
-# None in this stage. Repair on global-route parasitics reroutes each change
-# incrementally, and the router stopped there twice: on a clock root net
-# (GRT-0183) and on congestion that the full route had allowed (GRT-0232).
-# Remaining misses are left to the ECO stage after detailed routing.
+# Placement estimates missed the global routes by up to 500 ps on the tag
+# read paths, so setup and hold are repaired again on the routed wires.
+# Nets that the repair changes get placement estimates: rerouting each
+# change at once had not finished a first pass after ten minutes. The whole
+# design is routed again afterwards.
+estimate_parasitics -global_routing
+report_stage_timing groute_before_repair
+est::set_parasitics_src placement
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin $design(cts_setup_margin_ps)
+repair_timing -hold -hold_margin $design(cts_hold_margin_ps) -max_buffer_percent 10
+legalize
+check_placement
+global_route -congestion_iterations 15 -allow_congestion \
+    -congestion_report_file $build/reports/groute_congestion.rpt
+
 write_guides $build/route.guide
 estimate_parasitics -global_routing
 report_stage_timing groute

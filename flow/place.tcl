@@ -65,7 +65,11 @@ if {[file exists flow/$level/place.tcl]} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -density $design(place_density) -timing_driven -routability_driven
+set placement_options {-routability_driven}
+if {![info exists design(place_timing_driven)] || $design(place_timing_driven)} {
+    lappend placement_options -timing_driven
+}
+global_placement -density $design(place_density) {*}$placement_options
 if {[llength [info procs after_global_placement]]} {
     after_global_placement
 }
@@ -74,15 +78,19 @@ if {[llength [info procs after_global_placement]]} {
 estimate_parasitics -placement
 repair_design
 
-# Repeaters on buses that cross a partition are dropped on the straight line
-# over it, up to half a partition from the nearest row. A level can widen the
-# legalizer's search (um) so that those reach the channels.
-if {[info exists design(place_displacement)]} {
-    detailed_placement -max_displacement $design(place_displacement)
-} else {
-    detailed_placement
-}
+legalize
 check_placement
+
+# SETUP REPAIR
+# In functional mode, because the scan controls are timed in shift mode
+# and their buffer trees would draw the repair away from real paths.
+set_case_analysis 0 [get_ports $design(scan_enable)]
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -repair_tns 100
+legalize
+check_placement
+unset_case_analysis [get_ports $design(scan_enable)]
+unset_case_analysis [get_ports test_mode]
 
 # TIMING AT THE SLOW CORNER
 # Reported in functional mode, with the scan controls held low again.

@@ -17,17 +17,9 @@ check_antennas -report_file $build/reports/route_antennas.txt
 write_db $build/route_unfilled.odb
 
 # FILL
-# Rows next to SLVT cells need the SLVT fillers.
-set fill_cells $tech(fill_cells)
-foreach cell $tech(fill_cells) {
-    lappend fill_cells [regsub {_L$} $cell _$tech(vt_capped)]
-}
-filler_placement $fill_cells
-check_placement
+fill_rows
 
-set channel [open $build/reports/route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
+set violations [router_violations $build/reports/route_drc.rpt]
 set channel [open $build/reports/route_summary.txt w]
 puts $channel "drc_violations $violations"
 close $channel

@@ -5,8 +5,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export FLOW_THREADS := $(THREADS)
 
-FLOW_STAGES := synth scan floorplan grid place stitch cts groute route final gds
-PREVIOUS_STAGES := synth scan floorplan grid place stitch cts groute route final
+FLOW_STAGES := synth scan floorplan grid place stitch cts groute route eco final gds
+PREVIOUS_STAGES := synth scan floorplan grid place stitch cts groute route eco final
 SUBBANK := build/home_subbank
 
 .PHONY: tech $(addprefix home_subbank-,$(FLOW_STAGES)) ci-flow check-floorplan early-home_subbank

@@ -704,6 +704,137 @@ place_gates west $gates $ingress_loads
 puts [format "place: ingress of %d input, %d broadcast and %d other registers and %d clock gates held in the west strip" \
     [llength $inputs] [llength $broadcasts] [llength $others] [llength $gates]]
 
+# The strips hold every register whose paths cross the slice, and the
+# buffers of timing-driven placement would be removed again below.
+set design(place_timing_driven) 0
+
+# CHANNEL REPEATERS
+# Top-level cells can stand only in the strips, bands and channels, so a bus
+# bit that crosses partitions is repeated once in every channel it crosses,
+# about 200 um apart. A repeater drives the partition pins beside it and the
+# next repeater, and one beside a partition's output pin takes over from the
+# partition's small port buffer. Only nets that run one way from their
+# driver get them, and repair_design buffers the rest.
+set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+if {$repeater_master eq "NULL"} {
+    fail "no channel repeater cell"
+}
+set channel_x {}
+set column_edges [lsort -integer -unique [concat \
+    [lmap inst [dict keys $partition_index] {[$inst getBBox] xMin}] \
+    [lmap inst [dict keys $partition_index] {[$inst getBBox] xMax}]]]
+foreach {east_edge west_edge} [lrange $column_edges 1 end-1] {
+    lappend channel_x [expr {($east_edge + $west_edge) / 2}]
+}
+if {[llength $channel_x] != $design(columns) - 1} {
+    fail "found [llength $channel_x] channels between [expr {[llength $column_edges] / 2}] columns"
+}
+
+proc pin_location {object} {
+    set box [$object getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+proc snap_to_row {x y} {
+    global block site_width row_height
+    set core [$block getCoreArea]
+    set row [expr {round(double($y - [$core yMin]) / $row_height)}]
+    set site [expr {round(double($x - [$core xMin]) / $site_width)}]
+    return [list [expr {[$core xMin] + $site * $site_width}] [expr {[$core yMin] + $row * $row_height}]]
+}
+
+proc insert_channel_repeaters {} {
+    global block channel_x repeater_master untraced dbu
+    set clear [expr {round(2.0 * $dbu)}]   ;# a channel this close to the driver is left out
+    set count 0
+    set nets 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $untraced $net]} continue
+        set driver {}
+        set loads {}
+        set partition_pins 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { incr partition_pins }
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set driver $bterm
+            } else {
+                lappend loads $bterm
+            }
+        }
+        if {!$partition_pins || $driver eq "" || ![llength $loads]} continue
+
+        # Direction from the driver, and the channels crossed on the way
+        lassign [pin_location $driver] x0 y0
+        set xs [lmap load $loads {lindex [pin_location $load] 0}]
+        if {[tcl::mathfunc::min {*}$xs] > $x0} {
+            set sign 1
+        } elseif {[tcl::mathfunc::max {*}$xs] < $x0} {
+            set sign -1
+        } else {
+            continue
+        }
+        set far [expr {$sign > 0 ? [tcl::mathfunc::max {*}$xs] : [tcl::mathfunc::min {*}$xs]}]
+        set crossed {}
+        foreach x $channel_x {
+            if {$sign * ($x - $x0) > $clear && $sign * ($far - $x) > 0} {
+                lappend crossed $x
+            }
+        }
+        if {$sign < 0} {
+            set crossed [lreverse $crossed]
+        }
+        if {![llength $crossed]} continue
+
+        # Each load goes to the last stage before it
+        set stage_loads [lrepeat [expr {[llength $crossed] + 1}] {}]
+        foreach load $loads x $xs {
+            set stage 0
+            foreach channel $crossed {
+                if {$sign * ($x - $channel) < 0} break
+                incr stage
+            }
+            lset stage_loads $stage [concat [lindex $stage_loads $stage] [list $load]]
+        }
+
+        # Repeaters from the far end back, each placed at the mean height of
+        # every load beyond it
+        set downstream NULL
+        for {set stage [llength $crossed]} {$stage >= 1} {incr stage -1} {
+            set beyond [concat {*}[lrange $stage_loads $stage end]]
+            set y 0
+            foreach load $beyond {
+                incr y [lindex [pin_location $load] 1]
+            }
+            set y [expr {$y / [llength $beyond]}]
+            set buffer [odb::dbInst_create $block $repeater_master channel_repeater_$count]
+            set output [odb::dbNet_create $block channel_net_$count]
+            incr count
+            [$buffer findITerm Y] connect $output
+            foreach load [lindex $stage_loads $stage] {
+                $load disconnect
+                $load connect $output
+            }
+            if {$downstream ne "NULL"} {
+                $downstream connect $output
+            }
+            set x [expr {[lindex $crossed [expr {$stage - 1}]] - [$repeater_master getWidth] / 2}]
+            $buffer setLocation {*}[snap_to_row $x $y]
+            $buffer setPlacementStatus PLACED
+            set downstream [$buffer findITerm A]
+        }
+        $downstream connect $net
+        incr nets
+    }
+    puts "place: $count channel repeaters on $nets nets"
+}
+
 # Cells before global placement, so that its buffers can be told apart
 set placed_before [dict create]
 foreach inst [$block getInsts] {
@@ -744,6 +875,8 @@ proc after_global_placement {} {
         remove_buffers {*}$buffers
     }
     puts "place: [llength $buffers] buffers of global placement removed"
+
+    insert_channel_repeaters
 
     set_max_transition 320 [current_design]
 }

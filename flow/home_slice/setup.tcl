@@ -67,6 +67,7 @@ set design(pins,north_east) {
 
 # PLACEMENT
 set design(place_density) 0.60
+set design(estimate_layers) {M6 M7}             ;# the only layers over the partitions, which every long wire crosses
 set design(place_displacement) {110 110}          ;# half a partition and the channel, um
 set design(setup_goal_ps) -62                   ;# placed worst slack that the stage must reach
 

@@ -1,0 +1,5 @@
+# ECO MARGINS
+# Flat timing reads hold inside a partition 4 to 6 ps worse than the
+# partition alone, so the hold margin keeps that and a little more.
+set design(eco_setup_margin_ps) 10
+set design(eco_hold_margin_ps) 10
