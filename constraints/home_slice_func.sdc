@@ -25,6 +25,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {fakeram_256x128/fakeram
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# Every request that a sub-bank sends has opcode bit 3 set, so the partition
+# drives that bit of req_out_data from a constant and its view has no arc to it.
+set_case_analysis 1 [get_pins {u_subbank_*/req_out_data[81]}]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -53,9 +57,14 @@ set_output_delay {*}$lite -max 1375 [get_ports {s_axil_awready s_axil_wready s_a
 set_output_delay {*}$lite -min 0 [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
 set_output_delay {*}$core -max 500 [get_ports lite_phase]
 set_output_delay {*}$core -min 0 [get_ports lite_phase]
-set_input_delay {*}$core -max 5000 [get_ports {scan_in* scan_en test_mode}]
+
+# Scan ports carry nothing in functional mode, but the partition views keep
+# their scan_in setup checks without the scan enable's condition, and a
+# chain's last flop still drives its scan_out. They get the data ports'
+# budget so that these paths fit in one period.
+set_input_delay {*}$core -max 500 [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en test_mode}]
-set_output_delay {*}$core -max 5000 [get_ports scan_out*]
+set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # RESETS

@@ -25,6 +25,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {fakeram_256x128/fakeram
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Every request that a sub-bank sends has opcode bit 3 set, so the partition
+# drives that bit of req_out_data from a constant and its view has no arc to it.
+set_case_analysis 1 [get_pins {u_subbank_*/req_out_data[81]}]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
