@@ -49,13 +49,16 @@ module egress
     return {tag[TAG_W-1:5], set, subbank ^ (fold & {3{hashed}}), tag[4:0]};
   endfunction
 
-  // First requester at or after the pointer
+  // First requester at or after the pointer. The requesters at or above the
+  // pointer are masked out first, so no adder stands in the choice.
   function automatic logic [2:0] round_robin(input logic [7:0] requests, input logic [2:0] pointer);
+    logic [7:0] upper;
     logic [2:0] choice;
-    choice = pointer;
-    for (int offset = 7; offset >= 0; offset--) begin
-      if (requests[pointer + 3'(offset)]) begin
-        choice = pointer + 3'(offset);
+    upper = requests & ~((8'd1 << pointer) - 8'd1);
+    choice = 3'd0;
+    for (int index = 7; index >= 0; index--) begin
+      if (upper != 8'd0 ? upper[index] : requests[index]) begin
+        choice = 3'(index);
       end
     end
     return choice;
@@ -160,7 +163,6 @@ module egress
   logic [CORES-1:0] req_sharers [8];
   logic [7:0] req_grant;
   logic [7:0] req_free;
-  logic [CORES-1:0] req_remaining;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,14 +173,24 @@ module egress
   end
 
   // An Inv stays in its landing register while sharers remain, losing the
-  // lowest one with each flit sent.
+  // lowest one with each flit sent. Each landing register works out its next
+  // sharers, whether any remain and its lowest sharer ahead of the choice,
+  // which then only selects them.
+  logic [CORES-1:0] req_left [8];
+  logic [7:0] req_more;
+  logic [4:0] req_lowest [8];
+
   for (genvar subbank = 0; subbank < 8; subbank++) begin : g_req_landing
+    assign req_left[subbank] = req_sharers[subbank] & (req_sharers[subbank] - 32'd1);
+    assign req_more[subbank] = req_left[subbank] != 32'd0;
+    assign req_lowest[subbank] = lowest_set(req_sharers[subbank]);
+
     always_ff @(posedge clk) begin
       if (sb_req_valid[subbank]) begin
         req_landing[subbank] <= sb_req_data[subbank][SB_OREQ_W-1:CORES];
         req_sharers[subbank] <= sb_req_data[subbank][CORES-1:0];
       end else if (req_grant[subbank]) begin
-        req_sharers[subbank] <= req_remaining;
+        req_sharers[subbank] <= req_left[subbank];
       end
     end
   end
@@ -189,7 +201,6 @@ module egress
   logic req_send;
   logic req_fan_out;
   sb_hdr_t req_chosen;
-  logic [CORES-1:0] req_chosen_sharers;
   mesh_hdr_t req_header;
   logic req_credit_returned;
   logic [3:0] req_credits;
@@ -197,14 +208,12 @@ module egress
   assign req_choice = round_robin(req_landed, req_pointer);
   assign req_send = req_landed != 8'd0 && req_credits != 4'd0;
   assign req_chosen = req_landing[req_choice];
-  assign req_chosen_sharers = req_sharers[req_choice];
-  assign req_remaining = req_chosen_sharers & (req_chosen_sharers - 32'd1);
-  assign req_fan_out = req_chosen.opcode == OP_INV && req_remaining != 32'd0;
+  assign req_fan_out = req_chosen.opcode == OP_INV && req_more[req_choice];
   assign req_grant = {8{req_send}} & (8'd1 << req_choice);
   assign req_free = req_grant & {8{!req_fan_out}};
 
   assign req_header.opcode = req_chosen.opcode;
-  assign req_header.node = req_chosen.opcode == OP_INV ? {1'b0, lowest_set(req_chosen_sharers)} : req_chosen.node;
+  assign req_header.node = req_chosen.opcode == OP_INV ? {1'b0, req_lowest[req_choice]} : req_chosen.node;
   assign req_header.hid.subbank = req_choice;
   assign req_header.hid.entry = req_chosen.entry;
   assign req_header.line = line_of(req_chosen.tag, req_chosen.set, req_choice, hash_active);
