@@ -54,3 +54,20 @@ load_ff = 5.0
 name = ["clk"]
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
+
+# SCAN AND STRUCTURE
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["unb_in_data[5]", "unb_in_data[6]", "unb_in_data[7]", "unb_in_data[8]", "unb_in_data[9]", "unb_in_data[10]"]
+reason = "the unblock's node field; an unblock closes its entry by the entry number alone"
+
+[[allow]]
+what = "constant_output"
+names = ["req_out_data[81]"]
+reason = "opcode bit 3 of a request that the sub-bank sends: Inv, RecallS, RecallI and MemRead all have it set"
