@@ -87,10 +87,10 @@ result $row_ok data_sram_row $detail
 
 set tag_ok 1
 set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $tags]
-foreach inst $sorted want {R0 MY} {
+foreach inst $sorted want {MY R0} {
     if {[[$inst getBBox] yMin] != [$core yMin] || [$inst getOrient] ne $want} { set tag_ok 0 }
 }
-result $tag_ok tag_srams "on the south edge, pins facing west (R0) and east (MY)"
+result $tag_ok tag_srams "on the south edge, pins facing each other (MY, R0)"
 
 # KEEP-OUTS
 # No row and no standard cell within the halo of any SRAM.

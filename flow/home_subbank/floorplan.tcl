@@ -63,8 +63,10 @@ foreach quarter [lsort -integer [dict keys $data_rams]] {
 }
 
 # TAG SRAMS
-# Back to back at the middle of the south edge, each with its pins toward
-# the half of the band that compares its ways.
+# A facing pair at the middle of the south edge, with a pin channel as wide
+# as the data SRAMs' between them. Back to back, each half of the band
+# compared its own ways, and the logic that joins the halves went round the
+# pair on detours of about 150 um (run "Sub-bank global route, repair").
 set tag_rams [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $design(tag_ram)} continue
@@ -79,10 +81,11 @@ if {[dict size $tag_rams] != 2} {
 set tag_master [[ord::get_db] findMaster $design(tag_ram)]
 set tag_width [expr {double([$tag_master getWidth]) / $dbu}]
 set middle [expr {round(($core_x0 + $core_x1) / 2 / $grid) * $grid}]
+set tag_channel [expr {2 * ceil($channel / 2 / $grid) * $grid}]
 place_macro -macro_name [dict get $tag_rams 0] \
-    -location [list [expr {$middle - $tag_width}] $core_y0] -orientation R0
+    -location [list [expr {$middle - $tag_channel / 2 - $tag_width}] $core_y0] -orientation MY
 place_macro -macro_name [dict get $tag_rams 1] \
-    -location [list $middle $core_y0] -orientation MY
+    -location [list [expr {$middle + $tag_channel / 2}] $core_y0] -orientation R0
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
