@@ -52,10 +52,16 @@ order and stand back to back.
   14.08 um.
 - The row is flush with the top of the core, from y = 108.24 um, which leaves
   a band 106.08 um high for the tag SRAMs and the logic.
-- The tag SRAMs stand back to back at the middle of the south edge. The first
-  (ways 0 to 3) is upright with its pins facing west, the second (ways 4 to 7)
-  mirrored with its pins facing east, so each half of the band compares its
-  own four ways.
+- The tag SRAMs are a facing pair at the middle of the south edge, the first
+  (ways 0 to 3) mirrored on the west side and the second (ways 4 to 7)
+  upright on the east side, with a pin channel of 17.28 um between them (the
+  data channel rounded up to an even number of 2.16 um steps). The compare of
+  all eight ways, the hit select and the state update sit in and above that
+  channel. They first stood back to back with their pins facing outward, and
+  every net that joins the two halves went round the pair, because M4 is
+  blocked over an SRAM and M5 runs north to south. Global route read
+  -501.9 ps before repair that way and -28.8 ps facing (run "Sub-bank global
+  route, repair").
 - Rows are cut 2 um around every SRAM, and taps are placed every 25 um.
 
 Pins

@@ -56,7 +56,8 @@ check_placement
 
 # Every signal wire is taken up and the design is routed again on new
 # guides. Rerouting only the nets of changed cells stopped in the detailed
-# router on untouched nets (DRT-1231, a pin without an access point).
+# router on untouched nets (DRT-1231, a pin without an access point). When
+# the repair changed nothing, the routed database is only filled again.
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -65,20 +66,23 @@ foreach inst [$block getInsts] {
     }
 }
 set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
+if {$changed} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
     }
+    puts "eco: $changed cells changed, $rerouted nets routed again"
+    global_route -congestion_iterations 15 -allow_congestion \
+        -congestion_report_file $build/reports/eco_congestion.rpt
+    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+} else {
+    puts "eco: no cell changed, the route stands"
+    file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
 }
-puts "eco: $changed cells changed, $rerouted nets routed again"
-global_route -congestion_iterations 15 -allow_congestion \
-    -congestion_report_file $build/reports/eco_congestion.rpt
-
-# ROUTE AND FILL
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/eco_antennas.txt
 fill_rows
 global_connect
