@@ -57,15 +57,20 @@ set_output_delay {*}$lite -max 1375 [get_ports {s_axil_awready s_axil_wready s_a
 set_output_delay {*}$lite -min 0 [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
 set_output_delay {*}$core -max 500 [get_ports lite_phase]
 set_output_delay {*}$core -min 0 [get_ports lite_phase]
-
-# Scan ports carry nothing in functional mode, but the partition views keep
-# their scan_in setup checks without the scan enable's condition, and a
-# chain's last flop still drives its scan_out. They get the data ports'
-# budget so that these paths fit in one period.
-set_input_delay {*}$core -max 500 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$core -max 5000 [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en test_mode}]
-set_output_delay {*}$core -max 500 [get_ports scan_out*]
+set_output_delay {*}$core -max 5000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# SCAN PORTS
+# With scan_en held low the scan inputs reach no register's next state:
+# sign-off's equivalence check proves each level's netlist equal to its
+# unscanned synthesis with scan_en at 0. The scan outputs are low in the RTL
+# and carry the chains' last flops for shifting only. The partition views
+# keep their scan_in checks and scan_out arcs without the scan enable's
+# condition, so these paths would fail the 5 ns port budget at 1.25 ns.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
 
 # RESETS
 # Both resets are asserted asynchronously and enter reset synchronizers, so

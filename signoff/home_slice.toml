@@ -42,3 +42,10 @@ name = ["rst_n", "lite_rst_n"]
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis"

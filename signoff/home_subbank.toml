@@ -42,10 +42,12 @@ output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# In shift mode as well, the top's launching register gives every input at
+# least 30 ps (0.3% of the shift period).
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [0.0, 50.0]
+input_pct = [0.3, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
