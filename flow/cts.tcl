@@ -35,6 +35,15 @@ foreach inst [$block getInsts] {
 # TREE
 # The tree builder balances the top's registers against the insertion
 # delay that the partition views give for their clock pins.
+# Generated clocks are taken out while the tree is built and come back with
+# the SDC after it, so that a divided clock's gate is one more gate on its
+# master's tree. Balanced as a clock of its own, lite_clk got chains of
+# delay buffers on both sides of its gate and read hold misses of 1.1 ns.
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+        delete_generated_clock $clock
+    }
+}
 # The root nets get no wider rule: with one, the router's incremental
 # update after repair stopped on them (GRT-0183).
 clock_tree_synthesis -root_buf $tech(clock_root) -buf_list $tech(clock_buffers) \
