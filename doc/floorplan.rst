@@ -37,6 +37,11 @@ the SRAM pins and the supply straps land on the routing grid. A margin of
 2.16 um on every side holds the pins, so the die is 194.40 um square and the
 utilization at floorplan is 52.4%.
 
+The floorplan script repeats this sum on every run. Since the clock gates
+were inferred (run "Sub-bank placement, gated synthesis") the cells take
+4,122.7 um2, the side is 187.92 um and the die 192.24 um square. The channel
+widths below scale with the side.
+
 SRAM row
 --------
 
@@ -166,7 +171,9 @@ The channel is the largest multiple of 2.16 um below the specification's
 
 That is 1.92 to 1. A margin of 2.16 um on every side holds the pins, so the
 die is 889.92 x 466.56 um. The partitions take 302,330 um2 of the
-409,360 um2 core, which leaves 107,030 um2 for the top's own cells.
+409,360 um2 core, which leaves 107,030 um2 for the top's own cells. With the
+192.24 um partition the core is 876.96 x 457.92 um and the die
+881.28 x 462.24 um, 1.91 to 1 (floorplan stage log).
 Placement blockages cover every partition, and rows are cut 1.08 um around
 them.
 

@@ -428,3 +428,18 @@ one needed at one request per cycle.
 Each read hit holds an entry from issue until its Unblock. At one request in eight
 cycles per sub-bank and an Unblock within 40 cycles of issue, a sub-bank holds about
 five entries open, so eight entries carry the rate and sixteen leave room for misses.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that changed the egress arbiter (60eab38).
+That change came from a report: the request arbiter loop was the top's worst
+placed path (run "Home slice placement, channel repeaters"). Any later RTL
+change needs such a reason, from a report, a row of the review table or a
+failing test.
+
+At freeze the partition is 192.24 um square and the top 881.28 x 462.24 um
+(see "Floorplan"). Two items stay in the RTL as they are, with their
+reasons listed for sign-off: the partition drives ``req_out_data[81]`` (bit 3
+of the opcode of every request it sends) from a constant, and it does not
+read the node field of an unblock (``unb_in_data[10:5]``).

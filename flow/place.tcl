@@ -11,6 +11,8 @@ read_constraints
 # So is an endpoint driven straight from a partition pin without a timing arc
 # in the abstract. The partitions tie such pins (scan outputs until their own
 # chains are stitched, and constant flit bits), so nothing arrives there.
+# A partition's scan inputs are let pass as well, because the functional SDC
+# makes every path from the scan ports false and gives the reason.
 proc arcless_macro_driver {block pin} {
     if {[string first / $pin] < 0} {
         set bterm [$block findBTerm $pin]
@@ -33,6 +35,7 @@ proc arcless_macro_driver {block pin} {
 check_setup -verbose -unconstrained_endpoints > $build/reports/place_check_setup.txt
 set channel [open $build/reports/place_check_setup.txt]
 set open_scan 0
+set scan_through 0
 set tied {}
 set unconstrained {}
 foreach line [split [read $channel] "\n"] {
@@ -43,12 +46,14 @@ foreach line [split [read $channel] "\n"] {
         incr open_scan
     } elseif {[arcless_macro_driver $block $pin]} {
         lappend tied $pin
+    } elseif {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+        incr scan_through
     } else {
         lappend unconstrained $pin
     }
 }
 close $channel
-puts "place: $open_scan open scan inputs, [llength $tied] endpoints on tied partition pins"
+puts "place: $open_scan open scan inputs, $scan_through partition scan inputs under the scan ports' false path, [llength $tied] endpoints on tied partition pins"
 set channel [open $build/reports/place_tied_endpoints.txt w]
 puts $channel [join $tied "\n"]
 close $channel

@@ -67,3 +67,21 @@ Runs
      - 34 (11 M2, 22 M4, 1 M5), beside the west pins
      - 0 after 13 router iterations; no GDS
      - 41,801 instances
+   * - Sub-bank global route, repair
+     - ``home_subbank``
+     - global route, repaired and routed again
+     - +6.2 after the tree, -501.9 before repair, -339.4 after
+     - -132,593 at global route
+     - +8.7 after the tree, -21.6 at global route
+     - 46 before repair
+     - not routed
+     - 42,604 instances after the tree
+   * - Home slice placement, channel repeaters
+     - ``home_slice``
+     - global placement, legalized, on the partition's clock-tree views
+     - -125.9
+     - -776
+     - -7.5
+     - not routed
+     - not routed
+     - 10,935 channel repeaters, 5,582 repair buffers

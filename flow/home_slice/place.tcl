@@ -803,16 +803,25 @@ proc insert_channel_repeaters {} {
             lset stage_loads $stage [concat [lindex $stage_loads $stage] [list $load]]
         }
 
-        # Repeaters from the far end back, each placed at the mean height of
-        # every load beyond it
+        # Repeaters from the far end back, each on the straight line from the
+        # driver to the mean place of every load beyond it. A bus then climbs
+        # to its landing rows on M7 over the partitions, spread along its
+        # way, rather than all in the channel next to its source.
         set downstream NULL
         for {set stage [llength $crossed]} {$stage >= 1} {incr stage -1} {
             set beyond [concat {*}[lrange $stage_loads $stage end]]
-            set y 0
+            set x_sum 0
+            set y_sum 0
             foreach load $beyond {
-                incr y [lindex [pin_location $load] 1]
+                lassign [pin_location $load] load_x load_y
+                incr x_sum $load_x
+                incr y_sum $load_y
             }
-            set y [expr {$y / [llength $beyond]}]
+            set x_mean [expr {double($x_sum) / [llength $beyond]}]
+            set y_mean [expr {double($y_sum) / [llength $beyond]}]
+            set channel [lindex $crossed [expr {$stage - 1}]]
+            set share [expr {min(1.0, ($channel - $x0) / ($x_mean - $x0))}]
+            set y [expr {round($y0 + $share * ($y_mean - $y0))}]
             set buffer [odb::dbInst_create $block $repeater_master channel_repeater_$count]
             set output [odb::dbNet_create $block channel_net_$count]
             incr count
@@ -824,7 +833,7 @@ proc insert_channel_repeaters {} {
             if {$downstream ne "NULL"} {
                 $downstream connect $output
             }
-            set x [expr {[lindex $crossed [expr {$stage - 1}]] - [$repeater_master getWidth] / 2}]
+            set x [expr {$channel - [$repeater_master getWidth] / 2}]
             $buffer setLocation {*}[snap_to_row $x $y]
             $buffer setPlacementStatus PLACED
             set downstream [$buffer findITerm A]

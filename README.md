@@ -66,7 +66,7 @@ repository. The technology set-up is generated into `build/tech/` at build time.
 | `make bench-workload-8` | the workload at eight transaction entries |
 | `make xcheck` | four-state Icarus simulation, no unknown control output after reset |
 | `make model` | the Murphi models (outside CI) |
-| `make LEVEL-STAGE` | one level through one stage (`synth`, `scan`, `floorplan`, `grid`, `place`, `stitch`, `cts`, `groute`, `route`, `final`, `gds`) for `home_subbank` or `home_slice` |
+| `make LEVEL-STAGE` | one level through one stage (`synth`, `scan`, `floorplan`, `grid`, `place`, `stitch`, `cts`, `groute`, `route`, `eco`, `final`, `gds`) for `home_subbank` or `home_slice` |
 | `make scan-shift LEVEL=home_subbank` | scan shift simulation through every chain of a stitched level |
 | `make bumps` | the top's supply feed points for sign-off, from its power grid |
 | `make vt-share`, `stage-margins`, `rc-correlation` (with `LEVEL=`), `flat-timing` | our own checks of what `signoff` does not measure; not yet run on an extracted level |
