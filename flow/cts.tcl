@@ -1,4 +1,8 @@
 source flow/common.tcl
+set design(hold_buffer_percent) 30
+if {[file exists flow/$level/cts.tcl]} {
+    source flow/$level/cts.tcl
+}
 
 load_corners {SS FF}
 read_db $build/stitch.odb
@@ -118,7 +122,7 @@ estimate_parasitics -placement
 repair_clock_nets
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $design(cts_setup_margin_ps)
-repair_timing -hold -hold_margin $design(cts_hold_margin_ps) -max_buffer_percent 30
+repair_timing -hold -hold_margin $design(cts_hold_margin_ps) -max_buffer_percent $design(hold_buffer_percent)
 legalize
 check_placement
 estimate_parasitics -placement

@@ -20,52 +20,66 @@ foreach corner {SS FF} {
 est::set_parasitics_src placement
 report_stage_timing eco_before
 
-# Instances and their places before the repair, to find what it changes
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# Instances by cell, Vt aside, and place before the repair
+proc footprints {block} {
+    set found [dict create]
+    foreach inst [$block getInsts] {
+        set cell [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}]
+        dict set found [$inst getName] [list $cell {*}[$inst getLocation]]
+    }
+    return $found
 }
+set before [footprints $block]
+remove_fillers
 
-# REPAIR
+# METAL-NEUTRAL REPAIR
+# A swap to a faster Vt keeps the cell's layout apart from its implant, so
+# the routed wires stand.
+repair_timing -setup -repair_tns 100 -setup_margin $design(eco_setup_margin_ps) \
+    -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -skip_size_down -skip_last_gasp
+
+# REPAIR WITH NEW WIRES
+# Buffers, sizes and hold repair need the design routed again: every signal
+# wire is taken up and routed on new guides. Rerouting only the nets of
+# changed cells stopped in the detailed router on untouched nets (DRT-1231,
+# a pin without an access point). A level that cannot afford a second full
+# route leaves this out and lists what remains.
 set_routing_layers -signal [join $tech(signal_layers,$level) -] -clock [join $tech(clock_layers,$level) -]
 foreach {layer adjustment} $design(route_adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-remove_fillers
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin $design(eco_setup_margin_ps)
-repair_timing -hold -hold_margin $design(eco_hold_margin_ps) -max_buffer_percent 10
+set rerouted 0
+if {$design(eco_reroute)} {
+    repair_design
+    repair_timing -setup -repair_tns 100 -setup_margin $design(eco_setup_margin_ps)
+    repair_timing -hold -hold_margin $design(eco_hold_margin_ps) -max_buffer_percent 10
 
-# Cells that the repair left alone are locked while the new and resized ones
-# are legalized, so that only those move and the rest keep the timing that
-# was measured.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    # Cells that the repair left alone are locked while the new and resized
+    # ones are legalized, so that only those move.
+    set locked {}
+    set now [footprints $block]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict get $before $name] ne [dict get $now $name]} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+    legalize
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
 }
-legalize
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
 
-# Every signal wire is taken up and the design is routed again on new
-# guides. Rerouting only the nets of changed cells stopped in the detailed
-# router on untouched nets (DRT-1231, a pin without an access point). When
-# the repair changed nothing, the routed database is only filled again.
+set after [footprints $block]
 set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+dict for {name entry} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $entry} {
         incr changed
     }
 }
-set rerouted 0
 if {$changed} {
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
@@ -80,7 +94,7 @@ if {$changed} {
         -congestion_report_file $build/reports/eco_congestion.rpt
     detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 } else {
-    puts "eco: no cell changed, the route stands"
+    puts "eco: no cell moved or changed its layout, the route stands"
     file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
 }
 check_antennas -report_file $build/reports/eco_antennas.txt

@@ -3,3 +3,8 @@
 # partition alone, so the hold margin keeps that and a little more.
 set design(eco_setup_margin_ps) 10
 set design(eco_hold_margin_ps) 10
+
+# A second full detailed route took as long as the first, about 100 minutes
+# with 8 threads (run "Sub-bank, tag SRAMs facing"), so only Vt swaps are
+# made on the routed partition for now.
+set design(eco_reroute) 0
