@@ -9,7 +9,10 @@ read_constraints_after_tree
 # The guides of the global route are read back from the stage before.
 set_routing_layers -signal [join $tech(signal_layers,$level) -] -clock [join $tech(clock_layers,$level) -]
 read_guides $build/route.guide
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+# The router's iterations are bounded. On the partition the last few
+# hundred violations sat in two or three regions for over 20 iterations of
+# 3 to 6 minutes each, without falling (run "Sub-bank, tag SRAMs facing").
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1 -droute_end_iter 24
 check_antennas -report_file $build/reports/route_antennas.txt
 
 # The routed database is kept before fill, so that a fill problem costs no
