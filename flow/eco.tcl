@@ -34,10 +34,36 @@ remove_fillers
 
 # METAL-NEUTRAL REPAIR
 # A swap to a faster Vt keeps the cell's layout apart from its implant, so
-# the routed wires stand.
-repair_timing -setup -repair_tns 100 -setup_margin $design(eco_setup_margin_ps) \
-    -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal -skip_size_down -skip_last_gasp
+# the routed wires stand. Every LVT or RVT cell on a path within the margin
+# takes its SLVT twin, in rounds until no path has one left. The resizer's
+# own Vt-swap-only repair stopped on a segmentation fault here.
+set_case_analysis 0 [get_ports $design(scan_enable)]
+set_case_analysis 0 [get_ports test_mode]
+set swaps 0
+for {set round 1} {$round <= 8} {incr round} {
+    set paths [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $design(eco_setup_margin_ps)]
+    set swapped 0
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin_name [get_full_name [get_property $point pin]]
+            set slash [string last / $pin_name]
+            if {$slash < 0} continue
+            set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL" || ![regexp {^(.*)_(L|R)$} [[$inst getMaster] getName] -> stem]} continue
+            set faster [[ord::get_db] findMaster ${stem}_$tech(vt_capped)]
+            if {$faster eq "NULL"} continue
+            $inst swapMaster $faster
+            incr swapped
+        }
+    }
+    incr swaps $swapped
+    puts [format "eco: round %d, %d paths within the margin, %d cells swapped, setup %.1f ps" \
+        $round [llength $paths] $swapped [worst_slack -max -scene SS]]
+    if {!$swapped} break
+}
+unset_case_analysis [get_ports $design(scan_enable)]
+unset_case_analysis [get_ports test_mode]
 
 # REPAIR WITH NEW WIRES
 # Buffers, sizes and hold repair need the design routed again: every signal
@@ -103,6 +129,7 @@ global_connect
 
 set violations [router_violations $build/reports/eco_drc.rpt]
 set channel [open $build/reports/eco_summary.txt w]
+puts $channel "vt_swaps $swaps"
 puts $channel "changed_cells $changed"
 puts $channel "rerouted_nets $rerouted"
 puts $channel "drc_violations $violations"
