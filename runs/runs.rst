@@ -85,3 +85,21 @@ Runs
      - not routed
      - not routed
      - 10,935 channel repeaters, 5,582 repair buffers
+   * - Sub-bank, tag SRAMs facing
+     - ``home_subbank``
+     - GDS and a whole sign-off run
+     - -14.8 (sign-off), -24.1 (flow's extraction)
+     - -218 (flow)
+     - -9.0
+     - 0 at the second global route
+     - 177 router violations; 401 M2 corner spacings and 19 shorts in sign-off
+     - 112,911 instances with fill, 5,283 um2 of cells
+   * - Home slice clock tree
+     - ``home_slice``
+     - clock tree and repair, on the partition's clock-tree views
+     - -149.6
+     - -169
+     - -234.1
+     - first global route still removing overflow
+     - not routed
+     - 92,444 instances, 19,967 hold buffers
