@@ -8,46 +8,47 @@ response and unblock networks, steers requests, arbitrates egress, fans out
 invalidations and holds the AXI4-Lite registers.
 It is built on ASAP7 with Yosys and OpenROAD for 800 MHz at SS, 0.63 V, 100 C.
 
-The design is **not signed off**. The partition has been routed once with no
-router violation but is not yet extracted, streamed out or judged by
-`signoff`, and it misses setup by 330 ps on global-route estimates. The top
-level is placed only and misses timing by about 2 ns. Every miss is listed in
+The design is **not signed off**. The partition reaches GDS and a whole
+`signoff run` (setup -14.8 ps, hold -9.0 ps, 177 router violations and a
+14.5% IR drop at one SRAM clock buffer). The top level reaches its clock
+tree on the partition's earlier views and is not routed. The RTL is frozen
+(see the specification, "RTL freeze"). Every miss is listed in
 `signoff/pending`.
 
-![Sub-bank partition after global placement](doc/images/home_subbank_place.png)
+![Routed sub-bank partition](doc/images/home_subbank_final.png)
 
-The sub-bank partition after global placement (194.4 um square): the eight data
-SRAMs in facing pairs along the north edge, the tag SRAMs at the south edge, the
-power grid over the logic band.
+The routed sub-bank partition (192.24 um square): the eight data SRAMs in
+facing pairs along the north edge, the two tag SRAMs as a facing pair at the
+south edge, the logic and its wiring in the band and the pin channels.
 
 ## Targets and results
 
+Slacks rest on the kit's typical-only SRAM views and are estimates.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Placed slack, partition | no worse than -62 ps | +20.2 ps (SS, 5% OCV, before repair) | runs, "Sub-bank placement, gated synthesis" |
-| Partition slack after the clock tree | met | +4.1 ps setup (SS), -30.9 ps hold (FF) | runs, "Sub-bank route, first run" |
-| Partition slack at global route | met | -330.5 ps setup, -53.4 ps hold | same |
-| Partition routing | no overflow, no violation | 34 overflows beside the west pins; 0 violations after detailed route | same |
-| Placed slack, top | no worse than -62 ps | -5,182 ps (-2,240 ps without the scan pass-through) | runs, "Home slice placement, strips held" |
+| Partition setup, extracted | met at SS | -14.8 ps, 12 endpoints | `signoff run`, run "Sub-bank, tag SRAMs facing", commit 4254a10 |
+| Partition hold, extracted | met at FF | -9.0 ps, 47 endpoints | same |
+| Partition routing | no overflow, no violation | no overflow at global route, 177 router violations | same |
+| Partition DRC and LVS | clean | 401 M2 corner spacings, 19 shorts | same |
+| Partition static IR drop | 1% | 14.5% VDD, 14.6% VSS at one SRAM clock buffer | same |
+| Placed slack, partition | no worse than -62 ps | +4.8 ps | same |
+| Placed slack, top | no worse than -62 ps | -27.3 ps, on the partition's clock-tree views | run "Home slice clock tree" |
+| Top after the clock tree | met | -149.6 ps setup, -234.1 ps hold | same |
+| Top routing | no overflow | first global route still removing overflow | same |
 | Read-hit latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | Response throughput | at least 51.2 GB/s | 51.2 GB/s (also at 8 entries) | bench `+test=workload`, `make bench-workload-8` |
 | Request rate | at least 800 per us | 800 per us (also at 8 entries) | same |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 20 of 20 | `signoff run --only mutants` on commit 260dbb9 |
-| Coverage | 90% of lines and branches | 100% (909 lines, 331 branches) | `signoff run --only coverage` on commit 260dbb9 |
-| Scan chains | 4 a partition, 4 at the top, 36 port pairs | partition stitched, 4 chains of 1,658 or 1,659 flops, shift simulation passes | `make scan-shift LEVEL=home_subbank` |
-| Partition cells | about 28,000 | 24,801 synthesized, 41,801 instances after the tree | runs, "Sub-bank route, first run" |
-| Top cells (own logic) | about 17,000 | 23,419 synthesized | runs, "Home slice placement, first run" |
-| Partition utilization | 53% at floorplan | 52.3% | runs, "Sub-bank placement, gated synthesis" |
-| Top outline | about 1.9:1, channels at most 12 um | 889.9 x 466.6 um (1.91:1), 10.8 um channels | "Floorplan", Top level |
-| SLVT share | at most 32% of cells | not measured on a routed level yet | |
-| Static IR drop | 1% partition, 2% top | not run | |
-| RC correlation, stage margins, flat timing | within 5% and 15 ps; written margins | not run: no extracted level yet | |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, mutants and coverage pass; the rest not run | |
-
-All twelve bench runs pass in `signoff run signoff/home_slice.toml --only
-lock,design,bench`, which reports `bench_rsp_gbps=51.2 bench_req_mps=800
-bench_hit_latency_cycles=9`. Slacks rest on the kit's typical-only SRAM views and
-are estimates.
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 20 of 20 | `signoff run --only mutants`, commit 60eab38 |
+| Coverage | 90% of lines and branches | 100% (911 lines, 331 branches) | same run |
+| Scan chains | 4 a partition, 4 at the top, 36 port pairs | stitched at both levels; partition shift simulation passes | `make scan-shift LEVEL=home_subbank` |
+| Partition cells | about 28,000 | 24,791 synthesized, 40,410 instances after the tree | run "Sub-bank, tag SRAMs facing" |
+| Top outline | about 1.9:1, channels at most 12 um | 881.28 x 462.24 um (1.91:1), 10.8 um channels | "Floorplan", Top level |
+| SLVT share | at most 32% of cells | 3.18% in the partition | `make vt-share LEVEL=home_subbank` |
+| RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | -2.28%; 187 of 259 endpoints over 15 ps | `make rc-correlation LEVEL=home_subbank` |
+| Stage margins | place 62, tree 20, global route 15 ps | -28.9, -18.7 and +20.9 ps | `make stage-margins LEVEL=home_subbank` |
+| Flat timing | met | not run: the top is not extracted | |
+| Sign-off | SIGNOFF PASS at both levels | partition: 19 checks pass; top not run past `--early` | |
 
 ## Tools
 
@@ -69,11 +70,11 @@ repository. The technology set-up is generated into `build/tech/` at build time.
 | `make LEVEL-STAGE` | one level through one stage (`synth`, `scan`, `floorplan`, `grid`, `place`, `stitch`, `cts`, `groute`, `route`, `eco`, `final`, `gds`) for `home_subbank` or `home_slice` |
 | `make scan-shift LEVEL=home_subbank` | scan shift simulation through every chain of a stitched level |
 | `make bumps` | the top's supply feed points for sign-off, from its power grid |
-| `make vt-share`, `stage-margins`, `rc-correlation` (with `LEVEL=`), `flat-timing` | our own checks of what `signoff` does not measure; not yet run on an extracted level |
+| `make vt-share`, `stage-margins`, `rc-correlation` (with `LEVEL=`), `flat-timing` | our own checks of what `signoff` does not measure |
 | `make signoff` | every level to GDS, then `signoff` on both and our own checks (hours, outside CI) |
 | `make check-floorplan` | the placed partition against the floorplan and scan targets |
 
-The test command is `make ci`. A trial in a fresh clone took 14 min 47 s with `THREADS=4` on a loaded machine, all seven steps passing. `build/` may be a link to a cache folder. Every
+The test command is `make ci`. A trial of `.ci/run` in a fresh clone with an empty HOME (commit ad14b5b) took 9 min 53 s on a loaded machine, all seven steps passing. `build/` may be a link to a cache folder. Every
 stage reruns only when the content of its inputs changes.
 
 ## Layout of the repository
