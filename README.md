@@ -35,7 +35,7 @@ Slacks rest on the kit's typical-only SRAM views and are estimates.
 | Placed slack, partition | no worse than -62 ps | +4.8 ps | same |
 | Placed slack, top | no worse than -62 ps | -27.3 ps, on the partition's clock-tree views | run "Home slice clock tree" |
 | Top after the clock tree | met | -149.6 ps setup, -234.1 ps hold | same |
-| Top routing | no overflow | first global route still removing overflow | same |
+| Top routing | no overflow | 299,508 overflows on M6 after the first global route (2 h 38 min), not detail-routed | top groute stage log, commit 1ca747a |
 | Read-hit latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | Response throughput | at least 51.2 GB/s | 51.2 GB/s (also at 8 entries) | bench `+test=workload`, `make bench-workload-8` |
 | Request rate | at least 800 per us | 800 per us (also at 8 entries) | same |
