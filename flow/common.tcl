@@ -24,11 +24,36 @@ proc load_libraries {corner} {
 }
 
 proc load_lefs {} {
-    global tech
+    global tech design build
     read_lef $tech(tech_lef)
     foreach lef [concat $tech(cell_lefs) $tech(macro_lefs)] {
+        if {[info exists design(partition_open_layers)] && $lef eq [lindex $design(views) 0]} {
+            set lef [open_partition_layers $lef $design(partition_open_layers) $build/$design(partition)_route.lef]
+        }
         read_lef $lef
     }
+}
+
+# A copy of a partition's abstract without its obstruction on the given
+# layers. The global router halves the capacity of the layer above a
+# macro's highest obstruction, so the top reads this copy and blocks the
+# same layers with routing blockages of its own (grid stage).
+proc open_partition_layers {lef layers out} {
+    set channel [open $lef]
+    set text [read $channel]
+    close $channel
+    set obs_start [string first "\n  OBS\n" $text]
+    if {$obs_start < 0} { fail "$lef has no OBS section" }
+    set head [string range $text 0 $obs_start]
+    set obs [string range $text [expr {$obs_start + 1}] end]
+    foreach layer $layers {
+        set count [regsub -all "    LAYER $layer ;\n(     RECT \[^\n\]*\n)+" $obs {} obs]
+        if {$count == 0} { fail "$lef has no $layer obstruction" }
+    }
+    set channel [open $out w]
+    puts -nonewline $channel "$head$obs"
+    close $channel
+    return $out
 }
 
 proc load_stage {stage} {

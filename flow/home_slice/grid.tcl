@@ -1,3 +1,16 @@
+# M5 BLOCKAGE OVER THE PARTITIONS
+# The top reads the partitions without their M5 obstruction (setup), so M5
+# over them is blocked here, before the grid, which then keeps its own M5
+# straps off them.
+set m5 [[ord::get_db_tech] findLayer M5]
+set partition_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $design(partition)} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -27,3 +40,19 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $design(par
 add_pdn_connect -grid partitions -layers {M5 M8}
 
 pdngen
+
+# PARTITION CHECK
+# No top-level M5 strap may cross a partition.
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+            foreach box $partition_boxes {
+                lassign $box x0 y0 x1 y1
+                if {[$wire xMax] > $x0 && [$wire xMin] < $x1 && [$wire yMax] > $y0 && [$wire yMin] < $y1} {
+                    fail "$net_name M5 strap at ([$wire xMin] [$wire yMin]) crosses a partition"
+                }
+            }
+        }
+    }
+}

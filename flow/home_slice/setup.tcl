@@ -24,6 +24,13 @@ set design(views) {
 lappend tech(macro_lefs) [lindex $design(views) 0]
 lappend tech(macro_libs) [lindex $design(views) 1]
 
+# With the partitions' M5 obstruction in their abstract, the global router
+# gave M6 over them about 3 of 8 tracks a gcell, and the first global route
+# ended with 299,508 overflows on M6 (run "Home slice global route, first
+# run"). M5 is blocked by the grid stage instead, which the router counts
+# on M5 alone.
+set design(partition_open_layers) {M5}
+
 # SYNTHESIS
 set design(abc_script) speed
 
