@@ -52,9 +52,10 @@ set design(setup_goal_ps) -62                   ;# placed worst slack that the s
 # CLOCK TREE AND REPAIR
 set design(cts_setup_margin_ps) 20               ;# kept for the move from estimated to extracted wires
 # The first routed run read -9.0 ps of hold at sign-off after repair to
-# +10 ps here (run "Sub-bank, tag SRAMs facing"), and flat timing reads
-# another 4 to 6 ps worse.
-set design(cts_hold_margin_ps) 25                ;# fast corner
+# +10 ps here (run "Sub-bank, tag SRAMs facing"). A margin of 25 ps took
+# over 10,000 hold buffers, most of them on the SRAM inputs, and stopped
+# at the buffer cap (RSZ-0060).
+set design(cts_hold_margin_ps) 15                ;# fast corner
 
 # ROUTING
 set design(route_adjustment) {M2 0.3 M3 0.1 M4 0.1 M5 0.1}   ;# share of tracks kept free, per layer
