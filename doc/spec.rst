@@ -299,6 +299,11 @@ Reset
 After the core reset every sub-bank writes zero into all 64 rows of both tag SRAMs,
 one row per cycle, and then returns its input credits.
 
+The data SRAMs are not cleared and keep their rows through a core reset.
+No row is read before it is written again, because every way starts invalid
+and becomes valid only through a miss, whose entry holds the line until the
+fill has written the whole row.
+
 Top level
 ---------
 
