@@ -253,6 +253,14 @@ the 60% that we aim for, over short stretches. Global routing of the top must
 confirm them, and the fourth column's egress may have to leave over the
 bands.
 
+The global router halves the layer above a macro's highest obstruction
+layer. With the partitions' M5 obstruction in their abstract it left M6 over
+them at about 3 of 8.9 tracks a gcell, 6.70 M tracks in all against
+11.16 M, and the first global route overflowed on M6 from the second column
+east. The top therefore reads the abstract without the M5 obstruction and
+blocks M5 over each partition with a routing blockage of its own (run "Home
+slice global route, M6 over the partitions").
+
 Top grid
 ~~~~~~~~
 
