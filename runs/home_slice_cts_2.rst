@@ -1,0 +1,107 @@
+Home slice on the routed partition's views
+==========================================
+
+The top rebuilt from synthesis on the views that the partition's final
+stage wrote (run "Sub-bank, tag SRAMs facing"), with the M5 blockage of
+run "Home slice global route, M6 over the partitions", in the stage runner
+(8 threads). Setup is at SS and hold at FF, on placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Instances
+   * - placement, on the clock-tree views (run "Home slice clock tree")
+     - -27.3
+     -
+     -
+   * - placement, on the final views
+     - -4.9
+     - -7.5
+     - 63,037
+   * - clock tree and repair, earlier run
+     - -149.6
+     - -234.1
+     - 92,444
+   * - clock tree and repair
+     - -4.2
+     - -266.5
+     - 71,909
+
+The placer's figure improved by 22 ps with nothing changed but the views.
+10,779 channel repeaters stand on 4,937 nets, as before.
+
+Hold repair inserted nothing
+----------------------------
+
+After the tree, setup repair stopped at -4.8 ps on four endpoints, and hold
+repair then inserted no buffer::
+
+   [INFO RSZ-0046] Found 4373 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -491.894 | -307052.156 | _37727_/SI
+    final |       1 |       0 |            0 |    +0.1% | -464.176 | -232826.250 | _37727_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The same two commands replayed on the stage's database, outside the stage
+runner, repaired setup to +1.0 ps first, and hold repair then inserted
+24,111 buffers and met the 10 ps margin. Which of the repair's own limits
+stopped it in the stage was not traced.
+
+Skew
+----
+
+Clock arrivals at the registers' clock pins after the tree, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Registers
+     - Earliest (ps)
+     - Median (ps)
+     - Latest (ps)
+   * - east strip
+     - 5,827
+     - 1,088
+     - 1,119
+     - 1,270
+   * - west strip
+     - 4,848
+     - 1,122
+     - 1,209
+     - 1,281
+   * - north band
+     - 196
+     - 756
+     - 1,072
+     - 1,099
+   * - channels
+     - 26
+     - 950
+     - 1,027
+     - 1,090
+   * - partition clock pins
+     - 8
+     - 674
+     - 782
+     - 927
+
+The partitions' views give 229 to 351 ps of insertion delay at SS, so
+their registers are clocked between about 900 and 1,280 ps. On the
+fast corner, about 1,400 D pins between registers of the top fail hold by
+50 to 200 ps, and 720 scan SI pins by up to 460 ps. The worst SI misses run
+from a lite_clk register to a clk register, a path that only shift mode
+uses.
+
+We tried the tree builder's own settings on a copy of the earlier stitched
+top with the partitions' clock pins detached: the default, buffers every 80
+or 150 um, balanced levels, two levels of sink clustering, smaller
+clusters, no insertion delay for the clock gates, and the clock gates
+bypassed. Every variant kept 320 to 430 ps between its earliest and latest
+register. The builder puts the 58 clock gates and the partitions on one
+"macro" tree, adds chains of up to 30 delay buffers to balance it against
+the register tree, and ends the H-tree's leaves in long wires, since the
+top's registers stand only in the strips and bands at the ends of a
+880 um sink region. The top needs a designed trunk with taps in the strips.
