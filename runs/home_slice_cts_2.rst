@@ -90,10 +90,10 @@ Clock arrivals at the registers' clock pins after the tree, at SS:
 
 The partitions' views give 229 to 351 ps of insertion delay at SS, so
 their registers are clocked between about 900 and 1,280 ps. On the
-fast corner, about 1,400 D pins between registers of the top fail hold by
-50 to 200 ps, and 720 scan SI pins by up to 460 ps. The worst SI misses run
-from a lite_clk register to a clk register, a path that only shift mode
-uses.
+fast corner, 1,407 D pins between registers of the top fail hold, 650 of
+them by 50 to 200 ps, and 723 scan SI pins between clk registers fail by up
+to 200 ps. The worst misses (-266.5 ps in the stage's report) are on SI pins
+fed by lite_clk registers, paths that only shift mode uses.
 
 We tried the tree builder's own settings on a copy of the earlier stitched
 top with the partitions' clock pins detached: the default, buffers every 80
