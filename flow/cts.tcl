@@ -49,9 +49,14 @@ foreach clock [all_clocks] {
     }
 }
 # The root nets get no wider rule: with one, the router's incremental
-# update after repair stopped on them (GRT-0183).
-clock_tree_synthesis -root_buf $tech(clock_root) -buf_list $tech(clock_buffers) \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# update after repair stopped on them (GRT-0183). A level whose clock file
+# defines build_clock_tree has a designed structure of its own.
+if {[llength [info procs build_clock_tree]]} {
+    build_clock_tree
+} else {
+    clock_tree_synthesis -root_buf $tech(clock_root) -buf_list $tech(clock_buffers) \
+        -sink_clustering_enable -repair_clock_nets -apply_ndr none
+}
 
 # A leaf buffer is on the ungated tree when its input traces back to the
 # clock port through buffers alone.
