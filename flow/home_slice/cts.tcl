@@ -82,14 +82,18 @@ proc insert_repeaters {name cell loads x0 y0 x1 y1 spacing} {
 }
 
 # Clock pins reached from a net through buffers alone, stopping at the pins
-# in stops
+# in stops. The tree builder's dummy loads are buffers whose output is on
+# no net.
 proc clock_loads {net stops} {
     set loads {}
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $pin]
         if {[lsearch -exact $stops [get_full_name $pin]] < 0 && [get_property $cell is_buffer]} {
             set output [get_pins -of_objects $cell -filter "direction == output"]
-            lappend loads {*}[clock_loads [get_nets -of_objects $output] $stops]
+            set next [get_nets -of_objects $output]
+            if {$next ne "NULL"} {
+                lappend loads {*}[clock_loads $next $stops]
+            }
         } else {
             lappend loads $pin
         }
