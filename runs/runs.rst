@@ -103,3 +103,22 @@ Runs
      - first global route still removing overflow
      - not routed
      - 92,444 instances, 19,967 hold buffers
+   * - Home slice global route, M6 over the partitions (first run)
+     - ``home_slice``
+     - first global route, stopped before repair
+     - -2,489.8 before repair
+     - -993,651
+     - -620.3
+     - 299,508 on M6, 337,883 in all
+     - not routed
+     - 92,444 instances
+   * - Home slice on the routed partition's views
+     - ``home_slice``
+     - first global route with M6 open, stopped before repair
+     - -4.9 placed, -4.2 after the tree, -545.3 before global-route repair
+     - -244,532 before repair
+     - -266.5 after the tree, -372.7 before repair
+     - 872 (857 on M6)
+     - not routed
+     - 71,909 instances after the tree
+
