@@ -51,11 +51,13 @@ set design(setup_goal_ps) -62                   ;# placed worst slack that the s
 
 # CLOCK TREE AND REPAIR
 set design(cts_setup_margin_ps) 20               ;# kept for the move from estimated to extracted wires
-# The first routed run read -9.0 ps of hold at sign-off after repair to
-# +10 ps here (run "Sub-bank, tag SRAMs facing"). A margin of 25 ps took
-# over 10,000 hold buffers, most of them on the SRAM inputs, and stopped
-# at the buffer cap (RSZ-0060).
-set design(cts_hold_margin_ps) 15                ;# fast corner
+# Hold margin at the tree and at global route. At 15 ps (run "Sub-bank,
+# pin-channel straps") repair added 10,357 hold buffers against 7,384 at
+# 10 ps, 3,345 of them within 20 um of the west response pins, where the
+# detailed router then left all its 1,316 violations (177 before), and setup at global route fell
+# from -45.0 to -129.8 ps. The -9.0 ps of hold that sign-off read after a
+# 10 ps margin is left to an ECO on the routed database.
+set design(cts_hold_margin_ps) 10                ;# fast corner
 
 # ROUTING
 set design(route_adjustment) {M2 0.3 M3 0.1 M4 0.1 M5 0.1}   ;# share of tracks kept free, per layer
