@@ -54,8 +54,8 @@ set design(cts_setup_margin_ps) 20               ;# kept for the move from estim
 # Hold margin at the tree and at global route. At 15 ps (run "Sub-bank,
 # pin-channel straps") repair added 10,357 hold buffers against 7,384 at
 # 10 ps, 3,345 of them within 20 um of the west response pins, where the
-# detailed router then left all its 1,316 violations (177 before), and setup at global route fell
-# from -45.0 to -129.8 ps. The -9.0 ps of hold that sign-off read after a
+# detailed router then left all its 1,316 violations (177 before), and
+# setup at global route fell from -45.0 to -129.8 ps. The -9.0 ps of hold that sign-off read after a
 # 10 ps margin is left to an ECO on the routed database.
 set design(cts_hold_margin_ps) 10                ;# fast corner
 
