@@ -121,4 +121,12 @@ Runs
      - 872 (857 on M6)
      - not routed
      - 71,909 instances after the tree
-
+   * - Sub-bank, pin-channel straps
+     - ``home_subbank``
+     - GDS and a whole sign-off run
+     - -61.0 (sign-off), -70.6 (flow's extraction)
+     - -1,782 (flow)
+     - -18.0
+     - 0 at the second global route
+     - 1,316 router violations; 517 M2 and 1,993 M3 corner spacings and 128 shorts in sign-off
+     - 115,343 instances with fill, 5,500 um2 of cells
