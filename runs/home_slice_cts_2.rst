@@ -105,3 +105,63 @@ register. The builder puts the 58 clock gates and the partitions on one
 the register tree, and ends the H-tree's leaves in long wires, since the
 top's registers stand only in the strips and bands at the ends of a
 880 um sink region. The top needs a designed trunk with taps in the strips.
+
+Designed tree
+-------------
+
+The top's clock file now builds its own structure (``build_clock_tree``):
+a trunk from the port buffer down the vertical channel nearest the port to
+the channel between the partition rows, branches west and east along it
+that stop at every vertical channel and strip entry, one BUFx12f beside
+each partition clock pin, tap buffers for clock gates within 20 um and for
+ungated registers within 80 um of each other, the tree builder only on the
+nets below the taps and gates (``-clk_nets``), and delay buffers placed
+after measuring the arrivals, with the partitions' pins due their mean
+insertion delay (290 ps at SS) early.
+
+On a copy of the stitched top, before repair, with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrivals (ps)
+     - Tree builder, SS
+     - Designed, SS
+     - Designed, FF
+   * - west strip
+     - 1,122 to 1,281
+     - 715 to 744
+     - 452 to 484
+   * - east strip
+     - 1,088 to 1,270
+     - 712 to 758
+     - 454 to 484
+   * - north band
+     - 756 to 1,099
+     - 719 to 740
+     - 400 to 418
+   * - channels
+     - 950 to 1,090
+     - 725 to 741
+     - 427 to 436
+   * - partition clock pins
+     - 674 to 927
+     - 424 to 445 (target 436)
+     - 262 to 298 (target 259)
+
+Clock slew at the registers is at most 52 ps at TT. No register-to-register
+D pin failed hold at FF before repair (about 1,400 with the tree builder).
+
+In the stage runner (6 threads, commit with the dummy-load fix) the tree
+took 225 delay buffers in two measured passes, and the stage ended at::
+
+   cts: worst setup slack 15.0 ps, total 0.0 ps, worst hold -199.9 ps
+   [INFO RSZ-0032] Inserted 1148 hold buffers.
+
+with 75,016 instances (71,909 with the tree builder and no hold buffer).
+70 endpoints still fail hold (38 scan SI and 32 D pins), and the 20 worst
+all run from clk to lite_clk registers, which hold repair did not mend
+(RSZ-0064). The north band runs about 54 ps early at FF, since its delay
+chain speeds up more than the wire-heavy branches. The partitions' pins
+are late against their target at FF by up to 39 ps, since the partitions'
+own insertion delay shrinks less from SS to FF than the top's tree.

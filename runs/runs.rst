@@ -130,3 +130,13 @@ Runs
      - 0 at the second global route
      - 1,316 router violations; 517 M2 and 1,993 M3 corner spacings and 128 shorts in sign-off
      - 115,343 instances with fill, 5,500 um2 of cells
+   * - Home slice, designed clock tree
+     - ``home_slice``
+     - clock tree and repair; global route running at the commit
+     - +15.0 after the tree
+     - 0
+     - -199.9 (70 endpoints)
+     - not reached
+     - not routed
+     - 75,016 instances, 1,148 hold buffers
+
