@@ -9,11 +9,12 @@ invalidations and holds the AXI4-Lite registers.
 It is built on ASAP7 with Yosys and OpenROAD for 800 MHz at SS, 0.63 V, 100 C.
 
 The design is **not signed off**. The partition reaches GDS and a whole
-`signoff run` (setup -14.8 ps, hold -9.0 ps, 177 router violations and a
-14.5% IR drop at one SRAM clock buffer). The top level reaches its clock
-tree on the partition's earlier views and is not routed. The RTL is frozen
-(see the specification, "RTL freeze"). Every miss is listed in
-`signoff/pending`.
+`signoff run`. Its latest run fixed the static IR drop (0.51%) but, with a
+wider hold margin since reverted, reads -61.0 ps setup, -18.0 ps hold and
+1,316 router violations in the west pin band. The top level reaches its
+designed clock tree and a global route with 872 overflows, and is not
+detail-routed. The RTL is frozen (see the specification, "RTL freeze").
+Every miss is listed in `signoff/pending`.
 
 ![Routed sub-bank partition](doc/images/home_subbank_final.png)
 
@@ -27,28 +28,28 @@ Slacks rest on the kit's typical-only SRAM views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition setup, extracted | met at SS | -14.8 ps, 12 endpoints | `signoff run`, run "Sub-bank, tag SRAMs facing", commit 4254a10 |
-| Partition hold, extracted | met at FF | -9.0 ps, 47 endpoints | same |
-| Partition routing | no overflow, no violation | no overflow at global route, 177 router violations | same |
-| Partition DRC and LVS | clean | 401 M2 corner spacings, 19 shorts | same |
-| Partition static IR drop | 1% | 14.5% VDD, 14.6% VSS at one SRAM clock buffer | same |
+| Partition setup, extracted | met at SS | -61.0 ps, 50 endpoints (-14.8 ps with a 10 ps hold margin, run "Sub-bank, tag SRAMs facing") | `signoff run`, run "Sub-bank, pin-channel straps", commit 16ec029 |
+| Partition hold, extracted | met at FF | -18.0 ps, 92 endpoints (-9.0 ps in the earlier run) | same |
+| Partition routing | no overflow, no violation | no overflow at global route, 1,316 router violations in the west pin band (177 in the earlier run) | same |
+| Partition DRC and LVS | clean | 517 M2 and 1,993 M3 corner spacings, 128 shorts | same |
+| Partition static IR drop | 1% | 0.51% (14.5% before the pin-channel straps) | same |
 | Placed slack, partition | no worse than -62 ps | +4.8 ps | same |
-| Placed slack, top | no worse than -62 ps | -27.3 ps, on the partition's clock-tree views | run "Home slice clock tree" |
-| Top after the clock tree | met | -149.6 ps setup, -234.1 ps hold | same |
-| Top routing | no overflow | 299,508 overflows on M6 after the first global route (2 h 38 min), not detail-routed | top groute stage log, commit 1ca747a |
+| Placed slack, top | no worse than -62 ps | -4.9 ps, on the partition's final views | run "Home slice on the routed partition's views" |
+| Top after the clock tree | met | +15.0 ps setup, -199.9 ps hold (70 endpoints), designed tree | same record, "Designed tree" |
+| Top routing | no overflow | 872 overflows after the first global route (2 h 25 min), not detail-routed | run "Home slice global route, M6 over the partitions" |
 | Read-hit latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | Response throughput | at least 51.2 GB/s | 51.2 GB/s (also at 8 entries) | bench `+test=workload`, `make bench-workload-8` |
 | Request rate | at least 800 per us | 800 per us (also at 8 entries) | same |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 20 of 20 | `signoff run --only mutants`, commit 60eab38 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 90% in control (29 of 30 at commit 60eab38; the survivor there is equivalent at the ports, see runs "Mutants, the surviving lookup mutant") | `signoff run`, run "Sub-bank, pin-channel straps" |
 | Coverage | 90% of lines and branches | 100% (911 lines, 331 branches) | same run |
 | Scan chains | 4 a partition, 4 at the top, 36 port pairs | stitched at both levels; partition shift simulation passes | `make scan-shift LEVEL=home_subbank` |
-| Partition cells | about 28,000 | 24,791 synthesized, 40,410 instances after the tree | run "Sub-bank, tag SRAMs facing" |
+| Partition cells | about 28,000 | 24,791 synthesized, 42,799 instances after the tree | run "Sub-bank, pin-channel straps" |
 | Top outline | about 1.9:1, channels at most 12 um | 881.28 x 462.24 um (1.91:1), 10.8 um channels | "Floorplan", Top level |
-| SLVT share | at most 32% of cells | 3.18% in the partition | `make vt-share LEVEL=home_subbank` |
-| RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | -2.28%; 187 of 259 endpoints over 15 ps | `make rc-correlation LEVEL=home_subbank` |
-| Stage margins | place 62, tree 20, global route 15 ps | -28.9, -18.7 and +20.9 ps | `make stage-margins LEVEL=home_subbank` |
+| SLVT share | at most 32% of cells | 3.96% in the partition | `make vt-share LEVEL=home_subbank`, run "Sub-bank, pin-channel straps" |
+| RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | -2.56%; 171 endpoints over 15 ps | `make rc-correlation LEVEL=home_subbank`, same run |
+| Stage margins | place 62, tree 20, global route 15 ps | -75.4, -57.4 and +59.2 ps | `make stage-margins LEVEL=home_subbank`, same run |
 | Flat timing | met | not run: the top is not extracted | |
-| Sign-off | SIGNOFF PASS at both levels | partition: 19 checks pass; top not run past `--early` | |
+| Sign-off | SIGNOFF PASS at both levels | partition: 20 groups pass, ir and clocks failed only on pending rows that the run retired, five groups open; top not run past `--early` | run "Sub-bank, pin-channel straps" |
 
 ## Tools
 
@@ -74,7 +75,7 @@ repository. The technology set-up is generated into `build/tech/` at build time.
 | `make signoff` | every level to GDS, then `signoff` on both and our own checks (hours, outside CI) |
 | `make check-floorplan` | the placed partition against the floorplan and scan targets |
 
-The test command is `make ci`. A trial of `.ci/run` in a fresh clone with an empty HOME (commit ad14b5b) took 9 min 53 s on a loaded machine, all seven steps passing. `build/` may be a link to a cache folder. Every
+The test command is `make ci`. A trial of `make ci THREADS=4` in a fresh clone with an empty HOME (commit d5cafd6) took 14 min 10 s on a loaded machine, all seven steps passing. `build/` may be a link to a cache folder. Every
 stage reruns only when the content of its inputs changes.
 
 ## Layout of the repository
