@@ -165,3 +165,12 @@ all run from clk to lite_clk registers, which hold repair did not mend
 chain speeds up more than the wire-heavy branches. The partitions' pins
 are late against their target at FF by up to 39 ps, since the partitions'
 own insertion delay shrinks less from SS to FF than the top's tree.
+
+Its first global route (6 threads) ended after all 15 congestion
+iterations with 977 overflows, much as on the tree builder's tree::
+
+   [INFO GRT-0303] Global routing runtime = 02:17:59
+   groute_before_repair: worst setup slack -679.8 ps, total -184394.7 ps, worst hold -223.4 ps
+
+Its repair and second global route were still running at this record.
+

@@ -132,11 +132,11 @@ Runs
      - 115,343 instances with fill, 5,500 um2 of cells
    * - Home slice, designed clock tree
      - ``home_slice``
-     - clock tree and repair; global route running at the commit
-     - +15.0 after the tree
-     - 0
-     - -199.9 (70 endpoints)
-     - not reached
+     - first global route, repair running at the commit
+     - +15.0 after the tree, -679.8 before global-route repair
+     - -184,395 before repair
+     - -199.9 (70 endpoints) after the tree, -223.4 before repair
+     - 977
      - not routed
      - 75,016 instances, 1,148 hold buffers
 
