@@ -139,4 +139,12 @@ Runs
      - 977
      - not routed
      - 75,016 instances, 1,148 hold buffers
-
+   * - Sub-bank, spread pins
+     - ``home_subbank``
+     - GDS and a whole sign-off run
+     - -6.4 (sign-off), +1.3 (flow's extraction)
+     - -6.4 (sign-off)
+     - -5.4
+     - 888 before repair, at the first SRAM pairs
+     - 76 router violations; 15,080 V1 enclosures, 1,586 M3 and 355 M2 corner spacings and 3 shorts in sign-off
+     - 113,424 instances with fill, 5,290 um2 of cells

@@ -122,6 +122,10 @@ foreach edge {west east} side_name {left right} {
     }
     set length [expr {$band_top - $band_bottom - $gap * ([llength $groups] - 1)}]
     set top $band_top
+    if {$length < $design(pin_min_distance) * $total} {
+        fail [format "the %s edge holds %d pins in %.2f um, less than %.3f um a pin" \
+            $edge $total $length $design(pin_min_distance)]
+    }
     foreach names $groups {
         set bottom [expr {$top - $length * [llength $names] / $total}]
         set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side_name $bottom $top]
@@ -146,4 +150,5 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-place_pins -hor_layers [lindex $design(pin_layers) 0] -ver_layers [lindex $design(pin_layers) 1] -min_distance 0.096
+place_pins -hor_layers [lindex $design(pin_layers) 0] -ver_layers [lindex $design(pin_layers) 1] \
+    -min_distance $design(pin_min_distance)

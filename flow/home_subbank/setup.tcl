@@ -30,6 +30,12 @@ set design(tag_ram) fakeram7_64x256
 set design(tag_ram_key) {g_tag\[(\d+)\]}
 set design(macro_halo) 2.0                      ;# rows kept this far from every SRAM edge, um
 set design(pin_layers) {M4 M5}
+# Signal pins stand at least three M4 tracks apart. At two, the pin placer
+# packed the 564 response pins of each edge into 54 um of the 100 um band
+# (abstract of run "Sub-bank, pin-channel straps"), where the detailed
+# router left all its violations, and the top's response buses arrived in one
+# band of M6 over each partition row.
+set design(pin_min_distance) 0.144
 
 # Pin groups by edge, in order from north to south along each edge
 set design(pins,west) {
