@@ -83,7 +83,7 @@ signoff:
 	done; \
 	for level in $(CHECK_LEVELS); do \
 	  for check in vt-share stage-margins rc-correlation scan-shift; do \
-	    step $$check-$$level $(SIGNOFF_MAKE) $$check LEVEL=$$level; \
+	    step $$check-$$level $(SIGNOFF_MAKE) $$check LEVEL=$$level SCAN_STAGE=final; \
 	  done; \
 	done; \
 	step flat-timing $(SIGNOFF_MAKE) flat-timing; \

@@ -70,6 +70,8 @@ if {[lindex $argv 0] eq "models"} {
 }
 
 lassign $argv command level root break_bit
+# The stage whose database the netlists were written from
+set stage [expr {[info exists ::env(SCAN_STAGE)] ? $::env(SCAN_STAGE) : "stitch"}]
 if {$command ne "run" || $level eq "" || $root eq ""} {
     fail "usage: tclsh scripts/scan_shift.tcl run LEVEL ROOT \[BREAK\]"
 }
@@ -142,7 +144,7 @@ if {$break_bit ne ""} {
 }
 file mkdir $out
 foreach name $levels {
-    set netlist($name) $root/$name/scan_shift/netlist.v
+    set netlist($name) $root/$name/scan_shift/$stage.v
     lassign [read_netlist $netlist($name)] module($name) ports($name) instances($name) text($name)
     if {$module($name) ne $name} {
         fail "$netlist($name) holds module $module($name), not $name"

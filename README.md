@@ -69,7 +69,7 @@ repository. The technology set-up is generated into `build/tech/` at build time.
 | `make xcheck` | four-state Icarus simulation, no unknown control output after reset |
 | `make model` | the Murphi models (outside CI) |
 | `make LEVEL-STAGE` | one level through one stage (`synth`, `scan`, `floorplan`, `grid`, `place`, `stitch`, `cts`, `groute`, `route`, `eco`, `final`, `gds`) for `home_subbank` or `home_slice` |
-| `make scan-shift LEVEL=home_subbank` | scan shift simulation through every chain of a stitched level |
+| `make scan-shift LEVEL=home_subbank` | scan shift simulation through every chain of a stitched level; with `SCAN_STAGE=final`, of its routed netlist (as `make signoff` runs it) |
 | `make bumps` | the top's supply feed points for sign-off, from its power grid |
 | `make vt-share`, `stage-margins`, `rc-correlation` (with `LEVEL=`), `flat-timing` | our own checks of what `signoff` does not measure |
 | `make signoff` | every level to GDS, then `signoff` on both and our own checks (hours, outside CI) |
