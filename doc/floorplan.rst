@@ -75,6 +75,12 @@ Pins
 All signal pins are on M4 on the west and east edges, within the band below
 the SRAM row. Each edge holds its groups from north to south, each group on a
 stretch in proportion to its pin count.
+Pins stand at least three M4 tracks (0.144 um) apart. At two tracks the pin
+placer packed the 564 response pins of each edge into 54 um of the 100 um
+band (y 46 to 102 um in the abstract of run "Sub-bank, pin-channel
+straps"). The detailed router left all its violations there, and at the top
+each row's response buses arrived in one band of M6. At three tracks they
+take 81 um (y 19.6 to 100.7 um, floorplan of run "Sub-bank, spread pins").
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +187,11 @@ Pins
 ~~~~
 
 Pins are on M4 on the west and east edges and on M5 on the north edge.
+The output ports of the east edge are spread evenly over their groups'
+stretches in name order, at least 0.672 um apart. The pin placer had packed
+them at two tracks near the middle of the edge, and the egress band that
+is centred on them took all eight partitions' response buses into 158 um
+of the east strip.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +271,20 @@ them at about 3 of 8.9 tracks a gcell, 6.70 M tracks in all against
 east. The top therefore reads the abstract without the M5 obstruction and
 blocks M5 over each partition with a routing blockage of its own (run "Home
 slice global route, M6 over the partitions").
+
+Even so, the first global route took over two hours and ended with its
+last overflow on M6 over the third and fourth columns, at both partition
+rows (run "Home slice, designed clock tree"). Each output bit has one row
+of the east strip, with its eight landing registers and its output
+register. One row a bit put the response band (564 bits) in 158 um of the
+strip, centred on the packed output ports, and all eight partitions'
+response buses converged on it over the fourth column. The bits now stand
+two rows apart (``design(east_row_step)``), so the response band covers
+98.8 to 414.7 um, and the output ports are spread to match (see Pins). A
+single congestion iteration of the global router on a trial placement with
+the spread band, on the partition views of run "Sub-bank, pin-channel
+straps", left 23,100 overflows; on the earlier top after its tree it had
+left 66,540. The two are not the same stage, so this is a rough guide only.
 
 Top grid
 ~~~~~~~~

@@ -26,16 +26,28 @@ global_route -congestion_iterations 15 -verbose -allow_congestion \
 # Nets that the repair changes get placement estimates: rerouting each
 # change at once had not finished a first pass after ten minutes. The whole
 # design is routed again afterwards.
+#
+# Where design(groute_incremental) is set, only the nets that the repair
+# and legalization touch are routed again, with the rest of the routes kept:
+# at the top a whole second route took as long as the first (over two hours).
 estimate_parasitics -global_routing
 report_stage_timing groute_before_repair
 est::set_parasitics_src placement
+set incremental [expr {[info exists design(groute_incremental)] && $design(groute_incremental)}]
+if {$incremental} {
+    global_route -start_incremental
+}
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $design(cts_setup_margin_ps)
 repair_timing -hold -hold_margin $design(cts_hold_margin_ps) -max_buffer_percent 10
 legalize
 check_placement
-global_route -congestion_iterations 15 -allow_congestion \
-    -congestion_report_file $build/reports/groute_congestion.rpt
+if {$incremental} {
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/groute_congestion.rpt
+} else {
+    global_route -congestion_iterations 15 -allow_congestion \
+        -congestion_report_file $build/reports/groute_congestion.rpt
+}
 
 write_guides $build/route.guide
 estimate_parasitics -global_routing

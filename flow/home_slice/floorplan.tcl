@@ -100,6 +100,7 @@ proc constrain_stretch {side groups start end descending} {
     }
     set length [expr {abs($end - $start) - $gap * ([llength $groups] - 1)}]
     set position $start
+    set stretches {}
     foreach names $groups {
         set span [expr {$length * [llength $names] / $total}]
         if {$descending} {
@@ -112,12 +113,14 @@ proc constrain_stretch {side groups start end descending} {
             set position [expr {$high + $gap}]
         }
         set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side $low $high]
+        lappend stretches $low $high $names
     }
+    return $stretches
 }
 
 set edge_margin 4.32
 constrain_stretch left [pin_groups $design(pins,west)] [expr {$core_y1 - $edge_margin}] [expr {$core_y0 + $edge_margin}] 1
-constrain_stretch right [pin_groups $design(pins,east)] [expr {$core_y1 - $edge_margin}] [expr {$core_y0 + $edge_margin}] 1
+set east_stretches [constrain_stretch right [pin_groups $design(pins,east)] [expr {$core_y1 - $edge_margin}] [expr {$core_y0 + $edge_margin}] 1]
 
 set middle [snap [expr {($core_x0 + $core_x1) / 2}]]
 set centre_half 8.64
@@ -139,3 +142,46 @@ foreach bterm [$block getBTerms] {
 }
 
 place_pins -hor_layers [lindex $design(pin_layers) 0] -ver_layers [lindex $design(pin_layers) 1] -min_distance 0.096
+
+# EAST PINS
+# The output ports are spread evenly over their groups' stretches, in name
+# order. Packed by the pin placer at two tracks, the response outputs stood
+# in 60 um, the egress band was centred on them, and all eight partitions'
+# response buses converged on M6 over the fourth column (run "Home slice
+# global route, designed tree").
+set layer [[ord::get_db_tech] findLayer [lindex $design(pin_layers) 0]]
+set track_grid [$block findTrackGrid $layer]
+set track_ys [$track_grid getGridY]
+set track_origin [lindex $track_ys 0]
+set track_step [expr {[lindex $track_ys 1] - $track_origin}]
+set moved 0
+foreach {low high names} $east_stretches {
+    set count [llength $names]
+    set step [expr {($high - $low) / $count}]
+    set index 0
+    foreach name $names {
+        set bterm [$block findBTerm $name]
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set width [expr {double([$box xMax] - [$box xMin]) / $dbu}]
+        set height [expr {double([$box yMax] - [$box yMin]) / $dbu}]
+        set wanted [expr {round(($high - ($index + 0.5) * $step) * $dbu)}]
+        set best [expr {$track_origin + round(double($wanted - $track_origin) / $track_step) * $track_step}]
+        place_pin -pin_name $name -layer [$layer getName] -force_to_die_boundary \
+            -location [list [expr {$core_x1 + $margin - $width / 2}] [expr {double($best) / $dbu}]] \
+            -pin_size [list $width $height]
+        incr moved
+        incr index
+    }
+}
+set east_ys [lsort -integer [lmap bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    expr {[$box xMin] > round(($core_x1 - 1.0) * $dbu) ? [$box yCenter] : [continue]}
+}]]
+set closest [expr {[lindex $east_ys end] - [lindex $east_ys 0]}]
+foreach a [lrange $east_ys 0 end-1] b [lrange $east_ys 1 end] {
+    set closest [expr {min($closest, $b - $a)}]
+}
+if {$closest < round(0.096 * $dbu)} {
+    fail [format "east pins stand %.3f um apart after spreading" [expr {double($closest) / $dbu}]]
+}
+puts [format "floorplan: %d east pins spread, at least %.3f um apart" $moved [expr {double($closest) / $dbu}]]

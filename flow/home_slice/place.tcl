@@ -514,8 +514,12 @@ foreach pass {1 2} {
 # registers in the same row, one column a partition from west to east and
 # the output register at the east end. The bits keep the north to south
 # order of their pins. A band is centred on its pins and has free rows in
-# its middle for the arbiter, the counters and the clock gates.
+# its middle for the arbiter, the counters and the clock gates. Bits stand
+# east_row_step rows apart, so that the response band covers most
+# of the strip's height: one row a bit put it in 158 um, and all eight
+# partitions' response buses converged on it over the fourth column.
 set gap_rows 16
+set east_step $design(east_row_step)
 set column_margin [expr {round(0.5 * $dbu / $site_width)}]
 set east_sites [dict get $strips east sites]
 set east_rows [llength [dict get $strips east rows]]
@@ -524,7 +528,8 @@ set output_site [expr {$east_sites - $column_margin - $flop_sites}]
 set column_pitch [expr {double($output_site - $column_margin) / [dict size $partition_index]}]
 
 proc slot_row {slot top split gap} {
-    expr {$top - $slot - ($slot >= $split ? $gap : 0)}
+    global east_step
+    expr {$top - $east_step * ($slot + ($slot >= $split ? $gap : 0))}
 }
 
 set previous_bottom -1
@@ -562,7 +567,7 @@ foreach patterns $design(pins,east) {
         set slots [expr {max($slots, [llength $list])}]
     }
 
-    set total [expr {$slots + $gap_rows}]
+    set total [expr {($slots + $gap_rows) * $east_step}]
     set centre [row_of east [expr {$pin_sum / [llength $outputs]}]]
     set top [expr {min($east_rows - 1, max($centre + $total / 2, $total - 1))}]
     if {$previous_bottom >= 0 && $top > $previous_bottom - 2} {
@@ -573,7 +578,7 @@ foreach patterns $design(pins,east) {
     }
     set previous_bottom [expr {$top - $total + 1}]
     set split [expr {$slots / 2}]
-    set gap_row [expr {$top - $split - $gap_rows / 2}]
+    set gap_row [expr {$top - $east_step * ($split + $gap_rows / 2)}]
     lappend band_rows [list $top $previous_bottom $gap_row]
 
     set index 0

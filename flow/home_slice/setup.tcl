@@ -77,6 +77,7 @@ set design(place_density) 0.60
 set design(estimate_layers) {M6 M7}             ;# the only layers over the partitions, which every long wire crosses
 set design(place_displacement) {110 110}          ;# half a partition and the channel, um
 set design(setup_goal_ps) -62                   ;# placed worst slack that the stage must reach
+set design(east_row_step) 2                     ;# rows between output bits in the egress strip
 
 # CLOCK TREE AND REPAIR
 set design(cts_setup_margin_ps) 20               ;# kept for the move from estimated to extracted wires
@@ -84,6 +85,7 @@ set design(cts_hold_margin_ps) 10                ;# fast corner
 
 # ROUTING
 set design(route_adjustment) {M2 0.3 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}   ;# share of tracks kept free, per layer
+set design(groute_incremental) 1                 ;# after repair, route again only the nets that changed
 
 # STREAM-OUT
 set design(partition_gds) build/home_subbank/final.gds
