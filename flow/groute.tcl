@@ -17,7 +17,9 @@ foreach {layer adjustment} $design(route_adjustment) {
 # GLOBAL ROUTE
 # A few overflows beside the west pins are left to the detailed router, and
 # the congestion report counts them.
-global_route -congestion_iterations 15 -verbose -allow_congestion \
+# Overflow-removal iterations: 15 unless the level sets design(groute_iterations)
+set iterations [expr {[info exists design(groute_iterations)] ? $design(groute_iterations) : 15}]
+global_route -congestion_iterations $iterations -verbose -allow_congestion \
     -congestion_report_file $build/reports/groute_before_repair_congestion.rpt
 
 # ROUTED-WIRE REPAIR
@@ -45,7 +47,7 @@ check_placement
 if {$incremental} {
     global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/groute_congestion.rpt
 } else {
-    global_route -congestion_iterations 15 -allow_congestion \
+    global_route -congestion_iterations $iterations -allow_congestion \
         -congestion_report_file $build/reports/groute_congestion.rpt
 }
 

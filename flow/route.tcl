@@ -12,7 +12,9 @@ read_guides $build/route.guide
 # The router's iterations are bounded. On the partition the last few
 # hundred violations sat in two or three regions for over 20 iterations of
 # 3 to 6 minutes each, without falling (run "Sub-bank, tag SRAMs facing").
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1 -droute_end_iter 24
+# A level may set its own bound in design(route_iterations).
+set iterations [expr {[info exists design(route_iterations)] ? $design(route_iterations) : 24}]
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1 -droute_end_iter $iterations
 check_antennas -report_file $build/reports/route_antennas.txt
 
 # The routed database is kept before fill, so that a fill problem costs no

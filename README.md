@@ -28,12 +28,12 @@ Slacks rest on the kit's typical-only SRAM views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition setup, extracted | met at SS | -61.0 ps, 50 endpoints (-14.8 ps with a 10 ps hold margin, run "Sub-bank, tag SRAMs facing") | `signoff run`, run "Sub-bank, pin-channel straps", commit 16ec029 |
-| Partition hold, extracted | met at FF | -18.0 ps, 92 endpoints (-9.0 ps in the earlier run) | same |
-| Partition routing | no overflow, no violation | no overflow at global route, 1,316 router violations in the west pin band (177 in the earlier run) | same |
-| Partition DRC and LVS | clean | 517 M2 and 1,993 M3 corner spacings, 128 shorts | same |
-| Partition static IR drop | 1% | 0.51% (14.5% before the pin-channel straps) | same |
-| Placed slack, partition | no worse than -62 ps | +4.8 ps | same |
+| Partition setup, extracted | met at SS | -6.4 ps, 1 endpoint (rsp_in_data[20] to a lookup register) | `signoff run`, run "Sub-bank, spread pins", commit 59d9d98 |
+| Partition hold, extracted | met at FF | -5.4 ps, 4 endpoints (a scan shift path) | same |
+| Partition routing | no overflow, no violation | 888 overflows at the first global route and 76 router violations, both where write-data nets cross the first two data-SRAM pairs; sign-off counts corner spacings on M2 to M4 over the band | same |
+| Partition DRC and LVS | clean | 15,080 V1 enclosures, 1,586 M3 and 355 M2 corner spacings, 3 shorts, 12 patches missing from the GDS | same |
+| Partition static IR drop | 1% | ir passes (0.51% in run "Sub-bank, pin-channel straps", which added the straps) | same |
+| Placed slack, partition | no worse than -62 ps | +6.8 ps | same |
 | Placed slack, top | no worse than -62 ps | -4.9 ps, on the partition's final views | run "Home slice on the routed partition's views" |
 | Top after the clock tree | met | +15.0 ps setup, -199.9 ps hold (70 endpoints), designed tree | same record, "Designed tree" |
 | Top routing | no overflow | 872 overflows after the first global route (2 h 25 min), not detail-routed | run "Home slice global route, M6 over the partitions" |
@@ -42,12 +42,12 @@ Slacks rest on the kit's typical-only SRAM views and are estimates.
 | Request rate | at least 800 per us | 800 per us (also at 8 entries) | same |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 90% in control (29 of 30 at commit 60eab38; the survivor there is equivalent at the ports, see runs "Mutants, the surviving lookup mutant") | `signoff run`, run "Sub-bank, pin-channel straps" |
 | Coverage | 90% of lines and branches | 100% (911 lines, 331 branches) | same run |
-| Scan chains | 4 a partition, 4 at the top, 36 port pairs | stitched at both levels; partition shift simulation passes | `make scan-shift LEVEL=home_subbank` |
-| Partition cells | about 28,000 | 24,791 synthesized, 42,799 instances after the tree | run "Sub-bank, pin-channel straps" |
+| Scan chains | 4 a partition, 4 at the top, 36 port pairs | stitched at both levels; shift simulation passes through the partition's routed netlist and through all 36 chains of the stitched top | `make scan-shift LEVEL=home_subbank SCAN_STAGE=final`, `make scan-shift LEVEL=home_slice` |
+| Partition cells | about 28,000 | 24,221 synthesized (sign-off's size check), 40,116 instances after the tree | same |
 | Top outline | about 1.9:1, channels at most 12 um | 881.28 x 462.24 um (1.91:1), 10.8 um channels | "Floorplan", Top level |
-| SLVT share | at most 32% of cells | 3.96% in the partition | `make vt-share LEVEL=home_subbank`, run "Sub-bank, pin-channel straps" |
-| RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | -2.56%; 171 endpoints over 15 ps | `make rc-correlation LEVEL=home_subbank`, same run |
-| Stage margins | place 62, tree 20, global route 15 ps | -75.4, -57.4 and +59.2 ps | `make stage-margins LEVEL=home_subbank`, same run |
+| SLVT share | at most 32% of cells | 1.78% in the partition | `make vt-share LEVEL=home_subbank`, run "Sub-bank, spread pins" |
+| RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | -2.29%; 117 endpoints over 15 ps | `make rc-correlation LEVEL=home_subbank`, same run |
+| Stage margins | place 62, tree 20, global route 15 ps | placement and tree within theirs; global route moved +33.0 ps | `make stage-margins LEVEL=home_subbank`, same run |
 | Flat timing | met | not run: the top is not extracted | |
 | Sign-off | SIGNOFF PASS at both levels | partition: 20 groups pass, ir and clocks failed only on pending rows that the run retired, five groups open; top not run past `--early` | run "Sub-bank, pin-channel straps" |
 
