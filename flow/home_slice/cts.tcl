@@ -52,11 +52,11 @@ proc clusters {pins radius} {
 proc insert_clock_buffer {name cell loads x y} {
     if {[llength $loads] == 1} {
         set buffer [insert_buffer -buffer_cell $cell -load_pins $loads \
-            -location [list $x $y] -buffer_name $name -net_name $name]
+            -location [list $x $y] -buffer_name $name -net_name ${name}_net]
     } else {
         set net [get_nets -of_objects [lindex $loads 0]]
         set buffer [insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
-            -location [list $x $y] -buffer_name $name -net_name $name]
+            -location [list $x $y] -buffer_name $name -net_name ${name}_net]
     }
     return [get_pins -of_objects $buffer -filter "direction == input"]
 }
@@ -148,7 +148,7 @@ proc insert_delay {name parent_delay target step arrival_var children_var} {
     set pin [get_pins $name]
     for {set i 0} {$i < $count} {incr i} {
         insert_buffer -buffer_cell $tech(hold_buffers) -load_pins $pin -location [pin_location $pin] \
-            -buffer_name clock_delay -net_name clock_delay
+            -buffer_name clock_delay -net_name clock_delay_net
     }
     set inserted $count
     foreach child $children($name) {
