@@ -148,3 +148,22 @@ Runs
      - 888 before repair, at the first SRAM pairs
      - 76 router violations; 15,080 V1 enclosures, 1,586 M3 and 355 M2 corner spacings and 3 shorts in sign-off
      - 113,424 instances with fill, 5,290 um2 of cells
+   * - Home slice, spread egress
+     - ``home_slice``
+     - global route, 15 and 5 congestion iterations
+     - -89.8 placed, -38.1 after the tree, -664.3 and -585.0 before repair, -452.4 after
+     - -64,861 after repair (5 iterations)
+     - -4.7 after the tree, -51.9 after repair
+     - 252 (15 iterations, 1 h 34 min), 10,463 (5 iterations, 16 min)
+     - not routed in this record
+     - 75,624 instances after the tree, 9,703 hold buffers
+   * - Home slice, first detailed route
+     - ``home_slice``
+     - GDS and a whole sign-off run
+     - -429.6 (flow's extraction)
+     - -121,673 (flow)
+     - -37.1 (flow, 78 endpoints)
+     - 10,463 at the first global route
+     - 1,751 router violations on M6 and M7 over the third and fourth columns
+     - 390,584 instances with fill
+
