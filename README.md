@@ -59,7 +59,7 @@ Slacks rest on the kit's typical-only SRAM views and are estimates.
 | RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | partition -2.29%, 117 endpoints over 15 ps; top -10.82%, 341 endpoints over | `make rc-correlation`, same runs |
 | Stage margins | place 62, tree 20, global route 15 ps | partition: global route moved +33.0 ps; top: every stage outside its margin (-429.6 ps at the end) | `make stage-margins`, same runs |
 | Flat timing | met | fails before timing: 80 drivers on the top's scan_out loops have no parasitics | `make flat-timing`, run "Home slice, first detailed route" |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 22 groups pass, routing, drc, lvs, slack and electrical open; top: a whole run started on the routed top, with structure, equiv, rtl, gatesim, crossings, macros, electrical, clocks, lvs, slack and routing failing or open and 12 groups passing when this was written; its drc, power and ir results had not come in | runs "Sub-bank, spread pins" and "Home slice, first detailed route" |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 22 groups pass, routing, drc, lvs, slack and electrical open; top: a whole run started on the routed top, with structure, equiv, rtl, gatesim, crossings, macros, electrical, clocks, lvs, slack and routing failing or open and 13 groups passing when this was written; its drc, power and ir results had not come in | runs "Sub-bank, spread pins" and "Home slice, first detailed route" |
 
 ## Tools
 
