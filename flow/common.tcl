@@ -11,6 +11,31 @@ proc fail {message} {
     exit 1
 }
 
+# A net named like an instance makes the SPEF name map ambiguous: the reader
+# takes the net's node NAME:N for a pin of the instance, warns (STA-1652) and
+# drops the node, so such nets take a suffix. A net named like a port that
+# it does not carry is the same wire as that port in the written netlist,
+# so it is renamed too.
+proc rename_nets_apart {block} {
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        set port [$block findBTerm $name]
+        if {$port ne "NULL" && [$port getNet] ne $net} {
+            set suffix _source
+        } elseif {$port eq "NULL" && [$block findInst $name] ne "NULL"} {
+            set suffix _net
+        } else {
+            continue
+        }
+        if {[$block findNet $name$suffix] ne "NULL" || ![$net rename $name$suffix]} {
+            fail "net $name cannot be renamed apart from the instance or port of its name"
+        }
+        incr renamed
+    }
+    return $renamed
+}
+
 # Libraries of one corner, cells first so that ps and fF are the session's units.
 proc load_libraries {corner} {
     global tech

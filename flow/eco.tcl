@@ -5,22 +5,10 @@ load_corners {SS FF}
 read_db $build/route.odb
 set block [ord::get_db_block]
 
-# SPEF NAMES
-# A net named like an instance makes the SPEF name map ambiguous: the reader
-# takes the net's node NAME:N for a pin of the instance, warns (STA-1652) and
-# drops the node. The top's designed clock tree gave its buffers and their
-# output nets the same names until its clock file added a suffix, so such
-# nets are renamed here.
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} continue
-    if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
-        fail "net $name shares its name with an instance and cannot be renamed"
-    }
-    incr renamed
-}
-puts "eco: $renamed nets renamed apart from the instances of the same name"
+# NET NAMES
+# The scan stage renames nets named like an instance; nets that the tree and
+# repair added since are caught here.
+puts "eco: [rename_nets_apart $block] nets renamed apart from instances and ports"
 set_dont_use_cells
 set_parasitic_estimates
 read_constraints_after_tree

@@ -79,6 +79,15 @@ if {[llength [info procs after_global_placement]]} {
     after_global_placement
 }
 
+# TIE CELLS
+# Each constant load gets a tie cell beside it, rather than one net that
+# crosses the level.
+foreach tie [list $tech(tie_low) $tech(tie_high)] {
+    lassign $tie cell pin
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation 1 $library/$cell/$pin
+}
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design

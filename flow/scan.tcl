@@ -8,6 +8,7 @@ link_design $design(top)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+puts "scan: [rename_nets_apart $block] nets renamed apart from instances and ports"
 
 proc port_net {block name} {
     set bterm [$block findBTerm $name]

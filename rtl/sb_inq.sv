@@ -456,8 +456,18 @@ module sb_inq
   end
 
   // CHECKS
+  // Gate simulation starts from random register states, so the checks wait
+  // until the reset has been seen once.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       assert (!(request_push && !request_pop && request_count == 3'(REQ_DEPTH)));
       assert (!(response_input_valid && !response_pop && response_count == 2'(RSP_DEPTH)));
       assert (!(wait_push && wait_full));

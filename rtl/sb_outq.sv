@@ -146,8 +146,18 @@ module sb_outq
   end
 
   // CHECKS
+  // Gate simulation starts from random register states, so the checks wait
+  // until the reset has been seen once.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       assert (!(rsp_out_credit && rsp_credit && !rsp_pop));
       assert (!(req_out_credit && req_credit && !req_pop));
       assert (req_free <= 3'(REQ_DEPTH));

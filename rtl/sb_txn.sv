@@ -221,8 +221,18 @@ module sb_txn
   end
 
   // CHECKS
+  // Gate simulation starts from random register states, so the checks wait
+  // until the reset has been seen once.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       for (int i = 0; i < TXN_ENTRIES; i++) begin
         assert (!(alloc_hit[i] && entry_open[i]));
         assert (!(unblock_hit[i] && !entry_open[i]));

@@ -845,8 +845,109 @@ proc insert_channel_repeaters {} {
         }
         $downstream connect $net
         incr nets
+
+        # An output port keeps a net of its own name, or the written
+        # netlist joins the port to the partition pin behind the repeaters.
+        set port [$block findBTerm [$net getName]]
+        if {$port ne "NULL" && [$port getNet] ne $net} {
+            set name [$net getName]
+            set port_net [$port getNet]
+            if {![$net rename ${name}_source] || ![$port_net rename $name]} {
+                fail "the net of port $name cannot be renamed"
+            }
+        }
     }
     puts "place: $count channel repeaters on $nets nets"
+}
+
+# SELECT TREES
+# The egress mux selects reach every one of the 576 response bits along the
+# east strip. Left to repair_design they became chains of ten and more
+# buffers along the strip, over 1 ns. Loads of such a net are split in
+# halves along the longer side until a group is small enough, each group
+# gets a buffer at its centre, and the buffers are grouped again in fours
+# up to the driver.
+set tree_master [[ord::get_db] findMaster $design(tree_buffer)]
+if {$tree_master eq "NULL"} {
+    fail "no tree buffer $design(tree_buffer)"
+}
+
+proc split_groups {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_groups [lrange $sorted $half end] $limit]]
+}
+
+proc insert_select_trees {} {
+    global block design untraced tree_master
+    set count 0
+    set trees 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $untraced $net]} continue
+        if {[$net getITermCount] <= $design(tree_min_loads)} continue
+        set driver {}
+        set items {}
+        set skip [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [$iterm isClocked]} {
+                set skip 1
+                break
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend items [list $iterm {*}[pin_location $iterm]]
+            }
+        }
+        if {$skip || $driver eq "" || [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+        set xs [lmap item $items {lindex $item 1}]
+        if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $design(tree_max_width) * [$block getDbUnitsPerMicron]} continue
+
+        # Leaves first, then the levels above in fours
+        set limit $design(tree_leaf_loads)
+        while {[llength $items] > $design(tree_branches)} {
+            set above {}
+            foreach group [split_groups $items $limit] {
+                set buffer [odb::dbInst_create $block $tree_master select_buffer_$count]
+                set output [odb::dbNet_create $block select_net_$count]
+                incr count
+                [$buffer findITerm Y] connect $output
+                set x_sum 0
+                set y_sum 0
+                foreach item $group {
+                    lassign $item iterm x y
+                    $iterm disconnect
+                    $iterm connect $output
+                    incr x_sum $x
+                    incr y_sum $y
+                }
+                set x [expr {$x_sum / [llength $group] - [$tree_master getWidth] / 2}]
+                set y [expr {$y_sum / [llength $group]}]
+                $buffer setLocation {*}[snap_to_row $x $y]
+                $buffer setPlacementStatus PLACED
+                lappend above [list [$buffer findITerm A] {*}[snap_to_row $x $y]]
+            }
+            set items $above
+            set limit $design(tree_branches)
+        }
+        foreach item $items {
+            set iterm [lindex $item 0]
+            if {[$iterm getNet] eq "NULL"} {
+                $iterm connect $net
+            }
+        }
+        incr trees
+    }
+    puts "place: $count select-tree buffers on $trees nets"
 }
 
 # Cells before global placement, so that its buffers can be told apart
@@ -891,6 +992,7 @@ proc after_global_placement {} {
     puts "place: [llength $buffers] buffers of global placement removed"
 
     insert_channel_repeaters
+    insert_select_trees
 
     set_max_transition 320 [current_design]
 }

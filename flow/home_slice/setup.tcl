@@ -78,6 +78,11 @@ set design(estimate_layers) {M6 M7}             ;# the only layers over the part
 set design(place_displacement) {110 110}          ;# half a partition and the channel, um
 set design(setup_goal_ps) -62                   ;# placed worst slack that the stage must reach
 set design(east_row_step) 2                     ;# rows between output bits in the egress strip
+set design(tree_buffer) BUFx12f_ASAP7_75t_L      ;# select trees in the strips
+set design(tree_min_loads) 128                   ;# nets with more loads get a tree
+set design(tree_leaf_loads) 24
+set design(tree_branches) 4
+set design(tree_max_width) $design(east_strip)   ;# loads within one strip's width, um
 
 # CLOCK TREE AND REPAIR
 set design(cts_setup_margin_ps) 20               ;# kept for the move from estimated to extracted wires
