@@ -286,6 +286,21 @@ the spread band, on the partition views of run "Sub-bank, pin-channel
 straps", left 23,100 overflows; on the earlier top after its tree it had
 left 66,540. The two are not the same stage, so this is a rough guide only.
 
+The spread band made the egress mux selects 316 um long. Each of the 14
+select nets reaches 560 to 1,137 loads along the strip, and repair_design
+built them as chains of ten and more BUFx24, over 1 ns (the worst path of run
+"Home slice, first detailed route", -429.6 ps). The placement script now
+gives every net of more than ``design(tree_min_loads)`` loads inside one
+strip a tree of its own. The loads are halved along the longer side of
+their box until a group holds at most ``design(tree_leaf_loads)``, each
+group gets a BUFx12f at its centre, and the buffers are grouped by fours up
+to the driver. In run "Home slice, select trees" that put 792 buffers on the
+14 nets, and the placed worst slack went from -89.8 to -38.0 ps.
+
+Constant outputs used to share one tie cell through buffers along the whole
+east edge (2.8 ns of slew on that net). repair_tie_fanout now gives every
+constant load a tie cell beside it, at both levels.
+
 Top grid
 ~~~~~~~~
 

@@ -448,3 +448,11 @@ At freeze the partition is 192.24 um square and the top 881.28 x 462.24 um
 reasons listed for sign-off: the partition drives ``req_out_data[81]`` (bit 3
 of the opcode of every request it sends) from a constant, and it does not
 read the node field of an unblock (``unb_in_data[10:5]``).
+
+One change was made after freeze, from a failing test. Gate simulation of
+the top starts every register at a random value, and the sub-bank's checks
+fired on the first clock edges, before the partition's reset register had
+taken its value (every test on the synthesized top, run "Home slice, first
+detailed route"). The checks in ``sb_inq``, ``sb_outq`` and ``sb_txn`` now
+wait until the reset has been seen once. They are not synthesized, so the
+netlists are unchanged.

@@ -166,4 +166,12 @@ Runs
      - 10,463 at the first global route
      - 1,751 router violations on M6 and M7 over the third and fourth columns
      - 390,584 instances with fill
-
+   * - Home slice, select trees
+     - ``home_slice``
+     - GDS and a whole sign-off run
+     - -290.8 (flow's extraction)
+     - -1,837 (flow)
+     - -28.3 (flow)
+     - 10,910 at the first global route
+     - 1,493 router violations
+     - 387,983 instances with fill

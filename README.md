@@ -9,14 +9,15 @@ invalidations and holds the AXI4-Lite registers.
 It is built on ASAP7 with Yosys and OpenROAD for 800 MHz at SS, 0.63 V, 100 C.
 
 The design is **not signed off**. Both levels reach GDS and a whole
-`signoff run` (runs "Sub-bank, spread pins" and "Home slice, first detailed
-route"). The partition reads -6.4 ps setup, -5.4 ps hold and 76 router
+`signoff run` (runs "Sub-bank, spread pins" and "Home slice, select
+trees"). The partition reads -6.4 ps setup, -5.4 ps hold and 76 router
 violations where write-data nets cross the first SRAM pairs. The top reads
--429.6 ps setup and -37.1 ps hold on the flow's extraction, 1,751 router
-violations on M6 over the third and fourth columns, and combinational loops
-on its scan outputs, and its synthesized netlist fails the bench's
-assertions in sign-off's gate simulation. The RTL is frozen (see the
-specification, "RTL freeze"). Every miss is listed in `signoff/pending`.
+-290.8 ps setup on 16 endpoints of the core reset's fan-out, -28.3 ps hold
+and 1,493 router violations on M6 over the third and fourth columns. Its
+static IR check draws each partition's power at one point, which is listed
+as a fault of the `signoff` command (see `signoff/pending`), and no own check
+stands in for it yet. The RTL is frozen (see the specification, "RTL
+freeze"). Every miss is listed in `signoff/pending`.
 
 ![Routed sub-bank partition](doc/images/home_subbank_final.png)
 
@@ -29,7 +30,7 @@ south edge, the logic and its wiring in the band and the pin channels.
 The routed home slice (881.28 x 462.24 um): eight partitions in two rows of
 four, the ingress strip on the west, the egress strip on the east, the M8
 and M9 supply straps over everything (run "Home slice, first detailed
-route").
+trees").
 
 ## Targets and results
 
@@ -43,22 +44,22 @@ Slacks rest on the kit's typical-only SRAM views and are estimates.
 | Partition DRC and LVS | clean | 15,080 V1 enclosures, 1,586 M3 and 355 M2 corner spacings, 3 shorts, 12 patches missing from the GDS | same |
 | Partition static IR drop | 1% | ir passes (0.51% in run "Sub-bank, pin-channel straps", which added the straps) | same |
 | Placed slack, partition | no worse than -62 ps | +6.8 ps | same |
-| Placed slack, top | no worse than -62 ps | -89.8 ps, 2 endpoints (the core reset's fan-out) | run "Home slice, spread egress" |
-| Top after the clock tree | met | -38.1 ps setup, -4.7 ps hold, 9,703 hold buffers | same |
-| Top routing | no overflow, no violation | 252 overflows after 15 global-route iterations (1 h 34 min); the routed top used 5 iterations (10,463 overflows) and has 1,751 router violations | runs "Home slice, spread egress" and "Home slice, first detailed route" |
-| Top setup and hold | met at SS and FF | -429.6 ps setup (673 endpoints, the egress grant's buffer chain), -37.1 ps hold (72 endpoints), `signoff run` | run "Home slice, first detailed route", commit 5ad8247 |
+| Placed slack, top | no worse than -62 ps | -38.0 ps (the core reset's fan-out) | run "Home slice, select trees", commit 15a25b0 |
+| Top after the clock tree | met | -35.0 ps setup, +9.7 ps hold | same |
+| Top routing | no overflow, no violation | 252 overflows after 15 global-route iterations (1 h 34 min, run "Home slice, spread egress"); the routed top used 5 iterations (10,910 overflows) and has 1,493 router violations | run "Home slice, select trees" |
+| Top setup and hold | met at SS and FF | -290.8 ps setup (16 endpoints, the core reset's fan-out), -28.3 ps hold (34 endpoints, partition outputs into landing registers), `signoff run` | run "Home slice, select trees", commit 15a25b0 |
 | Read-hit latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | Response throughput | at least 51.2 GB/s | 51.2 GB/s (also at 8 entries) | bench `+test=workload`, `make bench-workload-8` |
 | Request rate | at least 800 per us | 800 per us (also at 8 entries) | same |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 90% in control (29 of 30 at commit 60eab38; the survivor there is equivalent at the ports, see runs "Mutants, the surviving lookup mutant") | `signoff run`, run "Sub-bank, pin-channel straps" |
 | Coverage | 90% of lines and branches | 100% (911 lines, 331 branches) | same run |
-| Scan chains | 4 a partition, 4 at the top, 36 port pairs | shift simulation passes through all 36 chains of both levels' final netlists | `make scan-shift LEVEL=home_slice SCAN_STAGE=final`, run "Home slice, first detailed route" |
+| Scan chains | 4 a partition, 4 at the top, 36 port pairs | shift simulation passes through all 36 chains of both levels' final netlists | `make scan-shift LEVEL=home_slice SCAN_STAGE=final`, run "Home slice, select trees" |
 | Partition cells | about 28,000 | 24,221 synthesized (sign-off's size check), 40,116 instances after the tree | same |
 | Top outline | about 1.9:1, channels at most 12 um | 881.28 x 462.24 um (1.91:1), 10.8 um channels | "Floorplan", Top level |
-| SLVT share | at most 32% of cells | 1.78% in the partition, 8.27% at the top | `make vt-share`, runs "Sub-bank, spread pins" and "Home slice, first detailed route" |
-| RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | partition -2.29%, 117 endpoints over 15 ps; top -10.82%, 341 endpoints over | `make rc-correlation`, same runs |
-| Stage margins | place 62, tree 20, global route 15 ps | partition: global route moved +33.0 ps; top: every stage outside its margin (-429.6 ps at the end) | `make stage-margins`, same runs |
-| Flat timing | met | fails before timing: 80 drivers on the top's scan_out loops have no parasitics | `make flat-timing`, run "Home slice, first detailed route" |
+| SLVT share | at most 32% of cells | 1.78% in the partition, 2.31% at the top | `make vt-share`, runs "Sub-bank, spread pins" and "Home slice, select trees" |
+| RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | partition -2.29%, 117 endpoints over 15 ps; top -10.66%, 217 endpoints over | `make rc-correlation`, same runs |
+| Stage margins | place 62, tree 20, global route 15 ps | partition: global route moved +33.0 ps; top: every stage outside its margin (-290.8 ps at the end) | `make stage-margins`, same runs |
+| Flat timing | met | func: -290.8 ps setup, -21.3 ps hold at SS, -53.7 ps hold at FF; shift: -343.2 ps hold at SS, not yet diagnosed | `make flat-timing`, same runs |
 | Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 22 groups pass, routing, drc, lvs, slack and electrical open; top: a whole run started on the routed top, with structure, equiv, rtl, gatesim, crossings, macros, electrical, clocks, lvs, slack and routing failing or open and 13 groups passing when this was written; its drc, power and ir results had not come in | runs "Sub-bank, spread pins" and "Home slice, first detailed route" |
 
 ## Tools
@@ -85,7 +86,7 @@ repository. The technology set-up is generated into `build/tech/` at build time.
 | `make signoff` | every level to GDS, then `signoff` on both and our own checks (hours, outside CI) |
 | `make check-floorplan` | the placed partition against the floorplan and scan targets |
 
-The test command is `make ci`. A trial of `make ci THREADS=4` in a fresh clone with an empty HOME (commit 7a2a560) took 15 min 31 s on a loaded machine, all seven steps passing. `build/` may be a link to a cache folder. Every
+The test command is `make ci`. A trial of `make ci THREADS=4` in a fresh clone with an empty HOME (commit 15a25b0) took 13 min 38 s on a loaded machine, all seven steps passing. `build/` may be a link to a cache folder. Every
 stage reruns only when the content of its inputs changes.
 
 ## Layout of the repository
