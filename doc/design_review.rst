@@ -112,14 +112,14 @@ Entries marked planned have not been run yet.
      - minor
      - Cell counts are compared as placed at every level, and ``TXN_ENTRIES`` is
        chosen with those counts.
-     - runs "Sub-bank placement, first run" and "Sub-bank placement, lookup restructured"; the top at placement is planned
+     - runs "Sub-bank placement, first run" and "Sub-bank placement, lookup restructured"; the top placed with 9,572 channel repeaters on 4,536 nets (run "Home slice, select trees")
    * - R11
      - About 2,000 tracks of bus demand cross the third column, which leaves the top
        close to a 60% share of its free tracks there.
      - minor
      - No change to the plan. Counted with the band tracks the demand is about 2,000
        of 3,700 (near 55%), and global routing of the top must confirm it.
-     - planned: top global-route congestion report
+     - top global-route congestion report: not confirmed. With 5 congestion iterations the global route left 10,910 overflows, 10,818 of them on M6 over the third and fourth columns, and 252 with 15 iterations (runs "Home slice, select trees" and "Home slice, spread egress")
    * - R12
      - A sender that left reset holding a full set of credits could send flits to a
        receiver still in reset, which dropped them.

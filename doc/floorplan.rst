@@ -313,3 +313,9 @@ Top grid
 
 M6 and M7 carry no straps, so over the partitions they are left to the top's
 signals.
+
+Sign-off's static IR check draws each partition's power at one node at the
+partition's centre, and reads a drop of 20% there (run "Home slice, first
+whole sign-off"). With the partitions' power left out, the top's own cells
+drop 1.98% at most, just inside the top's 2% share. The partitions' current
+through the via stacks and the M8 and M9 mesh is not yet measured.

@@ -83,3 +83,29 @@ What was not done
   columns. Neither the route nor the ECO was given more iterations.
 - The reset needs a register stage of its own in each strip, or a tree like
   the selects. That is an RTL change or a flow change, not yet made.
+
+Sign-off
+--------
+
+One whole ``signoff run`` (9 cores, 1 h 8 min, drc the longest at 67 min)
+and the project's own checks on this database::
+
+   SIGNOFF FAIL home_slice (not signed off): 15 passed; failed: gatesim, equiv,
+   rtl, structure, crossings, ir, drc; open: macros, routing, lvs, slack,
+   clocks, electrical, levels
+
+- structure, equiv, rtl, gatesim and crossings failed only because their
+  pending rows no longer matched a miss. With the rows removed, a run of
+  those five groups passed them all.
+- ir: 20.4% on VDD and 19.7% on VSS at the partitions' centre nodes, as in
+  run "Home slice, first whole sign-off".
+- drc: 52,056 V6.S.1-2-3 and 838 M6.W.2 at the grid's M5-to-M8 via stacks,
+  83,694 V1.M2.EN.2, 5,723 M3.S.6, 1,057 M2.S.6 and smaller counts at the
+  router's violations (837 of 4,183 windows).
+- slack: -290.8 ps setup at SS, -28.3 ps hold at FF, -10.5 ps shift hold at
+  ``scan_in[35]``. electrical: 5,859 slew pins (worst 1.367 ns, was 2.776 ns
+  on the shared tie net). clocks: 4 clock pins over 60 ps at TT, one port
+  register 65 to 73 ps early. lvs: 72 shorts.
+- Own checks: SLVT 2.31% (pass), scan shift through all 36 chains (pass),
+  stage margins fail at every stage, RC correlation -10.66% with 217
+  endpoints over 15 ps, flat timing fails (see ``signoff/pending``).

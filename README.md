@@ -60,7 +60,7 @@ Slacks rest on the kit's typical-only SRAM views and are estimates.
 | RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | partition -2.29%, 117 endpoints over 15 ps; top -10.66%, 217 endpoints over | `make rc-correlation`, same runs |
 | Stage margins | place 62, tree 20, global route 15 ps | partition: global route moved +33.0 ps; top: every stage outside its margin (-290.8 ps at the end) | `make stage-margins`, same runs |
 | Flat timing | met | func: -290.8 ps setup, -21.3 ps hold at SS, -53.7 ps hold at FF; shift: -343.2 ps hold at SS, not yet diagnosed | `make flat-timing`, same runs |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 22 groups pass, routing, drc, lvs, slack and electrical open; top: a whole run started on the routed top, with structure, equiv, rtl, gatesim, crossings, macros, electrical, clocks, lvs, slack and routing failing or open and 13 groups passing when this was written; its drc, power and ir results had not come in | runs "Sub-bank, spread pins" and "Home slice, first detailed route" |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 22 groups pass, routing, drc, lvs, slack and electrical open (run "Sub-bank, spread pins", judged again on the current RTL). Top: SIGNOFF FAIL, 15 groups pass; ir fails (a fault of the command, listed), drc was not yet listed when the run started; structure, equiv, rtl, gatesim and crossings failed only on pending rows that the run had made stale, and pass in a run of those groups after the rows were removed; macros, routing, lvs, slack, clocks, electrical and levels open | `signoff run`, runs "Sub-bank, spread pins" and "Home slice, select trees" |
 
 ## Tools
 
