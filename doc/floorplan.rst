@@ -37,10 +37,14 @@ the SRAM pins and the supply straps land on the routing grid. A margin of
 2.16 um on every side holds the pins, so the die is 194.40 um square and the
 utilization at floorplan is 52.4%.
 
-The floorplan script repeats this sum on every run. Since the clock gates
-were inferred (run "Sub-bank placement, gated synthesis") the cells take
-4,122.7 um2, the side is 187.92 um and the die 192.24 um square. The channel
-widths below scale with the side.
+Since the clock gates were inferred (run "Sub-bank placement, gated
+synthesis") the cells take 4,122.7 um2, and the same sum gives a core side of
+187.92 um and a die of 192.24 um square. That side was fixed at RTL freeze and
+is part of the partition's limits. The floorplan script takes it as set
+(``design(core_side)``) and no longer recomputes it from each synthesis. It
+prints the utilization that the synthesized cells give, and the floorplan
+check holds that to 53% within two points. The channel widths below scale
+with the side.
 
 SRAM row
 --------

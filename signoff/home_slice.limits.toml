@@ -88,3 +88,8 @@ min = 800.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: 881.28 x 462.24 um, four columns of partitions with 10.8 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 407400

@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
+
+# Outline at RTL freeze: 192.24 um square, the side that 53% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 36960

@@ -1,10 +1,11 @@
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # OUTLINE
-# The core is square and sized from the measured cell and SRAM area at the
-# starting utilization. The grid of 2.16 um is a whole number of rows, sites
-# and M3 to M5 tracks, so every edge below lands on all of them.
+# The core side is fixed at RTL freeze. It is a multiple of 2.16 um, which is
+# a whole number of rows, sites and M3 to M5 tracks, so every edge below
+# lands on all of them. The measured utilization is printed for the record.
 set grid 2.16
+set side $design(core_side)
 set macro_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -16,10 +17,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set side [expr {ceil(sqrt(($macro_area + $cell_area) / $design(utilization)) / $grid) * $grid}]
 set margin $grid
 set die [expr {$side + 2 * $margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core side %.2f um" $cell_area $macro_area $side]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core side %.2f um, utilization %.3f" \
+    $cell_area $macro_area $side [expr {($cell_area + $macro_area) / ($side * $side)}]]
 
 initialize_floorplan -site $tech(site) \
     -die_area [list 0 0 $die $die] \

@@ -24,6 +24,7 @@ set design(scan_first_port) 0                   ;# scan_in and scan_out bit of t
 
 # FLOORPLAN
 set design(utilization) 0.53                    ;# cells and macros over the core, at floorplan
+set design(core_side) 187.92                    ;# um, fixed at RTL freeze (die 192.24 um)
 set design(data_ram) fakeram_256x128
 set design(data_ram_key) {g_group\[(\d+)\]\.g_quarter\[(\d+)\]}   ;# group, quarter
 set design(tag_ram) fakeram7_64x256
