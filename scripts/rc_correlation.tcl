@@ -113,19 +113,30 @@ proc measure {} {
 # Global-route estimates as the groute stage makes them. The database keeps
 # the global routes. The guides file is not read, because estimates after
 # read_guides no longer come from the routes (GRT-0008).
+#
+# The SDC is read after the estimates, as the extracted phase reads it after
+# the SPEF. Its port budgets refer to the register nearest the mean clock
+# arrival at the time they are read, which on unloaded wires was another
+# register. Read before, the partition had 129 endpoints over the limit,
+# and 41 after (run "Sub-bank, channel blockages").
 if {$phase eq "estimate"} {
     file delete $estimates
     load_libraries SS
     read_db $build/groute.odb
     if {![grt::have_routes]} { finish [list "$build/groute.odb holds no global routes"] }
     set_parasitic_estimates
-    constrain
     estimate_parasitics -global_routing
+    constrain
     lassign [measure] nets slacks
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        lappend masters [$inst getName] [[$inst getMaster] getName]
+    }
     file mkdir $out
     set channel [open $estimates w]
     puts $channel [list nets $nets]
     puts $channel [list slacks $slacks]
+    puts $channel [list masters $masters]
     puts $channel complete
     close $channel
     puts "estimate: [dict size $nets] nets and [dict size $slacks] endpoints written to $estimates"
@@ -137,12 +148,54 @@ if {![file exists $estimates]} { finish [list "$estimates missing, the estimate 
 set channel [open $estimates]
 set lines [split [string trim [read $channel]] "\n"]
 close $channel
-if {[llength $lines] != 3 || [lindex $lines 2] ne "complete"} { finish [list "$estimates is incomplete"] }
+if {[llength $lines] != 4 || [lindex $lines 3] ne "complete"} { finish [list "$estimates is incomplete"] }
 set estimated_nets [lindex $lines 0 1]
 set estimated_slacks [lindex $lines 1 1]
+set estimated_masters [lindex $lines 2 1]
 
 load_libraries SS
 read_db $build/final.odb
+
+# SAME CELLS
+# The ECO swaps Vt on the routed database and keeps its wires. Its swaps
+# moved endpoints by up to 125 ps in the partition and 165 ps at the top,
+# so the swapped cells take back the global route's Vt here and both sides
+# time one netlist. Any other difference fails the check.
+proc footprint {master} {
+    return [regsub {_(L|R|SL)$} $master {}]
+}
+set block [ord::get_db_block]
+set restored 0
+set differences {}
+dict for {name master} $estimated_masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend differences "$name missing"
+        continue
+    }
+    set routed [[$inst getMaster] getName]
+    if {$routed eq $master} continue
+    if {[footprint $routed] ne [footprint $master]} {
+        lappend differences "$name is $routed, was $master"
+        continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $estimated_masters [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend differences "[$inst getName] added"
+            break
+        }
+    }
+}
+if {[llength $differences]} {
+    finish [list "final.odb differs from groute.odb in [llength $differences] cells ([join [lrange $differences 0 4] {, }])"]
+}
+
 read_spef $build/final.spef
 constrain
 lassign [measure] nets slacks
@@ -181,6 +234,7 @@ dict for {name figures} $nets {
 }
 
 puts "estimates $build/groute.odb, extraction $build/final.spef, SS, [file tail $design(sdc)]"
+puts "cells_restored $restored (ECO Vt swaps taken back on the extracted side)"
 puts "nets_over_20um $long ($unmatched missing from the estimates, $bare without wire capacitance on one side)"
 if {$unmatched} { lappend failures "$unmatched long nets missing from the estimates" }
 if {$bare} { lappend failures "$bare long nets without wire capacitance on one side" }
