@@ -97,19 +97,31 @@ proc set_dont_use_cells {} {
     }
 }
 
-# Layer RC of the kit, then wire estimates from this level's own layers,
-# or from the layers that a level names for its long wires.
+# Layer RC of the kit, then the level's estimate values, and wire estimates
+# from this level's own layers or from the layers that a level names for its
+# long wires.
+#
+# The kit's values go to the database, where the drop analysis reads layer
+# resistance and the extraction reads cut resistance. The level's values
+# are given per scene, because set_layer_rc without -corner would write them
+# to the database too.
 proc set_parasitic_estimates {} {
     global tech level design
     foreach entry $tech(layer_rc) {
         set_layer_rc {*}$entry
     }
+    set signal_layers $tech(signal_layers,$level)
+    set clock_layers $tech(clock_layers,$level)
     if {[info exists design(estimate_layers)]} {
-        set_wire_rc -signal -layers $design(estimate_layers)
-        set_wire_rc -clock -layers $design(estimate_layers)
-    } else {
-        set_wire_rc -signal -layers $tech(signal_layers,$level)
-        set_wire_rc -clock -layers $tech(clock_layers,$level)
+        set signal_layers $design(estimate_layers)
+        set clock_layers $design(estimate_layers)
+    }
+    foreach scene [sta::scenes] {
+        foreach entry $tech(estimate_rc,$level) {
+            set_layer_rc {*}$entry -corner $scene
+        }
+        set_wire_rc -signal -layers $signal_layers -corner $scene
+        set_wire_rc -clock -layers $clock_layers -corner $scene
     }
 }
 

@@ -53,6 +53,14 @@ set kit_signal_range {M2 M7}
 # analysis, so they take the extraction rules' sheet values.
 set upper_rc {M8 8.4e-3 M9 8.9e-3}
 
+# Wire estimates, per level: a factor on the kit's resistance of M1 to M7
+# and on the capacitance of the layers listed. They are fitted to the
+# extraction in "Correlation and margin record", RC derivation.
+set estimate_factors {
+    home_subbank 1.2 {}
+    home_slice   1.2 {M2 0.96 M3 1.12 M4 1.13 M5 1.19 M6 1.11 M7 1.19}
+}
+
 # CHECKS AGAINST THE KIT
 proc fail {message} {
     puts stderr "tech: $message"
@@ -150,6 +158,36 @@ foreach {layer resistance} $upper_rc {
     lappend layer_rc [list -layer $layer -resistance $resistance]
 }
 
+# Estimate values by level. M1 carries the pin stubs of the global-route
+# estimate.
+set estimate_rc [dict create]
+set estimated_layers [lrange $kit_layers 0 [lsearch $kit_layers [lindex $kit_signal_range 1]]]
+set level_names [lmap {level signal clock supply} $levels {set level}]
+foreach {level resistance_factor capacitance_factors} $estimate_factors {
+    if {$level ni $level_names} { fail "estimate factors for unknown level $level" }
+    foreach factor [concat [list $resistance_factor] [dict values $capacitance_factors]] {
+        if {![string is double -strict $factor] || $factor < 0.5 || $factor > 2.0} { fail "$level estimate factor $factor outside 0.5 to 2" }
+    }
+    foreach layer [dict keys $capacitance_factors] {
+        if {$layer ni $estimated_layers} { fail "$level capacitance factor for $layer, which is not estimated" }
+    }
+    set entries {}
+    foreach entry $layer_rc {
+        set options [dict create {*}$entry]
+        if {![dict exists $options -layer] || [dict get $options -layer] ni $estimated_layers} continue
+        set layer [dict get $options -layer]
+        set capacitance_factor [expr {[dict exists $capacitance_factors $layer] ? [dict get $capacitance_factors $layer] : 1.0}]
+        lappend entries [list -layer $layer \
+            -resistance [format %.6g [expr {[dict get $options -resistance] * $resistance_factor}]] \
+            -capacitance [format %.6g [expr {[dict get $options -capacitance] * $capacitance_factor}]]]
+    }
+    if {[llength $entries] != [llength $estimated_layers]} { fail "$level has [llength $entries] estimated layers of [llength $estimated_layers]" }
+    dict set estimate_rc $level $entries
+}
+foreach level $level_names {
+    if {![dict exists $estimate_rc $level]} { fail "no estimate factors for $level" }
+}
+
 # EXTRACTION AND STREAM-OUT
 # The SRAM models have no layout, so their cells stay empty in the GDS.
 set rcx_rules $kit/rcx_patterns.rules
@@ -208,6 +246,9 @@ foreach {level signal clock supply} $levels {
     puts $channel "set tech(supply_layer,$level) $supply"
 }
 puts $channel "set tech(layer_rc) [list $layer_rc]"
+dict for {level entries} $estimate_rc {
+    puts $channel "set tech(estimate_rc,$level) [list $entries]"
+}
 close $channel
 file rename -force $file.part $file
 puts "tech: wrote $file"
