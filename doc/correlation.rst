@@ -1,0 +1,466 @@
+Correlation and margin record
+=============================
+
+Every stage before detailed routing times the design on estimated wires.
+Placement and the clock tree use one resistance and capacitance per um for
+all wires, the mean over a few layers (M6 and M7 at the top,
+``design(estimate_layers)``). From global routing on, each wire is estimated
+from its global route, with the resistance and capacitance per um of the
+layer that the router gave it. Repair at those stages is only as good as the
+estimates, so we hold them against the extraction that sign-off uses
+(OpenRCX with the kit's ``rcx_patterns.rules``).
+
+The requirement is that, on a routed partition and on the top, the total
+capacitance of nets over 20 um estimated from the global route is within 5%
+of the extraction, and the 200 worst endpoint slacks of the two agree within
+15 ps.
+
+Method
+------
+
+``make rc-correlation LEVEL=...`` runs two OpenROAD sessions on one build of
+a level.
+
+- The estimate phase reads ``groute.odb``, applies the flow's own set-up
+  (``set_parasitic_estimates``), runs ``estimate_parasitics
+  -global_routing`` on the routes kept in the database and then reads the
+  functional SDC with propagated clocks. It writes the capacitance of every
+  net, the setup slack of every endpoint and the cell of every instance.
+- The extracted phase reads ``final.odb`` and ``final.spef`` at SS with the
+  same SDC, and compares. Nets are judged on their routed length, endpoints
+  on the union of the 200 worst of each side.
+
+Both sides use the SS libraries, the same derates (5% on cells and nets, 10%
+on the SRAMs), the same case analysis (functional mode) and the same
+partition view at the top. Extracted coupling capacitance is grounded on
+reading the SPEF, and the estimates have none, so both sides time without
+crosstalk. The flow's ``final.spef`` is identical to the SPEF that sign-off
+extracts for itself, net by net in capacitance and resistance, because the
+database carries the kit's cut resistances and sign-off sets the same values
+before its extraction.
+
+Two faults in the check itself made the endpoint figures compare unlike
+things. Both are fixed.
+
+- The SDC sets the port budgets against the register nearest the mean clock
+  arrival at the moment it is read. The estimate phase read it before the
+  estimates existed, so it chose its register on unloaded wires, while the
+  extracted phase read it after the SPEF. The estimate phase now reads it
+  after the estimates.
+- The ECO swaps cells to SLVT on the routed database (215 in the partition,
+  833 at the top) and keeps the wires. The extracted side therefore timed
+  faster cells than the estimate side. Those swaps alone moved the extracted
+  slack of single endpoints by up to 125 ps in the partition and 165 ps at
+  the top. The extracted phase now takes each swapped cell back to the cell
+  of the global route, and fails when the two netlists differ in any other
+  way.
+
+With the first fix alone the partition read 41 endpoints over the limit.
+Taking the swaps back shows 154, because the swaps had hidden estimates that
+were optimistic.
+
+With the bad input of one instance recorded as ``BUFx4_ASAP7_75t_L`` in the
+estimate file against ``BUFx2_ASAP7_75t_L`` in ``final.odb``, the check
+stops with ``rc-correlation: FAIL (final.odb differs from groute.odb in 1
+cells (_45825_ is BUFx2_ASAP7_75t_L, was BUFx4_ASAP7_75t_L))``.
+
+Every figure below comes from the routed databases of runs "Sub-bank, channel
+blockages" (partition) and "Home slice, clean checkout" (top), both from
+``make signoff`` at commit 3f78168. The flow was not rerun. The estimate
+phase was rerun on their ``groute.odb`` with each set-up, against their
+``final.spef``, and the per-net figures come from OpenROAD sessions on the
+same files.
+
+RC derivation
+-------------
+
+We compared the two sides net by net. For each net of the routed database we
+summed the routed length per layer and the vias per cut layer, and for each
+net of the global route the guide length per layer. The extracted
+capacitance and resistance of each net were then fitted by least squares
+against its routed length per layer (and its via counts for resistance).
+
+.. list-table:: Resistance per layer (ohm/um)
+   :header-rows: 1
+
+   * - Layer
+     - Kit (``setRC.tcl``)
+     - Extraction rules (``RESOVER``)
+     - Fitted to extraction, top
+     - Set-up, both levels
+   * - M1
+     - 70.42
+     - 31.29
+     - no routed M1
+     - 84.50
+   * - M2
+     - 46.23
+     - 29.71
+     - 29.71
+     - 55.48
+   * - M3
+     - 36.33
+     - 31.29
+     - 31.28
+     - 43.59
+   * - M4
+     - 20.31
+     - 18.04
+     - 18.03
+     - 24.37
+   * - M5
+     - 19.30
+     - 18.99
+     - 18.99
+     - 23.16
+   * - M6
+     - 11.86
+     - 11.88
+     - 11.88
+     - 14.23
+   * - M7
+     - 12.53
+     - 12.51
+     - 12.51
+     - 15.04
+
+.. list-table:: Capacitance per layer (fF/um)
+   :header-rows: 1
+
+   * - Layer
+     - Kit
+     - Fitted, partition
+     - Fitted, top
+     - Set-up, partition
+     - Set-up, top
+   * - M2
+     - 0.1845
+     - 0.1625
+     - 0.1786
+     - 0.1845
+     - 0.1772
+   * - M3
+     - 0.1540
+     - 0.1657
+     - 0.1729
+     - 0.1540
+     - 0.1724
+   * - M4
+     - 0.1894
+     - 0.1991
+     - 0.2152
+     - 0.1894
+     - 0.2141
+   * - M5
+     - 0.1716
+     - 0.1769
+     - 0.2056
+     - 0.1716
+     - 0.2042
+   * - M6
+     - 0.1761
+     - not used
+     - 0.1975
+     - 0.1761
+     - 0.1955
+   * - M7
+     - 0.1470
+     - not used
+     - 0.1759
+     - 0.1470
+     - 0.1750
+
+The capacitance fits above are over nets longer than 5 um, with routed
+lengths. The fit behind the set-up uses guide lengths over nets longer than
+20 um and is scaled so that the total matches, which gives the factors on
+the kit's values in the generator: M2 0.96, M3 1.12, M4 1.13, M5 1.19, M6
+1.11 and M7 1.19 at the top. Fitted on two random halves of the top's nets,
+the factors agree within 0.01 and each half predicts the other's total
+within 0.1%.
+
+Capacitance
+~~~~~~~~~~~
+
+The extracted capacitance per um depends on the neighbours of a wire. About
+63% of the partition's extracted wire capacitance and 73% of the top's is
+coupling. A wire alone in its region extracts near 0.10 fF/um (``net5793``
+in the partition, 103 um on M2 and M3) and one inside a bus near 0.21 fF/um
+(``channel_net_2171`` at the top). The top routes its buses densely on every
+layer, so its averages lie 11% to 19% above the kit's on M3 to M7. The
+partition's averages lie within 10% of the kit's, the two halves of its
+nets disagree on the factors, and the kit's values already give -0.84% of
+wire capacitance in total. The partition therefore keeps the kit's
+capacitance.
+
+Resistance and vias
+~~~~~~~~~~~~~~~~~~~
+
+OpenRCX takes a constant resistance per layer from the rules, and the fit
+reproduces it within 0.1 ohm/um. The kit's values are higher on M2 (by 56%)
+and M3 (16%) and equal from M5 up. The kit's table is itself a fit of
+estimates to extraction, and that excess on the pin layers stands for what a
+global route does not carry. We found two such things.
+
+- Pin access. The detailed router reaches nearly every pin through an M1 to
+  M3 via stack. The estimates hold 224,533 vias against 406,867 routed in
+  the partition, and 527,279 against 776,847 at the top.
+- The extraction's segment model. OpenRCX puts the whole capacitance of an
+  RC segment on its node away from the driver, and it never splits a
+  straight wire, so a 200 um M6 run is one resistor of about 2.4 kOhm with
+  some 40 fF at its far end. Its own delay is then R times C rather than half
+  of that. 69% of the top's extracted wire resistance and 31% of the
+  partition's lie in segments over 500 ohm. Take the 14,473 loads at the top
+  whose extracted Elmore delay exceeds 50 ps, and estimates with the rules'
+  resistance and the fitted capacitance. The extracted delay is then 1.38
+  times the estimate (median), and 0.99 times when each segment's
+  capacitance is split between its two ends.
+
+We do not model either in the global route. We scale the kit's resistance on
+every estimated layer instead, so that the sum of the Elmore delays to every
+load of the nets over 20 um matches the extraction. That sum is 1.225 times
+the estimate in the partition (kit's values) and 1.197 at the top (kit's
+resistance, fitted capacitance), so both levels take 1.2. Resistance from
+the rules with the fitted capacitance, scaled by factors from 1.0 to 2.0,
+left more endpoints apart at every factor (131 at best in the partition and
+199 at the top, against 106 and 191 below).
+
+The cut resistances stay at the kit's values. The fit puts V1 to V3 at 17.4
+to 17.8 ohm (kit 17.2), V4 and V5 at 12.2 (11.8) and V6 at 8.6 (8.2). The
+extraction reads them from the database and sign-off sets the same values,
+so a change would only separate the flow's extraction from sign-off.
+
+Layer assignment
+~~~~~~~~~~~~~~~~
+
+The global router's layers match the detailed router's. Over the nets longer
+than 20 um, 0.7% of the top's length and 3.9% of the partition's lie on
+another layer in the guides than in the routed wires (median per net 0.4%
+and 1.5%). Only 177 nets at the top and 312 in the partition have more than
+a fifth of their length on another layer.
+
+.. list-table:: Length on each layer, nets over 20 um (um)
+   :header-rows: 1
+
+   * - Layer
+     - Partition guides
+     - Partition routed
+     - Top guides
+     - Top routed
+   * - M2
+     - 51,999
+     - 47,337
+     - 265,443
+     - 266,309
+   * - M3
+     - 104,823
+     - 106,050
+     - 432,077
+     - 437,207
+   * - M4
+     - 94,874
+     - 101,283
+     - 307,167
+     - 310,639
+   * - M5
+     - 39,481
+     - 42,190
+     - 311,355
+     - 310,528
+   * - M6
+     - not used
+     - not used
+     - 1,966,737
+     - 1,964,934
+   * - M7
+     - not used
+     - not used
+     - 410,361
+     - 404,667
+
+Set-up
+~~~~~~
+
+The generator (``flow/tech/asap7.tcl``) keeps the kit's table as
+``tech(layer_rc)`` and writes ``tech(estimate_rc,LEVEL)`` from it with the
+factors above. ``set_parasitic_estimates`` first applies the kit's table
+without a corner, which writes it to the database, where the drop analysis
+reads layer resistance and the extraction reads cut resistance. It then
+applies the level's values to every scene with ``-corner``, which changes
+the estimates alone, and sets the placement wire values per scene from
+them.
+
+RC correlation
+--------------
+
+.. list-table:: ``make rc-correlation`` on runs "Sub-bank, channel blockages" and "Home slice, clean checkout"
+   :header-rows: 1
+
+   * - Level and set-up
+     - Total capacitance
+     - Endpoints over 15 ps
+     - Largest (ps)
+     - Estimated minus extracted, median (10th to 90th percentile, ps)
+     - WNS estimated, extracted (ps)
+   * - Partition, kit, check as it was
+     - -0.55%
+     - 129 of 241
+     - 98.0
+     - -15.4 (-29.8 to -11.6)
+     - -63.2, -30.4
+   * - Partition, kit, check fixed
+     - -0.54%
+     - 154 of 316
+     - 81.8
+     - +7.7 (-3.0 to +58.6)
+     - -44.0, -38.4
+   * - Partition, new set-up
+     - -0.54%
+     - 106 of 255
+     - 43.2
+     - +3.0 (-22.3 to +19.6)
+     - -53.3, -38.4
+   * - Top, kit, check as it was
+     - -9.81%
+     - 203 of 242
+     - 324.6
+     - -23.8 (-93.8 to +231.3)
+     - -122.7, -225.9
+   * - Top, kit, check fixed
+     - -9.81%
+     - 227 of 257
+     - 289.3
+     - +38.7 (-68.2 to +273.3)
+     - -122.7, -279.5
+   * - Top, new set-up
+     - -0.24%
+     - 191 of 236
+     - 316.2
+     - -3.9 (-61.0 to +120.4)
+     - -202.5, -279.5
+
+The extracted slack of the fixed check is that of the global route's cells,
+so the top reads -279.5 ps, as the flow's ``eco_before`` report does, rather
+than the -225.9 ps after the ECO's swaps.
+
+Both levels now meet the capacitance target. The estimate's mean error over
+the compared endpoints is -0.2 ps in the partition and -1.0 ps at the top
+(+20.5 and +59.6 ps with the kit's values), and the partition's largest
+difference halves. The endpoint target is still missed at both levels.
+
+Remaining differences
+~~~~~~~~~~~~~~~~~~~~~
+
+We split each compared endpoint's difference into the launch clock, the data
+path and the capture clock, from the same endpoints timed on both sides.
+
+.. list-table:: Mean difference at the top, estimated minus extracted (ps)
+   :header-rows: 1
+
+   * - Set-up
+     - Launch clock latency
+     - Data path
+     - Capture clock latency
+     - Slack
+   * - Kit, check fixed
+     - -40.4
+     - -78.3
+     - -57.2
+     - +59.6
+   * - New set-up
+     - +42.4
+     - +5.0
+     - +40.4
+     - -1.0
+
+The spread comes from three effects that a value per layer cannot follow.
+
+- Neighbours. The extracted capacitance of single nets ranges from 0.10 to
+  0.21 fF/um on the same layers. With the new set-up the per-net error over
+  nets longer than 20 um runs from -20.8% to +45.2% at the top (5th to 95th
+  percentile) and from -19.6% to +31.8% in the partition. The worst top
+  endpoint (``_43712_/D``, 316 ps pessimistic) crosses three long nets that
+  extract 9% to 36% below their estimate, among them ``net20082``, 287 um
+  with 200 um on M6, at 0.12 fF/um.
+- Segment length. The extraction's penalty grows with the square of each
+  straight run, and a single factor on resistance can only match its
+  average.
+- The clock trunk. The top's trunk nets (``clock_centre_net8351`` is 624 um,
+  with straight runs of up to about 190 um) carry both effects, and the
+  estimate's error on one branch against another shows up as skew. At the
+  registers behind the east clock stops (``_44265_`` to ``_44295_``) the
+  capture clock is now 83 ps later in the estimate than in the extraction,
+  which makes those endpoints 120 to 135 ps optimistic.
+
+The partition's largest differences are the paths from ``unb_in_data`` to
+their registers, up to 43 ps pessimistic, because those port nets run alone
+and extract near 0.10 fF/um.
+
+Not checked: hold, the FF corner and shift mode. The factors are fitted on
+the same two runs on which they are judged, and the flow has not been rerun
+with them, so their effect on placement, the clock tree and repair is still
+open. We did not check whether the top's extraction sees the partitions'
+own wires under M6.
+
+Placement estimate at the top
+-----------------------------
+
+Placement and the clock tree estimate every wire of the top with the mean of
+M6 and M7. Over the routed nets of run "Home slice, clean checkout", with
+the new set-up's values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed length
+     - Nets
+     - M6 and M7 share of length
+     - Resistance (ohm/um)
+     - Capacitance (fF/um)
+     - Extracted capacitance (fF/um)
+   * - 20 to 50 um
+     - 4,081
+     - 6%
+     - 39.7
+     - 0.183
+     - 0.183
+   * - 50 to 100 um
+     - 3,391
+     - 22%
+     - 31.4
+     - 0.188
+     - 0.195
+   * - 100 to 200 um
+     - 4,525
+     - 38%
+     - 29.9
+     - 0.190
+     - 0.185
+   * - over 200 um
+     - 10,506
+     - 79%
+     - 18.6
+     - 0.195
+     - 0.196
+
+The mean of M6 and M7 gives 14.6 ohm/um and 0.187 fF/um, the mean of M4 to
+M7 gives 19.2 ohm/um and 0.199 fF/um. Even the nets over 200 um run a fifth
+of their length on M2 to M5, where the resistance per um is 1.6 to 3.9 times
+that of M6, so M6 and M7 alone estimate their resistance 22% low. We
+recommend estimating from M4 to M7, which is 3% high on those nets. The
+change waits for a rerun of the top's placement, clock tree and global
+route.
+
+Note that ``set_wire_rc -layers`` averages the layers it is given and no
+others. The partition passes the two ends of its range (``{M2 M5}``), so its
+placement estimate uses M2 for every horizontal wire and M5 for every
+vertical one. Over its routed nets, M2 and M4 together give 36.5 ohm/um
+horizontally against 55.5 for M2 alone, and M3 and M5 give 39.0 vertically
+against 23.2 for M5 alone.
+
+Stage margins
+-------------
+
+The setup margins for placement (62 ps), the clock tree (20 ps) and global
+route (15 ps), and each stage's worst slack against the routed, extracted
+result, will be recorded here for both levels from the next run of ``make
+stage-margins``.
