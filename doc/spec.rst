@@ -480,3 +480,20 @@ clock gates took 0.4 ns. The ingress and the egress now each use a
 registered copy of it. The copies follow ``HASH_ACTIVE`` one cycle later,
 long before the first credit after a core reset, so nothing changes at the
 ports.
+
+Two more changes followed from the clean sign-off run (run "Home slice,
+clean checkout" and run "Sub-bank, channel blockages").
+
+- The top's worst setup path (-225.9 ps) ran from a partition's
+  ``req_out_valid`` over three channel repeaters into an OR3x4 with 21 loads,
+  because each east landing register loaded on its incoming valid, which
+  thus selected every bit of the register. A landing register now loads
+  whenever it is empty and holds while it is full, so the incoming valid
+  drives only its own flop. A partition sends only on a credit, so a flit
+  never arrives at a full register, and a check in the egress says so.
+  Nothing changes at the ports.
+- The partition's worst setup path (-30.4 ps) ran from ``way_mask`` through
+  the zero decode into ``way_allowed``, the only input that was not
+  registered as it arrived. The mask is now registered at the edge and
+  decoded a cycle later. A written mask reaches the lookups one cycle later,
+  still within the 8 cycles that the interface allows.

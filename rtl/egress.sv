@@ -126,9 +126,12 @@ module egress
     end
   end
 
+  // An empty landing register loads every cycle, so that the incoming valid
+  // drives only its own flop and the crossing ends at the register without
+  // gates. A partition sends only on a credit, so no flit meets a full one.
   always_ff @(posedge clk) begin
     for (int subbank = 0; subbank < 8; subbank++) begin
-      if (sb_rsp_valid[subbank]) begin
+      if (!rsp_landed[subbank]) begin
         rsp_landing[subbank] <= sb_rsp_data[subbank];
       end
     end
@@ -208,7 +211,7 @@ module egress
     assign req_lowest[subbank] = lowest_set(req_sharers[subbank]);
 
     always_ff @(posedge clk) begin
-      if (sb_req_valid[subbank]) begin
+      if (!req_landed[subbank]) begin
         req_landing[subbank] <= sb_req_data[subbank][SB_OREQ_W-1:CORES];
         req_sharers[subbank] <= sb_req_data[subbank][CORES-1:0];
       end else if (req_grant[subbank]) begin
@@ -263,6 +266,24 @@ module egress
   always_ff @(posedge clk) begin
     if (req_send) begin
       req_out_data <= req_header;
+    end
+  end
+
+  // CHECKS
+  // Gate simulation starts from random register states, so the checks wait
+  // until the reset has been seen once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      assert ((sb_req_valid & req_landed) == 8'd0);
+      assert ((sb_rsp_valid & rsp_landed) == 8'd0);
     end
   end
 

@@ -34,12 +34,16 @@ module home_subbank
 
   // RESET AND CONFIGURATION
   // The reset arrives synchronized and is registered once more at the partition edge.
+  // The way mask is registered as it arrives, like every other input, and
+  // decoded a cycle later.
   logic reset;
+  logic [WAYS-1:0] way_mask_edge;
   logic [WAYS-1:0] way_allowed;                 // a zero mask allows every way
 
   always_ff @(posedge clk) begin
     reset <= !rst_n;
-    way_allowed <= way_mask == '0 ? '1 : way_mask;
+    way_mask_edge <= way_mask;
+    way_allowed <= way_mask_edge == '0 ? '1 : way_mask_edge;
   end
 
   // Scan chains are stitched after synthesis.
