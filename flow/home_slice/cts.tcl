@@ -319,7 +319,13 @@ proc build_clock_tree {} {
         }
     }
     lappend stop_loads($centre_x) $region_root(channel)
-    set spacing 250.0
+    # The extraction lumps each wire segment's capacitance at its far end, so
+    # a trunk segment of 200 um read 110 ps and 380 ps of slew at SS (run
+    # "Home slice, clean checkout"), three times its estimate, and the
+    # partitions fed by short delay chains came out 170 ps early. At 60 um a
+    # segment's wire delay is a few ps and the trunk's delay is that of its
+    # buffers, which the estimate and every corner follow alike.
+    set spacing $design(clock_repeater_spacing)
     foreach side {west east} {
         set stops [lsort -real -increasing $stop_x]
         if {$side eq "east"} {

@@ -735,6 +735,12 @@ if {[llength $channel_x] != $design(columns) - 1} {
     fail "found [llength $channel_x] channels between [expr {[llength $column_edges] / 2}] columns"
 }
 
+# Eastbound bits take one more repeater just inside the east strip. The
+# last stage used to run from the third channel over the fourth column and
+# then up or down the strip to its landing row, and read up to 360 ps of
+# wire and 1.1 ns of slew at SS (run "Home slice, clean checkout").
+set strip_x [expr {[lindex $column_edges end] + round(3.0 * $dbu)}]
+
 proc pin_location {object} {
     set box [$object getBBox]
     return [list [$box xCenter] [$box yCenter]]
@@ -749,7 +755,7 @@ proc snap_to_row {x y} {
 }
 
 proc insert_channel_repeaters {} {
-    global block channel_x repeater_master untraced dbu
+    global block channel_x strip_x repeater_master untraced dbu
     set clear [expr {round(2.0 * $dbu)}]   ;# a channel this close to the driver is left out
     set count 0
     set nets 0
@@ -787,7 +793,11 @@ proc insert_channel_repeaters {} {
         }
         set far [expr {$sign > 0 ? [tcl::mathfunc::max {*}$xs] : [tcl::mathfunc::min {*}$xs]}]
         set crossed {}
-        foreach x $channel_x {
+        set stops $channel_x
+        if {$sign > 0} {
+            lappend stops $strip_x
+        }
+        foreach x $stops {
             if {$sign * ($x - $x0) > $clear && $sign * ($far - $x) > 0} {
                 lappend crossed $x
             }

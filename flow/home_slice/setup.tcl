@@ -83,7 +83,10 @@ set design(stack_cut_pitch) 0.078                ;# V6 cuts 46 nm apart, rule 45
 
 # PLACEMENT
 set design(place_density) 0.60
-set design(estimate_layers) {M6 M7}             ;# the only layers over the partitions, which every long wire crosses
+# Long wires: nets over 200 um run 79% on M6 and M7 and the rest on M2 to
+# M5, 18.6 ohm/um on average; M4 to M7 give 19.2 ("Correlation and margin
+# record", placement estimate).
+set design(estimate_layers) {M4 M5 M6 M7}
 set design(place_displacement) {110 110}          ;# half a partition and the channel, um
 set design(setup_goal_ps) -62                   ;# placed worst slack that the stage must reach
 set design(east_row_step) 2                     ;# rows between output bits in the egress strip
@@ -94,6 +97,7 @@ set design(tree_branches) 4
 set design(tree_max_width) $design(east_strip)   ;# loads within one strip's width, um
 
 # CLOCK TREE AND REPAIR
+set design(clock_repeater_spacing) 60.0         ;# um, trunk and branches of the designed tree
 set design(cts_setup_margin_ps) 20               ;# kept for the move from estimated to extracted wires
 set design(cts_hold_margin_ps) 10                ;# fast corner
 
