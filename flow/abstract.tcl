@@ -11,8 +11,9 @@ file mkdir $out_dir
 
 # DATABASE
 # One corner a session, because with several loaded every view gets the
-# slow corner's clock-to-output and hides hold at the top.
-load_libraries $corner
+# slow corner's clock-to-output and hides hold at the top. The top's views
+# take each partition at the same corner.
+load_corners [list $corner]
 read_db $build/$source.odb
 set block [ord::get_db_block]
 
@@ -47,6 +48,17 @@ if {$clocked} {
 read_sdc $model_sdc
 if {$clocked} {
     set_propagated_clock [all_clocks]
+}
+
+# A model arc needs a clock on a port, so the registers of a clock made
+# inside the block would get none. Each such clock is removed, and the port
+# clock then reaches those registers through its gate, so their arcs count
+# from that port.
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+        puts "abstract: [get_name $clock] removed, its registers are timed from $design(clock_port)"
+        delete_generated_clock $clock
+    }
 }
 
 # WIRES
