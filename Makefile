@@ -17,6 +17,7 @@ help:
 	@echo "make model         Murphi models (outside CI)"
 	@echo "make scan-shift LEVEL=home_subbank   scan shift through every chain of a stitched level"
 	@echo "make LEVEL-STAGE   one flow stage of home_subbank or home_slice (synth to gds)"
+	@echo "make handoff       views of both routed levels for the level above, in build/handoff"
 
 signoff-function:
 	signoff run signoff/home_slice.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_function

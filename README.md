@@ -92,6 +92,7 @@ repository. The technology set-up is generated into `build/tech/` at build time.
 | `make bumps` | the top's supply feed points for sign-off, from its power grid |
 | `make vt-share`, `stage-margins`, `rc-correlation` (with `LEVEL=`), `flat-timing` | our own checks of what `signoff` does not measure |
 | `make ir-partitions` | our own static drop check of the top's grid with each partition's current spread over its supply pins; it stands in for sign-off's IR check, which draws each partition's power at one point (a fault of the command, listed in `signoff/pending`) |
+| `make handoff` | the hand-off views of both levels from their final databases into `build/handoff/home_slice/` and `build/handoff/home_subbank/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and SDC for each mode (13 min at `THREADS=2` once both levels are routed); `make signoff` writes them too |
 | `make signoff` | every level to GDS, then `signoff` on both and our own checks (3 h 56 min at `THREADS=14`, outside CI); it fails until every step passes, and each step leaves its log and status in `build/checks/signoff/` |
 | `make check-floorplan` | the placed partition against the floorplan and scan targets |
 
