@@ -63,9 +63,10 @@ ir-partitions:
 	  CHECK_PHASE=solve tclsh scripts/ir_partitions.tcl)
 
 # WHOLE SIGN-OFF
-# Every level is rebuilt to GDS, then judged by the signoff command and our
-# own checks. Every step runs even when an earlier one fails. A signoff run
-# counts only with the verdict SIGNOFF PASS.
+# Every level is rebuilt to GDS and its hand-off views are written, then it
+# is judged by the signoff command and our own checks. Every step runs even
+# when an earlier one fails. A signoff run counts only with the verdict
+# SIGNOFF PASS.
 # The partition is judged while the top is built, and the top's own checks
 # run beside its signoff run. The IR check reads that run's power figures,
 # so it follows it. Each step leaves its result in NAME.status, and a step
@@ -100,9 +101,11 @@ signoff:
 	  done; \
 	}; \
 	step gds-home_subbank $(SIGNOFF_MAKE) home_subbank-gds home_subbank-abstract; \
+	step handoff-home_subbank $(SIGNOFF_MAKE) handoff-home_subbank; \
 	{ step signoff-home_subbank judge home_subbank; level_checks home_subbank; } & \
 	subbank=$$!; \
 	step gds-home_slice $(SIGNOFF_MAKE) home_slice-gds; \
+	step handoff-home_slice $(SIGNOFF_MAKE) handoff-home_slice; \
 	wait $$subbank; \
 	{ step signoff-home_slice judge home_slice; step ir-partitions $(SIGNOFF_MAKE) ir-partitions; } & \
 	level_checks home_slice; \
