@@ -7,31 +7,145 @@ The slice is delivered as a hard block with its own clock tree, power grid and s
 chains, and the tile sees it only through the views listed under `Hand-off views`_.
 The ports, messages and registers are specified in "Home slice interface".
 
-Placement and pins
-------------------
+The figures in these notes come from the routed databases of one ``make signoff``
+at commit 3f78168, run "Home slice, clean checkout" for the top and run "Sub-bank,
+channel blockages" for the partition.
+The slice is not signed off yet, and ``signoff/pending`` lists every open item.
+Those that the tile sees are:
 
-The outline is about 1.9:1, long from west to east.
+- setup at SS (-225.9 ps) and hold at FF (-100.0 ps) on partition outputs into the
+  east landing registers, inside the slice;
+- hold at one input port, -5.1 ps at FF on ``unb_in_valid`` (see `Timing at the
+  ports`_);
+- one short in LVS and 4 router violations, at one place in the west strip;
+- 5,652 pins over the slew limit at SS;
+- sign-off's static IR check, which is a fault of the command (see `Power`_).
+
+Outline and pins
+----------------
+
+The outline is 881.28 x 462.24 um (1.91 to 1), long from west to east, with its
+origin at the south-west corner.
 Flits enter on the west edge and leave on the east edge, facing the mesh stop's
 ports.
+No pin stands on the south edge.
+The table gives the pin groups of the LEF view in order along each edge, west edge
+and east edge from north to south, north edge from west to east.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Ports
+     - Pins
+     - Span (um)
    * - west
-     - ``req_in_*``, ``rsp_in_*``, ``unb_in_*`` (flits in, credits out)
+     - M4
+     - ``rsp_in_*`` (data, valid, credit)
+     - 578
+     - y 206.2 to 455.7
+   * - west
+     - M4
+     - ``req_in_*``
+     - 66
+     - y 67.2 to 73.4
+   * - west
+     - M4
+     - ``unb_in_*``
+     - 34
+     - y 25.7 to 28.9
    * - east
-     - ``req_out_*``, ``rsp_out_*`` (flits out, credits in)
+     - M4
+     - ``rsp_out_*``
+     - 578
+     - y 53.8 to 455.4
+   * - east
+     - M4
+     - ``req_out_*``
+     - 66
+     - y 6.8 to 52.1
    * - north
-     - ``s_axil_*``, ``lite_phase``, ``clk``, ``rst_n``, ``lite_rst_n``,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M5
+     - ``scan_in``, ``scan_en``, ``test_mode``
+     - 38
+     - x 32.1 to 90.9
+   * - north
+     - M5
+     - ``s_axil_*``
+     - 152
+     - x 415.3 to 429.8
+   * - north
+     - M5
+     - ``lite_phase``, ``lite_rst_n``, ``rst_n``, ``clk``
+     - 4
+     - x 440.5 to 449.2
+   * - north
+     - M5
+     - ``scan_out``
+     - 36
+     - x 451.5 to 834.0
 
-The pin order and layers are those of the LEF view.
-The slice routes signals on M1 to M7 and its power grid on M8 and M9, so tile
-signals must be routed around it.
-Its grid is fed from bump sites above the slice, and the specification's 3% static
-drop per rail is counted from those sites.
+Layers
+------
+
+The slice uses every routing layer of the kit:
+
+- M1 and M2 carry the rails of the top's rows and of the partitions.
+- M2 to M7 carry the top's signals, with M6 and M7 over the partitions, and M2 to
+  M5 the partitions' own.
+- M5 straps feed the partitions and the top's channels, strips and bands.
+- M8 and M9 carry the top's grid.
+
+The LEF view closes M1 to M9 over the whole outline, so tile signals must be
+routed around the slice.
+V9 and Pad are left free above it for the bumps that land on the M9 straps.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the top's grid.
+There are 137 on ``VDD`` and 138 on ``VSS``, 1.8 um wide and running from south to
+north (y 2.15 to 460.09 um), with one strap of each net every 6.4 um.
+Below them the grid has M8 straps 1.8 um wide, one of each net every 10.8 um, and
+via stacks from M8 down to the M5 straps of every partition, 378 on ``VDD`` and 357
+on ``VSS`` a partition.
+The grid is derived in "Floorplan", Top grid.
+
+The grid is fed from 200 bump sites, which ``make bumps`` writes from the grid into
+``signoff/home_slice_bumps.toml``.
+They stand on an array of 20 columns 44.06 um apart and 10 rows 46.22 um apart,
+with ``VDD`` and ``VSS`` alternating as on a chessboard, 100 of each.
+The first ``VDD`` site is centred at (22.03, 23.11) um.
+Each site is a 16 um pad that feeds every M9 strap of its net under it at three
+points 6 um apart, 735 points on ``VDD`` and 765 on ``VSS``.
+The tile's bumps must stand on these sites, or the static drop must be analysed
+again.
+
+The specification's 3% static drop per rail is counted from the bump sites and is
+shared out between the levels, whose drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Source
+   * - ``home_subbank``
+     - 1%
+     - 0.47%
+     - sign-off, run "Sub-bank, channel blockages"
+   * - ``home_slice``
+     - 2%
+     - 1.71% (``VDD``) and 1.66% (``VSS``) at the top's cells, 1.32% along the
+       partitions' pins
+     - ``make ir-partitions``, run "Home slice, clean checkout"
+
+A partition's cells therefore see about 1.32% + 0.47% = 1.79%.
+Sign-off's own IR check of the top draws each partition's current at one node in
+the middle of the partition and reads 11.97%.
+That is listed as a fault of the command, and our own check stands in for it.
 
 Clocks
 ------
@@ -39,6 +153,42 @@ Clocks
 ``clk`` is the 1.25 ns core clock, which the slice shares with the mesh stop.
 It enters near the middle of the north edge.
 ``clk`` must run throughout every reset.
+
+The slice's clock tree starts at the ``clk`` pin.
+Its port budgets count from the mean clock arrival at its registers, so the tile
+should clock the registers that face the slice at about the same delay after the
+common clock source as that mean after the ``clk`` pin.
+Every picosecond by which a tile register is clocked later is taken from the setup
+budget of the paths that it launches and added to that of the paths that it
+captures, and the reverse for hold.
+The table gives the mean arrival after the ``clk`` pin, as ``make handoff`` measures
+it on the routed top with the partitions by their views, one corner a session
+(run "Home slice, clean checkout").
+Sign-off reads the same 846.7 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 846.7
+     - 684.8
+     - 592.6
+   * - ``lite_clk``
+     - 643.9
+     - 467.1
+     - 363.4
+
+The means are the same in shift mode.
+The partition's own mean is 290.9, 223.3 and 186.4 ps.
+
+The Liberty views also carry ``min_clock_tree_path`` and ``max_clock_tree_path``
+on ``clk``.
+At SS the maximum (585.2 ps) reads below the minimum (612.7 ps), which we have not
+traced, so the tile should balance to the mean arrival in the table instead.
 
 The slice makes ``lite_clk`` itself by gating ``clk`` with a phase register, so it
 runs at 2.5 ns and is synchronous to ``clk``.
@@ -182,44 +332,310 @@ Inputs are timed as driven by ``BUFx4_ASAP7_75t_L``, and outputs with a load of
      - 5 ns
      - 5 ns
 
-The insertion delay of the slice's clock tree is contained in the arcs of its
-Liberty views, so the tile's timer accounts for it.
-
-Hand-off views
---------------
-
-``make handoff`` builds the views from the final routed databases of both levels.
-They stay under ``build/handoff/`` and are not committed.
+The budgets as met are the slice's worst port slacks in functional mode, as
+sign-off times the top (run "Home slice, clean checkout").
+We read them back from the routed top with its SPEF and the partitions by their
+views, the committed SDC and one corner a session, which gives sign-off's own
+figures where its report lists the same path.
 
 .. list-table::
    :header-rows: 1
 
-   * - Target
-     - View
-   * - ``build/handoff/home_slice.gds``
-     - layout, with the partitions and SRAMs merged
-   * - ``build/handoff/home_slice.lef``
-     - abstract with outline, pins and obstructions
-   * - ``build/handoff/home_slice_ss.lib``
-     - timing model at SS, 0.63 V, 100 C (setup)
-   * - ``build/handoff/home_slice_tt.lib``
-     - timing model at TT
-   * - ``build/handoff/home_slice_ff.lib``
-     - timing model at FF (hold)
-   * - ``build/handoff/home_slice.v``
-     - netlist after scan stitching, with the ``home_subbank`` module
-   * - ``build/handoff/home_slice.spef``
-     - top-level parasitics from OpenRCX
-   * - ``build/handoff/home_subbank.spef``
-     - partition parasitics from OpenRCX, for each ``u_subbank_*`` instance
-   * - ``build/handoff/home_slice_func.sdc``
-     - constraints in functional mode
-   * - ``build/handoff/home_slice_shift.sdc``
-     - constraints in scan shift mode
+   * - Ports
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - west inputs (flits)
+     - 280.2
+     - 41.8
+     - 393.8
+     - 17.8
+     - 458.4
+     - -5.1
+   * - west outputs (credits)
+     - 540.7
+     - 142.9
+     - 585.4
+     - 94.4
+     - 612.7
+     - 61.5
+   * - east outputs (flits)
+     - 502.5
+     - 66.3
+     - 565.3
+     - 53.5
+     - 601.4
+     - 44.3
+   * - east inputs (credits)
+     - 340.4
+     - 56.9
+     - 437.7
+     - 39.4
+     - 475.2
+     - 10.5
+   * - ``lite_phase``
+     - 385.5
+     - 260.6
+     - 496.3
+     - 163.5
+     - 566.1
+     - 104.7
+   * - ``s_axil_*`` inputs
+     - 656.7
+     - 38.7
+     - 795.0
+     - 24.0
+     - 870.7
+     - 13.8
+   * - ``s_axil_*`` outputs
+     - 889.5
+     - 97.2
+     - 949.0
+     - 66.8
+     - 984.2
+     - 47.7
 
-Each Liberty view is written in a session with its corner alone, from constraints
-without a driving cell on ``clk``.
-With several corners loaded the tools give every view the slow clock-to-output, and a
-driving cell on ``clk`` is counted into every arc.
-The kit's SRAM timing models have a typical corner only, so every figure in these views
-whose path passes through an SRAM is an estimate.
+Slacks are in ps.
+Every budget is met but for hold on ``unb_in_valid`` at FF (-5.1 ps), which is one
+of the hold misses listed in ``signoff/pending``.
+In shift mode every port has 4,044 ps of setup slack or more, and hold reads -6.2 ps
+at SS from ``scan_in[35]`` and -5.1 ps at FF from ``unb_in_valid`` (sign-off's
+report of the same run).
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final routed databases of both levels,
+and ``make signoff`` builds them after the GDS of each level.
+The slice's set in ``build/handoff/home_slice/`` is what the tile reads.
+The partition's set in ``build/handoff/home_subbank/`` holds the same views of
+``home_subbank``, from which the slice was built, and is needed for the slice's
+netlist and parasitics.
+Nothing of them is committed.
+On copies of the databases of runs "Home slice, clean checkout" and "Sub-bank,
+channel blockages" both sets took 13 min at ``THREADS=2``, with the stages before
+them already up to date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``home_slice/``
+     - View
+   * - ``home_slice.gds``
+     - layout, with the partitions merged
+   * - ``home_slice.lef``
+     - outline, pins on M4 and M5, supply pins on M9, obstruction on M1 to M9
+   * - ``home_slice_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model in functional mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
+       and FF (0.77 V, 0 C)
+   * - ``home_slice.v``
+     - netlist after scan stitching, clock tree and repair, with eight instances
+       ``u_subbank_0`` to ``u_subbank_7`` of ``home_subbank``
+   * - ``home_slice_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - the top's own nets from OpenRCX
+   * - ``home_slice_func.sdc``, ``home_slice_shift.sdc``
+     - the constraints of each mode
+
+The partition's folder holds the same files under the name ``home_subbank``.
+
+- The Liberty views are written by the abstract stage, one corner a session and
+  with the partitions' views of the same corner, from the functional SDC without
+  its driving cells.
+  With several corners loaded every view gets the slow corner's clock-to-output,
+  and a driving cell on ``clk`` is counted into every arc.
+- The views have no arc for ``scan_in``, ``scan_en`` and ``test_mode``, 71 inputs
+  that nothing reads (bits of ``req_in_data``, ``rsp_in_data``, ``unb_in_data``,
+  ``s_axil_wdata`` and ``s_axil_wstrb``, and both ``*prot`` buses), and 18 outputs
+  driven by constants.
+  ``rst_n`` and ``lite_rst_n`` have a setup arc only, because the SDC gives the two
+  asynchronous resets no hold check.
+- A model arc needs a clock on a port, so ``lite_clk`` is removed for the views and
+  the AXI4-Lite arcs count from ``clk`` through the ``lite_clk`` gate.
+  The tile must time those paths over two ``clk`` cycles, with
+  ``set_multicycle_path -setup 2`` and ``-hold 1`` to and from ``s_axil_*``.
+- The insertion delay of the slice's clock tree is contained in every arc, so the
+  tile's timer accounts for it.
+- Shift mode is not in the Liberty views.
+  The tile times it on the netlists with their SPEF and the shift SDC.
+  That SDC holds ``test_mode`` high, and OpenSTA then passes no clock edge through
+  the slice's clock gates, so the registers behind them stay untimed in such a
+  session.
+  Sign-off times them, and the tile's shift timing must do the same.
+- The kit has one set of OpenRCX rules, so the SPEF of every corner is the same
+  extraction, written once for each corner because the tile's flow reads one a
+  corner.
+  The partition's SPEF is read once for each instance, with ``-path u_subbank_N``.
+- Each hand-off SDC is the committed SDC of its mode with the reference registers
+  of the port budgets named.
+  The committed SDC finds them with the sign-off command's procedure, and the
+  hand-off copy names the registers that it chose at SS, which are those of
+  sign-off's SS run.
+  It needs no file outside the views.
+- The kit's SRAM models have no layout, so their cells are empty in both GDS files,
+  and their timing models have a typical corner only, so every figure whose path
+  passes through an SRAM is an estimate.
+
+Liberty views against flat timing
+---------------------------------
+
+We compared the slice's Liberty views once with flat timing on the slice's port
+paths, at each corner, on the views of runs "Home slice, clean checkout" and
+"Sub-bank, channel blockages".
+Both sides were timed in sta with the same constraints.
+The flat side read both final netlists and every SPEF, as ``make flat-timing``
+does.
+The other side read a wrapper that instantiates the slice as the cell of its view.
+Both used the SDC's clocks, uncertainty, 5% derates, driving cell and load, with
+port delays counted from the ideal ``clk`` edge plus the mean arrival of the table
+under `Clocks`_.
+On the view side the AXI4-Lite paths took the multicycle above.
+The table gives the worst port slack of each group, flat against the view, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - SS flat
+     - SS view
+     - TT flat
+     - TT view
+     - FF flat
+     - FF view
+   * - west inputs
+     - setup
+     - 336.9
+     - 390.9
+     - 437.4
+     - 479.4
+     - 495.6
+     - 528.7
+   * - west inputs
+     - hold
+     - 98.4
+     - 149.2
+     - 61.4
+     - 103.8
+     - 32.0
+     - 67.8
+   * - east inputs
+     - setup
+     - 397.1
+     - 448.1
+     - 481.3
+     - 523.3
+     - 512.4
+     - 548.5
+   * - east inputs
+     - hold
+     - 113.5
+     - 168.7
+     - 83.1
+     - 125.9
+     - 47.6
+     - 83.7
+   * - west outputs
+     - setup
+     - 484.0
+     - 491.5
+     - 541.9
+     - 545.7
+     - 575.5
+     - 578.2
+   * - west outputs
+     - hold
+     - 86.2
+     - 107.0
+     - 50.8
+     - 62.2
+     - 24.4
+     - 33.2
+   * - east outputs
+     - setup
+     - 445.7
+     - 452.0
+     - 521.8
+     - 525.5
+     - 564.2
+     - 566.8
+   * - east outputs
+     - hold
+     - 9.7
+     - 26.8
+     - 9.9
+     - 23.5
+     - 7.2
+     - 19.5
+   * - ``lite_phase``
+     - setup
+     - 328.8
+     - 335.1
+     - 452.7
+     - 456.6
+     - 528.9
+     - 531.7
+   * - ``lite_phase``
+     - hold
+     - 204.0
+     - 229.7
+     - 119.8
+     - 138.3
+     - 67.6
+     - 80.9
+   * - ``s_axil_*`` inputs
+     - setup
+     - 701.9
+     - 676.3
+     - 825.9
+     - 809.1
+     - 894.5
+     - 882.6
+   * - ``s_axil_*`` inputs
+     - hold
+     - 83.6
+     - 47.3
+     - 55.8
+     - 30.8
+     - 37.3
+     - 19.0
+   * - ``s_axil_*`` outputs
+     - setup
+     - 918.5
+     - 850.7
+     - 970.0
+     - 921.9
+     - 999.3
+     - 963.1
+   * - ``s_axil_*`` outputs
+     - hold
+     - 126.4
+     - 78.9
+     - 86.9
+     - 51.7
+     - 63.1
+     - 35.5
+
+What we read from it:
+
+- The views are optimistic on the ``clk`` inputs by 33 to 55 ps, for setup and for
+  hold alike.
+  ``write_timing_model`` sets the derates aside while it measures, so a setup or
+  hold arc holds the slice's clock and data paths without their 5%.
+  With the derates removed on the flat side too, the west inputs read 390.9 ps
+  setup and 148.4 ps hold at SS, against 390.9 and 149.2 from the view.
+- On the ``clk`` outputs the tile's own derate acts on the clock-to-output arcs, so
+  setup agrees within 8 ps.
+  Hold is optimistic by 9 to 26 ps, because each arc holds the slowest path to its
+  pin.
+- The AXI4-Lite paths read 12 to 68 ps worse from the views than flat, so the views
+  are safe there.
+  We did not trace that difference further.
+
+Until the views carry the slice's own derate, the tile must time the slice's
+``clk`` inputs with 55 ps more setup and hold uncertainty and its ``clk`` outputs
+with 26 ps more hold uncertainty, or time the slice flat from its netlists.
+The comparison was made with sessions of our own outside the flow, and neither it
+nor the views against the layout are judged by ``signoff``.
