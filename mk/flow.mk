@@ -55,10 +55,12 @@ early-home_slice: home_slice-synth
 	signoff run signoff/home_slice.toml --early build/home_slice/synth.v --out build/signoff/home_slice.early
 
 # LAYOUT PICTURES
-# doc/images/LEVEL_STAGE.png, made from build/LEVEL/STAGE.odb
+# doc/images/LEVEL_STAGE.png, made from build/LEVEL/STAGE.odb, without the
+# top's supply straps and their vias
+PICTURE_HIDE_home_slice := M8 M9 V7 V8
 doc/images/%.png: FORCE
 	lvl=$$(echo $* | sed 's/_[a-z]*$$//'); stage=$$(echo $* | sed 's/.*_//'); \
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=build/$$lvl/$$stage.odb PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=build/$$lvl/$$stage.odb PICTURE_PNG=$@ PICTURE_HIDE="$(PICTURE_HIDE_$(patsubst %_$(lastword $(subst _, ,$*)),%,$*))" \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
 
 # BUMP SITES
