@@ -497,3 +497,12 @@ clean checkout" and run "Sub-bank, channel blockages").
   registered as it arrived. The mask is now registered at the edge and
   decoded a cycle later. A written mask reaches the lookups one cycle later,
   still within the 8 cycles that the interface allows.
+- The top's worst setup path at global route (-360.6 ps, run "Home slice,
+  strip repeaters") ran from the core reset synchronizer in the north band
+  across the slice to the ingress and egress, through 1.3 ns of buffers,
+  once the designed clock tree had balanced the north band with the strips.
+  The synchronizer's second stage now has two more copies,
+  ``u_core_west`` and ``u_core_east``, fed from its first stage and placed
+  beside the strips, which take their reset from them. The copies release on
+  the same edge as the original, so nothing changes at the ports or in the
+  reset lengths.

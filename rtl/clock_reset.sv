@@ -6,6 +6,8 @@ module clock_reset (
   input  logic lite_rst_n,
   input  logic test_mode,
   output logic core_rst_n,
+  output logic core_rst_west_n,
+  output logic core_rst_east_n,
   output logic lite_clk,
   output logic lite_phase,
   output logic bus_rst_n,
@@ -15,12 +17,35 @@ module clock_reset (
 
   logic phase;
   logic either_rst_n;
+  logic core_stage_1_qn;
 
   // CORE RESET
   reset_sync u_core_sync (
-    .clk     (clk),
-    .clear_n (rst_n),
-    .reset_n (core_rst_n)
+    .clk        (clk),
+    .clear_n    (rst_n),
+    .reset_n    (core_rst_n),
+    .stage_1_qn (core_stage_1_qn)
+  );
+
+  // Each strip takes the core reset from a second stage of its own, placed
+  // beside it and fed from the synchronizer's first stage, so that only one
+  // wire crosses the slice in that cycle. With one second stage in the north
+  // band the reset reached the strips through 1.3 ns of buffers. Every copy
+  // releases on the same edge.
+  DFFASRHQNx1_ASAP7_75t_L u_core_west (
+    .CLK    (clk),
+    .D      (core_stage_1_qn),
+    .RESETN (1'b1),
+    .SETN   (rst_n),
+    .QN     (core_rst_west_n)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_L u_core_east (
+    .CLK    (clk),
+    .D      (core_stage_1_qn),
+    .RESETN (1'b1),
+    .SETN   (rst_n),
+    .QN     (core_rst_east_n)
   );
 
   // LITE CLOCK
@@ -47,15 +72,17 @@ module clock_reset (
   assign either_rst_n = rst_n & lite_rst_n;
 
   reset_sync u_bus_sync (
-    .clk     (lite_clk),
-    .clear_n (either_rst_n),
-    .reset_n (bus_rst_n)
+    .clk        (lite_clk),
+    .clear_n    (either_rst_n),
+    .reset_n    (bus_rst_n),
+    .stage_1_qn ()
   );
 
   reset_sync u_config_sync (
-    .clk     (lite_clk),
-    .clear_n (lite_rst_n),
-    .reset_n (config_rst_n)
+    .clk        (lite_clk),
+    .clear_n    (lite_rst_n),
+    .reset_n    (config_rst_n),
+    .stage_1_qn ()
   );
 
   // OUTPUT GATE

@@ -59,22 +59,26 @@ module home_slice
 
   // CLOCKS AND RESETS
   logic core_rst_n;
+  logic core_rst_west_n;
+  logic core_rst_east_n;
   logic lite_clk;
   logic bus_rst_n;
   logic config_rst_n;
   logic bus_block;
 
   clock_reset u_clock_reset (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .lite_rst_n   (lite_rst_n),
-    .test_mode    (test_mode),
-    .core_rst_n   (core_rst_n),
-    .lite_clk     (lite_clk),
-    .lite_phase   (lite_phase),
-    .bus_rst_n    (bus_rst_n),
-    .config_rst_n (config_rst_n),
-    .bus_block    (bus_block)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .lite_rst_n      (lite_rst_n),
+    .test_mode       (test_mode),
+    .core_rst_n      (core_rst_n),
+    .core_rst_west_n (core_rst_west_n),
+    .core_rst_east_n (core_rst_east_n),
+    .lite_clk        (lite_clk),
+    .lite_phase      (lite_phase),
+    .bus_rst_n       (bus_rst_n),
+    .config_rst_n    (config_rst_n),
+    .bus_block       (bus_block)
   );
 
   // PARTITION NETS
@@ -105,7 +109,7 @@ module home_slice
   // INGRESS
   ingress u_ingress (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_west_n),
     .hash_active   (hash_active),
     .hash_copied   (hash_copied),
     .req_in_valid  (req_in_valid),
@@ -133,7 +137,7 @@ module home_slice
   // EGRESS
   egress u_egress (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_rst_east_n),
     .hash_active    (hash_active),
     .ready          (ready),
     .sb_req_valid   (sb_req_out_valid),

@@ -3,10 +3,9 @@
 module reset_sync (
   input  logic clk,
   input  logic clear_n,
-  output logic reset_n
+  output logic reset_n,
+  output logic stage_1_qn       // for second stages elsewhere, which release on the same edge
 );
-
-  logic stage_1_qn;
 
   // The kit flop has only QN. Presetting the first stage and clearing the
   // second gives an active-low output with no inverter in the chain.
