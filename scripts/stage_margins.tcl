@@ -26,7 +26,10 @@ foreach stage {place cts groute} {
 if {[llength $failures]} { finish }
 
 # SUMMARIES
-foreach stage {place cts groute final} {
+# The routed result is timed on the extraction of the routed wires before
+# the ECO repairs them (eco_before), since a move that the ECO's own repair
+# makes is no error of an earlier stage's estimate.
+foreach stage {place cts groute eco_before} {
     set file $root/$level/reports/${stage}_summary.txt
     if {![file exists $file]} {
         lappend failures "$file missing"
@@ -45,17 +48,17 @@ foreach stage {place cts groute final} {
 if {[llength $failures]} { finish }
 
 # A summary older than the stage before it comes from an earlier build.
-foreach {earlier later} {place cts cts groute groute final} {
+foreach {earlier later} {place cts cts groute groute eco_before} {
     if {$written($later) < $written($earlier)} {
         lappend failures "${later}_summary.txt is older than ${earlier}_summary.txt"
     }
 }
 
 # MOVES TO THE EXTRACTED RESULT
-puts [format "final setup WNS %.1f ps (SS, extracted)" $wns(final)]
+puts [format "routed setup WNS %.1f ps (SS, extracted, before the ECO)" $wns(eco_before)]
 foreach stage {place cts groute} {
-    set move [expr {$wns(final) - $wns($stage)}]
-    puts [format "%s: setup WNS %.1f ps, moved %+.1f ps to final, margin %g ps" $stage $wns($stage) $move $margin($stage)]
+    set move [expr {$wns(eco_before) - $wns($stage)}]
+    puts [format "%s: setup WNS %.1f ps, moved %+.1f ps to the routed result, margin %g ps" $stage $wns($stage) $move $margin($stage)]
     if {abs($move) > $margin($stage)} {
         lappend failures [format "%s moved %+.1f ps, margin %g ps" $stage $move $margin($stage)]
     }
