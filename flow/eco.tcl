@@ -31,16 +31,48 @@ foreach corner {SS FF} {
 est::set_parasitics_src placement
 report_stage_timing eco_before
 
-# Instances by cell, Vt aside, and place before the repair
+# Cell and place of every instance, Vt aside, and the pins of every net
 proc footprints {block} {
     set found [dict create]
     foreach inst [$block getInsts] {
         set cell [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}]
-        dict set found [$inst getName] [list $cell {*}[$inst getLocation]]
+        dict set found [$inst getName] [list $cell {*}[$inst getLocation] [$inst getOrient]]
     }
     return $found
 }
-set before [footprints $block]
+
+proc net_pins {block} {
+    set found [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set found [$net getName] [lsort $pins]
+    }
+    return $found
+}
+
+# Wire entries of every routed signal net, to find nets that the router
+# touched beyond the ones taken up
+proc wire_entries {block} {
+    set found [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            dict set found [$net getName] [list [$wire length] [$wire count]]
+        }
+    }
+    return $found
+}
+
+set cells_before [footprints $block]
+set pins_before [net_pins $block]
 remove_fillers
 
 # METAL-NEUTRAL REPAIR
@@ -76,60 +108,283 @@ for {set round 1} {$round <= 8} {incr round} {
 unset_case_analysis [get_ports $design(scan_enable)]
 unset_case_analysis [get_ports test_mode]
 
-# REPAIR WITH NEW WIRES
-# Buffers, sizes and hold repair need the design routed again: every signal
-# wire is taken up and routed on new guides. Rerouting only the nets of
-# changed cells stopped in the detailed router on untouched nets (DRT-1231,
-# a pin without an access point). A level that cannot afford a second full
-# route leaves this out and lists what remains.
+# REPAIR ON THE ROUTED WIRES
+# The global router follows every change from here on, with the routed
+# wires of the other nets as its blockages.
 set_routing_layers -signal [join $tech(signal_layers,$level) -] -clock [join $tech(clock_layers,$level) -]
 foreach {layer adjustment} $design(route_adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set rerouted 0
-if {$design(eco_reroute)} {
-    repair_design
-    repair_timing -setup -repair_tns 100 -setup_margin $design(eco_setup_margin_ps)
-    repair_timing -hold -hold_margin $design(eco_hold_margin_ps) -max_buffer_percent 10
+global_route -start_incremental
 
-    # Cells that the repair left alone are locked while the new and resized
-    # ones are legalized, so that only those move.
-    set locked {}
-    set now [footprints $block]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-        if {[dict get $before $name] ne [dict get $now $name]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    legalize
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement
-}
+# SLEW AND CAPACITANCE
+repair_design -slew_margin $design(eco_slew_margin_pct)
 
-set after [footprints $block]
-set changed 0
-dict for {name entry} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $entry} {
-        incr changed
+# repair_design sizes its buffering by estimated wires, which on some long
+# write-data nets are a third of the routed ones (response_line[328] of run
+# "Sub-bank, routed ECO": 7.5 fF estimated, 25.3 fF extracted), and it left
+# them over the limit. The driver of every pin that still reads over the
+# limit on the extracted wires takes the next stronger cell of its kind.
+proc stronger_master {master} {
+    global tech
+    set pattern {^(.*)x(\d+)(p\d+)?f?(_[^x]*)$}
+    if {![regexp $pattern [$master getName] -> stem size fraction suffix]} {
+        return NULL
     }
-}
-if {$changed} {
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
+    set strength [expr {$size + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]")}]
+    set best NULL
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {![regexp $pattern $name -> other_stem other_size other_fraction other_suffix]} continue
+            if {$other_stem ne $stem || $other_suffix ne $suffix} continue
+            set other [expr {$other_size + ($other_fraction eq "" ? 0 : "0.[string range $other_fraction 1 end]")}]
+            if {$other <= $strength} continue
+            set barred 0
+            foreach dont_use $tech(dont_use) {
+                if {[string match $dont_use $name]} { set barred 1 }
+            }
+            if {!$barred && ($best eq "NULL" || $other < $best_strength)} {
+                set best $candidate
+                set best_strength $other
+            }
         }
     }
-    puts "eco: $changed cells changed, $rerouted nets routed again"
-    global_route -congestion_iterations 15 -allow_congestion \
+    return $best
+}
+
+set upsized 0
+for {set round 1} {$round <= 3} {incr round} {
+    set report [with_output_to_variable report_check_types -max_slew -max_capacitance -violators]
+    set drivers [dict create]
+    foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $report] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict set drivers [[$driver getInst] getName] 1
+        }
+    }
+    set swapped 0
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        set master [stronger_master [$inst getMaster]]
+        if {$master ne "NULL" && [$inst swapMaster $master]} {
+            incr swapped
+        }
+    }
+    incr upsized $swapped
+    if {!$swapped} break
+}
+puts "eco: $upsized drivers upsized for slew on the extracted wires"
+
+# HOLD
+# Hold takes delay cells as well as buffers. The kit bars every cell with
+# "xp" in its name from the flow, the delay cells among them, so they are
+# let in for this repair alone.
+#
+# Write-data nets run up to 100 um side by side into the SRAM pin channels,
+# and rerouting one of them changes its neighbours' coupling. In the first
+# trial of run "Sub-bank, routed ECO", write-data endpoints that the repair
+# had not touched lost up to 23 ps of hold (wd_in[89] of the third pair,
+# 31.5 to 8.4 ps), register endpoints at most 12 ps. A level can therefore give its SRAM clock pins a
+# hold uncertainty of their own for this repair. It replaces the clock's
+# uncertainty there rather than adding to it.
+set delay_cells [get_lib_cells [lmap cell $design(eco_delay_cells) { string cat */ $cell }]]
+set macro_clocks {}
+if {[info exists design(eco_macro_hold_uncertainty_ps)]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $tech(macros)} {
+            lappend macro_clocks [get_pins [$inst getName]/$tech(macro_clock_pin)]
+        }
+    }
+    set_clock_uncertainty -hold $design(eco_macro_hold_uncertainty_ps) $macro_clocks
+}
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $design(eco_hold_margin_ps) -max_buffer_percent 10
+set_dont_use $delay_cells
+if {[llength $macro_clocks]} {
+    unset_clock_uncertainty -hold $macro_clocks
+}
+
+# SETUP
+repair_timing -setup -repair_tns 100 -setup_margin $design(eco_setup_margin_ps)
+
+# LEGALIZATION
+# Cells that the repair left alone are locked while the new and resized
+# ones are legalized, so that only those move.
+set locked {}
+set cells_now [footprints $block]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict get $cells_before $name] ne [dict get $cells_now $name]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+legalize
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# CHANGED NETS
+# A net is routed again when its pins changed or one of its cells is new,
+# resized or moved. Vt swaps keep the pins where they were.
+set cells_after [footprints $block]
+set changed_cells {}
+dict for {name entry} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $entry} {
+        lappend changed_cells $name
+    }
+}
+set pins_after [net_pins $block]
+set reroute [dict create]
+dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set reroute $name 1
+    }
+}
+foreach name $changed_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set reroute [$net getName] 1
+        }
+    }
+}
+puts "eco: [llength $changed_cells] cells new, resized or moved, [dict size $reroute] nets to route again"
+
+# PIN CONTACTS ON GCELL EDGES
+# A routed wire that meets a pin on the pin's own layer exactly on a gcell
+# edge stops the detailed router (DRT-1231, a pin without access point): a
+# worker whose box ends there sees the wire's end on the pin but none of the
+# pin's access points. A plain detailed_route on the unchanged routed
+# partition stopped so on _41624_/D, whose M2 wire ends on the pin's M2 at
+# x = 115.71 um. Such nets are taken up with the changed ones.
+proc pin_shapes {iterm} {
+    set inst [$iterm getInst]
+    set bbox [$inst getBBox]
+    set x0 [$bbox xMin]
+    set y0 [$bbox yMin]
+    set width [expr {[$bbox xMax] - $x0}]
+    set height [expr {[$bbox yMax] - $y0}]
+    set orient [$inst getOrient]
+    set shapes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL"} continue
+            lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] left right bottom top
+            if {$orient in {MY R180}} {
+                lassign [list [expr {$width - $right}] [expr {$width - $left}]] left right
+            }
+            if {$orient in {MX R180}} {
+                lassign [list [expr {$height - $top}] [expr {$height - $bottom}]] bottom top
+            }
+            lappend shapes [list [$layer getName] [expr {$x0 + $left}] [expr {$y0 + $bottom}] \
+                [expr {$x0 + $right}] [expr {$y0 + $top}]]
+        }
+    }
+    return $shapes
+}
+
+proc edge_contacts {block skipped} {
+    set grid [$block getGCellGrid]
+    foreach x [$grid getGridX] { set edge_x($x) 1 }
+    foreach y [$grid getGridY] { set edge_y($y) 1 }
+    set decoder [odb::dbWireDecoder]
+    set found {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL" || [dict exists $skipped [$net getName]]} continue
+        set points {}
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} continue
+            lassign [$decoder getPoint] x y
+            if {[info exists edge_x($x)] || [info exists edge_y($y)]} {
+                lappend points [list [[$decoder getLayer] getName] $x $y]
+            }
+        }
+        if {![llength $points]} continue
+        foreach iterm [$net getITerms] {
+            foreach shape [pin_shapes $iterm] {
+                lassign $shape layer left bottom right top
+                foreach point $points {
+                    lassign $point point_layer x y
+                    if {$point_layer eq $layer && $x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+                        lappend found [$net getName]
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# ROUTE THE CHANGED NETS
+# The router's messages go to a log of their own, so that a DRT-1231 stop,
+# which is mended here, is not taken for a failure of the stage. The wires
+# of the net named in it are taken up too, and the route runs again. Any
+# other error fails the stage.
+proc route_changed_nets {} {
+    global build design
+    set block [ord::get_db_block]
+    set iterations [expr {[info exists design(route_iterations)] ? $design(route_iterations) : 24}]
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        set log $build/logs/eco_route_$attempt.log
+        utl::redirectFileBegin $log
+        set status [catch {
+            detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -droute_end_iter $iterations
+        } message]
+        utl::redirectFileEnd
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        foreach line [regexp -all -inline -line {^.*(?:DRT-0195|DRT-0199).*$} $text] {
+            puts $line
+        }
+        if {!$status} {
+            return $attempt
+        }
+        if {![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+            fail "detailed route stopped: $message, see $log"
+        }
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+            fail "detailed route stopped on $pin (DRT-1231), whose net has no wires to take up"
+        }
+        puts "eco: the detailed router found no access point on $pin (DRT-1231), its net [[$iterm getNet] getName] is routed again"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+    fail "detailed route stopped on DRT-1231 in four attempts"
+}
+
+set touched 0
+set attempts 0
+if {[dict size $reroute]} {
+    set contacts [edge_contacts $block $reroute]
+    foreach name $contacts {
+        dict set reroute $name 1
+    }
+    puts "eco: [llength $contacts] more nets meet a pin on a gcell edge"
+    foreach name [dict keys $reroute] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -allow_congestion \
         -congestion_report_file $build/reports/eco_congestion.rpt
-    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+    set wires_before [wire_entries $block]
+    set attempts [route_changed_nets]
+    dict for {name entry} [wire_entries $block] {
+        if {[dict exists $wires_before $name] && [dict get $wires_before $name] ne $entry} {
+            incr touched
+        }
+    }
+    puts "eco: the detailed router changed the wires of $touched nets that were not taken up"
 } else {
     puts "eco: no cell moved or changed its layout, the route stands"
     file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
@@ -138,11 +393,15 @@ check_antennas -report_file $build/reports/eco_antennas.txt
 fill_rows
 global_connect
 
+report_stage_timing eco
 set violations [router_violations $build/reports/eco_drc.rpt]
 set channel [open $build/reports/eco_summary.txt w]
 puts $channel "vt_swaps $swaps"
-puts $channel "changed_cells $changed"
-puts $channel "rerouted_nets $rerouted"
+puts $channel "upsized_drivers $upsized"
+puts $channel "changed_cells [llength $changed_cells]"
+puts $channel "rerouted_nets [dict size $reroute]"
+puts $channel "other_nets_touched $touched"
+puts $channel "route_attempts $attempts"
 puts $channel "drc_violations $violations"
 close $channel
 puts "eco: $violations violations left by the detailed router"

@@ -1,6 +1,7 @@
 # ECO MARGINS
 set design(eco_setup_margin_ps) 10
 set design(eco_hold_margin_ps) 10
+set design(eco_slew_margin_pct) 10
 
-# As in the partition, only Vt swaps until a second full route fits.
-set design(eco_reroute) 0
+# DELAY CELLS
+set design(eco_delay_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
