@@ -238,3 +238,12 @@ Runs
      - 1,955 at the first global route (1,887 on M6)
      - 4 router violations; drc clean, 1 short in lvs
      - 11,183 um2 of top cells in sign-off
+   * - Sub-bank, routed ECO
+     - ``home_subbank``
+     - ECO, final extraction and sign-off's slack, electrical and routing checks, on the routed database of run "Sub-bank, channel blockages" at 4 threads
+     - -27.4 (flow's extraction), -29.5 (sign-off, ``way_mask`` only; +18.4 at the next endpoint)
+     - -210.0 (flow), -226.9 (sign-off)
+     - +6.7 (flow and sign-off, FF)
+     - not reported by the incremental global route
+     - 0 router violations; routing clean in sign-off
+     - 508 delay cells and 30 buffers added, 1,138 nets routed again
