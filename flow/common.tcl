@@ -142,6 +142,27 @@ proc drop_scan_control_paths {} {
     set_false_path -from [get_ports [list $design(scan_enable) test_mode]]
 }
 
+# With the slow and fast corners in one session, a divided clock takes the
+# slow corner's latency up to its gate at the fast corner too. Paths from
+# its master then read hold misses at FF that a session with FF alone does
+# not show (lite_clk: -225.9 ps against +9.4 ps, run "Home slice, reset
+# copies"), and hold repair chased them with about 2,000 buffers. Repair
+# leaves their hold to sign-off, which loads one corner at a time.
+proc drop_divided_clock_hold {} {
+    set generated {}
+    set masters {}
+    foreach clock [all_clocks] {
+        if {[get_property $clock is_generated]} {
+            lappend generated $clock
+        } else {
+            lappend masters $clock
+        }
+    }
+    if {[llength $generated] && [llength $masters]} {
+        set_false_path -hold -from $masters -to $generated
+    }
+}
+
 # Legalization. Buffers that repair drops over a partition at the top stand
 # up to half a partition from the nearest row, so a level can widen the
 # search (um) to reach the channels.
@@ -206,6 +227,7 @@ proc read_constraints_after_tree {} {
     set ::clock_tree_built 1
     read_constraints
     drop_scan_control_paths
+    drop_divided_clock_hold
     set_propagated_clock [all_clocks]
 }
 
