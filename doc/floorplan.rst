@@ -277,6 +277,24 @@ the 60% that we aim for, over short stretches. Global routing of the top must
 confirm them, and the fourth column's egress may have to leave over the
 bands.
 
+Global routing does not confirm the count. With 5 congestion iterations,
+run "Home slice, reset copies" left 672 overflows, 607 of them on M6, and
+every one lies between 200 and 300 um from the south edge, over the third
+and fourth columns (x from 450 to 850 um). That is the band where the north
+row's pins stand and where both rows' egress buses turn towards the landing
+band of the east strip, which takes the bits of all eight partitions in one
+band from 98.8 to 414.7 um. The count by cut spreads a bus over the whole
+height of the slice, but the buses of the two rows converge on the middle.
+
+The landing registers could instead stand in two halves, the north row's
+partitions' in the north half of the strip and the south row's in the south
+half, with the 8:1 mux of each bit split into a 4:1 mux in each half and a
+2:1 mux beside the output register. Each row's buses then run straight east
+over their own row, 1,944 bits over the fourth column against 3,037 M6 tracks
+over the row (64%; 53% and 55% with each row's band and half the middle channel), and only
+the 576 merged bits cross between the halves, inside the strip on M5 and M7.
+This is not built yet.
+
 The global router halves the layer above a macro's highest obstruction
 layer. With the partitions' M5 obstruction in their abstract it left M6 over
 them at about 3 of 8.9 tracks a gcell, 6.70 M tracks in all against
