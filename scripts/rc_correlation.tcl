@@ -19,11 +19,11 @@ proc finish {failures} {
 # global route belongs to an earlier build.
 set problems {}
 foreach file [list build/tech/asap7.tcl flow/$level/setup.tcl $root/$level/groute.odb \
-        $root/$level/final.odb $root/$level/final.spef] {
+        $root/$level/route.odb $root/$level/eco_before.spef] {
     if {![file exists $file]} { lappend problems "$file missing" }
 }
 if {[llength $problems]} { finish $problems }
-foreach file [list $root/$level/final.odb $root/$level/final.spef] {
+foreach file [list $root/$level/route.odb $root/$level/eco_before.spef] {
     if {[file mtime $file] < [file mtime $root/$level/groute.odb]} {
         lappend problems "$file is older than groute.odb"
     }
@@ -154,13 +154,13 @@ set estimated_slacks [lindex $lines 1 1]
 set estimated_masters [lindex $lines 2 1]
 
 load_libraries SS
-read_db $build/final.odb
+read_db $build/route.odb
 
 # SAME CELLS
-# The ECO swaps Vt on the routed database and keeps its wires. Its swaps
-# moved endpoints by up to 125 ps in the partition and 165 ps at the top,
-# so the swapped cells take back the global route's Vt here and both sides
-# time one netlist. Any other difference fails the check.
+# The routed design is taken as extracted before the ECO repairs it
+# (eco_before.spef, of route.odb), since the ECO adds and resizes cells. Vt
+# swaps made there are taken back, so that both sides time one netlist. Any
+# other difference fails the check.
 proc footprint {master} {
     return [regsub {_(L|R|SL)$} $master {}]
 }
@@ -193,10 +193,10 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength $differences]} {
-    finish [list "final.odb differs from groute.odb in [llength $differences] cells ([join [lrange $differences 0 4] {, }])"]
+    finish [list "route.odb differs from groute.odb in [llength $differences] cells ([join [lrange $differences 0 4] {, }])"]
 }
 
-read_spef $build/final.spef
+read_spef $build/eco_before.spef
 constrain
 lassign [measure] nets slacks
 
@@ -233,8 +233,8 @@ dict for {name figures} $nets {
     lappend errors [list [expr {100.0 * ($estimated - $extracted) / $extracted}] $name]
 }
 
-puts "estimates $build/groute.odb, extraction $build/final.spef, SS, [file tail $design(sdc)]"
-puts "cells_restored $restored (ECO Vt swaps taken back on the extracted side)"
+puts "estimates $build/groute.odb, extraction $build/eco_before.spef, SS, [file tail $design(sdc)]"
+puts "cells_restored $restored (Vt swaps taken back on the extracted side)"
 puts "nets_over_20um $long ($unmatched missing from the estimates, $bare without wire capacitance on one side)"
 if {$unmatched} { lappend failures "$unmatched long nets missing from the estimates" }
 if {$bare} { lappend failures "$bare long nets without wire capacitance on one side" }
