@@ -26,9 +26,13 @@ a level.
   -global_routing`` on the routes kept in the database and then reads the
   functional SDC with propagated clocks. It writes the capacitance of every
   net, the setup slack of every endpoint and the cell of every instance.
-- The extracted phase reads ``final.odb`` and ``final.spef`` at SS with the
-  same SDC, and compares. Nets are judged on their routed length, endpoints
-  on the union of the 200 worst of each side.
+- The extracted phase reads the routed design as it stands before the ECO
+  (``route.odb``, with ``eco_before.spef``, which the ECO stage extracts
+  from it) at SS with the same SDC, and compares. Nets are judged on their
+  routed length, endpoints on the union of the 200 worst of each side. The
+  ECO adds and resizes cells, so its result is no longer the global route's
+  netlist. The figures below from the runs of commit 3f78168 used
+  ``final.odb`` and ``final.spef``, whose ECO made Vt swaps alone.
 
 Both sides use the SS libraries, the same derates (5% on cells and nets, 10%
 on the SRAMs), the same case analysis (functional mode) and the same
@@ -460,7 +464,32 @@ against 23.2 for M5 alone.
 Stage margins
 -------------
 
-The setup margins for placement (62 ps), the clock tree (20 ps) and global
-route (15 ps), and each stage's worst slack against the routed, extracted
-result, will be recorded here for both levels from the next run of ``make
-stage-margins``.
+Each stage's worst setup slack is held against the routed design as
+extracted before the ECO (``make stage-margins``), since the ECO's own repair
+is no error of an earlier estimate. The written margins are those of the
+flow settings: placement 62 ps (the placed goal), the tree 20 ps (the setup
+margin of its repair) and global route 15 ps (the endpoint limit of the
+correlation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed
+     - After the tree
+     - Global route
+     - Routed, before the ECO
+     - Moves (place, tree, global route)
+   * - "Sub-bank, estimates from extraction"
+     - +10.7
+     - -0.9
+     - -42.2
+     - -57.2
+     - -67.9, -56.3, -15.0
+
+The partition misses at placement and after the tree. Its routed worst path
+is one AO21x1 that drives 27.8 fF of wire at 360 ps of slew into
+``_42360_``, a net that global-route repair did not see as long. The ECO
+repairs it on the extracted wires (sign-off +15.2 ps after the ECO). The
+margins were not raised to pass. The top's margins are recorded with its
+next routed run.

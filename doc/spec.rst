@@ -506,3 +506,9 @@ clean checkout" and run "Sub-bank, channel blockages").
   beside the strips, which take their reset from them. The copies release on
   the same edge as the original, so nothing changes at the ports or in the
   reset lengths.
+- At placement the worst path (-164.2 ps, run "Home slice, reset copies")
+  then ran from the core reset synchronizer to the register of the request
+  event, which stands between the ingress and the event counters. The four
+  event registers no longer have a reset. Their sources are cleared within
+  a cycle of the core reset, and the counters stay cleared for the whole
+  reset, so nothing changes at the ports.

@@ -210,27 +210,29 @@ module lite_regs
   end
 
   // EVENT COUNTERS
-  // Events come from across the slice, so each is registered first.
+  // Events come from across the slice, so each is registered first. Those
+  // registers have no reset, so that the core reset need not reach them
+  // wherever they are placed: their sources are cleared within a cycle of the
+  // reset, long before the counters are released.
   logic request_pulse;
   logic response_pulse;
   logic [7:0] hit_pulses;
   logic [7:0] miss_pulses;
 
   always_ff @(posedge clk) begin
+    request_pulse <= request_event;
+    response_pulse <= response_event;
+    hit_pulses <= hit_events;
+    miss_pulses <= miss_events;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_pulse <= 1'b0;
-      response_pulse <= 1'b0;
-      hit_pulses <= 8'd0;
-      miss_pulses <= 8'd0;
       requests <= 32'd0;
       responses <= 32'd0;
       hits <= 32'd0;
       misses <= 32'd0;
     end else begin
-      request_pulse <= request_event;
-      response_pulse <= response_event;
-      hit_pulses <= hit_events;
-      miss_pulses <= miss_events;
       requests <= requests + 32'(request_pulse);
       responses <= responses + 32'(response_pulse);
       hits <= hits + 32'(count_ones(hit_pulses));
