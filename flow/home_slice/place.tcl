@@ -709,6 +709,21 @@ place_gates west $gates $ingress_loads
 puts [format "place: ingress of %d input, %d broadcast and %d other registers and %d clock gates held in the west strip" \
     [llength $inputs] [llength $broadcasts] [llength $others] [llength $gates]]
 
+# STRIP RESETS
+# Each strip's copy of the core reset's second stage stands in the middle of
+# its strip. Taken for one of the ingress registers, the west copy went to
+# the strip's north end, 230 um from the middle of its loads.
+foreach {side name} $design(strip_resets) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        fail "no reset stage $name"
+    }
+    set held [lsearch -all -inline -not -exact $held $inst]
+    $inst setPlacementStatus PLACED
+    set sites [dict get $strips $side sites]
+    place_near $side $inst [expr {[llength [dict get $strips $side rows]] / 2}] [expr {$sites / 2}] 0 $sites
+}
+
 # The strips hold every register whose paths cross the slice, and the
 # buffers of timing-driven placement would be removed again below.
 set design(place_timing_driven) 0

@@ -87,6 +87,7 @@ set design(place_density) 0.60
 # M5, 18.6 ohm/um on average; M4 to M7 give 19.2 ("Correlation and margin
 # record", placement estimate).
 set design(estimate_layers) {M4 M5 M6 M7}
+set design(strip_resets) {west u_clock_reset.u_core_west east u_clock_reset.u_core_east}   ;# strip and its reset stage
 set design(place_displacement) {110 110}          ;# half a partition and the channel, um
 set design(setup_goal_ps) -62                   ;# placed worst slack that the stage must reach
 set design(east_row_step) 2                     ;# rows between output bits in the egress strip
