@@ -247,3 +247,39 @@ Runs
      - not reported by the incremental global route
      - 0 router violations; routing clean in sign-off
      - 508 delay cells and 30 buffers added, 1,138 nets routed again
+   * - Sub-bank, estimates from extraction
+     - ``home_subbank``
+     - views and a whole sign-off run, commit 898d89b (wire estimates fitted to the extraction, ``way_mask`` registered, routed ECO), 5 threads
+     - +10.7 placed, -0.9 after the tree, -42.2 after global-route repair, -57.2 routed before the ECO, +10.1 after it (flow), +15.2 (sign-off)
+     - 0 (flow, after the ECO)
+     - +6.0 (flow and sign-off, FF)
+     - 0
+     - 0 router violations; routing, drc and lvs clean; 2 pins over the slew limit
+     - 5,424 um2 of cells in sign-off
+   * - Home slice, strip repeaters
+     - ``home_slice``
+     - global-route repair, stopped; commit 890c5bd, 8 threads
+     - -63.8 placed, -59.7 after the tree, -360.6 before global-route repair
+     - -2,484 (before repair)
+     - -294.7 after the tree (both corners in one session; not real)
+     - 519 at the first global route (456 on M6)
+     - not routed
+     - 93,966 cells after the tree, taps included
+   * - Home slice, reset copies
+     - ``home_slice``
+     - detailed route, stopped in the second iteration (33,591 violations after the first); commit f911193, 8 threads
+     - -164.2 placed, -11.7 after the tree, -199.4 before and -103.7 after global-route repair
+     - -1,341 (global route)
+     - -229.5 at global route (both corners in one session; not real)
+     - 672 at the first global route (607 on M6)
+     - not finished
+     - 98,720 cells after global route, taps included
+   * - Home slice, reset stages placed
+     - ``home_slice``
+     - global route, then the detailed router; RTL of commit d18219d, flow of 4d754cf, 6 threads to global route, 8 after
+     - -139.7 placed, +17.6 after the tree, -160.5 before and -189.2 after global-route repair
+     - -650 (global route)
+     - +9.5 after the tree, -1.9 at global route (FF)
+     - 515 at the first global route
+     - see the record
+     - 76,708 cells after global-route repair, taps apart

@@ -8,66 +8,55 @@ response and unblock networks, steers requests, arbitrates egress, fans out
 invalidations and holds the AXI4-Lite registers.
 It is built on ASAP7 with Yosys and OpenROAD for 800 MHz at SS, 0.63 V, 100 C.
 
-The design is **not signed off**. `make signoff` rebuilt both levels from a
-clean checkout to GDS and judged them in 3 h 56 min at 14 threads (commit
-3f78168, runs "Sub-bank, channel blockages" and "Home slice, clean
-checkout"). The partition's routing, DRC and LVS are clean; it reads -30.4
-ps setup on an input path from `way_mask`, -7.1 ps hold into the third
-data-SRAM pair and 28 pins over the slew limit. The top's DRC is clean; it
-reads -225.9 ps setup from partition outputs across the east strip, -100.0
-ps hold on partition outputs into the east landing registers, 4 router
-violations with one short, and 5,652 pins over the slew limit. Sign-off's
-static IR check draws each partition's power at one point, which is listed
-as a fault of the `signoff` command (see `signoff/pending`); our own check
-`make ir-partitions` stands in for it and passes (1.71% against the top's
-2%). The RTL is frozen (see the specification, "RTL freeze", for the changes
-made since with their reasons). Every miss is listed in `signoff/pending`.
-
-![Routed sub-bank partition](doc/images/home_subbank_final.png)
-
-The routed sub-bank partition (192.24 um square): the eight data SRAMs in
-facing pairs along the north edge, the two tag SRAMs as a facing pair at the
-south edge, the logic and its wiring in the band and the pin channels.
+The design is **not signed off**. The partition now meets setup and hold in
+sign-off (+15.2 ps and +6.0 ps) and is clean in routing, DRC and LVS; two
+pins over the slew limit keep its verdict open (run "Sub-bank, estimates
+from extraction", commit 898d89b). The top's last routed and judged build is
+still that of `make signoff` at commit 3f78168 (run "Home slice, clean
+checkout"): -225.9 ps setup, -100.0 ps hold, one short. The changes made
+since for the top (egress landing, reset stages for the strips, wire
+estimates fitted to the extraction, a trunk repeated every 60 um) have been
+judged up to global route (run "Home slice, reset stages placed": +17.6 ps
+setup and +9.5 ps hold after the tree, -189.2 ps setup and 515 overflows at
+global route). Every miss is listed in `signoff/pending`, and the RTL changes
+made after freeze are listed with their reasons in the specification, "RTL
+freeze".
 
 ![Routed home slice](doc/images/home_slice_final.png)
 
-The routed home slice (881.28 x 462.24 um): eight partitions in two rows of
-four, the ingress strip on the west, the egress strip on the east, the M9
-supply straps every 6.4 um over everything (run "Home slice, clean
-checkout").
+The routed home slice (881.28 x 462.24 um, run "Home slice, clean
+checkout"), without its M8 and M9 supply straps: eight partitions in two
+rows of four, the ingress strip on the west, the egress strip on the east,
+M6 (east to west) and M7 (north to south) over the partitions.
 
 ## Targets and results
 
-Slacks rest on the kit's typical-only SRAM views and are estimates.
+Slacks rest on the kit's typical-only SRAM views and are estimates. Each
+figure names its run; runs/runs.rst gives their commits and records.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition setup, extracted | met at SS | -30.4 ps, 8 endpoints (`way_mask[6]` through four gates to the way-select registers) | `signoff run`, run "Sub-bank, channel blockages", `make signoff` at commit 3f78168 |
-| Partition hold, extracted | met at FF | -7.1 ps, 11 endpoints (write-data registers into the third pair's `wd_in`) | same |
-| Partition routing | no overflow, no violation | 0 overflows, 0 router violations, routing check clean | same |
-| Partition DRC and LVS | clean | clean | same |
-| Partition slew | 320 ps | 28 pins over at SS (worst 450 ps), 4 at TT | same |
-| Partition static IR drop | 1% | ir passes | same |
-| Placed slack, partition | no worse than -62 ps | +2.1 ps | same |
-| Top static IR drop | 2% | 1.71% (VDD) and 1.66% (VSS) at the top's cells, 1.32% along the partitions' pins; sign-off's own check draws each partition at one point and is listed as a fault of the command | `make ir-partitions`, run "Home slice, clean checkout", `make signoff` at commit 3f78168 |
-| Placed slack, top | no worse than -62 ps | +11.4 ps | same |
-| Top after the clock tree | met | -36.6 ps setup, +9.8 ps hold | same |
-| Top routing | no overflow, no violation | 1,955 overflows after 5 global-route iterations (1,887 on M6), 4 router violations after 7 iterations; sign-off finds two shorts at one place in the west strip and one M3 spacing | same |
-| Top DRC and LVS | clean | DRC clean on 837 of 4,183 windows; LVS finds the one short of the routing check | same |
-| Top setup and hold | met at SS and FF | -225.9 ps setup (62 endpoints, partition outputs across the east strip), -100.0 ps hold at FF (partition outputs into the east landing registers), `signoff run` | same |
+| Partition setup and hold, extracted | met at SS and FF | +15.2 ps setup, +6.0 ps hold (sign-off's slack group passes) | "Sub-bank, estimates from extraction", commit 898d89b |
+| Partition routing, DRC, LVS | clean | 0 overflows, 0 router violations; routing, drc and lvs pass | same |
+| Partition slew | 320 ps | 2 pins over at SS (349 ps at `place4760/A`, 333 ps at `_42360_/D`) | same |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical open on the two pins, record failed on the changed figures (recorded again since) | same |
+| Top setup and hold, extracted | met at SS and FF | -225.9 ps setup (partition outputs into the east landing registers), -100.0 ps hold at FF | "Home slice, clean checkout", commit 3f78168 |
+| Top at global route | met, no overflow | -189.2 ps setup (17 endpoints, synchronous reset gates placed away from their flops), -1.9 ps hold; 515 overflows at the first global route (607 on M6 in the run before) | "Home slice, reset stages placed" (RTL of commit d18219d, flow of 4d754cf) |
+| Top routing, DRC, LVS | clean | 4 router violations, one short in LVS; DRC clean | "Home slice, clean checkout" |
+| Top slew | 320 ps | 5,652 pins over at SS | same |
+| Top static IR drop | 2% | 1.71% (VDD), 1.66% (VSS) at the top's cells, `make ir-partitions`; sign-off's own check draws each partition at one point (a fault of the command, listed) | same |
 | Read-hit latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | Response throughput | at least 51.2 GB/s | 51.2 GB/s (also at 8 entries) | bench `+test=workload`, `make bench-workload-8` |
 | Request rate | at least 800 per us | 800 per us (also at 8 entries) | same |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% (28 of 30) and 90% in control (18 of 20) in the whole run; with the bench cases added since, 96.7% and 100% in control, the one survivor equivalent at the ports (runs "Mutants, partition survivors", `signoff run --only mutants,bench,coverage` at commit b0dd175). Top 96.7% and 100% in control, its one survivor equivalent at the ports (runs "Mutants, the surviving lookup mutant") | `signoff run`, `make signoff` at commit 3f78168 |
-| Coverage | 90% of lines and branches | 100% at both levels (partition 581 lines and 197 branches, top 932 and 339) | same |
-| Scan chains | 4 a partition, 4 at the top, 36 port pairs | shift simulation passes through all 36 chains of both levels' final netlists | `make scan-shift SCAN_STAGE=final`, `make signoff` at commit 3f78168 |
-| Partition cells | about 28,000 | 25,123 synthesized (sign-off's size check), 41,565 after global-route repair | run "Sub-bank, channel blockages" |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 29 of 30, 20 of 20 in control, the survivor equivalent at the ports (sign-off's mutants group passes in "Sub-bank, estimates from extraction"); top 96.7% and 100% in control at commit 3f78168 | runs "Mutants, partition survivors", "Home slice, clean checkout" |
+| Coverage | 90% of lines and branches | 100% at both levels | same |
+| Scan chains | 4 a partition, 4 at the top, 36 port pairs | shift simulation passes through all 36 chains of both levels' final netlists | "Home slice, clean checkout" |
+| Cells as placed | about 241,000 for the slice | partition 27,122 placed and 37,908 after global-route repair (8,475 hold buffers), besides 4,996 tap cells; top 61,601 placed (13,724 channel repeaters) and 76,708 after repair (10,325 hold buffers), besides 20,801 tap cells; the slice 278,577 placed and 379,972 after global-route repair | "Sub-bank, estimates from extraction", "Home slice, reset stages placed" |
 | Top outline | about 1.9:1, channels at most 12 um | 881.28 x 462.24 um (1.91:1), 10.8 um channels | "Floorplan", Top level |
-| SLVT share | at most 32% of cells | 1.45% in the partition, 2.15% at the top | `make vt-share`, `make signoff` at commit 3f78168 |
-| RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | partition -0.55%, 129 of 241 endpoints over 15 ps; top -9.81%, 203 of 242 over | `make rc-correlation`, same |
-| Stage margins | place 62, tree 20, global route 15 ps | partition passes at every stage; top: every stage outside its margin (-225.9 ps at the end) | `make stage-margins`, same |
-| Flat timing | met | func: -227.6 ps setup and -87.1 ps hold at SS, -112.5 ps hold at FF; shift: -12.9 ps hold at SS, -38.4 ps at FF | `make flat-timing`, same |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 25 groups pass, slack and electrical open, record failed on the earlier wire length (recorded again since, and the record-only run then read SIGNOFF OPEN). Top: SIGNOFF FAIL, 21 groups pass; drc failed only on its stale pending row (removed), lvs on the short; macros, routing, ir (a fault of the command, listed), slack, clocks, electrical and levels open | `signoff run`, `make signoff` at commit 3f78168 |
+| SLVT share | at most 32% of cells | 1.45% in the partition, 2.15% at the top | `make vt-share`, "Home slice, clean checkout" |
+| RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | partition -0.20%, 50 of 272 endpoints over 15 ps (largest 34.7 ps); top, estimates of the fitted set-up on the old global route, -0.24%, 191 of 236 over | `make rc-correlation`; "Sub-bank, estimates from extraction"; "Correlation and margin record" |
+| Stage margins | place 62, tree 20, global route 15 ps | partition: placement -67.9 ps, tree -56.3 ps, global route -15.0 ps to the routed result; top: every stage outside (clean checkout) | `make stage-margins`, same runs |
+| Flat timing | met | func: -227.6 ps setup, -112.5 ps hold at FF; shift hold -38.4 ps at FF | `make flat-timing`, "Home slice, clean checkout" |
 
 ## Tools
 
