@@ -266,6 +266,14 @@ module home_slice_tb;
   bit probe_line[line_t];
   bit check_unblock_delay = 1'b0;
 
+  // Data for a line waits for every answer to the Invs and the recall that its transaction sent for that
+  // line, and after a RecallAbsent also for the owner's eviction.
+  int answers_due[256];
+  line_t answers_line[256];
+  int recall_core[256];
+  bit recall_absent[256];
+  int puts_in_flight[logic [43:0]];
+
   // Unblocks that a test holds back, so that their transaction entries stay open
   typedef struct {
     int core;
@@ -323,6 +331,10 @@ module home_slice_tb;
       held_hid[hid] = 1'b0;
       last_inv_node[hid] = -1;
       writeback_line[hid] = '0;
+      answers_due[hid] = 0;
+      answers_line[hid] = '0;
+      recall_core[hid] = -1;
+      recall_absent[hid] = 1'b0;
     end
     /*verilator unroll_disable*/
     for (int core = 0; core < 32; core++) core_pending[core] = 0;
@@ -422,6 +434,10 @@ module home_slice_tb;
     entry.path = path;
     entry.flit = flit;
     to_slice.push_back(entry);
+    if (net == NET_RSP && response_opcode(flit) inside {OP_PUTM, OP_PUTE}) begin
+      if (puts_in_flight.exists(key(source, response_line(flit)))) puts_in_flight[key(source, response_line(flit))]++;
+      else puts_in_flight[key(source, response_line(flit))] = 1;
+    end
   endfunction
 
   function automatic int into_delay(int net);
@@ -622,6 +638,12 @@ module home_slice_tb;
           if (node <= last_inv_node[hid]) fail($sformatf("Inv to core %0d after core %0d for HID %h", node, last_inv_node[hid], hid));
           last_inv_node[hid] = node;
         end
+        else begin
+          recall_core[hid] = node;
+          recall_absent[hid] = 1'b0;
+        end
+        answers_due[hid]++;
+        answers_line[hid] = line;
       end
       OP_MEMREAD: begin
         if (node != 32) fail($sformatf("MemRead to node %0d", node));
@@ -660,6 +682,15 @@ module home_slice_tb;
         if (data != expected_data(line))
           fail($sformatf("%s to core %0d for line %h holds stale data, quarters %b differ", response_name(opcode), node, line,
                          quarters_differing(data, expected_data(line))));
+        if (answers_line[hid] == line && answers_due[hid] != 0)
+          fail($sformatf("%s to core %0d for line %h before %0d answers to its Invs or recall", response_name(opcode), node, line,
+                         answers_due[hid]));
+        if (answers_line[hid] == line && recall_absent[hid] && puts_in_flight.exists(key(recall_core[hid], line))) begin
+          if (puts_in_flight[key(recall_core[hid], line)] != 0)
+            fail($sformatf("%s to core %0d for line %h after RecallAbsent, before core %0d's eviction arrived", response_name(opcode),
+                           node, line, recall_core[hid]));
+        end
+        recall_absent[hid] = 1'b0;
         if (pending_op.exists(index)) begin
           latency_of[index] = cycle - pending_issue[index];
           unblock_issue[hid] = pending_issue[index];
@@ -705,6 +736,10 @@ module home_slice_tb;
         hid = response_hid(flit);
         log_message(sent, net, response_opcode(flit), response_node(flit), hid, response_line(flit));
         if (response_opcode(flit) inside {OP_RECALLDATA, OP_MEMDATA} && !probe_line.exists(response_line(flit))) owed[hid]--;
+        if (response_opcode(flit) == OP_RECALLDATA && answers_due[hid] > 0) answers_due[hid]--;
+        if (response_opcode(flit) inside {OP_PUTM, OP_PUTE} && puts_in_flight.exists(key(response_node(flit), response_line(flit)))) begin
+          if (puts_in_flight[key(response_node(flit), response_line(flit))] > 0) puts_in_flight[key(response_node(flit), response_line(flit))]--;
+        end
       end
       default: begin
         hid = unblock_hid(flit[UNB_W-1:0]);
@@ -715,7 +750,11 @@ module home_slice_tb;
               fail($sformatf("Unblock for HID %h sent %0d cycles after its request", hid, cycle - unblock_issue[hid]));
             unblock_owed[hid] = 1'b0;
           end
-          OP_INVACK, OP_RECALLABSENT: owed[hid]--;
+          OP_INVACK, OP_RECALLABSENT: begin
+            owed[hid]--;
+            if (answers_due[hid] > 0) answers_due[hid]--;
+            if (unblock_opcode(flit[UNB_W-1:0]) == OP_RECALLABSENT) recall_absent[hid] = 1'b1;
+          end
           OP_MEMWRACK: begin
             owed[hid]--;
             writeback_open.delete(writeback_line[hid]);
@@ -749,7 +788,10 @@ module home_slice_tb;
       unblock_owed[hid] = 1'b0;
       last_inv_node[hid] = -1;
       held_hid[hid] = 1'b0;
+      answers_due[hid] = 0;
+      recall_absent[hid] = 1'b0;
     end
+    puts_in_flight.delete();
     held_unblocks.delete();
     hold_unblock.delete();
     /*verilator unroll_disable*/
