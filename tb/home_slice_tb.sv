@@ -1963,9 +1963,11 @@ module home_slice_tb;
   endtask
 
   // HASH SELECT
-  // Lines whose direct and hashed sub-banks differ, two per sub-bank, each read once.
+  // Lines whose direct and hashed sub-banks differ, two per sub-bank, each read once. Their owners then give
+  // them back, one with PutM and one with PutE, which find the line by address alone, and another core reads
+  // each line again without a recall.
   task automatic hash_lines(string what);
-    line_t line;
+    line_t lines[16];
     bit used[8];
     logic [3:0] answer;
     int mark;
@@ -1975,8 +1977,8 @@ module home_slice_tb;
     /*verilator unroll_disable*/
     for (int subbank = 0; subbank < 8; subbank++)
       for (int copy = 0; copy < 2; copy++) begin
-        do line = fresh_line(subbank, 40 + copy); while (fold(line) == 3'd0);
-        core_request((subbank * 2 + copy) % 32, line, OP_GETS, 0);
+        do lines[subbank * 2 + copy] = fresh_line(subbank, 40 + copy); while (fold(lines[subbank * 2 + copy]) == 3'd0);
+        core_request(subbank * 2 + copy, lines[subbank * 2 + copy], OP_GETS, 0);
         cycles(1);
       end
     drain(400);
@@ -1984,6 +1986,24 @@ module home_slice_tb;
     for (int index = mark; index < seen.size(); index++) if (seen[index].opcode == OP_DATAE) used[seen[index].hid[7:5]] = 1'b1;
     /*verilator unroll_disable*/
     for (int subbank = 0; subbank < 8; subbank++) if (!used[subbank]) fail($sformatf("%s: no HID names sub-bank %0d", what, subbank));
+
+    // evictions by address
+    foreach (lines[index]) begin
+      if (index % 2 == 0) core_write(index, lines[index]);
+      core_evict(index, lines[index], 0);
+      cycles(1);
+    end
+    drain(400);
+    mark = seen.size();
+    foreach (lines[index]) begin
+      core_request(16 + index, lines[index], OP_GETS, 0);
+      cycles(1);
+    end
+    drain(400);
+    foreach (lines[index]) begin
+      expect_result(16 + index, lines[index], OP_DATAE, $sformatf("%s, read after %s", what, index % 2 == 0 ? "PutM" : "PutE"));
+      expect_no_requests(mark, lines[index], $sformatf("%s, read after %s", what, index % 2 == 0 ? "PutM" : "PutE"));
+    end
   endtask
 
   task automatic test_hash();
@@ -2033,8 +2053,9 @@ module home_slice_tb;
 
   // FULL SETS
   // Eight lines fill each of seven sets in every sub-bank. Sets 0, 9, 10, 12, 24 and 40 differ from set 8 in
-  // one address bit each. Every line is given back by its owner, with PutM or PutE, and then read by another
-  // core, which must hit.
+  // one address bit each. Every line is given back by its owner, and then read by another core, which must
+  // hit. In each set of every sub-bank the lines alternate between PutM and PutE by way, so that the data
+  // that a PutM writes is read back beside lines that kept their own.
   task automatic full_sets();
     int sets[7] = '{8, 0, 9, 10, 12, 24, 40};
     line_t lines[$];
@@ -2045,13 +2066,13 @@ module home_slice_tb;
       for (int set = 0; set < 7; set++)
         for (int subbank = 0; subbank < 8; subbank++) lines.push_back(fresh_line(subbank, sets[set]));
     foreach (lines[index]) begin
-      core_request(index % 32, lines[index], index % 2 == 0 ? OP_GETM : OP_GETS, 0);
+      core_request(index % 32, lines[index], (index + index / 8) % 2 == 0 ? OP_GETM : OP_GETS, 0);
       filled[lines[index]] = 1'b1;
       @(stepped);
     end
     drain(1500);
     foreach (lines[index]) begin
-      if (index % 2 == 0) core_write(index % 32, lines[index]);
+      if ((index + index / 8) % 2 == 0) core_write(index % 32, lines[index]);
       core_evict(index % 32, lines[index], 0);
     end
     drain(1500);
