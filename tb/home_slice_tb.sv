@@ -2491,6 +2491,9 @@ module home_slice_tb;
     drain(400);
 
     entry_sweep();
+    core_reset(8, 0);
+    wait_ready();
+    answer_sweep();
   endtask
 
   // ENTRY SWEEP
@@ -2701,6 +2704,202 @@ module home_slice_tb;
         set_way_mask(8'h01);
         settle(400, what);
       end
+
+      // give the held entries back
+      release_unblocks();
+      drain(400);
+      /*verilator unroll_disable*/
+      for (int index = 0; index < round; index++)
+        for (int subbank = 0; subbank < 8; subbank++) core_evict(16 + index, holders[subbank][index], 0);
+      drain(800);
+    end
+    set_way_mask(8'hFF);
+  endtask
+
+  // ANSWER SWEEP
+  // A second sweep of the transaction entries, started after a core reset so that every set is empty and the
+  // misses of round r fill set r from way 0: a valid line, a line shared by 15 cores and a line that core 31
+  // owns. Held read hits keep the lowest r entries open, so that the cases of round r run on entry r.
+  task automatic answer_sweep();
+    line_t holders[8][15];
+    line_t valid[16][8];
+    line_t shared[16][8];
+    line_t owned[16][8];
+    line_t incoming[16][8];
+    line_t round_lines[8];
+    bit all_sent;
+    longint latency;
+    int mark;
+    string what;
+    set_way_mask(8'hFF);
+
+    // held lines, valid and clean
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 15; index++)
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        holders[subbank][index] = fresh_line(subbank, 62 + index / 8);
+        core_request(16 + index, holders[subbank][index], OP_GETS, 0);
+        @(stepped);
+      end
+    drain(800);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 15; index++)
+      for (int subbank = 0; subbank < 8; subbank++) core_evict(16 + index, holders[subbank][index], 0);
+    drain(800);
+
+    // way 0 valid, way 1 shared by cores 1 to 15, way 2 owned and modified by core 31
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 16; round++)
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        valid[round][subbank] = fresh_line(subbank, round);
+        shared[round][subbank] = fresh_line(subbank, round);
+        owned[round][subbank] = fresh_line(subbank, round);
+        incoming[round][subbank] = fresh_line(subbank, round);
+        core_request(0, valid[round][subbank], OP_GETS, 0);
+        @(stepped);
+      end
+    drain(800);
+    /*verilator unroll_disable*/
+    for (int core = 1; core < 16; core++) begin
+      /*verilator unroll_disable*/
+      for (int round = 0; round < 16; round++)
+        for (int subbank = 0; subbank < 8; subbank++) begin
+          if (core == 1) core_evict(0, valid[round][subbank], 0);
+          core_request(core, shared[round][subbank], OP_GETS, 0);
+          @(stepped);
+        end
+      drain(800);
+    end
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 16; round++)
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        core_request(31, owned[round][subbank], OP_GETM, 0);
+        @(stepped);
+      end
+    drain(800);
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 16; round++)
+      for (int subbank = 0; subbank < 8; subbank++) core_write(31, owned[round][subbank]);
+
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 16; round++) begin
+      what = $sformatf("answer sweep round %0d", round);
+
+      // hold the lowest entries
+      /*verilator unroll_disable*/
+      for (int index = 0; index < round; index++)
+        for (int subbank = 0; subbank < 8; subbank++) begin
+          hold_unblock[holders[subbank][index]] = 1'b1;
+          core_request(16 + index, holders[subbank][index], OP_GETS, 0);
+          @(stepped);
+        end
+      settle(800, what);
+
+      // A GetM on the shared line sends 15 Invs, whose InvAcks come late. Read hits to the valid line of
+      // the same set must not wait for them, and the DataM must.
+      set_way_mask(8'h01);
+      /*verilator unroll_disable*/
+      for (int core = 1; core < 16; core++) answer_fixed[core] = 150;
+      mark = seen.size();
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        round_lines[subbank] = shared[round][subbank];
+        core_request(0, shared[round][subbank], OP_GETM, 0);
+        @(stepped);
+      end
+      all_sent = 1'b0;
+      /*verilator unroll_disable*/
+      for (int wait_cycle = 0; wait_cycle < 300 && !all_sent; wait_cycle++) begin
+        @(stepped);
+        all_sent = 1'b1;
+        /*verilator unroll_disable*/
+        for (int subbank = 0; subbank < 8; subbank++)
+          if (count_seen(mark, NET_REQ, OP_INV, -1, shared[round][subbank]) != 15) all_sent = 1'b0;
+      end
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        expect_seen(mark, NET_REQ, OP_INV, -1, shared[round][subbank], 15, what);
+        core_request(16, valid[round][subbank], OP_GETS, 0);
+        cycles(2);
+      end
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        wait_answer(16, valid[round][subbank], 100);
+        if (round < 15) begin
+          expect_result(16, valid[round][subbank], OP_DATAE, what);
+          expect_hit_latency(16, valid[round][subbank], $sformatf("%s, read hit beside a GetM waiting for InvAcks", what));
+        end
+        else begin
+          // With every entry open the read is answered with Retry once it has found no entry for 16 cycles,
+          // so at most 26 cycles after it entered.
+          expect_result(16, valid[round][subbank], OP_RETRY, what);
+          latency = -1;
+          if (latency_of.exists(key(16, valid[round][subbank]))) latency = latency_of[key(16, valid[round][subbank])];
+          if (latency < 0 || latency > 26) fail($sformatf("%s: Retry beside a GetM waiting for InvAcks after %0d cycles", what, latency));
+        end
+      end
+      wait_all(0, round_lines, 400);
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) expect_result(0, shared[round][subbank], OP_DATAM, what);
+      answer_fixed.delete();
+      settle(400, what);
+
+      // a recall whose RecallAbsent comes 40 cycles after the owner's PutM
+      answer_fixed[31] = 40;
+      mark = seen.size();
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        round_lines[subbank] = owned[round][subbank];
+        core_evict(31, owned[round][subbank], 8);
+        core_request(0, owned[round][subbank], OP_GETM, 0);
+        @(stepped);
+      end
+      wait_all(0, round_lines, 400);
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        expect_result(0, owned[round][subbank], OP_DATAM, what);
+        expect_seen(mark, NET_REQ, OP_RECALLI, 31, owned[round][subbank], 1, what);
+      end
+      answer_fixed.delete();
+      settle(400, what);
+
+      // The line, now valid and dirty, is the victim of a miss and is requested again while its WbData
+      // waits 80 cycles for MemWrAck.
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        core_write(0, owned[round][subbank]);
+        core_evict(0, owned[round][subbank], 0);
+      end
+      settle(400, what);
+      set_way_mask(8'h04);
+      memory_write_min = 80;
+      memory_write_max = 80;
+      mark = seen.size();
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        round_lines[subbank] = incoming[round][subbank];
+        core_request(1, incoming[round][subbank], OP_GETS, 0);
+        @(stepped);
+      end
+      set_way_mask(8'h0C);
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) core_request(2, owned[round][subbank], OP_GETM, 0);
+      memory_write_min = 2;
+      memory_write_max = 2;
+      wait_all(1, round_lines, 300);
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        round_lines[subbank] = owned[round][subbank];
+        expect_result(1, incoming[round][subbank], OP_DATAE, what);
+      end
+      wait_all(2, round_lines, 400);
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        expect_result(2, owned[round][subbank], OP_DATAM, what);
+        expect_seen(mark, NET_RSP, OP_WBDATA, 32, owned[round][subbank], 1, what);
+        expect_seen(mark, NET_REQ, OP_MEMREAD, 32, owned[round][subbank], 1, what);
+      end
+      settle(400, what);
 
       // give the held entries back
       release_unblocks();
