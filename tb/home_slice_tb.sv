@@ -272,6 +272,7 @@ module home_slice_tb;
   line_t answers_line[256];
   int recall_core[256];
   bit recall_absent[256];
+  logic [31:0] inv_nodes[256];
   int puts_in_flight[logic [43:0]];
 
   // Unblocks that a test holds back, so that their transaction entries stay open
@@ -335,6 +336,7 @@ module home_slice_tb;
       answers_line[hid] = '0;
       recall_core[hid] = -1;
       recall_absent[hid] = 1'b0;
+      inv_nodes[hid] = '0;
     end
     /*verilator unroll_disable*/
     for (int core = 0; core < 32; core++) core_pending[core] = 0;
@@ -637,6 +639,7 @@ module home_slice_tb;
         if (opcode == OP_INV) begin
           if (node <= last_inv_node[hid]) fail($sformatf("Inv to core %0d after core %0d for HID %h", node, last_inv_node[hid], hid));
           last_inv_node[hid] = node;
+          if (node < 32) inv_nodes[hid][node] = 1'b1;
         end
         else begin
           recall_core[hid] = node;
@@ -690,7 +693,10 @@ module home_slice_tb;
             fail($sformatf("%s to core %0d for line %h after RecallAbsent, before core %0d's eviction arrived", response_name(opcode),
                            node, line, recall_core[hid]));
         end
+        if (answers_line[hid] == line && node < 32 && inv_nodes[hid][node])
+          fail($sformatf("%s to core %0d for line %h, which also got an Inv of that transaction", response_name(opcode), node, line));
         recall_absent[hid] = 1'b0;
+        inv_nodes[hid] = '0;
         if (pending_op.exists(index)) begin
           latency_of[index] = cycle - pending_issue[index];
           unblock_issue[hid] = pending_issue[index];
@@ -790,6 +796,7 @@ module home_slice_tb;
       held_hid[hid] = 1'b0;
       answers_due[hid] = 0;
       recall_absent[hid] = 1'b0;
+      inv_nodes[hid] = '0;
     end
     puts_in_flight.delete();
     held_unblocks.delete();
@@ -1373,6 +1380,7 @@ module home_slice_tb;
     line_t line;
     line_t other;
     line_t contended[8];
+    line_t upgrades[32][8];
     int mark;
     logic [3:0] answer;
     longint data_cycle;
@@ -1641,8 +1649,42 @@ module home_slice_tb;
     mark = seen.size();
     expect_answer(14, line, OP_DATAE, "line after dropped flits");
     expect_seen(mark, NET_REQ, OP_MEMREAD, 32, line, 1, "line after dropped flits");
-
     drain(400);
+
+    // UPGRADES
+    // In every sub-bank each core asks GetM for a line that it shares with the next core, which alone gets
+    // an Inv. A request every other cycle leaves the request network room for the MemReads, recalls and
+    // Invs, which would otherwise fill the output queues and bring Retry.
+    /*verilator unroll_disable*/
+    for (int core = 0; core < 32; core++)
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        upgrades[core][subbank] = fresh_line(subbank, 16 + core / 8);
+        core_request(core, upgrades[core][subbank], OP_GETS, 0);
+        cycles(2);
+      end
+    drain(800);
+    /*verilator unroll_disable*/
+    for (int core = 0; core < 32; core++)
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        core_request((core + 1) % 32, upgrades[core][subbank], OP_GETS, 0);
+        cycles(2);
+      end
+    drain(800);
+    mark = seen.size();
+    /*verilator unroll_disable*/
+    for (int core = 0; core < 32; core++)
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        core_request(core, upgrades[core][subbank], OP_GETM, 0);
+        cycles(2);
+      end
+    drain(800);
+    /*verilator unroll_disable*/
+    for (int core = 0; core < 32; core++)
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        expect_result(core, upgrades[core][subbank], OP_DATAM, "upgrade");
+        expect_seen(mark, NET_REQ, OP_INV, (core + 1) % 32, upgrades[core][subbank], 1, "upgrade");
+        expect_seen(mark, NET_REQ, OP_INV, core, upgrades[core][subbank], 0, "upgrade");
+      end
   endtask
 
   // RANDOM TRAFFIC
@@ -2055,7 +2097,9 @@ module home_slice_tb;
   // Eight lines fill each of seven sets in every sub-bank. Sets 0, 9, 10, 12, 24 and 40 differ from set 8 in
   // one address bit each. Every line is given back by its owner, and then read by another core, which must
   // hit. In each set of every sub-bank the lines alternate between PutM and PutE by way, so that the data
-  // that a PutM writes is read back beside lines that kept their own.
+  // that a PutM writes is read back beside lines that kept their own. The lines of ways 0 to 3 are read
+  // with only ways 4 to 7 allowed and the others the other way round, so that the way that a miss would
+  // take is always in the other SRAM group.
   task automatic full_sets();
     int sets[7] = '{8, 0, 9, 10, 12, 24, 40};
     line_t lines[$];
@@ -2077,11 +2121,17 @@ module home_slice_tb;
     end
     drain(1500);
     mark = seen.size();
-    foreach (lines[index]) begin
-      core_request((index + 1) % 32, lines[index], OP_GETS, 0);
-      @(stepped);
+    /*verilator unroll_disable*/
+    for (int group = 0; group < 2; group++) begin
+      set_way_mask(group == 0 ? 8'hF0 : 8'h0F);
+      foreach (lines[index]) begin
+        if (index / 224 != group) continue;
+        core_request((index + 1) % 32, lines[index], OP_GETS, 0);
+        @(stepped);
+      end
+      drain(1500);
     end
-    drain(1500);
+    set_way_mask(8'hFF);
     foreach (lines[index]) expect_result((index + 1) % 32, lines[index], OP_DATAE, "full set read again");
     /*verilator unroll_disable*/
     for (int index = mark; index < seen.size(); index++)
