@@ -2302,6 +2302,84 @@ module home_slice_tb;
     drain(2000);
 
     output_queues_full();
+    entry_holes();
+  endtask
+
+  // ENTRY HOLES
+  // With all 16 entries of every sub-bank held, two of them are freed and a new request must take one of
+  // those two. Each pair is chosen so that the OR of the two entry numbers names an entry that stays held.
+  task automatic entry_holes();
+    int pairs[11][2] = '{'{1, 2}, '{2, 4}, '{3, 4}, '{4, 8}, '{5, 6}, '{6, 8}, '{7, 8}, '{9, 10}, '{10, 12}, '{11, 12}, '{13, 14}};
+    line_t holding[8][16];
+    line_t newcomers[8];
+    int first;
+    int second;
+    string what;
+
+    // every entry held by a read hit
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 16; index++)
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        holding[subbank][index] = fresh_line(subbank, 56 + index / 8);
+        core_request(16 + index, holding[subbank][index], OP_GETS, 0);
+        @(stepped);
+      end
+    drain(800);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 16; index++)
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        core_evict(16 + index, holding[subbank][index], 0);
+        hold_unblock[holding[subbank][index]] = 1'b1;
+      end
+    drain(800);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 16; index++)
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        core_request(16 + index, holding[subbank][index], OP_GETS, 0);
+        @(stepped);
+      end
+    settle(800, "entry holes");
+
+    /*verilator unroll_disable*/
+    for (int pair = 0; pair < 11; pair++) begin
+      first = pairs[pair][0];
+      second = pairs[pair][1];
+      what = $sformatf("entries %0d and %0d freed", first, second);
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        release_line(holding[subbank][first], 0);
+        release_line(holding[subbank][second], 0);
+      end
+      settle(400, what);
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        core_evict(16 + first, holding[subbank][first], 0);
+        core_evict(16 + second, holding[subbank][second], 0);
+      end
+      settle(400, what);
+
+      // a new request in each sub-bank, then the second entry is taken again
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        newcomers[subbank] = fresh_line(subbank, 58 + pair / 8);
+        hold_unblock[newcomers[subbank]] = 1'b1;
+        core_request(16 + first, newcomers[subbank], OP_GETS, 0);
+        @(stepped);
+      end
+      wait_all(16 + first, newcomers, 200);
+      /*verilator unroll_disable*/
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        expect_result(16 + first, newcomers[subbank], OP_DATAE, what);
+        holding[subbank][first] = newcomers[subbank];
+        hold_unblock[holding[subbank][second]] = 1'b1;
+        core_request(16 + second, holding[subbank][second], OP_GETS, 0);
+        @(stepped);
+      end
+      settle(400, what);
+    end
+
+    release_unblocks();
+    drain(800);
   endtask
 
   // OUTPUT QUEUES
@@ -2439,6 +2517,7 @@ module home_slice_tb;
     line_t hits[6];
     int mark;
     longint data_cycle;
+    if (!$test$plusargs("cycles=")) cycle_limit = 80000;
     bring_up();
 
     // a writeback in each cycle around a competing request
@@ -2768,16 +2847,21 @@ module home_slice_tb;
 
   // ANSWER SWEEP
   // A second sweep of the transaction entries, started after a core reset so that every set is empty and the
-  // misses of round r fill set r from way 0: a valid line, a line shared by 15 cores and a line that core 31
-  // owns. Held read hits keep the lowest r entries open, so that the cases of round r run on entry r.
+  // misses of round r fill set r from way 0: a valid line, a line shared by cores 1 to 31, a line that core 31
+  // owns and a line that core 30 owns. Held read hits keep the lowest r entries open, so that the cases of
+  // round r run on entry r.
   task automatic answer_sweep();
     line_t holders[8][15];
     line_t valid[16][8];
     line_t shared[16][8];
     line_t owned[16][8];
+    line_t partner[16][8];
     line_t incoming[16][8];
     line_t round_lines[8];
-    bit all_sent;
+    line_t partner_lines[8];
+    bit read_done[8];
+    int reads_left;
+    longint next_read;
     longint latency;
     int mark;
     string what;
@@ -2797,39 +2881,43 @@ module home_slice_tb;
       for (int subbank = 0; subbank < 8; subbank++) core_evict(16 + index, holders[subbank][index], 0);
     drain(800);
 
-    // way 0 valid, way 1 shared by cores 1 to 15, way 2 owned and modified by core 31
+    // The sharers ask one line a cycle, so each line sees a request every 128 cycles and none waits.
     /*verilator unroll_disable*/
     for (int round = 0; round < 16; round++)
       for (int subbank = 0; subbank < 8; subbank++) begin
         valid[round][subbank] = fresh_line(subbank, round);
         shared[round][subbank] = fresh_line(subbank, round);
         owned[round][subbank] = fresh_line(subbank, round);
+        partner[round][subbank] = fresh_line(subbank, round);
         incoming[round][subbank] = fresh_line(subbank, round);
         core_request(0, valid[round][subbank], OP_GETS, 0);
         @(stepped);
       end
     drain(800);
     /*verilator unroll_disable*/
-    for (int core = 1; core < 16; core++) begin
-      /*verilator unroll_disable*/
+    for (int core = 1; core < 32; core++)
       for (int round = 0; round < 16; round++)
         for (int subbank = 0; subbank < 8; subbank++) begin
           if (core == 1) core_evict(0, valid[round][subbank], 0);
           core_request(core, shared[round][subbank], OP_GETS, 0);
           @(stepped);
         end
-      drain(800);
-    end
+    drain(800);
     /*verilator unroll_disable*/
     for (int round = 0; round < 16; round++)
       for (int subbank = 0; subbank < 8; subbank++) begin
         core_request(31, owned[round][subbank], OP_GETM, 0);
         @(stepped);
+        core_request(30, partner[round][subbank], OP_GETM, 0);
+        @(stepped);
       end
     drain(800);
     /*verilator unroll_disable*/
     for (int round = 0; round < 16; round++)
-      for (int subbank = 0; subbank < 8; subbank++) core_write(31, owned[round][subbank]);
+      for (int subbank = 0; subbank < 8; subbank++) begin
+        core_write(31, owned[round][subbank]);
+        core_write(30, partner[round][subbank]);
+      end
 
     /*verilator unroll_disable*/
     for (int round = 0; round < 16; round++) begin
@@ -2845,47 +2933,49 @@ module home_slice_tb;
         end
       settle(800, what);
 
-      // A GetM on the shared line sends 15 Invs, whose InvAcks come late. Read hits to the valid line of
-      // the same set must not wait for them, and the DataM must.
+      // A GetM on the shared line sends 31 Invs, whose InvAcks come 60 cycles late. A read hit to the valid
+      // line of the same set, made once the last Inv has left, must not wait for them, and the DataM must.
+      // In round 15 no entry is left for the read, which is answered with Retry after 16 cycles, so 16
+      // cycles later than a read hit.
       set_way_mask(8'h01);
       /*verilator unroll_disable*/
-      for (int core = 1; core < 16; core++) answer_fixed[core] = 150;
+      for (int core = 1; core < 32; core++) answer_fixed[core] = 60;
       mark = seen.size();
       /*verilator unroll_disable*/
       for (int subbank = 0; subbank < 8; subbank++) begin
         round_lines[subbank] = shared[round][subbank];
+        read_done[subbank] = 1'b0;
         core_request(0, shared[round][subbank], OP_GETM, 0);
         @(stepped);
       end
-      all_sent = 1'b0;
+      reads_left = 8;
+      next_read = cycle;
       /*verilator unroll_disable*/
-      for (int wait_cycle = 0; wait_cycle < 300 && !all_sent; wait_cycle++) begin
+      for (int wait_cycle = 0; wait_cycle < 400 && reads_left > 0; wait_cycle++) begin
         @(stepped);
-        all_sent = 1'b1;
         /*verilator unroll_disable*/
         for (int subbank = 0; subbank < 8; subbank++)
-          if (count_seen(mark, NET_REQ, OP_INV, -1, shared[round][subbank]) != 15) all_sent = 1'b0;
+          if (!read_done[subbank] && cycle >= next_read && count_seen(mark, NET_REQ, OP_INV, -1, shared[round][subbank]) == 31) begin
+            core_request(16, valid[round][subbank], OP_GETS, 0);
+            read_done[subbank] = 1'b1;
+            reads_left--;
+            next_read = cycle + 2;
+          end
       end
       /*verilator unroll_disable*/
       for (int subbank = 0; subbank < 8; subbank++) begin
-        expect_seen(mark, NET_REQ, OP_INV, -1, shared[round][subbank], 15, what);
-        core_request(16, valid[round][subbank], OP_GETS, 0);
-        cycles(2);
-      end
-      /*verilator unroll_disable*/
-      for (int subbank = 0; subbank < 8; subbank++) begin
+        expect_seen(mark, NET_REQ, OP_INV, -1, shared[round][subbank], 31, what);
         wait_answer(16, valid[round][subbank], 100);
         if (round < 15) begin
           expect_result(16, valid[round][subbank], OP_DATAE, what);
           expect_hit_latency(16, valid[round][subbank], $sformatf("%s, read hit beside a GetM waiting for InvAcks", what));
         end
         else begin
-          // With every entry open the read is answered with Retry once it has found no entry for 16 cycles,
-          // so at most 26 cycles after it entered.
           expect_result(16, valid[round][subbank], OP_RETRY, what);
           latency = -1;
           if (latency_of.exists(key(16, valid[round][subbank]))) latency = latency_of[key(16, valid[round][subbank])];
-          if (latency < 0 || latency > 26) fail($sformatf("%s: Retry beside a GetM waiting for InvAcks after %0d cycles", what, latency));
+          if (latency < 25 || latency > 26)
+            fail($sformatf("%s: Retry beside a GetM waiting for InvAcks after %0d cycles, expected 25", what, latency));
         end
       end
       wait_all(0, round_lines, 400);
@@ -2894,27 +2984,64 @@ module home_slice_tb;
       answer_fixed.delete();
       settle(400, what);
 
-      // a recall whose RecallAbsent comes 40 cycles after the owner's PutM
-      answer_fixed[31] = 40;
+      // Two recalls at once. The first one's RecallAbsent comes 60 cycles after its owner's PutM, the
+      // second one's RecallAbsent arrives in between. In round 15 the second recall takes entry 14,
+      // whose held read is given back first.
+      if (round == 15) begin
+        /*verilator unroll_disable*/
+        for (int subbank = 0; subbank < 8; subbank++) release_line(holders[subbank][14], 0);
+        settle(400, what);
+      end
+      answer_fixed[31] = 60;
+      answer_fixed[30] = 20;
       mark = seen.size();
       /*verilator unroll_disable*/
       for (int subbank = 0; subbank < 8; subbank++) begin
         round_lines[subbank] = owned[round][subbank];
+        partner_lines[subbank] = partner[round][subbank];
+        if (round == 15) begin
+          core_evict(30, partner[round][subbank], 30);
+          core_request(3, partner[round][subbank], OP_GETM, 0);
+          @(stepped);
+        end
         core_evict(31, owned[round][subbank], 8);
         core_request(0, owned[round][subbank], OP_GETM, 0);
         @(stepped);
       end
+      if (round < 15) begin
+        /*verilator unroll_disable*/
+        for (int subbank = 0; subbank < 8; subbank++) begin
+          core_evict(30, partner[round][subbank], 30);
+          core_request(3, partner[round][subbank], OP_GETM, 0);
+          @(stepped);
+        end
+      end
       wait_all(0, round_lines, 400);
+      wait_all(3, partner_lines, 400);
       /*verilator unroll_disable*/
       for (int subbank = 0; subbank < 8; subbank++) begin
         expect_result(0, owned[round][subbank], OP_DATAM, what);
+        expect_result(3, partner[round][subbank], OP_DATAM, what);
         expect_seen(mark, NET_REQ, OP_RECALLI, 31, owned[round][subbank], 1, what);
+        expect_seen(mark, NET_REQ, OP_RECALLI, 30, partner[round][subbank], 1, what);
       end
       answer_fixed.delete();
       settle(400, what);
+      if (round == 15) begin
+        /*verilator unroll_disable*/
+        for (int subbank = 0; subbank < 8; subbank++) core_evict(30, holders[subbank][14], 0);
+        settle(400, what);
+        /*verilator unroll_disable*/
+        for (int subbank = 0; subbank < 8; subbank++) begin
+          hold_unblock[holders[subbank][14]] = 1'b1;
+          core_request(30, holders[subbank][14], OP_GETS, 0);
+          @(stepped);
+        end
+        settle(400, what);
+      end
 
-      // The line, now valid and dirty, is the victim of a miss and is requested again while its WbData
-      // waits 80 cycles for MemWrAck.
+      // The first recalled line, now valid and dirty, is the victim of a miss and is requested again while
+      // its WbData waits 80 cycles for MemWrAck.
       /*verilator unroll_disable*/
       for (int subbank = 0; subbank < 8; subbank++) begin
         core_write(0, owned[round][subbank]);
@@ -2931,7 +3058,7 @@ module home_slice_tb;
         core_request(1, incoming[round][subbank], OP_GETS, 0);
         @(stepped);
       end
-      set_way_mask(8'h0C);
+      set_way_mask(8'h24);
       /*verilator unroll_disable*/
       for (int subbank = 0; subbank < 8; subbank++) core_request(2, owned[round][subbank], OP_GETM, 0);
       memory_write_min = 2;
