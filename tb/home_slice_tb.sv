@@ -2306,77 +2306,66 @@ module home_slice_tb;
   endtask
 
   // ENTRY HOLES
-  // With all 16 entries of every sub-bank held, two of them are freed and a new request must take one of
-  // those two. Each pair is chosen so that the OR of the two entry numbers names an entry that stays held.
+  // With all 16 entries of every sub-bank held, two of them are freed and two new requests must take
+  // exactly those two. The pairs are all 55 in which the OR of the two entry numbers names a third entry,
+  // which stays held.
   task automatic entry_holes();
-    int pairs[11][2] = '{'{1, 2}, '{2, 4}, '{3, 4}, '{4, 8}, '{5, 6}, '{6, 8}, '{7, 8}, '{9, 10}, '{10, 12}, '{11, 12}, '{13, 14}};
     line_t holding[8][16];
-    line_t newcomers[8];
-    int first;
-    int second;
+    line_t first_lines[8];
+    line_t second_lines[8];
+    int pair;
     string what;
 
-    // every entry held by a read hit
+    // every entry held by a miss
     /*verilator unroll_disable*/
     for (int index = 0; index < 16; index++)
       for (int subbank = 0; subbank < 8; subbank++) begin
-        holding[subbank][index] = fresh_line(subbank, 56 + index / 8);
-        core_request(16 + index, holding[subbank][index], OP_GETS, 0);
-        @(stepped);
-      end
-    drain(800);
-    /*verilator unroll_disable*/
-    for (int index = 0; index < 16; index++)
-      for (int subbank = 0; subbank < 8; subbank++) begin
-        core_evict(16 + index, holding[subbank][index], 0);
+        holding[subbank][index] = fresh_line(subbank, 62 + index / 8);
         hold_unblock[holding[subbank][index]] = 1'b1;
-      end
-    drain(800);
-    /*verilator unroll_disable*/
-    for (int index = 0; index < 16; index++)
-      for (int subbank = 0; subbank < 8; subbank++) begin
         core_request(16 + index, holding[subbank][index], OP_GETS, 0);
         @(stepped);
       end
     settle(800, "entry holes");
 
+    pair = 0;
     /*verilator unroll_disable*/
-    for (int pair = 0; pair < 11; pair++) begin
-      first = pairs[pair][0];
-      second = pairs[pair][1];
-      what = $sformatf("entries %0d and %0d freed", first, second);
-      /*verilator unroll_disable*/
-      for (int subbank = 0; subbank < 8; subbank++) begin
-        release_line(holding[subbank][first], 0);
-        release_line(holding[subbank][second], 0);
+    for (int second = 1; second < 16; second++)
+      for (int first = 0; first < second; first++) begin
+        if ((first & ~second) == 0) continue;
+        what = $sformatf("entries %0d and %0d freed", first, second);
+        /*verilator unroll_disable*/
+        for (int subbank = 0; subbank < 8; subbank++) begin
+          release_line(holding[subbank][first], 0);
+          release_line(holding[subbank][second], 0);
+        end
+        settle(400, what);
+        /*verilator unroll_disable*/
+        for (int subbank = 0; subbank < 8; subbank++) begin
+          first_lines[subbank] = fresh_line(subbank, 46 + pair / 4);
+          second_lines[subbank] = fresh_line(subbank, 46 + pair / 4);
+          hold_unblock[first_lines[subbank]] = 1'b1;
+          hold_unblock[second_lines[subbank]] = 1'b1;
+          core_request(0, first_lines[subbank], OP_GETS, 0);
+          @(stepped);
+        end
+        /*verilator unroll_disable*/
+        for (int subbank = 0; subbank < 8; subbank++) begin
+          core_request(1, second_lines[subbank], OP_GETS, 0);
+          @(stepped);
+        end
+        wait_all(0, first_lines, 200);
+        wait_all(1, second_lines, 200);
+        /*verilator unroll_disable*/
+        for (int subbank = 0; subbank < 8; subbank++) begin
+          expect_result(0, first_lines[subbank], OP_DATAE, what);
+          expect_result(1, second_lines[subbank], OP_DATAE, what);
+          holding[subbank][first] = first_lines[subbank];
+          holding[subbank][second] = second_lines[subbank];
+        end
+        settle(400, what);
+        pair++;
       end
-      settle(400, what);
-      /*verilator unroll_disable*/
-      for (int subbank = 0; subbank < 8; subbank++) begin
-        core_evict(16 + first, holding[subbank][first], 0);
-        core_evict(16 + second, holding[subbank][second], 0);
-      end
-      settle(400, what);
-
-      // a new request in each sub-bank, then the second entry is taken again
-      /*verilator unroll_disable*/
-      for (int subbank = 0; subbank < 8; subbank++) begin
-        newcomers[subbank] = fresh_line(subbank, 58 + pair / 8);
-        hold_unblock[newcomers[subbank]] = 1'b1;
-        core_request(16 + first, newcomers[subbank], OP_GETS, 0);
-        @(stepped);
-      end
-      wait_all(16 + first, newcomers, 200);
-      /*verilator unroll_disable*/
-      for (int subbank = 0; subbank < 8; subbank++) begin
-        expect_result(16 + first, newcomers[subbank], OP_DATAE, what);
-        holding[subbank][first] = newcomers[subbank];
-        hold_unblock[holding[subbank][second]] = 1'b1;
-        core_request(16 + second, holding[subbank][second], OP_GETS, 0);
-        @(stepped);
-      end
-      settle(400, what);
-    end
+    if (pair != 55) fail($sformatf("entry holes: %0d pairs", pair));
 
     release_unblocks();
     drain(800);
