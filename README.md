@@ -48,7 +48,7 @@ figure names its run; runs/runs.rst gives their commits and records.
 | Read-hit latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | Response throughput | at least 51.2 GB/s | 51.2 GB/s (also at 8 entries) | bench `+test=workload`, `make bench-workload-8` |
 | Request rate | at least 800 per us | 800 per us (also at 8 entries) | same |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 29 of 30, 20 of 20 in control, the survivor equivalent at the ports (sign-off's mutants group passes in "Sub-bank, estimates from extraction"); top 96.7% and 100% in control at commit 3f78168 | runs "Mutants, partition survivors", "Home slice, clean checkout" |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 in control at both levels, each level's one survivor equivalent at the ports; a second draw (`--seed 2`) gives 30 of 30 and 19 of 20 at the top, 29 of 30 and 18 of 20 in the partition, every survivor equivalent | "Mutants, a second draw", commit b174d2c |
 | Coverage | 90% of lines and branches | 100% at both levels | same |
 | Scan chains | 4 a partition, 4 at the top, 36 port pairs | shift simulation passes through all 36 chains of both levels' final netlists | "Home slice, clean checkout" |
 | Cells as placed | about 241,000 for the slice | partition 27,122 placed and 37,908 after global-route repair (8,475 hold buffers), besides 4,996 tap cells; top 61,601 placed (13,724 channel repeaters) and 76,708 after repair (10,325 hold buffers), besides 20,801 tap cells; the slice 278,577 placed and 379,972 after global-route repair | "Sub-bank, estimates from extraction", "Home slice, reset stages placed" |
