@@ -2506,6 +2506,7 @@ module home_slice_tb;
     line_t hits[6];
     int mark;
     longint data_cycle;
+    // The answer sweep makes this run about 33,000 cycles long.
     if (!$test$plusargs("cycles=")) cycle_limit = 80000;
     bring_up();
 
