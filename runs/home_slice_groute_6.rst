@@ -54,5 +54,7 @@ worse while it took TNS from -1,242 to -650 ps. Keeping those gates in the
 strips, or registering the partitions' credit returns without a reset like
 the event registers, is the next change.
 
-The run was taken on into the detailed router at 8 threads; see runs/runs.rst
-for how far it got.
+The run was taken on into the detailed router at 8 threads, with 515
+overflows left by the global route. Its first iteration ended with 33,031
+violations after 33.6 minutes, and the run was stopped in the second
+iteration at the end of the session. No routed figure of this run exists.

@@ -281,5 +281,5 @@ Runs
      - -650 (global route)
      - +9.5 after the tree, -1.9 at global route (FF)
      - 515 at the first global route
-     - see the record
+     - 33,031 router violations after the first iteration (33.6 min at 8 threads); stopped in the second at the end of the session
      - 76,708 cells after global-route repair, taps apart
