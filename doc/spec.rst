@@ -310,7 +310,8 @@ Top level
 Ingress
 ~~~~~~~
 
-Each network has an input register at the west edge and a queue (8 requests,
+Each network has an input register at the west edge, which holds the flit already
+decoded and steered, and a queue (8 requests,
 4 responses, 8 unblocks) whose entries are returned as credits.
 The head of each queue goes to its sub-bank: a request by its address and the hash
 select in use, RecallData, MemData and the unblocks by the sub-bank field of the HID,
@@ -512,3 +513,22 @@ clean checkout" and run "Sub-bank, channel blockages").
   event registers no longer have a reset. Their sources are cleared within
   a cycle of the core reset, and the counters stay cleared for the whole
   reset, so nothing changes at the ports.
+
+Two more changes followed from the global route of run "Home slice, reset
+stages placed" (-189.2 ps after repair).
+
+- The partitions' credit returns landed in the ingress through synchronous
+  reset gates. The placer put each gate beside its partition pin, so the
+  reset ran from the west strip's reset stage to a channel and back, 1.1 ns
+  for the landing register of ``sb_rsp_in_credit[2]``. These landing
+  registers have no reset now. A partition returns no credit while it is in
+  reset, and the credit counters stay cleared for the whole reset, so nothing
+  changes at the ports.
+- The response queue's send decision ran from the queue pointers through
+  the opcode decode, the hash fold and the credit select into the credit
+  counters and the clock gates of the broadcast registers (-98.5 ps). The
+  ingress now decodes and steers each flit before its input register, which
+  holds the converted entry, and a row's broadcast data register takes the
+  queue head whenever the head is valid. A partition reads that register
+  only in the cycle after a send, so nothing changes at the ports or in the
+  latency.

@@ -109,6 +109,7 @@ module ingress
   mesh_hdr_t req_flit;
   /* verilator lint_on UNUSEDSIGNAL */
   logic req_flit_valid;
+  req_entry_t req_arrival;
   req_entry_t req_entry;
   req_entry_t req_queue [8];
   logic [3:0] req_write_pointer;
@@ -132,21 +133,24 @@ module ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_in_valid) begin
-      req_flit <= req_in_data;
-    end
-  end
-
   assign request_event = req_flit_valid;
 
   // CONVERSION
-  assign req_entry.known = req_flit.opcode == OP_GETS || req_flit.opcode == OP_GETM;
-  assign req_entry.subbank = subbank_of(req_flit.line, hash_west);
-  assign req_entry.flit.opcode = req_flit.opcode;
-  assign req_entry.flit.node = req_flit.node;
-  assign req_entry.flit.tag = {req_flit.line[37:14], req_flit.line[4:0]};
-  assign req_entry.flit.set = req_flit.line[13:8];
+  // Opcode decode and steering are done ahead of the input register, so that
+  // the queue's send decision starts from registered values.
+  assign req_flit = req_in_data;
+  assign req_arrival.known = req_flit.opcode == OP_GETS || req_flit.opcode == OP_GETM;
+  assign req_arrival.subbank = subbank_of(req_flit.line, hash_west);
+  assign req_arrival.flit.opcode = req_flit.opcode;
+  assign req_arrival.flit.node = req_flit.node;
+  assign req_arrival.flit.tag = {req_flit.line[37:14], req_flit.line[4:0]};
+  assign req_arrival.flit.set = req_flit.line[13:8];
+
+  always_ff @(posedge clk) begin
+    if (req_in_valid) begin
+      req_entry <= req_arrival;
+    end
+  end
 
   // QUEUE
   // An empty queue passes the input register straight to its head, which
@@ -191,12 +195,11 @@ module ingress
   end
 
   // PARTITION CREDITS
+  // The returned credits are registered without a reset, so that no reset
+  // gate stands beside the partition pins. A partition returns no credit
+  // while it is in reset, and the counters stay cleared for the whole reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      req_credit_returned <= 8'd0;
-    end else begin
-      req_credit_returned <= sb_req_credit;
-    end
+    req_credit_returned <= sb_req_credit;
   end
 
   always_ff @(posedge clk) begin
@@ -210,6 +213,9 @@ module ingress
   end
 
   // BROADCAST REGISTERS
+  // A row's data register takes the head whenever it is valid, also while it
+  // waits for a credit, because a partition reads the register only in the
+  // cycle after a send. Its clock gates then need no credit decision.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sb_req_valid <= 8'd0;
@@ -220,7 +226,7 @@ module ingress
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < 2; row++) begin
-      if (req_send && req_head.subbank[2] == row[0]) begin
+      if (req_head_valid && req_head.subbank[2] == row[0]) begin
         sb_req_data[row] <= req_head.flit;
       end
     end
@@ -231,6 +237,7 @@ module ingress
   mesh_rsp_t rsp_flit;
   logic rsp_flit_valid;
   logic rsp_by_address;
+  rsp_entry_t rsp_arrival;
   rsp_entry_t rsp_entry;
   rsp_entry_t rsp_queue [4];
   logic [2:0] rsp_write_pointer;
@@ -254,23 +261,24 @@ module ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rsp_in_valid) begin
-      rsp_flit <= rsp_in_data;
-    end
-  end
-
   // CONVERSION
   // Evictions find their sub-bank by address, answers to the home by HID.
+  assign rsp_flit = rsp_in_data;
   assign rsp_by_address = rsp_flit.hdr.opcode == OP_PUTM || rsp_flit.hdr.opcode == OP_PUTE;
-  assign rsp_entry.known = rsp_by_address || rsp_flit.hdr.opcode == OP_RECALLDATA || rsp_flit.hdr.opcode == OP_MEMDATA;
-  assign rsp_entry.subbank = rsp_by_address ? subbank_of(rsp_flit.hdr.line, hash_west) : rsp_flit.hdr.hid.subbank;
-  assign rsp_entry.flit.hdr.opcode = rsp_flit.hdr.opcode;
-  assign rsp_entry.flit.hdr.node = rsp_flit.hdr.node;
-  assign rsp_entry.flit.hdr.entry = rsp_flit.hdr.hid.entry;
-  assign rsp_entry.flit.hdr.tag = {rsp_flit.hdr.line[37:14], rsp_flit.hdr.line[4:0]};
-  assign rsp_entry.flit.hdr.set = rsp_flit.hdr.line[13:8];
-  assign rsp_entry.flit.line = rsp_flit.line;
+  assign rsp_arrival.known = rsp_by_address || rsp_flit.hdr.opcode == OP_RECALLDATA || rsp_flit.hdr.opcode == OP_MEMDATA;
+  assign rsp_arrival.subbank = rsp_by_address ? subbank_of(rsp_flit.hdr.line, hash_west) : rsp_flit.hdr.hid.subbank;
+  assign rsp_arrival.flit.hdr.opcode = rsp_flit.hdr.opcode;
+  assign rsp_arrival.flit.hdr.node = rsp_flit.hdr.node;
+  assign rsp_arrival.flit.hdr.entry = rsp_flit.hdr.hid.entry;
+  assign rsp_arrival.flit.hdr.tag = {rsp_flit.hdr.line[37:14], rsp_flit.hdr.line[4:0]};
+  assign rsp_arrival.flit.hdr.set = rsp_flit.hdr.line[13:8];
+  assign rsp_arrival.flit.line = rsp_flit.line;
+
+  always_ff @(posedge clk) begin
+    if (rsp_in_valid) begin
+      rsp_entry <= rsp_arrival;
+    end
+  end
 
   // QUEUE
   assign rsp_empty = rsp_write_pointer == rsp_read_pointer;
@@ -314,11 +322,7 @@ module ingress
 
   // PARTITION CREDITS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rsp_credit_returned <= 8'd0;
-    end else begin
-      rsp_credit_returned <= sb_rsp_credit;
-    end
+    rsp_credit_returned <= sb_rsp_credit;
   end
 
   always_ff @(posedge clk) begin
@@ -342,7 +346,7 @@ module ingress
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < 2; row++) begin
-      if (rsp_send && rsp_head.subbank[2] == row[0]) begin
+      if (rsp_head_valid && rsp_head.subbank[2] == row[0]) begin
         sb_rsp_data[row] <= rsp_head.flit;
       end
     end
@@ -354,6 +358,7 @@ module ingress
   mesh_unb_t unb_flit;
   /* verilator lint_on UNUSEDSIGNAL */
   logic unb_flit_valid;
+  unb_entry_t unb_arrival;
   unb_entry_t unb_entry;
   unb_entry_t unb_queue [8];
   logic [3:0] unb_write_pointer;
@@ -377,18 +382,19 @@ module ingress
     end
   end
 
+  // CONVERSION
+  assign unb_flit = unb_in_data;
+  assign unb_arrival.known = unb_flit.opcode >= OP_UNBLOCK && unb_flit.opcode <= OP_MEMWRACK;
+  assign unb_arrival.subbank = unb_flit.hid.subbank;
+  assign unb_arrival.flit.opcode = unb_flit.opcode;
+  assign unb_arrival.flit.node = unb_flit.node;
+  assign unb_arrival.flit.entry = unb_flit.hid.entry;
+
   always_ff @(posedge clk) begin
     if (unb_in_valid) begin
-      unb_flit <= unb_in_data;
+      unb_entry <= unb_arrival;
     end
   end
-
-  // CONVERSION
-  assign unb_entry.known = unb_flit.opcode >= OP_UNBLOCK && unb_flit.opcode <= OP_MEMWRACK;
-  assign unb_entry.subbank = unb_flit.hid.subbank;
-  assign unb_entry.flit.opcode = unb_flit.opcode;
-  assign unb_entry.flit.node = unb_flit.node;
-  assign unb_entry.flit.entry = unb_flit.hid.entry;
 
   // QUEUE
   assign unb_empty = unb_write_pointer == unb_read_pointer;
@@ -432,11 +438,7 @@ module ingress
 
   // PARTITION CREDITS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      unb_credit_returned <= 8'd0;
-    end else begin
-      unb_credit_returned <= sb_unb_credit;
-    end
+    unb_credit_returned <= sb_unb_credit;
   end
 
   always_ff @(posedge clk) begin
@@ -460,7 +462,7 @@ module ingress
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < 2; row++) begin
-      if (unb_send && unb_head.subbank[2] == row[0]) begin
+      if (unb_head_valid && unb_head.subbank[2] == row[0]) begin
         sb_unb_data[row] <= unb_head.flit;
       end
     end
