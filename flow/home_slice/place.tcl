@@ -685,6 +685,41 @@ foreach inst $inputs {
 foreach inst $broadcasts {
     place_near west $inst [row_of west [dict get $target $inst]] [expr {$west_sites - $west_margin - $flop_sites}] 0 $west_sites
 }
+
+# Pointers, credit counters and flags take the strip's reset, and with the
+# queue heads' steering fields they make every send decision. They stand
+# together in the middle of the strip, three to a row. Spread over the
+# strip's height with the queue entries, one decision ran 1.1 mm up and down
+# the strip (run "Home slice, reset stages placed").
+set reset_stage [$block findInst [dict get $design(strip_resets) west]]
+set deciding {}
+foreach inst $others {
+    foreach found [trace_back [input_nets $inst]] {
+        if {![is_port $found] && [$found getInst] eq $reset_stage} {
+            lappend deciding $inst
+            break
+        }
+    }
+}
+set steering {}
+foreach inst $others {
+    if {$inst in $deciding} continue
+    foreach load [dict get $ingress_loads $inst] {
+        if {![is_port $load] && [$load getInst] in $deciding} {
+            lappend steering $inst
+            break
+        }
+    }
+}
+set deciding [concat $deciding $steering]
+set middle_row [expr {[llength [dict get $strips west rows]] / 2}]
+set index 0
+foreach entry [lsort -integer -index 0 [lmap inst $deciding {list [dict get $target $inst] $inst}]] {
+    set row [expr {$middle_row + $index / 3 - [llength $deciding] / 6}]
+    place_near west [lindex $entry 1] $row [expr {$west_sites / 2}] 10 100
+    incr index
+}
+set others [lmap inst $others {expr {$inst in $deciding ? [continue] : $inst}}]
 # The others keep the order of their targets but are spread evenly over
 # the height of the input and broadcast registers, because most of the
 # queue entries would otherwise aim at the same few rows between the two
@@ -706,8 +741,8 @@ foreach entry [lsort -integer -index 0 [lmap inst $others {list [dict get $targe
 }
 place_gates west $gates $ingress_loads
 
-puts [format "place: ingress of %d input, %d broadcast and %d other registers and %d clock gates held in the west strip" \
-    [llength $inputs] [llength $broadcasts] [llength $others] [llength $gates]]
+puts [format "place: ingress of %d input, %d broadcast, %d deciding and %d other registers and %d clock gates held in the west strip" \
+    [llength $inputs] [llength $broadcasts] [llength $deciding] [llength $others] [llength $gates]]
 
 # STRIP RESETS
 # Each strip's copy of the core reset's second stage stands in the middle of
