@@ -153,29 +153,35 @@ proc stronger_master {master} {
     return $best
 }
 
-set upsized 0
-for {set round 1} {$round <= 3} {incr round} {
-    set report [with_output_to_variable report_check_types -max_slew -max_capacitance -violators]
-    set drivers [dict create]
-    foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $report] {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver ne "NULL"} {
-            dict set drivers [[$driver getInst] getName] 1
+proc upsize_slew_drivers {} {
+    set block [ord::get_db_block]
+    set upsized {}
+    for {set round 1} {$round <= 3} {incr round} {
+        set report [with_output_to_variable report_check_types -max_slew -max_capacitance -violators]
+        set drivers [dict create]
+        foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $report] {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL"} {
+                dict set drivers [[$driver getInst] getName] 1
+            }
         }
-    }
-    set swapped 0
-    foreach name [dict keys $drivers] {
-        set inst [$block findInst $name]
-        set master [stronger_master [$inst getMaster]]
-        if {$master ne "NULL" && [$inst swapMaster $master]} {
-            incr swapped
+        set swapped 0
+        foreach name [dict keys $drivers] {
+            set inst [$block findInst $name]
+            set master [stronger_master [$inst getMaster]]
+            if {$master ne "NULL" && [$inst swapMaster $master]} {
+                lappend upsized $name
+                incr swapped
+            }
         }
+        if {!$swapped} break
     }
-    incr upsized $swapped
-    if {!$swapped} break
+    return [lsort -unique $upsized]
 }
+
+set upsized [llength [upsize_slew_drivers]]
 puts "eco: $upsized drivers upsized for slew on the extracted wires"
 
 # HOLD
@@ -209,51 +215,6 @@ if {[llength $macro_clocks]} {
 
 # SETUP
 repair_timing -setup -repair_tns 100 -setup_margin $design(eco_setup_margin_ps)
-
-# LEGALIZATION
-# Cells that the repair left alone are locked while the new and resized
-# ones are legalized, so that only those move.
-set locked {}
-set cells_now [footprints $block]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict get $cells_before $name] ne [dict get $cells_now $name]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-legalize
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-
-# CHANGED NETS
-# A net is routed again when its pins changed or one of its cells is new,
-# resized or moved. Vt swaps keep the pins where they were.
-set cells_after [footprints $block]
-set changed_cells {}
-dict for {name entry} $cells_after {
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $entry} {
-        lappend changed_cells $name
-    }
-}
-set pins_after [net_pins $block]
-set reroute [dict create]
-dict for {name pins} $pins_after {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-        dict set reroute $name 1
-    }
-}
-foreach name $changed_cells {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set reroute [$net getName] 1
-        }
-    }
-}
-puts "eco: [llength $changed_cells] cells new, resized or moved, [dict size $reroute] nets to route again"
 
 # PIN CONTACTS ON GCELL EDGES
 # A routed wire that meets a pin on the pin's own layer exactly on a gcell
@@ -361,34 +322,130 @@ proc route_changed_nets {} {
     fail "detailed route stopped on DRT-1231 in four attempts"
 }
 
-set touched 0
-set attempts 0
-if {[dict size $reroute]} {
-    set contacts [edge_contacts $block $reroute]
-    foreach name $contacts {
-        dict set reroute $name 1
+# CHANGED CELLS, ROUTED AGAIN
+# Cells that the repair left alone are locked while the new and resized
+# ones are legalized, so that only those move. A net is routed again when its
+# pins changed or one of its cells is new, resized or moved. Vt swaps keep
+# the pins where they were.
+proc route_changes {cells_before pins_before} {
+    global build
+    set block [ord::get_db_block]
+    set locked {}
+    set cells_now [footprints $block]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict get $cells_before $name] ne [dict get $cells_now $name]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
-    puts "eco: [llength $contacts] more nets meet a pin on a gcell edge"
-    foreach name [dict keys $reroute] {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+    legalize
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    set changed_cells {}
+    dict for {name entry} [footprints $block] {
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $entry} {
+            lappend changed_cells $name
         }
     }
-    global_route -end_incremental -allow_congestion \
-        -congestion_report_file $build/reports/eco_congestion.rpt
-    set wires_before [wire_entries $block]
-    set attempts [route_changed_nets]
-    dict for {name entry} [wire_entries $block] {
-        if {[dict exists $wires_before $name] && [dict get $wires_before $name] ne $entry} {
-            incr touched
+    set reroute [dict create]
+    dict for {name pins} [net_pins $block] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            dict set reroute $name 1
         }
     }
-    puts "eco: the detailed router changed the wires of $touched nets that were not taken up"
-} else {
-    puts "eco: no cell moved or changed its layout, the route stands"
+    foreach name $changed_cells {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set reroute [$net getName] 1
+            }
+        }
+    }
+    puts "eco: [llength $changed_cells] cells new, resized or moved, [dict size $reroute] nets to route again"
+
+    set touched 0
+    set attempts 0
+    if {[dict size $reroute]} {
+        set contacts [edge_contacts $block $reroute]
+        foreach name $contacts {
+            dict set reroute $name 1
+        }
+        puts "eco: [llength $contacts] more nets meet a pin on a gcell edge"
+        foreach name [dict keys $reroute] {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental -allow_congestion \
+            -congestion_report_file $build/reports/eco_congestion.rpt
+        set wires_before [wire_entries $block]
+        set attempts [route_changed_nets]
+        dict for {name entry} [wire_entries $block] {
+            if {[dict exists $wires_before $name] && [dict get $wires_before $name] ne $entry} {
+                incr touched
+            }
+        }
+        puts "eco: the detailed router changed the wires of $touched nets that were not taken up"
+    } else {
+        global_route -end_incremental -allow_congestion
+        puts "eco: no cell moved or changed its layout, the route stands"
+    }
+    return [dict create changed_cells [llength $changed_cells] rerouted_nets [dict size $reroute] \
+        other_nets_touched $touched route_attempts $attempts]
+}
+
+set changes [route_changes $cells_before $pins_before]
+if {![dict get $changes rerouted_nets]} {
     file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
 }
+
+# SLEW ON THE NEW WIRES
+# A rerouted net, or the neighbour of one, can read over the limit once it
+# is routed (response_line[353] of run "Sub-bank, estimates from
+# extraction": 349 ps at SS from an INVx1 over 38 um, after the ECO route).
+# The routed ECO is extracted in a session of its own, the driver of each
+# pin still over the limit takes the next stronger cell, and its nets are
+# routed again, in two rounds at most.
+set late_upsized 0
+for {set round 1} {$round <= 2} {incr round} {
+    rename_nets_apart $block
+    write_db $build/eco_check.odb
+    set env(EXTRACT_DB) $build/eco_check.odb
+    set env(EXTRACT_SPEF) $build/eco_check.spef
+    if {[catch {exec openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr} message]} {
+        fail "extraction of the ECO route stopped: $message"
+    }
+    unset env(EXTRACT_DB) env(EXTRACT_SPEF)
+    foreach corner {SS FF} {
+        read_spef -corner $corner $build/eco_check.spef
+    }
+    set report [with_output_to_variable report_check_types -max_slew -max_capacitance -violators]
+    if {![regexp -line {\(VIOLATED\)$} $report]} {
+        puts "eco: round $round after the route, no pin over its slew or capacitance limit"
+        break
+    }
+    set cells_before [footprints $block]
+    set pins_before [net_pins $block]
+    global_route -start_incremental
+    set names [upsize_slew_drivers]
+    puts "eco: round $round after the route, [llength $names] drivers upsized for slew"
+    if {![llength $names]} {
+        global_route -end_incremental -allow_congestion
+        break
+    }
+    incr late_upsized [llength $names]
+    set round_changes [route_changes $cells_before $pins_before]
+    foreach key {changed_cells rerouted_nets other_nets_touched route_attempts} {
+        dict incr changes $key [dict get $round_changes $key]
+    }
+}
+file delete $build/eco_check.odb $build/eco_check.spef
+
 check_antennas -report_file $build/reports/eco_antennas.txt
 fill_rows
 global_connect
@@ -398,10 +455,10 @@ set violations [router_violations $build/reports/eco_drc.rpt]
 set channel [open $build/reports/eco_summary.txt w]
 puts $channel "vt_swaps $swaps"
 puts $channel "upsized_drivers $upsized"
-puts $channel "changed_cells [llength $changed_cells]"
-puts $channel "rerouted_nets [dict size $reroute]"
-puts $channel "other_nets_touched $touched"
-puts $channel "route_attempts $attempts"
+puts $channel "upsized_after_route $late_upsized"
+dict for {key value} $changes {
+    puts $channel "$key $value"
+}
 puts $channel "drc_violations $violations"
 close $channel
 puts "eco: $violations violations left by the detailed router"
