@@ -1,0 +1,269 @@
+Flow library
+============
+
+Both levels are built by one Tcl flow library under ``flow/``, driven by make.
+The partition ``home_subbank`` is built first, and the top ``home_slice`` reads it
+as a macro through its abstract (LEF and one Liberty view a corner) from synthesis
+on. Every stage is one tool session started by ``flow/stage.tcl``. It reads the
+previous stage's database from ``build/LEVEL/`` and writes its own beside it, with
+its log in ``logs/`` and its reports in ``reports/``. Steps shared by both levels
+are in the stage scripts and ``flow/common.tcl``, and what belongs to one level is
+in ``flow/LEVEL/``. The technology set-up is generated from the installed ASAP7 kit
+at build time, and nothing of the kit is copied into the repository.
+
+Stages
+------
+
+``make LEVEL-STAGE`` brings a level up to one stage, and every stage target depends
+on the one before it. ``home_slice-synth`` also depends on ``home_subbank-abstract``,
+so the top always starts from current partition views. A stage marked "level" also
+sources the level's file of the same name where there is one.
+
+=========  ========  =========================  ===================================================
+Stage      Tool      Scripts in ``flow/``       Writes in ``build/LEVEL/``
+=========  ========  =========================  ===================================================
+synth      Yosys     ``synth.tcl``              ``synth.v``, LVT cells, clock gates on enables of eight or more flops
+scan       OpenROAD  ``scan.tcl``               ``scan.odb``, every flop on its scan twin, clock-gate test enables on ``test_mode``
+floorplan  OpenROAD  ``floorplan.tcl``, level   ``floorplan.odb`` with outline, tracks, macros, pins, rows and tap cells
+grid       OpenROAD  ``grid.tcl``, level        ``grid.odb`` with the power grid, every macro's supply vias checked
+place      OpenROAD  ``place.tcl``, level       ``place.odb``, globally placed, tie cells, repaired and legalized
+stitch     OpenROAD  ``stitch.tcl``             ``stitch.odb``, four scan chains a level, ordered by location
+cts        OpenROAD  ``cts.tcl``, level         ``cts.odb`` with the clock tree, setup repair and hold repair at FF
+groute     OpenROAD  ``groute.tcl``             ``groute.odb`` and ``route.guide``, repaired on global-route estimates
+route      OpenROAD  ``route.tcl``              ``route.odb`` with fill, ``route_unfilled.odb``
+eco        OpenROAD  ``eco.tcl``, level         ``eco.odb``, and ``eco_before.spef`` of ``route.odb`` (``extract.tcl``)
+final      OpenROAD  ``finish.tcl``             ``final.odb``, ``final.v``, ``final.def``, ``final.spef``
+gds        KLayout   ``gds.py``                 ``final.gds``, the kit's cell layouts (and the partition's) merged
+abstract   OpenROAD  ``abstract.tcl``           ``abstract/LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``, and ``abstract/LEVEL.lef`` at SS
+handoff    OpenROAD  ``handoff.tcl``            ``build/handoff/LEVEL/``, the views for the level above
+=========  ========  =========================  ===================================================
+
+The ECO stage swaps cells on paths within its margin to SLVT, repairs on the
+extracted wires and routes again only the nets that changed. The final stage writes
+netlist and DEF before extracting, because extraction drops the router's patches.
+The abstract runs once a corner (``abstract_ss``, ``_tt``, ``_ff``) on the stage
+named by ``ABSTRACT_SOURCE``, ``final`` in make and ``place`` in CI. The hand-off
+sessions have no stamp and run on every ``make handoff``. Their files are listed in
+"Home slice integration", Hand-off views.
+
+When a stage runs
+-----------------
+
+Every stage target is phony. After a good run ``flow/stage.tcl`` writes
+``build/LEVEL/STAGE.stamp`` with the tool's version line, the thread count, and the
+SHA-256 of ``flow/stage.tcl``, the level's ``setup.tcl``, the generated
+``build/tech/asap7.tcl``, the stage's scripts and its inputs. The inputs are the
+previous stage's netlist or database, the RTL for synthesis and the functional SDC
+from placement on. At the top every stage also takes the partition's LEF and SS
+Liberty, and the GDS stage its GDS.
+
+The stamp is built again before each run and compared as text. The stage is
+skipped when the two are equal and its output exists. Otherwise the old stamp is
+deleted first, so a stage that fails or is stopped always runs again. A stage fails
+when its tool exits with an error, when it writes no output, or when its log holds
+``[ERROR``, ``ERROR:``, ``FLOW-ERROR`` or an STA warning that an object is not
+found or matches nothing.
+
+File times play no part. The generated set-up holds the absolute paths of the kit
+and of ``build/tech/lib/``, so another ``FLOW_HOME`` or a moved build folder changes
+every stamp. The kit's files are stamped only by those paths, so after a kit update
+under the same names the stamps must be deleted.
+
+Thread count
+------------
+
+``THREADS`` sets the thread count (8 unless given), and make passes it to every
+stage as ``FLOW_THREADS`` over any value in the environment. OpenROAD runs with
+``-threads N``. Yosys and KLayout do not use the count, but their stamps hold it too.
+
+We rely on exact repeats only at a fixed thread count. Three partition builds from
+the same inputs at 14 threads gave the same figures up to the detailed route (run
+"Sub-bank, channel blockages"), and two ECO runs at 5 threads gave the same database (run
+"Sub-bank, estimates from extraction"). We have not compared one set of inputs at
+two thread counts.
+
+A build at another count therefore finds every stamp of the level changed, synthesis
+included, and make rebuilds the level from synthesis. A top target rebuilds the
+partition first, since the top's synthesis depends on the partition's views. This
+holds for ``make handoff`` too, which must run with the ``THREADS`` of the build. A
+stage run by hand at another count runs again at the next make. The own checks run
+at ``CHECK_THREADS`` (4) and have no stamp.
+
+Level files
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - ``home_subbank``
+     - ``home_slice``
+   * - ``setup.tcl``
+     - RTL, SDC, 4 scan chains from bit 0, core side 187.92 um, pin groups, density
+       0.62, placed goal -62 ps, tree margins 20 ps setup and 10 ps hold, tracks
+       kept free per layer
+     - RTL, SDC, partition views, 4 chains from bit 32, strip, band and channel
+       widths, pin groups, M8 and M9 straps, density 0.60, goal and tree margins
+       as the partition, M4 to M7 for placement estimates, 60 um tree repeaters,
+       5 global-route and 6 detailed-route iterations
+   * - ``floorplan.tcl``
+     - data SRAMs in four facing pairs on the north edge, tag SRAMs facing at the
+       south edge, soft blockages over the SRAM pin channels, pins by group
+     - outline, eight partitions in R0 in two rows of four under placement
+       blockages, pins by group, east outputs spread evenly
+   * - ``grid.tcl``
+     - M1 and M2 rails, M3 straps, M5 straps as supply pins, an M5 pair in every
+       SRAM pin channel
+     - M5 blocked over the partitions, M1 and M2 rails, M5 straps outside them,
+       M8 and M9 mesh, M5 to M8 stacks of four cut rows
+   * - ``place.tcl``
+     - none
+     - strip registers by their ports and partition pins, channel repeaters, select
+       trees for the egress mux, 320 ps slew limit
+   * - ``cts.tcl``
+     - none (the tree builder, each SRAM clock pin on a buffer of its own)
+     - designed tree, a trunk along the channels, partition clock pins driven
+       their insertion delay early
+   * - ``eco.tcl``
+     - margins 10 ps and 10% slew, HB delay cells, 23 ps hold uncertainty at the
+       SRAM clock pins
+     - margins 10 ps and 10% slew, HB delay cells
+   * - ``margins.tcl``
+     - placement 62 ps, tree 20 ps, global route 15 ps (``make stage-margins``)
+     - the same as the partition
+
+Technology set-up
+-----------------
+
+``make tech`` runs ``flow/tech/asap7.tcl`` ahead of every stage target. It reads
+the kit at ``$FLOW_HOME/platforms/asap7`` (``FLOW_HOME`` is ``/opt/orfs/flow``
+unless given) and writes ``build/tech/asap7.tcl``, with the Liberty unpacked into
+``build/tech/lib/``. From the kit it takes the technology LEF, the LVT and SLVT cell
+LEF, GDS and NLDM Liberty at SS, TT and FF, the two SRAM models, ``setRC.tcl``, the
+OpenRCX rules, the track definitions and the KLayout files.
+
+The generator only narrows the kit. It fails when a listed cell is not in the kit,
+when one of the kit's don't-use patterns is dropped, when a clock or delay cell is
+don't-use, when a level routes outside the kit's M2 to M7, or when an estimate
+factor lies outside 0.5 to 2. Cell names below leave out ``_ASAP7_75t_L``, and the
+don't-use patterns hold in every flavor.
+
+============  ==============================================================================
+Use           Cells
+============  ==============================================================================
+Vt flavors    LVT free, SLVT (``_SL``) at most the specification's 32% of cells, RVT not loaded
+Don't-use     the kit's ``*x1p*`` and ``*xp*``, and ``DFFHQx4``, ``DFFLQx4`` (no scan twin)
+Synthesis     also ``SDF*``, ``ICG*``, ``DFFL*``, ``DHL*``, ``DLL*`` and every SLVT cell
+Scan          ``DFFHQNx1``, ``x2``, ``x3`` swapped to ``SDFHx1``, ``x2``, ``x3``
+Clock         ``BUFx4``, ``BUFx8``, ``BUFx12f``, ``BUFx16f`` (root)
+Delay         ``BUFx2`` for the top's tree balance, ``HB1xp67`` to ``HB4xp67`` in ECO hold repair
+Tie           ``TIEHIx1`` (pin H), ``TIELOx1`` (pin L), one for each constant load
+Tap           ``TAPCELL``, every 25 um and as end cap
+Fill          ``FILLERxp5``, ``FILLER``, ``DECAPx1`` to ``DECAPx10``, SLVT twins beside SLVT cells
+============  ==============================================================================
+
+SLVT enters only through repair and the ECO's Vt swaps. Hold repair at the tree and
+at global route takes the resizer's own choice of allowed cells. The HB cells fall
+under the kit's ``*xp*`` and are allowed for the ECO's hold repair alone.
+
+============  ==========  ==========  =============  =================================
+Level         Signal      Clock       Supply up to   Tracks kept free
+============  ==========  ==========  =============  =================================
+home_subbank  M2 to M5    M4 to M5    M5             M2 30%, M3 to M5 10%
+home_slice    M2 to M7    M4 to M7    M9             M2 30%, M3 to M7 10%
+============  ==========  ==========  =============  =================================
+
+The kit's ``setRC.tcl`` table goes to the database as it is, where the drop
+analysis reads layer resistance and the extraction reads via resistance (V1 to V3
+17.2 ohm, V4 and V5 11.8, V6 and V7 8.2, V8 6.3). M8 and M9 have no resistance
+there, which stops the drop analysis, so they take the OpenRCX rules' values (8.4
+and 8.9 ohm/um). The wire estimates take a copy for each level, set per timing
+scene. Resistance is the kit's times 1.2 on M1 to M7 at both levels. Capacitance is
+the kit's in the partition and the kit's times a factor per layer at the top. The
+derivation is in "Correlation and margin record", RC derivation.
+
+=====  =========  ==========  ==========  ===================
+Layer  R, kit     R, levels   C, kit      C, top (factor)
+       (ohm/um)   (ohm/um)    (fF/um)     (fF/um)
+=====  =========  ==========  ==========  ===================
+M1     70.42      84.50       about 0     about 0
+M2     46.23      55.48       0.1845      0.1772 (0.96)
+M3     36.33      43.59       0.1540      0.1724 (1.12)
+M4     20.31      24.37       0.1894      0.2141 (1.13)
+M5     19.30      23.16       0.1716      0.2042 (1.19)
+M6     11.86      14.23       0.1761      0.1955 (1.11)
+M7     12.53      15.04       0.1470      0.1750 (1.19)
+=====  =========  ==========  ==========  ===================
+
+Placement and the tree estimate every wire with the mean of a few layers. The
+partition names the ends of its ranges (M2 and M5, and M4 and M5 for clocks), the
+top M4 to M7.
+
+Make targets
+------------
+
+Each own check ends its log with ``NAME: PASS`` or ``NAME: FAIL`` and the cause,
+and a check that cannot run fails. The checks write to ``build/checks/``.
+
+==================================  ============================================================
+Target                              Produces
+==================================  ============================================================
+``make signoff``                    both levels to GDS with their views, ``signoff run`` on each,
+                                    the own checks, a log and status a step in ``build/checks/signoff/``
+``make handoff``                    ``build/handoff/LEVEL/``, GDS, LEF, Liberty at SS, TT and FF,
+                                    netlist, SPEF a corner and SDC a mode
+``make rc-correlation LEVEL=...``   capacitance of nets over 20 um and the 200 worst endpoints,
+                                    global route against extraction
+``make stage-margins LEVEL=...``    worst setup slack moves from placement, tree and global route
+                                    to the routed extraction, against ``margins.tcl``
+``make flat-timing``                both final netlists with every SPEF, each mode at SS and FF
+``make scan-shift LEVEL=...``       shift through every chain of the stitched netlist, or of the
+                                    final one with ``SCAN_STAGE=final``
+``make vt-share LEVEL=...``         SLVT share of ``final.odb``
+``make ir-partitions``              static drop of the top's grid with each partition's current
+                                    over its supply pins (ngspice), from sign-off's power figures
+``make bench``                      every testbench run under Verilator
+``make ci``                         the seven landing steps, a log each in ``build/ci/``
+==================================  ============================================================
+
+Stage times
+-----------
+
+The times are from one ``make signoff THREADS=14`` at commit 3f78168 in a fresh
+clone, run "Sub-bank, channel blockages" for the partition and run "Home slice,
+clean checkout" for the top. They are the stage runner's "done in N s" lines in the
+run's ``build/checks/signoff/gds-LEVEL.log``, and the stamps' file times agree
+within about a second.
+
+===========  =============  =============
+Stage        Partition (s)  Top (s)
+===========  =============  =============
+synth        25             16
+scan         6              8
+floorplan    6              6
+grid         53             438
+place        218            499
+stitch       8              8
+cts          148            325
+groute       242            2,776
+route        1,811          2,979
+eco          93             128
+final        74             117
+gds          7              22
+abstract     35, 26, 33     not run
+Sum          2,785          7,322
+Step         46 min 31 s    2 h 2 min 7 s
+===========  =============  =============
+
+The abstract figures are SS, TT and FF. A step is the wall time of that level's
+``gds-LEVEL`` step, which also holds the set-up generation and, for the top, the
+up-to-date checks of the partition. The top's grid and placement shared the cores
+with the partition's sign-off run. The whole ``make signoff`` took 3 h 56 min, with
+``signoff run`` at 11 min on the partition and 54 min on the top.
+Run times do not repeat as results do. The partition's detailed route took 1,279 s
+in the ``make signoff`` before (commit 4277be4), with the same figures up to it.
+
+Not measured: the set-up generation alone (it prints no time), the top's abstract
+and ``make handoff`` (not part of ``make signoff`` at that commit), and memory. The
+ECO of that commit made Vt swaps alone, while the ECO stage now also repairs and
+routes again. No later run has built both levels to GDS from a clean checkout.

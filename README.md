@@ -98,6 +98,6 @@ stage reruns only when the content of its inputs changes.
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library, per-level set-up and the technology generator |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, integration notes, floorplan, review, models |
+| `doc/` | specification, interface, integration notes, floorplan, flow library, review, models |
 | `runs/` | the run table and the records of decisive runs |
 | `tests/cases/` | directed cases from the models |
