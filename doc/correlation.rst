@@ -10,10 +10,10 @@ layer that the router gave it. Repair at those stages is only as good as the
 estimates, so we hold them against the extraction that sign-off uses
 (OpenRCX with the kit's ``rcx_patterns.rules``).
 
-The requirement is that, on a routed partition and on the top, the total
-capacitance of nets over 20 um estimated from the global route is within 5%
-of the extraction, and the 200 worst endpoint slacks of the two agree within
-15 ps.
+The specification's limits apply to a routed partition and to the top. The
+total capacitance of nets over 20 um, estimated from the global route, must
+be within 5% of the extraction, and the 200 worst endpoint slacks of the two
+must agree within 15 ps.
 
 Method
 ------
@@ -28,11 +28,10 @@ a level.
   net, the setup slack of every endpoint and the cell of every instance.
 - The extracted phase reads the routed design as it stands before the ECO
   (``route.odb``, with ``eco_before.spef``, which the ECO stage extracts
-  from it) at SS with the same SDC, and compares. Nets are judged on their
-  routed length, endpoints on the union of the 200 worst of each side. The
-  ECO adds and resizes cells, so its result is no longer the global route's
-  netlist. The figures below from the runs of commit 3f78168 used
-  ``final.odb`` and ``final.spef``, whose ECO made Vt swaps alone.
+  from it) at SS with the same SDC, and compares the two. Nets are judged
+  on their routed length, and endpoints on the union of the 200 worst of
+  each side. The ECO's result is not used, because the ECO adds and resizes
+  cells and its netlist is then no longer that of the global route.
 
 Both sides use the SS libraries, the same derates (5% on cells and nets, 10%
 on the SRAMs), the same case analysis (functional mode) and the same
@@ -43,37 +42,38 @@ extracts for itself, net by net in capacitance and resistance, because the
 database carries the kit's cut resistances and sign-off sets the same values
 before its extraction.
 
-Two faults in the check itself made the endpoint figures compare unlike
-things. Both are fixed.
+Two rules keep the endpoint figures comparable. The first version of the
+check followed neither and compared unlike things.
+
 
 - The SDC sets the port budgets against the register nearest the mean clock
-  arrival at the moment it is read. The estimate phase read it before the
-  estimates existed, so it chose its register on unloaded wires, while the
-  extracted phase read it after the SPEF. The estimate phase now reads it
-  after the estimates.
+  arrival at the moment it is read. The estimate phase therefore reads the
+  SDC after the estimates, as the extracted phase reads it after the SPEF.
+  Read before the estimates existed, it chose its register on unloaded
+  wires.
 - The ECO swaps cells to SLVT on the routed database (215 in the partition,
-  833 at the top) and keeps the wires. The extracted side therefore timed
+  833 at the top) and keeps the wires, so the extracted side would time
   faster cells than the estimate side. Those swaps alone moved the extracted
   slack of single endpoints by up to 125 ps in the partition and 165 ps at
-  the top. The extracted phase now takes each swapped cell back to the cell
-  of the global route, and fails when the two netlists differ in any other
-  way.
+  the top. The extracted phase therefore takes each swapped cell back to the
+  cell of the global route, and fails when the two netlists differ in any
+  other way.
 
-With the first fix alone the partition read 41 endpoints over the limit.
-Taking the swaps back shows 154, because the swaps had hidden estimates that
-were optimistic.
+The swaps had hidden optimistic estimates. With the first correction alone
+the partition read 41 endpoints over the limit, and with both it shows 154.
 
-With the bad input of one instance recorded as ``BUFx4_ASAP7_75t_L`` in the
-estimate file against ``BUFx2_ASAP7_75t_L`` in ``final.odb``, the check
-stops with ``rc-correlation: FAIL (final.odb differs from groute.odb in 1
+Given an estimate file that records one instance as ``BUFx4_ASAP7_75t_L``
+where ``final.odb`` has ``BUFx2_ASAP7_75t_L``, the check stops with
+``rc-correlation: FAIL (final.odb differs from groute.odb in 1
 cells (_45825_ is BUFx2_ASAP7_75t_L, was BUFx4_ASAP7_75t_L))``.
 
 Every figure below comes from the routed databases of runs "Sub-bank, channel
 blockages" (partition) and "Home slice, clean checkout" (top), both from
-``make signoff`` at commit 3f78168. The flow was not rerun. The estimate
-phase was rerun on their ``groute.odb`` with each set-up, against their
-``final.spef``, and the per-net figures come from OpenROAD sessions on the
-same files.
+``make signoff`` at commit 3f78168. For these runs the extracted phase used
+``final.odb`` and ``final.spef``, because their ECO made Vt swaps alone. The
+flow was not rerun. The estimate phase was rerun on their ``groute.odb``
+with each set-up, against their ``final.spef``, and the per-net figures come
+from OpenROAD sessions on the same files.
 
 RC derivation
 -------------
@@ -174,59 +174,61 @@ against its routed length per layer (and its via counts for resistance).
      - 0.1470
      - 0.1750
 
-The capacitance fits above are over nets longer than 5 um, with routed
-lengths. The fit behind the set-up uses guide lengths over nets longer than
-20 um and is scaled so that the total matches, which gives the factors on
-the kit's values in the generator: M2 0.96, M3 1.12, M4 1.13, M5 1.19, M6
-1.11 and M7 1.19 at the top. Fitted on two random halves of the top's nets,
-the factors agree within 0.01 and each half predicts the other's total
-within 0.1%.
+The capacitance fits in the table are over nets longer than 5 um, with
+routed lengths. The fit behind the set-up uses guide lengths over nets
+longer than 20 um and is scaled so that the total matches. For the top it
+gives the generator's factors on the kit values, which are 0.96 on M2, 1.12
+on M3, 1.13 on M4, 1.19 on M5, 1.11 on M6 and 1.19 on M7. Fitted on two
+random halves of the top's nets, the factors agree within 0.01, and each
+half predicts the other's total within 0.1%.
 
 Capacitance
 ~~~~~~~~~~~
 
-The extracted capacitance per um depends on the neighbours of a wire. About
-63% of the partition's extracted wire capacitance and 73% of the top's is
-coupling. A wire alone in its region extracts near 0.10 fF/um (``net5793``
-in the partition, 103 um on M2 and M3) and one inside a bus near 0.21 fF/um
-(``channel_net_2171`` at the top). The top routes its buses densely on every
-layer, so its averages lie 11% to 19% above the kit's on M3 to M7. The
-partition's averages lie within 10% of the kit's, the two halves of its
-nets disagree on the factors, and the kit's values already give -0.84% of
-wire capacitance in total. The partition therefore keeps the kit's
-capacitance.
+The top scales the kit capacitance by the factors above, and the partition
+keeps the kit values. The extracted capacitance per um depends on the
+neighbours of a wire. About 63% of the partition's extracted wire
+capacitance and 73% of the top's is coupling. A wire alone in its region
+extracts near 0.10 fF/um (``net5793`` in the partition, 103 um on M2 and
+M3) and one inside a bus near 0.21 fF/um (``channel_net_2171`` at the top).
+
+- The top routes its buses densely on every layer, so its averages lie 11%
+  to 19% above the kit values on M3 to M7.
+- In the partition the averages lie within 10% of the kit values, and the
+  two halves of its nets disagree on the factors. The kit values already
+  give -0.84% of wire capacitance in total.
 
 Resistance and vias
 ~~~~~~~~~~~~~~~~~~~
 
 OpenRCX takes a constant resistance per layer from the rules, and the fit
-reproduces it within 0.1 ohm/um. The kit's values are higher on M2 (by 56%)
-and M3 (16%) and equal from M5 up. The kit's table is itself a fit of
-estimates to extraction, and that excess on the pin layers stands for what a
-global route does not carry. We found two such things.
+reproduces it within 0.1 ohm/um. The kit values are higher on M2 (by 56%)
+and M3 (16%) and equal from M5 up. The kit table is itself a fit of
+estimates to extraction, and its excess on the pin layers stands for what a
+global route does not carry. We found two effects of this kind.
 
 - Pin access. The detailed router reaches nearly every pin through an M1 to
   M3 via stack. The estimates hold 224,533 vias against 406,867 routed in
   the partition, and 527,279 against 776,847 at the top.
 - The extraction's segment model. OpenRCX puts the whole capacitance of an
-  RC segment on its node away from the driver, and it never splits a
-  straight wire, so a 200 um M6 run is one resistor of about 2.4 kOhm with
-  some 40 fF at its far end. Its own delay is then R times C rather than half
-  of that. 69% of the top's extracted wire resistance and 31% of the
-  partition's lie in segments over 500 ohm. Take the 14,473 loads at the top
-  whose extracted Elmore delay exceeds 50 ps, and estimates with the rules'
-  resistance and the fitted capacitance. The extracted delay is then 1.38
-  times the estimate (median), and 0.99 times when each segment's
-  capacitance is split between its two ends.
+  RC segment on its node away from the driver and does not split a straight
+  wire. A 200 um M6 run is therefore one resistor of about 2.4 kOhm with
+  some 40 fF at its far end, and its own delay is R times C rather than half
+  of that. Segments over 500 ohm hold 69% of the top's extracted wire
+  resistance and 31% of the partition's. For the 14,473 loads at the top
+  whose extracted Elmore delay exceeds 50 ps, the extracted delay is 1.38
+  times an estimate with the rules' resistance and the fitted capacitance
+  (median), and 0.99 times when each segment's capacitance is split between
+  its two ends.
 
-We do not model either in the global route. We scale the kit's resistance on
-every estimated layer instead, so that the sum of the Elmore delays to every
-load of the nets over 20 um matches the extraction. That sum is 1.225 times
-the estimate in the partition (kit's values) and 1.197 at the top (kit's
-resistance, fitted capacitance), so both levels take 1.2. Resistance from
-the rules with the fitted capacitance, scaled by factors from 1.0 to 2.0,
-left more endpoints apart at every factor (131 at best in the partition and
-199 at the top, against 106 and 191 below).
+Neither effect is modelled in the global route. Instead, the kit resistance
+is scaled on every estimated layer so that the sum of the Elmore delays to
+every load of the nets over 20 um matches the extraction. That sum is 1.225
+times the estimate in the partition (kit values) and 1.197 at the top (kit
+resistance, fitted capacitance), so both levels take 1.2. The rules'
+resistance with the fitted capacitance is not used. Scaled by factors from
+1.0 to 2.0, it left more endpoints apart at every factor (131 at best in the
+partition and 199 at the top, against 106 and 191 below).
 
 The cut resistances stay at the kit's values. The fit puts V1 to V3 at 17.4
 to 17.8 ohm (kit 17.2), V4 and V5 at 12.2 (11.8) and V6 at 8.6 (8.2). The
@@ -399,18 +401,18 @@ The partition's largest differences are the paths from ``unb_in_data`` to
 their registers, up to 43 ps pessimistic, because those port nets run alone
 and extract near 0.10 fF/um.
 
-Not checked: hold, the FF corner and shift mode. The factors are fitted on
-the same two runs on which they are judged, and the flow has not been rerun
-with them, so their effect on placement, the clock tree and repair is still
-open. We did not check whether the top's extraction sees the partitions'
-own wires under M6.
+Hold, the FF corner and shift mode were not checked. The factors are fitted
+on the same two runs on which they are judged, and the flow has not been
+rerun with them, so their effect on placement, the clock tree and repair is
+still open. We did not check whether the top's extraction sees the
+partitions' own wires under M6.
 
 Placement estimate at the top
 -----------------------------
 
 Placement and the clock tree estimate every wire of the top with the mean of
-M6 and M7. Over the routed nets of run "Home slice, clean checkout", with
-the new set-up's values:
+M6 and M7. The table gives the routed nets of run "Home slice, clean
+checkout" by length, with the new set-up's values.
 
 .. list-table::
    :header-rows: 1
@@ -446,13 +448,13 @@ the new set-up's values:
      - 0.195
      - 0.196
 
-The mean of M6 and M7 gives 14.6 ohm/um and 0.187 fF/um, the mean of M4 to
-M7 gives 19.2 ohm/um and 0.199 fF/um. Even the nets over 200 um run a fifth
-of their length on M2 to M5, where the resistance per um is 1.6 to 3.9 times
-that of M6, so M6 and M7 alone estimate their resistance 22% low. We
-recommend estimating from M4 to M7, which is 3% high on those nets. The
-change waits for a rerun of the top's placement, clock tree and global
-route.
+We recommend estimating from M4 to M7 instead. The mean of M6 and M7 gives
+14.6 ohm/um and 0.187 fF/um, and the mean of M4 to M7 gives 19.2 ohm/um and
+0.199 fF/um. Even the nets over 200 um run a fifth of their length on M2 to
+M5, where the resistance per um is 1.6 to 3.9 times that of M6. On those
+nets M6 and M7 alone estimate the resistance 22% low, and M4 to M7 estimate
+it 3% high. The change waits for a rerun of the top's placement, clock tree
+and global route.
 
 Note that ``set_wire_rc -layers`` averages the layers it is given and no
 others. The partition passes the two ends of its range (``{M2 M5}``), so its
@@ -465,11 +467,13 @@ Stage margins
 -------------
 
 Each stage's worst setup slack is held against the routed design as
-extracted before the ECO (``make stage-margins``), since the ECO's own repair
-is no error of an earlier estimate. The written margins are those of the
-flow settings: placement 62 ps (the placed goal), the tree 20 ps (the setup
-margin of its repair) and global route 15 ps (the endpoint limit of the
-correlation).
+extracted before the ECO (``make stage-margins``), because the ECO's repair
+is no error of an earlier estimate. The written margins follow from the flow
+settings:
+
+- placement, 62 ps (the placed goal)
+- the clock tree, 20 ps (the setup margin of its repair)
+- global route, 15 ps (the endpoint limit of the correlation)
 
 .. list-table::
    :header-rows: 1
@@ -491,5 +495,6 @@ The partition misses at placement and after the tree. Its routed worst path
 is one AO21x1 that drives 27.8 fF of wire at 360 ps of slew into
 ``_42360_``, a net that global-route repair did not see as long. The ECO
 repairs it on the extracted wires (sign-off +15.2 ps after the ECO). The
-margins were not raised to pass. The top's margins are recorded with its
-next routed run.
+margins were not raised to make the check pass. The top's margins will be
+recorded with its next routed run.
+
