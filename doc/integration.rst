@@ -10,16 +10,8 @@ The ports, messages and registers are specified in "Home slice interface".
 The figures in these notes come from the routed databases of one ``make signoff``
 at commit 3f78168, run "Home slice, clean checkout" for the top and run "Sub-bank,
 channel blockages" for the partition.
-The slice is not signed off yet, and ``signoff/pending`` lists every open item.
-Those that the tile sees are:
-
-- setup at SS (-225.9 ps) and hold at FF (-100.0 ps) on partition outputs into the
-  east landing registers, inside the slice;
-- hold at one input port, -5.1 ps at FF on ``unb_in_valid`` (see `Timing at the
-  ports`_);
-- one short in LVS and 4 router violations, at one place in the west strip;
-- 5,652 pins over the slew limit at SS;
-- sign-off's static IR check, which is a fault of the command (see `Power`_).
+The slice is not signed off yet, and the open items that the tile sees are listed
+under `Open items`_.
 
 Outline and pins
 ----------------
@@ -29,8 +21,8 @@ origin at the south-west corner.
 Flits enter on the west edge and leave on the east edge, facing the mesh stop's
 ports.
 No pin stands on the south edge.
-The table gives the pin groups of the LEF view in order along each edge, west edge
-and east edge from north to south, north edge from west to east.
+The table lists the pin groups of the LEF view in order along each edge, from north
+to south on the west and east edges and from west to east on the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -105,20 +97,22 @@ Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are the M9 straps of the top's grid.
-There are 137 on ``VDD`` and 138 on ``VSS``, 1.8 um wide and running from south to
-north (y 2.15 to 460.09 um), with one strap of each net every 6.4 um.
-Below them the grid has M8 straps 1.8 um wide, one of each net every 10.8 um, and
-via stacks from M8 down to the M5 straps of every partition, 378 on ``VDD`` and 357
-on ``VSS`` a partition.
+There are 137 on ``VDD`` and 138 on ``VSS``.
+They are 1.8 um wide and run from south to north (y 2.15 to 460.09 um), with one
+strap of each net every 6.4 um.
+Below them the grid has M8 straps 1.8 um wide, one of each net every 10.8 um.
+Via stacks join the M8 straps to the M5 straps of every partition, 378 on ``VDD``
+and 357 on ``VSS`` a partition.
 The grid is derived in "Floorplan", Top grid.
 
 The grid is fed from 200 bump sites, which ``make bumps`` writes from the grid into
 ``signoff/home_slice_bumps.toml``.
 They stand on an array of 20 columns 44.06 um apart and 10 rows 46.22 um apart,
-with ``VDD`` and ``VSS`` alternating as on a chessboard, 100 of each.
+100 of each net, with ``VDD`` and ``VSS`` alternating in a checkerboard pattern.
 The first ``VDD`` site is centred at (22.03, 23.11) um.
-Each site is a 16 um pad that feeds every M9 strap of its net under it at three
-points 6 um apart, 735 points on ``VDD`` and 765 on ``VSS``.
+Each site is a 16 um pad.
+It feeds every M9 strap of its net under it at three points 6 um apart, which gives
+735 points on ``VDD`` and 765 on ``VSS``.
 The tile's bumps must stand on these sites, or the static drop must be analysed
 again.
 
@@ -187,8 +181,9 @@ The partition's own mean is 290.9, 223.3 and 186.4 ps.
 
 The Liberty views also carry ``min_clock_tree_path`` and ``max_clock_tree_path``
 on ``clk``.
-At SS the maximum (585.2 ps) reads below the minimum (612.7 ps), which we have not
-traced, so the tile should balance to the mean arrival in the table instead.
+At SS the maximum (585.2 ps) reads below the minimum (612.7 ps).
+We have not traced the cause, so the tile should balance to the mean arrival in the
+table instead.
 
 The slice makes ``lite_clk`` itself by gating ``clk`` with a phase register, so it
 runs at 2.5 ns and is synchronous to ``clk``.
@@ -332,11 +327,11 @@ Inputs are timed as driven by ``BUFx4_ASAP7_75t_L``, and outputs with a load of
      - 5 ns
      - 5 ns
 
-The budgets as met are the slice's worst port slacks in functional mode, as
-sign-off times the top (run "Home slice, clean checkout").
+The next table gives the slice's worst port slacks in functional mode, as sign-off
+times the top (run "Home slice, clean checkout").
 We read them back from the routed top with its SPEF and the partitions by their
-views, the committed SDC and one corner a session, which gives sign-off's own
-figures where its report lists the same path.
+views, the committed SDC and one corner a session.
+This gives sign-off's figures wherever its report lists the same path.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +409,7 @@ The slice's set in ``build/handoff/home_slice/`` is what the tile reads.
 The partition's set in ``build/handoff/home_subbank/`` holds the same views of
 ``home_subbank``, from which the slice was built, and is needed for the slice's
 netlist and parasitics.
-Nothing of them is committed.
+None of them is committed.
 On copies of the databases of runs "Home slice, clean checkout" and "Sub-bank,
 channel blockages" both sets took 13 min at ``THREADS=2``, with the stages before
 them already up to date.
@@ -444,8 +439,10 @@ The partition's folder holds the same files under the name ``home_subbank``.
 - The Liberty views are written by the abstract stage, one corner a session and
   with the partitions' views of the same corner, from the functional SDC without
   its driving cells.
-  With several corners loaded every view gets the slow corner's clock-to-output,
-  and a driving cell on ``clk`` is counted into every arc.
+  Each corner has its own session because with several corners loaded every view
+  gets the slow corner's clock-to-output.
+  The driving cells are left out because a driving cell on ``clk`` is counted into
+  every arc.
 - The views have no arc for ``scan_in``, ``scan_en`` and ``test_mode``, 71 inputs
   that nothing reads (bits of ``req_in_data``, ``rsp_in_data``, ``unb_in_data``,
   ``s_axil_wdata`` and ``s_axil_wstrb``, and both ``*prot`` buses), and 18 outputs
@@ -485,13 +482,15 @@ We compared the slice's Liberty views once with flat timing on the slice's port
 paths, at each corner, on the views of runs "Home slice, clean checkout" and
 "Sub-bank, channel blockages".
 Both sides were timed in sta with the same constraints.
-The flat side read both final netlists and every SPEF, as ``make flat-timing``
-does.
-The other side read a wrapper that instantiates the slice as the cell of its view.
-Both used the SDC's clocks, uncertainty, 5% derates, driving cell and load, with
-port delays counted from the ideal ``clk`` edge plus the mean arrival of the table
-under `Clocks`_.
-On the view side the AXI4-Lite paths took the multicycle above.
+
+- The flat side read both final netlists and every SPEF, as ``make flat-timing``
+  does.
+- The view side read a wrapper that instantiates the slice as the cell of its view,
+  and its AXI4-Lite paths took the multicycle above.
+- Both used the SDC's clocks, uncertainty, 5% derates, driving cell and load, with
+  port delays counted from the ideal ``clk`` edge plus the mean arrival of the
+  table under `Clocks`_.
+
 The table gives the worst port slack of each group, flat against the view, in ps.
 
 .. list-table::
@@ -618,7 +617,7 @@ The table gives the worst port slack of each group, flat against the view, in ps
      - 63.1
      - 35.5
 
-What we read from it:
+The comparison shows three things.
 
 - The views are optimistic on the ``clk`` inputs by 33 to 55 ps, for setup and for
   hold alike.
@@ -639,3 +638,18 @@ Until the views carry the slice's own derate, the tile must time the slice's
 with 26 ps more hold uncertainty, or time the slice flat from its netlists.
 The comparison was made with sessions of our own outside the flow, and neither it
 nor the views against the layout are judged by ``signoff``.
+
+Open items
+----------
+
+``signoff/pending`` lists every open item of the slice.
+Those that the tile sees are:
+
+- setup at SS (-225.9 ps) and hold at FF (-100.0 ps) on partition outputs into the
+  east landing registers, inside the slice
+- hold at one input port, -5.1 ps at FF on ``unb_in_valid`` (see `Timing at the
+  ports`_)
+- one short in LVS and 4 router violations, at one place in the west strip
+- 5,652 pins over the slew limit at SS
+- sign-off's static IR check, which is a fault of the command (see `Power`_)
+
