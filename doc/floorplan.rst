@@ -8,8 +8,9 @@ edge, so the band runs from the ingress pins to the egress pins.
 Eight copies stand in four columns and two rows in the home slice, all in the
 same orientation.
 
-Figures below come from the run recorded in "Sub-bank placement, first run", with
-``TXN_ENTRIES`` at 16. They are estimates until the partition is routed.
+Where no other run is named, figures below come from the run recorded in
+"Sub-bank placement, first run", with ``TXN_ENTRIES`` at 16. They are
+estimates until the partition is routed.
 
 Partition size
 --------------
@@ -31,56 +32,58 @@ We size the core from the synthesized and scan-swapped netlist.
      - 18,938.1
 
 At the starting utilization of 53% the core needs 35,732 um2, a side of
-189.0 um. We round the side up to 190.08 um, a multiple of 2.16 um, which is a
-whole number of rows (0.27 um), sites (0.054 um) and M3 to M5 tracks, so that
-the SRAM pins and the supply straps land on the routing grid. A margin of
-2.16 um on every side holds the pins, so the die is 194.40 um square and the
-utilization at floorplan is 52.4%.
+189.0 um. The side is rounded up to a multiple of 2.16 um, which is a whole
+number of rows (0.27 um), sites (0.054 um) and M3 to M5 tracks, so that the
+SRAM pins and the supply straps land on the routing grid. This gives
+190.08 um. A margin of 2.16 um on every side holds the pins, so the die is
+194.40 um square and the utilization at floorplan is 52.4%.
 
-Since the clock gates were inferred (run "Sub-bank placement, gated
-synthesis") the cells take 4,122.7 um2, and the same sum gives a core side of
-187.92 um and a die of 192.24 um square. That side was fixed at RTL freeze and
-is part of the partition's limits. The floorplan script takes it as set
-(``design(core_side)``) and no longer recomputes it from each synthesis. It
-prints the utilization that the synthesized cells give, and the floorplan
-check holds that to 53% within two points. The channel widths below scale
-with the side.
+With the inferred clock gates (run "Sub-bank placement, gated synthesis")
+the cells take 4,122.7 um2, and the same sum gives a core side of 187.92 um
+and a die of 192.24 um square. That side was fixed at RTL freeze and is part
+of the partition's limits. The floorplan script takes it as set
+(``design(core_side)``) rather than recomputing it from each synthesis. The
+script prints the utilization that the synthesized cells give, and the
+floorplan check holds that to 53% within two points. The channel widths
+below scale with the side.
 
 SRAM row
 --------
 
 The SRAMs have all their pins on the left edge on M4, and only M5 can cross
 an SRAM inside the partition. We therefore place the data SRAMs as four
-facing pairs. Pair q holds quarter q of a line from both way groups: group 0
-is mirrored (MY) on the west side and group 1 stands upright (R0) on the east
-side, so both face one pin channel, and the mux between the two groups for
+facing pairs. Pair q holds quarter q of a line from both way groups. Group 0
+is mirrored (MY) on the west side and group 1 stands upright (R0) on the
+east side, so both face one pin channel. The mux between the two groups for
 that quarter sits below the channel. The pairs run west to east in quarter
 order and stand back to back.
 
-- Row width: 8 x 16.72 um of SRAM and four channels of (190.08 - 133.76) / 4 =
-  14.08 um.
-- The row is flush with the top of the core, from y = 108.24 um, which leaves
-  a band 106.08 um high for the tag SRAMs and the logic.
-- The tag SRAMs are a facing pair at the middle of the south edge, the first
-  (ways 0 to 3) mirrored on the west side and the second (ways 4 to 7)
-  upright on the east side, with a pin channel of 17.28 um between them (the
-  data channel rounded up to an even number of 2.16 um steps). The compare of
-  all eight ways, the hit select and the state update sit in and above that
-  channel. They first stood back to back with their pins facing outward, and
-  every net that joins the two halves went round the pair, because M4 is
-  blocked over an SRAM and M5 runs north to south. Global route read
-  -501.9 ps before repair that way and -28.8 ps facing (run "Sub-bank global
-  route, repair").
+- The row holds 8 x 16.72 um of SRAM and four channels of
+  (190.08 - 133.76) / 4 = 14.08 um.
+- The row is flush with the top of the core, from y = 108.24 um, which
+  leaves a band 106.08 um high for the tag SRAMs and the logic.
 - Rows are cut 2 um around every SRAM, and taps are placed every 25 um.
 - Each data pin channel is covered by a soft placement blockage, from the
   bottom of the SRAM row to the top of the core. Global placement then keeps
   logic out of the channels, while repair and hold buffers can still be
-  legalized beside the pins. Without it the placer drew the write-data
-  registers and inverters of later quarters into the first channel, and
-  their nets crossed an SRAM to the next pair. There the global router had
-  no horizontal track, and it ended with 2,465 overflows (run "Sub-bank,
-  clean checkout"). With the blockages it ends with none (run "Sub-bank,
-  channel blockages").
+  legalized beside the pins.
+
+Without the blockages the placer drew the write-data registers and inverters
+of later quarters into the first channel, and their nets crossed an SRAM to
+the next pair, where the global router had no horizontal track. It ended
+with 2,465 overflows (run "Sub-bank, clean checkout"). With the blockages it
+ends with none (run "Sub-bank, channel blockages").
+
+The tag SRAMs are a facing pair at the middle of the south edge. The first
+(ways 0 to 3) is mirrored on the west side and the second (ways 4 to 7)
+stands upright on the east side, with a pin channel of 17.28 um between them
+(the data channel rounded up to an even number of 2.16 um steps). The
+compare of all eight ways, the hit select and the state update sit in and
+above that channel. The pins face each other because M4 is blocked over an
+SRAM and M5 runs north to south. With the two SRAMs back to back and their
+pins facing outward, every net that joins the two halves went round the
+pair, and global route read -501.9 ps before repair, against -28.8 ps
+facing (run "Sub-bank global route, repair").
 
 Pins
 ----
@@ -88,12 +91,13 @@ Pins
 All signal pins are on M4 on the west and east edges, within the band below
 the SRAM row. Each edge holds its groups from north to south, each group on a
 stretch in proportion to its pin count.
-Pins stand at least three M4 tracks (0.144 um) apart. At two tracks the pin
-placer packed the 564 response pins of each edge into 54 um of the 100 um
-band (y 46 to 102 um in the abstract of run "Sub-bank, pin-channel
-straps"). The detailed router left all its violations there, and at the top
-each row's response buses arrived in one band of M6. At three tracks they
-take 81 um (y 19.6 to 100.7 um, floorplan of run "Sub-bank, spread pins").
+
+Pins stand at least three M4 tracks (0.144 um) apart, so the 564 response
+pins of each edge take 81 um (y 19.6 to 100.7 um, floorplan of run
+"Sub-bank, spread pins"). At two tracks the pin placer packed them into
+54 um of the 100 um band (y 46 to 102 um in the abstract of run "Sub-bank,
+pin-channel straps"). The detailed router left all its violations there,
+and at the top each row's response buses arrived in one band of M6.
 
 .. list-table::
    :header-rows: 1
@@ -112,24 +116,30 @@ the ingress buses, and because the north edge is covered by the SRAM row.
 Port budgets
 ------------
 
-Every partition port is registered at the partition edge. The top gives the
-crossings their own cycles: the ingress broadcast register loads the
+Every partition port is registered at the partition edge, and the top gives
+the crossings their own cycles. The ingress broadcast register loads the
 partition input register across the channels in cycle 2, and the partition
 output queue head drives the egress landing register in cycle 7 (see the
 latency table in "Home slice specification", Latency and throughput). Inside
 the partition each port therefore sees only a pin buffer, a short wire and
-the setup or clock-to-output of the edge register, about 100 ps. We give the
-outside 1,000 ps of the 1,250 ps period at both edges, which leaves 212 ps
-inside after the 38 ps uncertainty, and 1,000 ps for the top's wire and
-repeaters across up to 800 um. Delays count from the mean clock arrival at
-the registers. The minimum output delay is zero. The minimum input delay is
-30 ps, which the top's launching register alone gives (its clock-to-output is
-about 25 ps at FF, and its pin buffer adds the rest). With a minimum of zero,
-the partition's input registers, clocked about 18 ps after the mean, needed
-five or six hold buffers a port at FF, which took the setup slack below zero
-at SS and crowded the west edge (run "Sub-bank route, first run"). Flat
-timing across both levels checks the assumption. In shift mode every port
-gets half of the 10 ns period.
+the setup or clock-to-output of the edge register, about 100 ps.
+
+Delays count from the mean clock arrival at the registers.
+
+- We give the outside 1,000 ps of the 1,250 ps period at both edges. This
+  leaves 212 ps inside after the 38 ps uncertainty, and 1,000 ps for the
+  top's wire and repeaters across up to 800 um.
+- The minimum output delay is zero.
+- The minimum input delay is 30 ps, which the top's launching register alone
+  gives (its clock-to-output is about 25 ps at FF, and its pin buffer adds
+  the rest).
+- In shift mode every port gets half of the 10 ns period.
+
+With a minimum input delay of zero, the partition's input registers, clocked
+about 18 ps after the mean, needed five or six hold buffers a port at FF.
+These took the setup slack below zero at SS and crowded the west edge (run
+"Sub-bank route, first run"). Flat timing across both levels checks the
+30 ps assumption.
 
 Power grid
 ----------
@@ -138,9 +148,9 @@ Power grid
 - M3 straps, 0.09 um wide, in pairs every 10.8 um.
 - M5 straps, 0.12 um wide, in pairs every 10.8 um, which run over the SRAMs
   and are the partition's supply pins.
-- The SRAMs' supply pins are M4 bars across their full width. Vias from the
-  M5 straps reach them: every data SRAM has 109 or 218 vias on each of VDD
-  and VSS, and each tag SRAM 183 (grid stage report).
+- The SRAMs' supply pins are M4 bars across their full width, reached by
+  vias from the M5 straps. Every data SRAM has 109 or 218 vias on each of
+  VDD and VSS, and each tag SRAM 183 (grid stage report).
 
 The partition's share of the static drop is 1%. It has not been analysed yet.
 
@@ -183,10 +193,10 @@ Every strip, band and channel is a whole number of 2.16 um steps (8 rows and
      - south row bus highway
 
 The channel is the largest multiple of 2.16 um below the specification's
-12 um. The core is then
+12 um. The core then measures:
 
-- 30.24 + 4 x 194.40 + 3 x 10.80 + 45.36 = 885.60 um from west to east;
-- 28.08 + 2 x 194.40 + 10.80 + 34.56 = 462.24 um from south to north.
+- 30.24 + 4 x 194.40 + 3 x 10.80 + 45.36 = 885.60 um from west to east
+- 28.08 + 2 x 194.40 + 10.80 + 34.56 = 462.24 um from south to north
 
 That is 1.92 to 1. A margin of 2.16 um on every side holds the pins, so the
 die is 889.92 x 466.56 um. The partitions take 302,330 um2 of the
@@ -201,10 +211,11 @@ Pins
 
 Pins are on M4 on the west and east edges and on M5 on the north edge.
 The output ports of the east edge are spread evenly over their groups'
-stretches in name order, at least 0.672 um apart. The pin placer had packed
-them at two tracks near the middle of the edge, and the egress band that
-is centred on them took all eight partitions' response buses into 158 um
-of the east strip.
+stretches in name order, at least 0.672 um apart, to match the landing band
+of the east strip (see Track demand). When the pin placer packed them at two
+tracks near the middle of the edge, the egress band, which is centred on
+them, took all eight partitions' response buses into 158 um of the east
+strip.
 
 .. list-table::
    :header-rows: 1
@@ -228,12 +239,12 @@ Track demand
 Over the partitions the top routes east to west on M6 only (0.064 um
 pitch). A vertical cut through the slice offers 3,037 tracks over each
 partition row, 540 over the north band, 438 over the south band and 168 over
-the middle channel, 7,220 in all. We count
+the middle channel, 7,220 in all. We count two groups of buses:
 
 - the inbound buses of each row (request 46, response 563 and unblock 16
-  bits), 625 a row, up to the west edge of the fourth column;
+  bits), 625 a row, up to the west edge of the fourth column
 - the egress buses and returned credits of each partition, about 648, from
-  its east edge to the east strip.
+  its east edge to the east strip
 
 .. list-table::
    :header-rows: 1
@@ -273,9 +284,32 @@ Over the partitions the demand stays at or below 54%. It peaks at about 71%
 in the 10.8 um channel west of the fourth column, where that column's
 inbound buses end and the third column's egress buses start, and at the
 entry to the east strip, where all eight egress buses arrive. Both are above
-the 60% that we aim for, over short stretches. Global routing of the top must
-confirm them, and the fourth column's egress may have to leave over the
-bands.
+the 60% that we aim for, over short stretches, and the fourth column's
+egress may have to leave over the bands. The global routes of the top below
+check this count.
+
+The top reads the partition abstract without its M5 obstruction and blocks
+M5 over each partition with a routing blockage of its own (run "Home slice
+global route, M6 over the partitions"). The global router halves the layer
+above a macro's highest obstruction layer. With the partitions' M5
+obstruction in their abstract it left M6 over them at about 3 of 8.9 tracks
+a gcell, 6.70 M tracks in all against 11.16 M, and the first global route
+overflowed on M6 from the second column east.
+
+Each output bit has one row of the east strip, with its eight landing
+registers and its output register. The bits stand two rows apart
+(``design(east_row_step)``), so the response band covers 98.8 to 414.7 um,
+and the output ports are spread to match (see Pins). With one row a bit, the
+response band (564 bits) took 158 um of the strip, centred on the packed
+output ports, and all eight partitions' response buses converged on it over
+the fourth column. Even with the M5 blockage, the first global route of that
+layout took over two hours and ended with its last overflow on M6 over the
+third and fourth columns, at both partition rows (run "Home slice, designed
+clock tree"). A single congestion iteration of the global router on a trial
+placement with the spread band, on the partition views of run "Sub-bank,
+pin-channel straps", left 23,100 overflows. On the earlier top after its
+tree it had left 66,540. The two are not the same stage, so this is a rough
+guide only.
 
 Global routing does not confirm the count. With 5 congestion iterations,
 run "Home slice, reset copies" left 672 overflows, 607 of them on M6, and
@@ -289,48 +323,33 @@ height of the slice, but the buses of the two rows converge on the middle.
 The landing registers could instead stand in two halves, the north row's
 partitions' in the north half of the strip and the south row's in the south
 half, with the 8:1 mux of each bit split into a 4:1 mux in each half and a
-2:1 mux beside the output register. Each row's buses then run straight east
-over their own row, 1,944 bits over the fourth column against 3,037 M6 tracks
-over the row (64%; 53% and 55% with each row's band and half the middle channel), and only
-the 576 merged bits cross between the halves, inside the strip on M5 and M7.
-This is not built yet.
+2:1 mux beside the output register. Each row's buses would then run straight
+east over their own row, 1,944 bits over the fourth column against 3,037 M6
+tracks over the row (64%, or 53% and 55% with each row's band and half the
+middle channel), and only the 576 merged bits would cross between the
+halves, inside the strip on M5 and M7. This is not built yet.
 
-The global router halves the layer above a macro's highest obstruction
-layer. With the partitions' M5 obstruction in their abstract it left M6 over
-them at about 3 of 8.9 tracks a gcell, 6.70 M tracks in all against
-11.16 M, and the first global route overflowed on M6 from the second column
-east. The top therefore reads the abstract without the M5 obstruction and
-blocks M5 over each partition with a routing blockage of its own (run "Home
-slice global route, M6 over the partitions").
+Egress selects and constants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Even so, the first global route took over two hours and ended with its
-last overflow on M6 over the third and fourth columns, at both partition
-rows (run "Home slice, designed clock tree"). Each output bit has one row
-of the east strip, with its eight landing registers and its output
-register. One row a bit put the response band (564 bits) in 158 um of the
-strip, centred on the packed output ports, and all eight partitions'
-response buses converged on it over the fourth column. The bits now stand
-two rows apart (``design(east_row_step)``), so the response band covers
-98.8 to 414.7 um, and the output ports are spread to match (see Pins). A
-single congestion iteration of the global router on a trial placement with
-the spread band, on the partition views of run "Sub-bank, pin-channel
-straps", left 23,100 overflows; on the earlier top after its tree it had
-left 66,540. The two are not the same stage, so this is a rough guide only.
+The placement script gives every net of more than ``design(tree_min_loads)``
+loads inside one strip a buffer tree of its own. The loads are halved along
+the longer side of their box until a group holds at most
+``design(tree_leaf_loads)``. Each group gets a BUFx12f at its centre, and the
+buffers are grouped by fours up to the driver.
 
-The spread band made the egress mux selects 316 um long. Each of the 14
-select nets reaches 560 to 1,137 loads along the strip, and repair_design
-built them as chains of ten and more BUFx24, over 1 ns (the worst path of run
-"Home slice, first detailed route", -429.6 ps). The placement script now
-gives every net of more than ``design(tree_min_loads)`` loads inside one
-strip a tree of its own. The loads are halved along the longer side of
-their box until a group holds at most ``design(tree_leaf_loads)``, each
-group gets a BUFx12f at its centre, and the buffers are grouped by fours up
-to the driver. In run "Home slice, select trees" that put 792 buffers on the
-14 nets, and the placed worst slack went from -89.8 to -38.0 ps.
+The trees are for the egress mux selects, which the spread band made 316 um
+long. Each of the 14 select nets reaches 560 to 1,137 loads along the strip.
+Without the trees, repair_design built them as chains of ten and more
+BUFx24, over 1 ns (the worst path of run "Home slice, first detailed
+route", -429.6 ps). In run "Home slice, select trees" the trees put 792
+buffers on the 14 nets, and the placed worst slack went from -89.8 to
+-38.0 ps.
 
-Constant outputs used to share one tie cell through buffers along the whole
-east edge (2.8 ns of slew on that net). repair_tie_fanout now gives every
-constant load a tie cell beside it, at both levels.
+At both levels, repair_tie_fanout gives every constant load a tie cell
+beside it. Constant outputs
+ used to share one tie cell through buffers along
+the whole east edge (2.8 ns of slew on that net).
 
 Top grid
 ~~~~~~~~
@@ -344,33 +363,37 @@ Top grid
   (grid stage report). Each stack has four rows of cuts, 0.078 um apart.
 
 M6 and M7 carry no straps, so over the partitions they are left to the top's
-signals, but every via stack closes the M6 tracks that its pad covers. The
-first grid's stacks filled the whole width of its 1.6 um M8 straps. Their
-1.6 um tall M6 pads broke the M6 maximum width of 0.64 um (M6.W.2) and
-their V6 cuts stood 34 nm apart against 45 (V6.S.1-2-3), 838 and 52,056
-errors in the sign-off DRC. Each pad also closed about 25 M6 tracks at every
-M5 strap. The global router found 1,996 gcells with no M6 capacity left at
-those stacks, and they accounted for most of the 10,910 overflows that we
-had put down to a shortage of tracks over the third and fourth columns (run
-"Home slice, short via stacks").
+signals, but every via stack closes the M6 tracks that its pad covers. A
+stack of four cut rows leaves a 0.27 um pad. The M8 straps stand twice as
+close as on the first grid, so each M5 strap of a partition is fed every
+10.8 um and the drop along it stays small.
 
-A stack of four cut rows leaves a 0.27 um pad. M8 straps stand twice as
-close as before, so each M5 strap of a partition is fed every 10.8 um and
-the drop along it stays small.
+The first grid's stacks filled the whole width of its 1.6 um M8 straps.
+Their 1.6 um tall M6 pads broke the M6 maximum width of 0.64 um (M6.W.2),
+and their V6 cuts stood 34 nm apart against 45 (V6.S.1-2-3). This gave 838
+and 52,056 errors in the sign-off DRC. Each pad also closed about 25 M6
+tracks at every M5 strap. The global router found 1,996 gcells with no M6
+capacity left at those stacks, and they accounted for most of the 10,910
+overflows that we had put down to a shortage of tracks over the third and
+fourth columns (run "Home slice, short via stacks").
+
+M9 joins nothing but M8, so its straps stand as close as the spacing rule
+allows. The static drop is checked with ``make ir-partitions``. It spreads
+each partition's current (66.4 mW at 0.63 V, 105.4 mA) evenly over the M5
+nodes of its supply pins, solves the grid with ngspice, and judges the top's
+cells and the partitions' pins against the top's 2% share. The partitions'
+own check takes their pins as ideal, so the drop along those pins is the
+top's.
+
+On the routed top of run "Home slice, short via stacks" the check reads
+1.77% (VDD) and 1.71% (VSS) at the top's cells and 1.32% along the
+partitions' pins. A partition's own drop, 0.65% in its own sign-off run,
+adds to the 1.32%, for about 2.0% at the partitions' cells against the
+specification's 3%. On the first grid (run "Home slice, select trees") the
+check read 4.28% on VDD and 4.02% on VSS, and M9 alone dropped 19 mV of it,
+because the 0.84 A of the eight partitions reached the bumps over 1.6 um
+straps 21.6 um apart.
 
 Sign-off's static IR check draws each partition's power at one node at the
 partition's centre and reads a drop of about 20% there, which is listed as
-a fault of the command. Our own check (``make ir-partitions``) spreads each
-partition's current (66.4 mW at 0.63 V, 105.4 mA) evenly over the M5 nodes
-of its supply pins, solves the grid with ngspice, and judges the top's cells
-and the partitions' pins against the top's 2% share. The partitions' own
-check takes their pins as ideal, so the drop along those pins is the top's.
-On the first grid (run "Home slice, select trees") it read 4.28% on VDD and
-4.02% on VSS, and M9 alone dropped 19 mV of it, because the 0.84 A of the
-eight partitions reached the bumps over 1.6 um straps 21.6 um apart. M9
-joins nothing but M8, so its straps now stand as close as the spacing rule
-allows. On the routed top of run "Home slice, short via stacks" the check
-reads 1.77% (VDD) and 1.71% (VSS) at the top's cells and 1.32% along the
-partitions' pins. A partition's own drop, 0.65% in its own sign-off run,
-adds to the 1.32%, for about 2.0% at the partitions' cells against the 3%
-of the specification.
+a fault of the command.
