@@ -20,15 +20,20 @@ ejection buffer per network that both share.
 An Inv for the core can therefore wait behind a GetS for the home of the same
 tile, which is the coupling of the deadlock case in the design review (R1).
 Memory has one buffer for MemRead and one for WbData.
-Each home has a directory with one set of one way, so every miss to another line
-of the set evicts, its transaction entries, a wait buffer, and in-order output
-queues for requests and responses.
+Each home has a directory, its transaction entries, a wait buffer, and in-order
+output queues for requests and responses.
+The directory has one set of one way, so every miss to another line of the set
+evicts.
 Inv leaves the output queue as one flit per sharer in ascending core order.
 
-Cores follow "What the slice expects of cores and memory" exactly: they answer
-every Inv with InvAck, answer a recall with RecallData from E or M and with
-RecallAbsent otherwise, send PutM or PutE for owned lines and drop shared lines
-silently, and send Unblock for every DataS, DataE and DataM.
+Cores follow "What the slice expects of cores and memory" exactly:
+
+- They answer every Inv with InvAck.
+- They answer a recall with RecallData from E or M and with RecallAbsent
+  otherwise.
+- They send PutM or PutE for owned lines and drop shared lines silently.
+- They send Unblock for every DataS, DataE and DataM.
+
 A core writes once when it receives DataM or when it moves from E to M.
 Memory answers MemRead with MemData and WbData with MemWrAck.
 An opcode that a receiver does not expect in its state is an error, as is any
@@ -72,13 +77,13 @@ head of the input has no output space or no free entry, and it answers Retry.
 
 The model checks:
 
-- single writer or several readers on every line;
+- single writer or several readers on every line
 - the data that every requester receives is the latest write, WbData carries the
-  latest write, and memory holds it when MemRead reaches it;
-- at most one open transaction per line, counting victims;
-- no message for a transaction is still in flight when it closes;
+  latest write, and memory holds it when MemRead reaches it
+- at most one open transaction per line, counting victims
+- no message for a transaction is still in flight when it closes
 - deadlock (no rule enabled) and, as a liveness property, that from every state
-  all buffers can empty and every transaction can close.
+  all buffers can empty and every transaction can close
 
 Pipeline model
 --------------
@@ -86,10 +91,13 @@ Pipeline model
 The pipeline model is one sub-bank, cycle by cycle, with one set of two ways,
 three lines, two cores, two transaction entries, a wait buffer of two, a response
 output queue of one flit and a request output queue of two.
-Each clock step does, in this order: the output stage writes the output queues,
-an operation issues if the previous cycle issued none, the operation issued in the
-previous cycle does its lookup, and the head of the unblock queue updates its
-entry directly.
+Each clock step does the following, in this order:
+
+#. The output stage writes the output queues.
+#. An operation issues if the previous cycle issued none.
+#. The operation issued in the previous cycle does its lookup.
+#. The head of the unblock queue updates its entry directly.
+
 Issue takes a response first, then a ready send operation, then a replay whose
 mask has cleared, then a new request, as the specification orders them.
 It reads the tag row, does the same-line check against the line and victim of
@@ -100,25 +108,33 @@ Flits reach the output queues two cycles after lookup.
 Cores and memory answer every flit that leaves, in any order and at any time,
 and each core has one request in flight.
 
-The model checks that no two open entries hold one line, way or victim, that
-every open entry finds its own line in its way, that the tag row read at issue
-is still the row at lookup (no in-flight operation changed it), that reservations
-and queued flits never exceed a queue and never go below zero, and that no
-reservation is left when no operation is in flight.
+The model checks that:
+
+- no two open entries hold one line, way or victim
+- every open entry finds its own line in its way
+- the tag row read at issue is still the row at lookup (no in-flight operation
+  changed it)
+- reservations and queued flits never exceed a queue and never go below zero
+- no reservation is left when no operation is in flight
+
 Its liveness property says that every entry can close and every parked request
 can be replayed.
 
 Reference model
 ---------------
 
-``home_ref.py`` models the whole slice at transaction level: eight sub-banks of
-64 sets and eight ways, 16 entries and a wait buffer of 4 each, the address map
-and hash of "Home slice interface, Address map", the way mask and round-robin
-victim choice, and the outputs of every row of the protocol tables.
-Its self-test runs each table row as a directed check, rebuilds 2,000 random line
-addresses from tag, set and sub-bank in both hash modes, and runs 20 random
-runs of 3,000 steps with four cores, three lines in one set and a way mask of two
-ways.
+``home_ref.py`` models the whole slice at transaction level. It contains:
+
+- eight sub-banks of 64 sets and eight ways, with 16 entries and a wait buffer of
+  4 each
+- the address map and hash of "Home slice interface, Address map"
+- the way mask and round-robin victim choice
+- the outputs of every row of the protocol tables
+
+Its self-test runs each table row as a directed check and rebuilds 2,000 random
+line addresses from tag, set and sub-bank in both hash modes.
+It also makes 20 random runs of 3,000 steps with four cores, three lines in one
+set and a way mask of two ways.
 Every random run checks single writer or several readers and the latest data at
 every core and at memory, and ends with no message in flight, no open entry and
 no parked request.
@@ -128,7 +144,8 @@ An unexpected message raises an error, so a wrong or incomplete case fails.
 Runs
 ----
 
-Rumur 2025.02.02, four threads, verifiers compiled with ``cc -O2 -mcx16 -pthread``.
+The models were run with Rumur 2025.02.02 on four threads, and the verifiers were
+compiled with ``cc -O2 -mcx16 -pthread``.
 
 .. list-table::
    :header-rows: 1
@@ -162,20 +179,22 @@ Rumur 2025.02.02, four threads, verifiers compiled with ``cc -O2 -mcx16 -pthread
      - under 1 s
      - passed
 
+Liveness is checked with one request in flight per core in the message model and
+with one core in the pipeline model.
+The full runs check the invariants, assertions and, for the message model,
+deadlock only.
 Rumur proves liveness in a second pass that handles about 35,000 states a
-second. On the full message model (13.3 million states, explored in 97 s) and the
-two-core pipeline model (30.7 million states) that pass did not finish within the
-five-minute limit.
-Liveness is therefore checked with one request in flight per core in the message
-model and with one core in the pipeline model, and the full runs check the
-invariants, assertions and, for the message model, deadlock only.
+second, and on the full message model (13.3 million states, explored in 97 s) and
+the two-core pipeline model (30.7 million states) that pass did not finish within
+the five-minute limit.
 Every cover point of the message model (Retry after the timeout, and an eviction
 before and after RecallAbsent) is reached in every message run.
-An earlier version with two lines at each home explored more than 55 million
-states in ten minutes without finishing, so the victim rules are checked with two lines at
-home 0 and one request per core.
 
-Seeded faults (``make model-faults``):
+The victim rules are checked with two lines at home 0 and one request per core.
+An earlier version with two lines at each home explored more than 55 million
+states in ten minutes without finishing.
+
+The seeded faults of ``make model-faults`` are caught as follows.
 
 .. list-table::
    :header-rows: 1
@@ -202,15 +221,17 @@ Findings
 --------
 
 **Retry is needed even with one home per tile.**
-Without the timeout Retry the message model deadlocks in 28 steps.
-Core 1 takes line 0 (home 0) in E and line 1 (home 1) in M, and evicts both.
-Before the evictions arrive, core 0's GetS for each line issues at its home and
-puts a RecallS for core 1 into that home's request output queue.
-Core 1 then sends GetS for both lines again.
-Tile 1's request buffer holds core 1's GetS for home 1, which cannot issue because
-home 1's request output queue is not empty, and both RecallS flits wait for that
-same buffer.
-Tile 0's buffer holds core 1's GetS for home 0, which waits for the same reason.
+Without the timeout Retry the message model deadlocks in 28 steps:
+
+#. Core 1 takes line 0 (home 0) in E and line 1 (home 1) in M, and evicts both.
+#. Before the evictions arrive, core 0's GetS for each line issues at its home and
+   puts a RecallS for core 1 into that home's request output queue.
+#. Core 1 then sends GetS for both lines again.
+#. Tile 1's request buffer holds core 1's GetS for home 1, which cannot issue
+   because home 1's request output queue is not empty, and both RecallS flits wait
+   for that same buffer.
+   Tile 0's buffer holds core 1's GetS for home 0, which waits for the same reason.
+
 The specification already has the fix (Retry after 16 cycles without output
 space), and the model passes with it.
 The directed case ``retry_recall_behind_request.txt`` repeats the sequence at one
@@ -236,8 +257,8 @@ The RTL should do the same, or the specification should say otherwise.
 **Some table rows cannot occur.**
 Every line enters the slice in state O with dirty set, and state S is only reached
 from O through RecallS, which leaves two sharers.
-So a clean V victim, a clean S victim and GetM on S with no sharer but the
-requester never occur, and every eviction from the slice writes the line back,
+A clean V victim, a clean S victim and GetM on S with no sharer but the requester
+therefore never occur, and every eviction from the slice writes the line back,
 even when no core wrote it.
 This is correct but costs memory bandwidth. Clearing dirty on PutE for a line that
 was clean when it was granted would need one more tag bit.
@@ -259,10 +280,13 @@ or M with an Inv. Both are errors in the model and neither is reached.
 Directed cases
 --------------
 
-Each file in ``tests/cases`` is the message sequence at the slice's ports:
-``in NETWORK OPCODE`` lines are sent to the slice, ``out`` lines are the outputs
-expected after them in order, ``hold on`` and ``hold off`` stall and release
-``req_out``, and ``waymask`` writes ``WAY_MASK``.
+Each file in ``tests/cases`` is the message sequence at the slice's ports.
+
+- ``in NETWORK OPCODE`` lines are sent to the slice.
+- ``out`` lines are the outputs expected after them, in order.
+- ``hold on`` and ``hold off`` stall and release ``req_out``.
+- ``waymask`` writes ``WAY_MASK``.
+
 Lines 0x100 and 0x4100 share sub-bank 0 and set 1, so HID 0 is entry 0 of
 sub-bank 0.
 
@@ -295,8 +319,9 @@ What the models leave out
 - The pipeline model's cores and memory answer whatever leaves the sub-bank, in
   any order, without a directory of their own. A PutM or PutE that no recall
   waits for (an owner's plain eviction) is not sent to it.
-- The pipeline model has no top level: no ingress, egress, landing registers or
-  credits, and the output queues drain whenever the model chooses.
+- The pipeline model has no top level (no ingress, egress, landing registers or
+  credits), and the output queues drain whenever the model chooses.
+
 - Resets, the AXI4-Lite registers and the event counters are in none of the
   models.
 - The reference model parks a request that finds no free entry in the wait
