@@ -154,10 +154,14 @@ proc stronger_master {master} {
 }
 
 proc upsize_slew_drivers {} {
+    global build
     set block [ord::get_db_block]
     set upsized {}
     for {set round 1} {$round <= 3} {incr round} {
-        set report [with_output_to_variable report_check_types -max_slew -max_capacitance -violators]
+        report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_limits.txt
+        set channel [open $build/reports/eco_limits.txt]
+        set report [read $channel]
+        close $channel
         set drivers [dict create]
         foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $report] {
             set iterm [$block findITerm $pin]
@@ -424,7 +428,10 @@ for {set round 1} {$round <= 2} {incr round} {
     foreach corner {SS FF} {
         read_spef -corner $corner $build/eco_check.spef
     }
-    set report [with_output_to_variable report_check_types -max_slew -max_capacitance -violators]
+    report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_limits.txt
+    set channel [open $build/reports/eco_limits.txt]
+    set report [read $channel]
+    close $channel
     if {![regexp -line {\(VIOLATED\)$} $report]} {
         puts "eco: round $round after the route, no pin over its slew or capacitance limit"
         break
