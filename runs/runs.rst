@@ -256,6 +256,15 @@ Runs
      - 0
      - 0 router violations; routing, drc and lvs clean; 2 pins over the slew limit
      - 5,424 um2 of cells in sign-off
+   * - Sub-bank, ECO slew check
+     - ``home_subbank``
+     - ECO, final, views, GDS and sign-off on the routed database of "Sub-bank, estimates from extraction"; ECO script of commit 5d95150, 5 threads
+     - +10.1 after the ECO (flow), +15.7 (sign-off)
+     - 0
+     - +6.5 (flow), +6.4 (sign-off, FF)
+     - 0
+     - 0 router violations; routing, drc, lvs and electrical clean
+     - 5,424 um2 of cells in sign-off, 38,375 cells
    * - Home slice, strip repeaters
      - ``home_slice``
      - global-route repair, stopped; commit 890c5bd, 8 threads
