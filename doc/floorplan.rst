@@ -9,8 +9,8 @@ Eight copies stand in four columns and two rows in the home slice, all in the
 same orientation.
 
 Where no other run is named, figures below come from the run recorded in
-"Sub-bank placement, first run", with ``TXN_ENTRIES`` at 16. They are
-estimates until the partition is routed.
+"Sub-bank placement, first run", with ``TXN_ENTRIES`` at 16. Figures of the
+routed partition name their runs.
 
 Partition size
 --------------
@@ -152,7 +152,8 @@ Power grid
   vias from the M5 straps. Every data SRAM has 109 or 218 vias on each of
   VDD and VSS, and each tag SRAM 183 (grid stage report).
 
-The partition's share of the static drop is 1%. It has not been analysed yet.
+The partition's share of the static drop is 1%. Sign-off reads 0.47% (run
+"Sub-bank, ECO slew check").
 
 Top level
 ---------
@@ -387,8 +388,8 @@ top's.
 
 On the routed top of run "Home slice, short via stacks" the check reads
 1.77% (VDD) and 1.71% (VSS) at the top's cells and 1.32% along the
-partitions' pins. A partition's own drop, 0.65% in its own sign-off run,
-adds to the 1.32%, for about 2.0% at the partitions' cells against the
+partitions' pins. A partition's own drop, 0.65% in its sign-off at that
+time, adds to the 1.32%, for about 2.0% at the partitions' cells against the
 specification's 3%. On the first grid (run "Home slice, select trees") the
 check read 4.28% on VDD and 4.02% on VSS, and M9 alone dropped 19 mV of it,
 because the 0.84 A of the eight partitions reached the bumps over 1.6 um

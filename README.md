@@ -8,19 +8,15 @@ response and unblock networks, steers requests, arbitrates egress, fans out
 invalidations and holds the AXI4-Lite registers.
 It is built on ASAP7 with Yosys and OpenROAD for 800 MHz at SS, 0.63 V, 100 C.
 
-The design is **not signed off**. The partition now meets setup and hold in
-sign-off (+15.2 ps and +6.0 ps) and is clean in routing, DRC and LVS; two
-pins over the slew limit keep its verdict open (run "Sub-bank, estimates
-from extraction", commit 898d89b). The top's last routed and judged build is
-still that of `make signoff` at commit 3f78168 (run "Home slice, clean
-checkout"): -225.9 ps setup, -100.0 ps hold, one short. The changes made
-since for the top (egress landing, reset stages for the strips, wire
-estimates fitted to the extraction, a trunk repeated every 60 um) have been
-judged up to global route (run "Home slice, reset stages placed": +17.6 ps
-setup and +9.5 ps hold after the tree, -189.2 ps setup and 515 overflows at
-global route). Every miss is listed in `signoff/pending`, and the RTL changes
-made after freeze are listed with their reasons in the specification, "RTL
-freeze".
+The partition `home_subbank` is signed off: sign-off reads SIGNOFF PASS
+with +15.7 ps setup and +6.4 ps hold (run "Sub-bank, ECO slew check",
+routed at commit 890c5bd, ECO at commit 5d95150). The slice as a whole is
+**not signed off**: the top level `home_slice` has not yet passed, and our
+own RC-correlation and stage-margin checks fail at both levels. The top's
+last routed and judged build is still that of `make signoff` at commit
+3f78168 (run "Home slice, clean checkout"). Every miss is listed in
+`signoff/pending`, and the RTL changes made after freeze are listed with
+their reasons in the specification, "RTL freeze".
 
 ![Routed home slice](doc/images/home_slice_final.png)
 
@@ -36,10 +32,10 @@ figure names its run; runs/runs.rst gives their commits and records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition setup and hold, extracted | met at SS and FF | +15.2 ps setup, +6.0 ps hold (sign-off's slack group passes) | "Sub-bank, estimates from extraction", commit 898d89b |
+| Partition setup and hold, extracted | met at SS and FF | +15.7 ps setup, +6.4 ps hold | "Sub-bank, ECO slew check" (route of commit 890c5bd, ECO of 5d95150) |
 | Partition routing, DRC, LVS | clean | 0 overflows, 0 router violations; routing, drc and lvs pass | same |
-| Partition slew | 320 ps | 2 pins over at SS (349 ps at `place4760/A`, 333 ps at `_42360_/D`) | same |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical open on the two pins, record failed on the changed figures (recorded again since) | same |
+| Partition slew | 320 ps | no pin over | same |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed | same |
 | Top setup and hold, extracted | met at SS and FF | -225.9 ps setup (partition outputs into the east landing registers), -100.0 ps hold at FF | "Home slice, clean checkout", commit 3f78168 |
 | Top at global route | met, no overflow | -189.2 ps setup (17 endpoints, synchronous reset gates placed away from their flops), -1.9 ps hold; 515 overflows at the first global route (607 on M6 in the run before) | "Home slice, reset stages placed" (RTL of commit d18219d, flow of 4d754cf) |
 | Top routing, DRC, LVS | clean | 4 router violations, one short in LVS; DRC clean | "Home slice, clean checkout" |
@@ -81,7 +77,7 @@ repository. The technology set-up is generated into `build/tech/` at build time.
 | `make bumps` | the top's supply feed points for sign-off, from its power grid |
 | `make vt-share`, `stage-margins`, `rc-correlation` (with `LEVEL=`), `flat-timing` | our own checks of what `signoff` does not measure |
 | `make ir-partitions` | our own static drop check of the top's grid with each partition's current spread over its supply pins; it stands in for sign-off's IR check, which draws each partition's power at one point (a fault of the command, listed in `signoff/pending`) |
-| `make handoff` | the hand-off views of both levels from their final databases into `build/handoff/home_slice/` and `build/handoff/home_subbank/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and SDC for each mode (13 min at `THREADS=2` once both levels are routed); `make signoff` writes them too |
+| `make handoff` | the hand-off views of both levels from their final databases into `build/handoff/home_slice/` and `build/handoff/home_subbank/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and SDC for each mode (at the `THREADS` of the routed build, since at another count make rebuilds both levels first); `make signoff` writes them too |
 | `make signoff` | every level to GDS, then `signoff` on both and our own checks (3 h 56 min at `THREADS=14`, outside CI); it fails until every step passes, and each step leaves its log and status in `build/checks/signoff/` |
 | `make check-floorplan` | the placed partition against the floorplan and scan targets |
 
