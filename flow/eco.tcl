@@ -326,6 +326,14 @@ proc route_changed_nets {} {
     fail "detailed route stopped on DRT-1231 in four attempts"
 }
 
+# The incremental global route takes the level's bound on congestion
+# iterations, as the global route stage does. Unbounded it runs 50, and at
+# the top it had not ended after half an hour on one thread.
+proc groute_iterations {} {
+    global design
+    return [expr {[info exists design(groute_iterations)] ? $design(groute_iterations) : 15}]
+}
+
 # CHANGED CELLS, ROUTED AGAIN
 # Cells that the repair left alone are locked while the new and resized
 # ones are legalized, so that only those move. A net is routed again when its
@@ -385,7 +393,7 @@ proc route_changes {cells_before pins_before} {
                 odb::dbWire_destroy $wire
             }
         }
-        global_route -end_incremental -allow_congestion \
+        global_route -end_incremental -allow_congestion -congestion_iterations [groute_iterations] \
             -congestion_report_file $build/reports/eco_congestion.rpt
         set wires_before [wire_entries $block]
         set attempts [route_changed_nets]
@@ -396,7 +404,7 @@ proc route_changes {cells_before pins_before} {
         }
         puts "eco: the detailed router changed the wires of $touched nets that were not taken up"
     } else {
-        global_route -end_incremental -allow_congestion
+        global_route -end_incremental -allow_congestion -congestion_iterations [groute_iterations]
         puts "eco: no cell moved or changed its layout, the route stands"
     }
     return [dict create changed_cells [llength $changed_cells] rerouted_nets [dict size $reroute] \
@@ -442,7 +450,7 @@ for {set round 1} {$round <= 2} {incr round} {
     set names [upsize_slew_drivers]
     puts "eco: round $round after the route, [llength $names] drivers upsized for slew"
     if {![llength $names]} {
-        global_route -end_incremental -allow_congestion
+        global_route -end_incremental -allow_congestion -congestion_iterations [groute_iterations]
         break
     }
     incr late_upsized [llength $names]
