@@ -3,7 +3,7 @@ Correlation and margin record
 
 Every stage before detailed routing times the design on estimated wires.
 Placement and the clock tree use one resistance and capacitance per um for
-all wires, the mean over a few layers (M6 and M7 at the top,
+all wires, the mean over a few layers (M4 to M7 at the top,
 ``design(estimate_layers)``). From global routing on, each wire is estimated
 from its global route, with the resistance and capacitance per um of the
 layer that the router gave it. Repair at those stages is only as good as the
@@ -353,6 +353,13 @@ the compared endpoints is -0.2 ps in the partition and -1.0 ps at the top
 (+20.5 and +59.6 ps with the kit's values), and the partition's largest
 difference halves. The endpoint target is still missed at both levels.
 
+The first top run built with the new set-up from placement on (run "Home
+slice, deciding registers together") reads -2.11% total capacitance and 227
+of 272 endpoints over 15 ps, the largest 233.8 ps at
+``u_subbank_3/rsp_in_data[59]`` (88.0 ps estimated, 321.9 ps extracted).
+Worst setup is -21.2 ps estimated and -0.1 ps extracted, so on this run the
+global-route estimate of the long top-level nets is slow rather than fast.
+
 Remaining differences
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -448,13 +455,14 @@ checkout" by length, with the new set-up's values.
      - 0.195
      - 0.196
 
-We recommend estimating from M4 to M7 instead. The mean of M6 and M7 gives
+The top therefore estimates from M4 to M7. The mean of M6 and M7 gives
 14.6 ohm/um and 0.187 fF/um, and the mean of M4 to M7 gives 19.2 ohm/um and
 0.199 fF/um. Even the nets over 200 um run a fifth of their length on M2 to
 M5, where the resistance per um is 1.6 to 3.9 times that of M6. On those
 nets M6 and M7 alone estimate the resistance 22% low, and M4 to M7 estimate
-it 3% high. The change waits for a rerun of the top's placement, clock tree
-and global route.
+it 3% high. Run "Home slice, deciding registers together" is the first
+routed run with it: placement read +4.4 ps and the routed design -0.1 ps
+before the ECO.
 
 Note that ``set_wire_rc -layers`` averages the layers it is given and no
 others. The partition passes the two ends of its range (``{M2 M5}``), so its
@@ -490,11 +498,23 @@ settings:
      - -42.2
      - -57.2
      - -67.9, -56.3, -15.0
+   * - "Home slice, deciding registers together"
+     - +4.4
+     - +19.2
+     - -21.2
+     - -0.1
+     - -4.5, -19.3, +21.1
 
 The partition misses at placement and after the tree. Its routed worst path
 is one AO21x1 that drives 27.8 fF of wire at 360 ps of slew into
 ``_42360_``, a net that global-route repair did not see as long. The ECO
 repairs it on the extracted wires (sign-off +15.2 ps after the ECO). The
-margins were not raised to make the check pass. The top's margins will be
-recorded with its next routed run.
+margins were not raised to make the check pass.
+
+The top meets its placement and tree margins and misses at global route in
+the other direction. There the worst path is the core reset from the
+synchronizer in the north band to ``u_subbank_0/rst_n``, through 20 buffers,
+whose estimate is 21.1 ps slower than its extraction. The same estimate
+error on the long top-level nets fails the top's endpoint correlation
+(227 of 272 endpoints over 15 ps, total capacitance -2.11%).
 
