@@ -414,6 +414,62 @@ rerun with them, so their effect on placement, the clock tree and repair is
 still open. We did not check whether the top's extraction sees the
 partitions' own wires under M6.
 
+Per-layer fits on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On run "Home slice, deciding registers together" we timed all 272 compared
+endpoints on both sides, computed the Elmore delay to every load of the
+36,144 nets over 20 um from both parasitic networks, and tried seven other
+estimate set-ups, each judged as the check judges. The global route puts
+only 1.1% of that length on another layer than the detailed route.
+
+- Long M2 and M3 nets (repeater chains of 150 to 250 um) are estimated
+  slow. Their estimated resistance is 1.71 times the extracted one (median
+  of 896 single-load nets over 100 um), and they carry the largest
+  differences (``u_subbank_3/rsp_in_data[59]``, ``way_mask``).
+- Long M6 and M7 nets are estimated fast. The extraction puts a long
+  segment's coupling capacitance on the node away from the driver (99% of
+  it on segments over 200 ohm), so its delay is about 0.7 R C against the
+  estimate's 0.52 R C. Bus nets over the partitions also extract 1.24 to
+  1.41 times the estimated capacitance.
+- Short nets with many loads behind BUFx24 chains have 2.3 times the vias
+  in the detailed route (133 against 57 on ``net10917``), and are
+  estimated fast.
+
+.. list-table:: Endpoint correlation at the top with other estimate set-ups
+   :header-rows: 1
+
+   * - Set-up
+     - Total capacitance
+     - Endpoints over 15 ps
+   * - kit resistance x1.2, fitted capacitance (the flow's)
+     - -2.11%
+     - 227 of 272
+   * - kit resistance x1.0, x1.4, x1.6
+     - -2.11%
+     - 201 of 270, 216 of 280, 261 of 298
+   * - resistance fitted to the Elmore delays (M2 39.7, M3 37.5, M4 24.5,
+       M5 23.5, M6 17.0, M7 13.7 ohm/um)
+     - -2.11%
+     - 236 of 271
+   * - the same, vias scaled by the routed count
+     - -2.11%
+     - 217 of 270
+   * - the same, M6 and M7 at 20.2 and 21.3 ohm/um
+     - -2.11%
+     - 186 of 265
+   * - fitted resistance and capacitance (M7 0.199 fF/um)
+     - -0.63%
+     - 216 of 267
+
+No per-layer value brings the endpoints within 15 ps. The groups pull in
+opposite directions: a lower M2 and M3 resistance that fixes the repeater
+chains makes the BUFx24 group worse (+77 to +180 ps), and raising the
+M6 and M7 capacitance enough for the bus nets would add about 143 pF, 14.6%
+of the total (arithmetic on the global-route lengths, not run). All fits
+use the run on which they are judged. Hold, the FF corner, shift mode and
+the partition were not examined in this way.
+
 Placement estimate at the top
 -----------------------------
 
