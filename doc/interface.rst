@@ -129,7 +129,7 @@ The slice counts up to 15 credits on each output network.
 
 The slice and the mesh stop share the tile reset, but each releases it through its
 own synchronizer.
-The slice's own reset ends when its synchronized core reset is released, on the second
+The slice's own reset ends when the reset stages of its strips release, on the third
 rising edge of ``clk`` after ``rst_n`` rises.
 From the next edge on, the slice counts every credit pulse on ``req_out_credit`` and
 ``rsp_out_credit``. Its output credit counters do not wait for the tag clearing.

@@ -17,24 +17,28 @@ module clock_reset (
 
   logic phase;
   logic either_rst_n;
-  logic core_stage_1_qn;
 
   // CORE RESET
   reset_sync u_core_sync (
     .clk        (clk),
     .clear_n    (rst_n),
-    .reset_n    (core_rst_n),
-    .stage_1_qn (core_stage_1_qn)
+    .reset_n    (core_rst_n)
   );
 
-  // Each strip takes the core reset from a second stage of its own, placed
-  // beside it and fed from the synchronizer's first stage, so that only one
-  // wire crosses the slice in that cycle. With one second stage in the north
-  // band the reset reached the strips through 1.3 ns of buffers. Every copy
-  // releases on the same edge.
+  // Each strip takes the core reset from a third stage of its own, placed
+  // beside it, so that only one wire crosses the slice in that cycle. With
+  // the synchronizer's second stage alone in the north band, the reset
+  // reached the strips through 1.3 ns of buffers. The stages are fed from the
+  // second stage, because the first may feed nothing but the second. The
+  // strips therefore leave reset one cycle after the synchronizer, with the
+  // partitions, which register the reset once more at their edge.
+  logic core_reset;               // high while the synchronized core reset is held
+
+  assign core_reset = !core_rst_n;
+
   DFFASRHQNx1_ASAP7_75t_L u_core_west (
     .CLK    (clk),
-    .D      (core_stage_1_qn),
+    .D      (core_reset),
     .RESETN (1'b1),
     .SETN   (rst_n),
     .QN     (core_rst_west_n)
@@ -42,7 +46,7 @@ module clock_reset (
 
   DFFASRHQNx1_ASAP7_75t_L u_core_east (
     .CLK    (clk),
-    .D      (core_stage_1_qn),
+    .D      (core_reset),
     .RESETN (1'b1),
     .SETN   (rst_n),
     .QN     (core_rst_east_n)
@@ -74,15 +78,13 @@ module clock_reset (
   reset_sync u_bus_sync (
     .clk        (lite_clk),
     .clear_n    (either_rst_n),
-    .reset_n    (bus_rst_n),
-    .stage_1_qn ()
+    .reset_n    (bus_rst_n)
   );
 
   reset_sync u_config_sync (
     .clk        (lite_clk),
     .clear_n    (lite_rst_n),
-    .reset_n    (config_rst_n),
-    .stage_1_qn ()
+    .reset_n    (config_rst_n)
   );
 
   // OUTPUT GATE

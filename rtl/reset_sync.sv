@@ -3,9 +3,10 @@
 module reset_sync (
   input  logic clk,
   input  logic clear_n,
-  output logic reset_n,
-  output logic stage_1_qn       // for second stages elsewhere, which release on the same edge
+  output logic reset_n
 );
+
+  logic stage_1_qn;
 
   // The kit flop has only QN. Presetting the first stage and clearing the
   // second gives an active-low output with no inverter in the chain.
