@@ -532,3 +532,13 @@ stages placed" (-189.2 ps after repair).
   queue head whenever the head is valid. A partition reads that register
   only in the cycle after a send, so nothing changes at the ports or in the
   latency.
+
+One more change followed from sign-off's crossings check on run "Home
+slice, deciding registers together". The strips' reset stages were second
+stages fed from the synchronizer's first stage, which may feed nothing but
+its own second stage. They are now third stages fed from the second, so the
+strips leave reset one cycle after the synchronizer, on the same edge as the
+partitions, which register the reset once more at their edge. The slice
+therefore counts output credits from the third rising edge of ``clk`` after
+``rst_n`` rises instead of the second (see "Home slice interface", Credit flow control). Reset
+assertion is unchanged.

@@ -74,3 +74,100 @@ middle of the north band to ``u_subbank_0/rst_n``, through 20 buffers
 (-21.2 ps). Before repair the input paths of the request network
 (``req_in_data[37]`` to the steering register, -58.2 ps) showed the cost of
 the hash fold in the input cycle, and repair met them.
+
+Detailed route
+--------------
+
+With 486 overflows left by the global route, the detailed router ended
+with no violation in its bound of 7 iterations (0 to 6), in 5,104 s at 10
+threads:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 33858.
+   [INFO DRT-0199]   Number of violations = 9912.
+   [INFO DRT-0199]   Number of violations = 9525.
+   [INFO DRT-0199]   Number of violations = 790.
+   [INFO DRT-0199]   Number of violations = 196.
+   [INFO DRT-0199]   Number of violations = 22.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Extracted, before the ECO, the routed top reads -0.1 ps setup at SS and
+-21.3 ps hold at FF in the flow's own timing, against -279.5 ps setup for
+the routed design before the ECO of run "Home slice, clean checkout".
+
+ECO
+---
+
+The top's first run of the routed ECO did not finish. Its Vt swaps (60
+cells, +12.5 ps), slew repair (122 drivers upsized on the extracted
+wires) and hold repair left 3,391 cells new, resized or moved and 6,846
+nets to route again. The incremental global route of those nets then ran
+its maze routing on one thread for over half an hour:
+
+.. code-block:: text
+
+   #1  grt::FastRouteCore::mazeRouteMSMD(...)
+   #2  grt::FastRouteCore::run()
+   #4  grt::GlobalRouter::updateDirtyRoutes(bool)
+   #5  grt::GlobalRouter::endIncremental(bool)
+
+``global_route -end_incremental`` takes 50 congestion iterations unless it
+is given a bound. The stage now passes the level's bound (5 at the top,
+commit b53f571), but the second attempt was still in the same maze routing
+after 45 minutes, and it was left running when this record was written.
+The top's final database of this run is therefore the routed design
+without the ECO (``route.odb`` as ``eco.odb``, final stage and GDS at
+commit 3e304ea, 3 threads).
+
+Sign-off
+--------
+
+``signoff run`` on that database, all groups except the RTL ones (judged
+on the same RTL before: lock, design, bench, coverage and mutants pass) and
+drc (run apart):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - "Home slice, clean checkout"
+     - This run, no ECO
+   * - slack
+     - -225.9 ps setup at SS, -100.0 ps hold at FF (1,000 endpoints)
+     - -0.1 ps setup at SS (1 endpoint); hold -33.9 ps at SS (8), -5.8 ps
+       at TT (4), -21.3 ps at FF (42) in func; in shift -75.3 ps at SS
+       from ``scan_in[35]`` (9 endpoints)
+   * - electrical
+     - 5,652 pins over the slew limit at SS
+     - 2,218 at SS (worst 0.951 ns at ``channel_repeater_2888/A``)
+   * - lvs
+     - 1 short
+     - passes (only the stale pending row fails)
+   * - crossings
+     - passes
+     - fails: the strips' reset stages were fed from the synchronizer's
+       first stage
+   * - ir
+     - 11.97% (the tool's one-node partition load)
+     - 11.99% at ``u_subbank_6``, the same fault of the command
+   * - gatesim, equiv, structure, placement, grid, power, parasitics,
+       corners, rtl, size
+     - pass
+     - pass
+
+Our own checks on the same database:
+
+- ``make flat-timing``: func SS setup -0.1 ps and hold -33.9 ps, func FF
+  hold -21.3 ps, shift hold -16.4 ps at SS and -9.7 ps at FF (FAIL; it
+  was -227.6 ps setup and -112.5 ps hold at FF).
+- ``make scan-shift`` on the final netlists of both levels: 36 chains pass.
+- ``make vt-share``: 0.41% SLVT (309 of 76,118 cells).
+- ``make rc-correlation``: -2.11% total capacitance, 227 of 272 endpoints
+  over 15 ps (FAIL, see "Correlation and margin record").
+- ``make stage-margins``: placement and tree within their margins, global
+  route +21.1 ps over its 15 ps (FAIL).
+
+The crossings failure led to the RTL change of commit 85170b4 (third
+stages fed from the second). The remaining hold and slew misses are what
+the ECO repairs. Both need a new run.

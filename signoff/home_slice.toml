@@ -82,7 +82,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_clock_reset.u_bus_gate", "u_clock_reset.u_bus_sync.u_stage_1", "u_clock_reset.u_bus_sync.u_stage_2", "u_clock_reset.u_core_sync.u_stage_1", "u_clock_reset.u_core_sync.u_stage_2", "u_clock_reset.u_core_west", "u_clock_reset.u_core_east"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through its two-stage synchronizer, whose second stage has two copies beside the strips, fed from the same first stage; it also clears the lite synchronizer and the bus output gate"
+reason = "the core reset is asserted asynchronously and released through its two-stage synchronizer, followed by a third stage beside each strip; it also clears the lite synchronizer and the bus output gate"
 
 [[crossing]]
 scheme = "reset"

@@ -13,15 +13,17 @@ with +15.7 ps setup and +6.4 ps hold (run "Sub-bank, ECO slew check",
 routed at commit 890c5bd, ECO at commit 5d95150). The slice as a whole is
 **not signed off**: the top level `home_slice` has not yet passed, and our
 own RC-correlation and stage-margin checks fail at both levels. The top's
-last routed and judged build is still that of `make signoff` at commit
-3f78168 (run "Home slice, clean checkout"). Every miss is listed in
-`signoff/pending`, and the RTL changes made after freeze are listed with
-their reasons in the specification, "RTL freeze".
+best build is run "Home slice, deciding registers together": routed with no
+router violation and judged without its ECO, which did not finish, it reads
+-0.1 ps setup, -33.9 ps hold, 2,218 pins over the slew limit and a
+crossings failure that the RTL has been changed for since. Every miss is
+listed in `signoff/pending`, and the RTL changes made after freeze are
+listed with their reasons in the specification, "RTL freeze".
 
 ![Routed home slice](doc/images/home_slice_final.png)
 
-The routed home slice (881.28 x 462.24 um, run "Home slice, clean
-checkout"), without its M8 and M9 supply straps: eight partitions in two
+The routed home slice (881.28 x 462.24 um, run "Home slice, deciding
+registers together"), without its M8 and M9 supply straps: eight partitions in two
 rows of four, the ingress strip on the west, the egress strip on the east,
 M6 (east to west) and M7 (north to south) over the partitions.
 
@@ -36,23 +38,23 @@ figure names its run; runs/runs.rst gives their commits and records.
 | Partition routing, DRC, LVS | clean | 0 overflows, 0 router violations; routing, drc and lvs pass | same |
 | Partition slew | 320 ps | no pin over | same |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed | same |
-| Top setup and hold, extracted | met at SS and FF | -225.9 ps setup (partition outputs into the east landing registers), -100.0 ps hold at FF | "Home slice, clean checkout", commit 3f78168 |
-| Top at global route | met, no overflow | -189.2 ps setup (17 endpoints, synchronous reset gates placed away from their flops), -1.9 ps hold; 515 overflows at the first global route (607 on M6 in the run before) | "Home slice, reset stages placed" (RTL of commit d18219d, flow of 4d754cf) |
-| Top routing, DRC, LVS | clean | 4 router violations, one short in LVS; DRC clean | "Home slice, clean checkout" |
-| Top slew | 320 ps | 5,652 pins over at SS | same |
-| Top static IR drop | 2% | 1.71% (VDD), 1.66% (VSS) at the top's cells, `make ir-partitions`; sign-off's own check draws each partition at one point (a fault of the command, listed) | same |
+| Top setup and hold, extracted | met at SS and FF | routed, without the ECO: -0.1 ps setup at SS (1 endpoint); hold -33.9 ps at SS, -21.3 ps at FF (42 endpoints) in func, -75.3 ps at SS in shift from `scan_in[35]` | "Home slice, deciding registers together" (RTL and placement of commits 48d3dab and a7ef26b, final at 3e304ea) |
+| Top at global route | met, no overflow | -21.2 ps setup (the core reset to `u_subbank_0/rst_n`), +9.1 ps hold; 486 overflows (427 on M6) | same |
+| Top routing, DRC, LVS | clean | 0 router violations after 7 iterations; lvs passes | same |
+| Top slew | 320 ps | 2,218 pins over at SS without the ECO (worst 0.951 ns at `channel_repeater_2888/A`) | same |
+| Top static IR drop | 2% | 1.71% (VDD), 1.66% (VSS) at the top's cells, `make ir-partitions`; sign-off's own check draws each partition at one point (a fault of the command, listed; 11.99% read again on this run) | "Home slice, clean checkout" |
 | Read-hit latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | Response throughput | at least 51.2 GB/s | 51.2 GB/s (also at 8 entries) | bench `+test=workload`, `make bench-workload-8` |
 | Request rate | at least 800 per us | 800 per us (also at 8 entries) | same |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 in control at both levels, each level's one survivor equivalent at the ports; a second draw (`--seed 2`) gives 30 of 30 and 19 of 20 at the top, 29 of 30 and 18 of 20 in the partition, every survivor equivalent | "Mutants, a second draw", commit b174d2c |
 | Coverage | 90% of lines and branches | 100% at both levels | same |
-| Scan chains | 4 a partition, 4 at the top, 36 port pairs | shift simulation passes through all 36 chains of both levels' final netlists | "Home slice, clean checkout" |
-| Cells as placed | about 241,000 for the slice | partition 27,122 placed and 37,908 after global-route repair (8,475 hold buffers), besides 4,996 tap cells; top 61,601 placed (13,724 channel repeaters) and 76,708 after repair (10,325 hold buffers), besides 20,801 tap cells; the slice 278,577 placed and 379,972 after global-route repair | "Sub-bank, estimates from extraction", "Home slice, reset stages placed" |
+| Scan chains | 4 a partition, 4 at the top, 36 port pairs | shift simulation passes through all 36 chains of both levels' final netlists | "Home slice, deciding registers together"; the partition's 4 on "Sub-bank, ECO slew check" |
+| Cells as placed | about 241,000 for the slice | partition 27,122 placed and 38,375 in its signed-off final, besides 4,996 tap cells; top 61,640 placed (13,709 channel repeaters) and 76,118 after global-route repair, besides 20,809 tap cells; the slice 278,616 placed and 383,118 in the final databases | "Sub-bank, estimates from extraction", "Sub-bank, ECO slew check", "Home slice, deciding registers together" |
 | Top outline | about 1.9:1, channels at most 12 um | 881.28 x 462.24 um (1.91:1), 10.8 um channels | "Floorplan", Top level |
-| SLVT share | at most 32% of cells | 1.45% in the partition, 2.15% at the top | `make vt-share`, "Home slice, clean checkout" |
-| RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | partition -0.20%, 50 of 272 endpoints over 15 ps (largest 34.7 ps); top, estimates of the fitted set-up on the old global route, -0.24%, 191 of 236 over | `make rc-correlation`; "Sub-bank, estimates from extraction"; "Correlation and margin record" |
-| Stage margins | place 62, tree 20, global route 15 ps | partition: placement -67.9 ps, tree -56.3 ps, global route -15.0 ps to the routed result; top: every stage outside (clean checkout) | `make stage-margins`, same runs |
-| Flat timing | met | func: -227.6 ps setup, -112.5 ps hold at FF; shift hold -38.4 ps at FF | `make flat-timing`, "Home slice, clean checkout" |
+| SLVT share | at most 32% of cells | 3.95% in the partition, 0.41% at the top | `make vt-share`, "Sub-bank, estimates from extraction", "Home slice, deciding registers together" |
+| RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | partition -0.20%, 50 of 272 endpoints over 15 ps (largest 34.7 ps); top -2.11%, 227 of 272 over (largest 233.8 ps); no per-layer value found that passes | `make rc-correlation`; "Sub-bank, estimates from extraction", "Home slice, deciding registers together"; "Correlation and margin record" |
+| Stage margins | place 62, tree 20, global route 15 ps | partition: placement -67.9 ps, tree -56.3 ps, global route -15.0 ps to the routed result; top: placement -4.5 ps and tree -19.3 ps (met), global route +21.1 ps | `make stage-margins`, same runs |
+| Flat timing | met | func: -0.1 ps setup and -33.9 ps hold at SS, -21.3 ps hold at FF; shift hold -16.4 ps at SS | `make flat-timing`, "Home slice, deciding registers together" with "Sub-bank, ECO slew check" |
 
 ## Tools
 
