@@ -653,3 +653,11 @@ Those that the tile sees are:
 - 5,652 pins over the slew limit at SS
 - sign-off's static IR check, which is a fault of the command (see `Power`_)
 
+A later top (run "Home slice, deciding registers together"), routed with no
+router violation and judged without its ECO, reads -0.1 ps setup, -33.9 ps
+hold at SS and -21.3 ps at FF, 2,218 pins over the slew limit, 175 clock
+pins over the clock slew limit at TT, and a crossings failure at the strips'
+reset stages, for which the RTL has since been changed. Its LVS passes. Its
+views have not been written, and the figures of these notes are not taken
+from it.
+

@@ -292,3 +292,12 @@ Runs
      - 515 at the first global route
      - 33,031 router violations after the first iteration (33.6 min at 8 threads); stopped in the second at the end of the session
      - 76,708 cells after global-route repair, taps apart
+   * - Home slice, deciding registers together
+     - ``home_slice``
+     - detailed route and sign-off without the ECO, which did not finish; RTL and placement of commits 48d3dab and a7ef26b, 10 threads to the route, final at 3e304ea
+     - +4.4 placed, +19.2 after the tree, -98.5 before and -21.2 after global-route repair, -0.1 routed (flow and sign-off)
+     - -24.0 (global route), -0.1 (routed)
+     - +8.2 after the tree, +9.1 at global route, -21.3 routed at FF, -33.9 at SS in sign-off
+     - 486 at the first global route (427 on M6)
+     - 0 router violations after 7 iterations; lvs clean; 2,218 pins over the slew limit
+     - 76,118 cells after global-route repair, taps apart
