@@ -141,9 +141,16 @@ drc (run apart):
    * - electrical
      - 5,652 pins over the slew limit at SS
      - 2,218 at SS (worst 0.951 ns at ``channel_repeater_2888/A``)
+   * - routing
+     - 4 router violations, two shorts
+     - passes (only the stale pending row fails)
    * - lvs
      - 1 short
      - passes (only the stale pending row fails)
+   * - clocks
+     - one port register early, 1 clock pin over 60 ps at TT
+     - port registers met, 175 clock pins over 60 ps at TT (worst 207.4 ps
+       at ``_64798_/CLK``)
    * - crossings
      - passes
      - fails: the strips' reset stages were fed from the synchronizer's
@@ -155,6 +162,13 @@ drc (run apart):
        corners, rtl, size
      - pass
      - pass
+
+The run read SIGNOFF FAIL with 14 groups passing. Besides crossings it
+failed routing and lvs only on their stale pending rows (removed), goals
+because the bench was not part of this run, and record on the changed
+figures (synthesized cells 35,147 against 25,283 recorded at commit
+3f78168, which the landing registers of commit a37b89a account for). drc
+ran apart and is reported below.
 
 Our own checks on the same database:
 
