@@ -167,7 +167,8 @@ The run read SIGNOFF FAIL with 14 groups passing. Besides crossings it
 failed routing and lvs only on their stale pending rows (removed), goals
 because the bench was not part of this run, and record on the changed
 figures (synthesized cells 35,147 against 25,283 recorded at commit
-3f78168, which the landing registers of commit a37b89a account for). drc
+3f78168; run "Home slice, reset stages placed" synthesized 35,049 at
+commit d18219d, and the change was not broken down by cause). drc
 ran apart and is reported below.
 
 Our own checks on the same database:
