@@ -111,5 +111,6 @@ It ran at ``-j 5`` and took 27 min. Not run on these databases: the
 stage-margins check, whose placement and tree summaries were overwritten
 in that build folder by an unintended rebuild of the early stages at
 another thread count (the routed database and its extraction are those of
-run "Sub-bank, estimates from extraction", so its figures stand), and the
-scan shift simulation.
+run "Sub-bank, estimates from extraction", so its figures stand).
+``make scan-shift`` on the final netlist passes all 4 chains, and
+``make vt-share`` reads 3.95% SLVT.
