@@ -178,6 +178,8 @@ Our own checks on the same database:
   was -227.6 ps setup and -112.5 ps hold at FF).
 - ``make scan-shift`` on the final netlists of both levels: 36 chains pass.
 - ``make vt-share``: 0.41% SLVT (309 of 76,118 cells).
+- ``make ir-partitions``: 1.47% (VDD) and 1.76% (VSS) at the top's cells,
+  1.33% along the partitions' pins (PASS).
 - ``make rc-correlation``: -2.11% total capacitance, 227 of 272 endpoints
   over 15 ps (FAIL, see "Correlation and margin record").
 - ``make stage-margins``: placement and tree within their margins, global

@@ -42,7 +42,7 @@ figure names its run; runs/runs.rst gives their commits and records.
 | Top at global route | met, no overflow | -21.2 ps setup (the core reset to `u_subbank_0/rst_n`), +9.1 ps hold; 486 overflows (427 on M6) | same |
 | Top routing, DRC, LVS | clean | 0 router violations after 7 iterations; lvs passes | same |
 | Top slew | 320 ps | 2,218 pins over at SS without the ECO (worst 0.951 ns at `channel_repeater_2888/A`) | same |
-| Top static IR drop | 2% | 1.71% (VDD), 1.66% (VSS) at the top's cells, `make ir-partitions`; sign-off's own check draws each partition at one point (a fault of the command, listed; 11.99% read again on this run) | "Home slice, clean checkout" |
+| Top static IR drop | 2% | 1.47% (VDD), 1.76% (VSS) at the top's cells and 1.33% along the partitions' pins, `make ir-partitions`; sign-off's own check draws each partition at one point (a fault of the command, listed; 11.99% read again on this run) | "Home slice, deciding registers together" |
 | Read-hit latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | Response throughput | at least 51.2 GB/s | 51.2 GB/s (also at 8 entries) | bench `+test=workload`, `make bench-workload-8` |
 | Request rate | at least 800 per us | 800 per us (also at 8 entries) | same |
