@@ -39,7 +39,10 @@ handoff    OpenROAD  ``handoff.tcl``            ``build/handoff/LEVEL/``, the vi
 =========  ========  =========================  ===================================================
 
 The ECO stage swaps cells on paths within its margin to SLVT, repairs on the
-extracted wires and routes again only the nets that changed. The final stage writes
+extracted wires and routes again only the nets that changed, with the level's bound
+on global-route congestion iterations. It then extracts its own route once more and
+upsizes the driver of any pin still over a slew or capacitance limit, routing those
+nets again, in two rounds at most. The final stage writes
 netlist and DEF before extracting, because extraction drops the router's patches.
 The abstract runs once a corner (``abstract_ss``, ``_tt``, ``_ff``) on the stage
 named by ``ABSTRACT_SOURCE``, ``final`` in make and ``place`` in CI. The hand-off
