@@ -46,12 +46,12 @@ figure names its run; runs/runs.rst gives their commits and records.
 | Read-hit latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | Response throughput | at least 51.2 GB/s | 51.2 GB/s (also at 8 entries) | bench `+test=workload`, `make bench-workload-8` |
 | Request rate | at least 800 per us | 800 per us (also at 8 entries) | same |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 in control at both levels, each level's one survivor equivalent at the ports; a second draw (`--seed 2`) gives 30 of 30 and 19 of 20 at the top, 29 of 30 and 18 of 20 in the partition, every survivor equivalent | "Mutants, a second draw", commit b174d2c |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 in control at both levels, each level's one survivor equivalent at the ports; a second draw (`--seed 2`) gives 30 of 30 and 19 of 20 at the top, 29 of 30 and 18 of 20 in the partition, every survivor equivalent; the top's default draw again 29 of 30 and 20 of 20 on the RTL of commit 85170b4 | "Mutants, a second draw", commit b174d2c |
 | Coverage | 90% of lines and branches | 100% at both levels | same |
 | Scan chains | 4 a partition, 4 at the top, 36 port pairs | shift simulation passes through all 36 chains of both levels' final netlists | "Home slice, deciding registers together"; the partition's 4 on "Sub-bank, ECO slew check" |
 | Cells as placed | about 241,000 for the slice | partition 27,122 placed and 38,375 in its signed-off final, besides 4,996 tap cells; top 61,640 placed (13,709 channel repeaters) and 76,118 after global-route repair, besides 20,809 tap cells; the slice 278,616 placed and 383,118 in the final databases | "Sub-bank, estimates from extraction", "Sub-bank, ECO slew check", "Home slice, deciding registers together" |
 | Top outline | about 1.9:1, channels at most 12 um | 881.28 x 462.24 um (1.91:1), 10.8 um channels | "Floorplan", Top level |
-| SLVT share | at most 32% of cells | 3.95% in the partition, 0.41% at the top | `make vt-share`, "Sub-bank, estimates from extraction", "Home slice, deciding registers together" |
+| SLVT share | at most 32% of cells | 3.95% in the partition, 0.41% at the top | `make vt-share`, "Sub-bank, ECO slew check", "Home slice, deciding registers together" |
 | RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | partition -0.20%, 50 of 272 endpoints over 15 ps (largest 34.7 ps); top -2.11%, 227 of 272 over (largest 233.8 ps); no per-layer value found that passes | `make rc-correlation`; "Sub-bank, estimates from extraction", "Home slice, deciding registers together"; "Correlation and margin record" |
 | Stage margins | place 62, tree 20, global route 15 ps | partition: placement -67.9 ps, tree -56.3 ps, global route -15.0 ps to the routed result; top: placement -4.5 ps and tree -19.3 ps (met), global route +21.1 ps | `make stage-margins`, same runs |
 | Flat timing | met | func: -0.1 ps setup and -33.9 ps hold at SS, -21.3 ps hold at FF; shift hold -16.4 ps at SS | `make flat-timing`, "Home slice, deciding registers together" with "Sub-bank, ECO slew check" |
