@@ -355,7 +355,9 @@ The phase register toggles every cycle and is held low during the core reset, so
 holds the phase.
 
 The core reset synchronizer has two stages on ``clk``. Each partition registers its
-reset once more at its edge.
+reset once more at its edge, and each strip takes it from a third stage of its own
+(``u_core_west``, ``u_core_east``), so the strips and the partitions leave reset on
+the same edge, one cycle after the synchronizer.
 The lite domain has two synchronizers on ``lite_clk``:
 
 - the bus reset, cleared asynchronously by either reset, which resets the AXI4-Lite
@@ -379,7 +381,7 @@ has cleared its tags. The ingress and the egress each work from a register of th
 own that follows ``HASH_ACTIVE`` one cycle later, because one register cannot stand
 beside both strips.
 
-Only the reset synchronizers and the output gate flop use asynchronous reset flops
+Only the reset synchronizers, the strips' reset stages and the output gate flop use asynchronous reset flops
 (``DFFASRHQNx1``), and they stay out of the scan chains. Every other flop has a
 synchronous reset or none.
 In shift mode (``test_mode`` high) the clock gate is held open, so every flop shifts
