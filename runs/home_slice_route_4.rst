@@ -115,7 +115,7 @@ its maze routing on one thread for over half an hour:
 ``global_route -end_incremental`` takes 50 congestion iterations unless it
 is given a bound. The stage now passes the level's bound (5 at the top,
 commit b53f571), but the second attempt was still in the same maze routing
-after 45 minutes, and it was left running when this record was written.
+after 1 h 50 min, and it was stopped at the end of the session.
 The top's final database of this run is therefore the routed design
 without the ECO (``route.odb`` as ``eco.odb``, final stage and GDS at
 commit 3e304ea, 3 threads).
@@ -169,7 +169,9 @@ because the bench was not part of this run, and record on the changed
 figures (synthesized cells 35,147 against 25,283 recorded at commit
 3f78168; run "Home slice, reset stages placed" synthesized 35,049 at
 commit d18219d, and the change was not broken down by cause). drc
-ran apart and is reported below.
+ran apart at ``-j 3`` and did not finish: after 75 minutes 194 of its 837
+windows had run, and it was stopped at the end of the session, so drc has
+no verdict on this run.
 
 Our own checks on the same database:
 

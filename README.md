@@ -40,7 +40,7 @@ figure names its run; runs/runs.rst gives their commits and records.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed | same |
 | Top setup and hold, extracted | met at SS and FF | routed, without the ECO: -0.1 ps setup at SS (1 endpoint); hold -33.9 ps at SS, -21.3 ps at FF (42 endpoints) in func, -75.3 ps at SS in shift from `scan_in[35]` | "Home slice, deciding registers together" (RTL and placement of commits 48d3dab and a7ef26b, final at 3e304ea) |
 | Top at global route | met, no overflow | -21.2 ps setup (the core reset to `u_subbank_0/rst_n`), +9.1 ps hold; 486 overflows (427 on M6) | same |
-| Top routing, DRC, LVS | clean | 0 router violations after 7 iterations; lvs passes | same |
+| Top routing, DRC, LVS | clean | 0 router violations after 7 iterations; routing and lvs pass; drc not judged on this run (stopped after 194 of 837 windows) | same |
 | Top slew | 320 ps | 2,218 pins over at SS without the ECO (worst 0.951 ns at `channel_repeater_2888/A`) | same |
 | Top static IR drop | 2% | 1.47% (VDD), 1.76% (VSS) at the top's cells and 1.33% along the partitions' pins, `make ir-partitions`; sign-off's own check draws each partition at one point (a fault of the command, listed; 11.99% read again on this run) | "Home slice, deciding registers together" |
 | Read-hit latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
