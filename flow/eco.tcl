@@ -118,7 +118,14 @@ foreach {layer adjustment} $design(route_adjustment) {
 global_route -start_incremental
 
 # SLEW AND CAPACITANCE
-repair_design -slew_margin $design(eco_slew_margin_pct)
+# A level can leave out buffering here. At the top the pins over the limit
+# are on channel stages that cross a whole partition, where no cell can
+# stand, so its buffers were legalized up to 132 um away into the channels
+# and 6,736 nets had to be routed again (run "Home slice, deciding registers
+# together").
+if {![info exists design(eco_buffer_slew)] || $design(eco_buffer_slew)} {
+    repair_design -slew_margin $design(eco_slew_margin_pct)
+}
 
 # repair_design sizes its buffering by estimated wires, which on some long
 # write-data nets are a third of the routed ones (response_line[328] of run

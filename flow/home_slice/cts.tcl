@@ -48,6 +48,32 @@ proc clusters {pins radius} {
     return $groups
 }
 
+# Pins along the longer side of their box in runs that span at most span
+# um and hold at most count pins
+proc leaf_groups {pins span count} {
+    set points [lmap pin $pins {list $pin {*}[pin_location $pin]}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width > $height ? 1 : 2}]
+    set groups {}
+    set group {}
+    foreach point [lsort -real -index $axis $points] {
+        set position [lindex $point $axis]
+        if {[llength $group] && ($position - $start > $span || [llength $group] >= $count)} {
+            lappend groups $group
+            set group {}
+        }
+        if {![llength $group]} {
+            set start $position
+        }
+        lappend group [lindex $point 0]
+    }
+    lappend groups $group
+    return $groups
+}
+
 # One buffer in front of the given loads, which must share a net
 proc insert_clock_buffer {name cell loads x y} {
     if {[llength $loads] == 1} {
@@ -370,6 +396,67 @@ proc build_clock_tree {} {
     }
     clock_tree_synthesis -clk_nets $leaf_nets -root_buf $strong_buffer -buf_list $tech(clock_buffers) \
         -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets -apply_ndr none
+    legalize
+
+    # LONG LEAVES
+    # In the strips the builder's clusters do not keep to the diameter. A
+    # leaf buffer in the west strip drove 31 registers over 300 um at 207 ps
+    # of slew at TT (run "Home slice, deciding registers together"). Each
+    # leaf net whose registers spread further than leaf_span is split into
+    # groups of at most leaf_span and leaf_fanout. The group nearest the
+    # leaf buffer keeps it, and every other group gets a twin of it beside
+    # the group, driven from the same net, so that no level is added.
+    set split_leaves 0
+    set twins 0
+    foreach leaf_buffer [get_cells clkbuf_*] {
+        set output [get_pins -of_objects $leaf_buffer -filter "direction == output"]
+        set leaf_net [get_nets -of_objects $output]
+        if {$leaf_net eq ""} continue
+        set loads [get_pins -of_objects $leaf_net -filter "direction == input"]
+        set registers_only 1
+        foreach pin $loads {
+            if {[get_property [get_cells -of_objects $pin] is_buffer]} {
+                set registers_only 0
+            }
+        }
+        if {!$registers_only} continue
+        set groups [leaf_groups $loads $design(leaf_span) $design(leaf_fanout)]
+        if {[llength $groups] < 2} continue
+        lassign [pin_location [get_pins -of_objects $leaf_buffer -filter "direction == input"]] buffer_x buffer_y
+        set distances [lmap group $groups {
+            lassign [centroid $group] x y
+            expr {abs($x - $buffer_x) + abs($y - $buffer_y)}
+        }]
+        set nearest [lindex [lsort -real -indices $distances] 0]
+        set db_buffer [sta::sta_to_db_inst $leaf_buffer]
+        set master [$db_buffer getMaster]
+        set input_net [[$db_buffer findITerm A] getNet]
+        set index 0
+        foreach group $groups {
+            lassign [centroid $group] x y
+            if {$index == $nearest} {
+                $db_buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            } else {
+                set name [get_full_name $leaf_buffer]_twin_$index
+                set twin [odb::dbInst_create $block $master $name]
+                set twin_net [odb::dbNet_create $block ${name}_net]
+                $twin_net setSigType CLOCK
+                [$twin findITerm A] connect $input_net
+                [$twin findITerm Y] connect $twin_net
+                foreach pin $group {
+                    set iterm [sta::sta_to_db_pin $pin]
+                    $iterm disconnect
+                    $iterm connect $twin_net
+                }
+                $twin setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+                $twin setPlacementStatus PLACED
+                incr twins
+            }
+            incr index
+        }
+        incr split_leaves
+    }
+    puts "clock tree: $split_leaves leaf nets split, $twins leaf buffers added"
     legalize
 
     # BALANCE

@@ -99,6 +99,8 @@ set design(tree_max_width) $design(east_strip)   ;# loads within one strip's wid
 
 # CLOCK TREE AND REPAIR
 set design(clock_repeater_spacing) 60.0         ;# um, trunk and branches of the designed tree
+set design(leaf_span) 30.0                      ;# um, registers of one leaf buffer
+set design(leaf_fanout) 32
 set design(cts_setup_margin_ps) 20               ;# kept for the move from estimated to extracted wires
 set design(cts_hold_margin_ps) 10                ;# fast corner
 
