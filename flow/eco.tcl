@@ -133,12 +133,15 @@ if {![info exists design(eco_buffer_slew)] || $design(eco_buffer_slew)} {
 # them over the limit. The driver of every pin that still reads over the
 # limit on the extracted wires takes the next stronger cell of its kind.
 proc stronger_master {master} {
-    global tech
+    global tech design
     set pattern {^(.*)x(\d+)(p\d+)?f?(_[^x]*)$}
     if {![regexp $pattern [$master getName] -> stem size fraction suffix]} {
         return NULL
     }
     set strength [expr {$size + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]")}]
+    if {[info exists design(eco_upsize_below)] && $strength >= $design(eco_upsize_below)} {
+        return NULL
+    }
     set best NULL
     foreach lib [[ord::get_db] getLibs] {
         foreach candidate [$lib getMasters] {
@@ -218,6 +221,20 @@ if {[info exists design(eco_macro_hold_uncertainty_ps)]} {
     set_clock_uncertainty -hold $design(eco_macro_hold_uncertainty_ps) $macro_clocks
 }
 unset_dont_use $delay_cells
+
+# The functional SDC drops every path from the scan inputs, so the flow never
+# saw the hold of a scan input at the first register of a chain, which
+# sign-off times in shift mode (scan_in[35] to _64294_/SI, -75.3 ps at SS in
+# run "Home slice, deciding registers together"). Where a level asks for it,
+# those paths keep their hold check here, up to the level's own registers.
+# A partition's scan inputs are left out, as its view's hold check there
+# read 417 ps below sign-off's in shift mode.
+if {[info exists design(eco_scan_in_hold)] && $design(eco_scan_in_hold)} {
+    set scan_inputs [get_ports scan_in*]
+    unset_path_exceptions -from $scan_inputs
+    set_false_path -setup -from $scan_inputs
+    set_false_path -hold -from $scan_inputs -to [get_cells -filter is_macro]
+}
 repair_timing -hold -hold_margin $design(eco_hold_margin_ps) -max_buffer_percent 10
 set_dont_use $delay_cells
 if {[llength $macro_clocks]} {
