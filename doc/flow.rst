@@ -42,7 +42,10 @@ The ECO stage swaps cells on paths within its margin to SLVT, repairs on the
 extracted wires and routes again only the nets that changed, with the level's bound
 on global-route congestion iterations. It then extracts its own route once more and
 upsizes the driver of any pin still over a slew or capacitance limit, routing those
-nets again, in two rounds at most. The final stage writes
+nets again, in two rounds at most. At the top the ECO inserts no slew buffers and
+leaves drivers of x6 and up at their size, because the pins over the limit are on
+channel stages that cross a whole partition: a buffer cannot stand there, and a
+stronger driver barely changes a slew that the wire sets. The final stage writes
 netlist and DEF before extracting, because extraction drops the router's patches.
 The abstract runs once a corner (``abstract_ss``, ``_tt``, ``_ff``) on the stage
 named by ``ABSTRACT_SOURCE``, ``final`` in make and ``place`` in CI. The hand-off
@@ -126,11 +129,12 @@ Level files
    * - ``cts.tcl``
      - none (the tree builder, each SRAM clock pin on a buffer of its own)
      - designed tree, a trunk along the channels, partition clock pins driven
-       their insertion delay early
+       their insertion delay early, leaf nets split to 30 um and 32 registers
    * - ``eco.tcl``
      - margins 10 ps and 10% slew, HB delay cells, 23 ps hold uncertainty at the
        SRAM clock pins
-     - margins 10 ps and 10% slew, HB delay cells
+     - margins 10 ps and 10% slew, HB delay cells, no slew buffering, drivers
+       below x6 upsized, hold from the scan inputs to the top's registers
    * - ``margins.tcl``
      - placement 62 ps, tree 20 ps, global route 15 ps (``make stage-margins``)
      - the same as the partition
