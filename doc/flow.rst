@@ -85,8 +85,11 @@ stage as ``FLOW_THREADS`` over any value in the environment. OpenROAD runs with
 We rely on exact repeats only at a fixed thread count. Three partition builds from
 the same inputs at 14 threads gave the same figures up to the detailed route (run
 "Sub-bank, channel blockages"), and two ECO runs at 5 threads gave the same database (run
-"Sub-bank, estimates from extraction"). We have not compared one set of inputs at
-two thread counts.
+"Sub-bank, estimates from extraction"). One set of partition inputs also gave the
+same databases at two counts: global route, detailed route and ECO at 5 threads (run
+"Sub-bank, ECO slew check") and at 8 threads from a clean checkout (run "Sub-bank,
+release candidate") are equal byte for byte. We have not made that comparison at
+the top.
 
 A build at another count therefore finds every stamp of the level changed, synthesis
 included, and make rebuilds the level from synthesis. A top target rebuilds the
