@@ -163,6 +163,21 @@ proc drop_divided_clock_hold {} {
     }
 }
 
+# Hold repair with the delay cells of design(hold_delay_cells) let in, where
+# a level names them. The kit bars every cell with "xp" in its name, the
+# delay cells among them.
+proc with_delay_cells {script} {
+    global design
+    if {![info exists design(hold_delay_cells)]} {
+        uplevel 1 $script
+        return
+    }
+    set delay_cells [get_lib_cells [lmap cell $design(hold_delay_cells) { string cat */ $cell }]]
+    unset_dont_use $delay_cells
+    uplevel 1 $script
+    set_dont_use $delay_cells
+}
+
 # Legalization. Buffers that repair drops over a partition at the top stand
 # up to half a partition from the nearest row, so a level can widen the
 # search (um) to reach the channels.

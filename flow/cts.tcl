@@ -127,7 +127,9 @@ estimate_parasitics -placement
 repair_clock_nets
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $design(cts_setup_margin_ps)
-repair_timing -hold -hold_margin $design(cts_hold_margin_ps) -max_buffer_percent $design(hold_buffer_percent)
+with_delay_cells {
+    repair_timing -hold -hold_margin $design(cts_hold_margin_ps) -max_buffer_percent $design(hold_buffer_percent)
+}
 legalize
 check_placement
 estimate_parasitics -placement

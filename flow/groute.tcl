@@ -48,7 +48,9 @@ if {$incremental} {
 }
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $design(cts_setup_margin_ps)
-repair_timing -hold -hold_margin $design(cts_hold_margin_ps) -max_buffer_percent 10
+with_delay_cells {
+    repair_timing -hold -hold_margin $design(cts_hold_margin_ps) -max_buffer_percent 10
+}
 legalize
 check_placement
 if {$incremental} {

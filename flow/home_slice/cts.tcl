@@ -412,14 +412,21 @@ proc build_clock_tree {} {
         set output [get_pins -of_objects $leaf_buffer -filter "direction == output"]
         set leaf_net [get_nets -of_objects $output]
         if {$leaf_net eq ""} continue
-        set loads [get_pins -of_objects $leaf_net -filter "direction == input"]
+        # The builder's dummy loads are buffers and inverters whose output
+        # is on no net, and they stay on the leaf buffer.
+        set loads {}
         set registers_only 1
-        foreach pin $loads {
-            if {[get_property [get_cells -of_objects $pin] is_buffer]} {
+        foreach pin [get_pins -of_objects $leaf_net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            if {$next in {"" NULL}} continue
+            if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
                 set registers_only 0
+            } else {
+                lappend loads $pin
             }
         }
-        if {!$registers_only} continue
+        if {!$registers_only || ![llength $loads]} continue
         set groups [leaf_groups $loads $design(leaf_span) $design(leaf_fanout)]
         if {[llength $groups] < 2} continue
         lassign [pin_location [get_pins -of_objects $leaf_buffer -filter "direction == input"]] buffer_x buffer_y
