@@ -301,3 +301,21 @@ Runs
      - 486 at the first global route (427 on M6)
      - 0 router violations after 7 iterations; lvs clean; 2,218 pins over the slew limit
      - 76,118 cells after global-route repair, taps apart
+   * - Sub-bank, release candidate
+     - ``home_subbank``
+     - sign-off, SIGNOFF PASS; clean clone of commit 10ea723 (ECO from 8b15940), 8 threads
+     - +10.1 ECO (flow), +15.7 (sign-off)
+     - 0
+     - +6.5 ECO (flow), +6.4 (sign-off)
+     - 0
+     - 0 router violations; drc, lvs and routing pass
+     - 38,375 cells, every database equal to run "Sub-bank, ECO slew check"
+   * - Home slice, split leaves
+     - ``home_slice``
+     - detailed route and ECO; RTL of commit 85170b4, flow of commit 10ea723 to the route and 2018b4e from the ECO, 7 threads
+     - +2.8 placed, +13.0 after the tree, -31.2 after global-route repair, -16.0 routed (flow)
+     - -137.1 (global route), -83.1 (routed)
+     - +8.7 after the tree, -1.4 at global route, -2.9 routed (flow)
+     - 536 at the first global route (460 on M6)
+     - 2,739 router violations after 7 iterations, 2,719 in the west strip between y = 195 and 280 um
+     - 77,903 cells after global-route repair, taps apart

@@ -10,7 +10,9 @@ It is built on ASAP7 with Yosys and OpenROAD for 800 MHz at SS, 0.63 V, 100 C.
 
 The partition `home_subbank` is signed off: sign-off reads SIGNOFF PASS
 with +15.7 ps setup and +6.4 ps hold (run "Sub-bank, ECO slew check",
-routed at commit 890c5bd, ECO at commit 5d95150). The slice as a whole is
+routed at commit 890c5bd, ECO at commit 5d95150). A clean checkout of commit
+10ea723 at 8 threads rebuilt the same databases byte for byte and read SIGNOFF
+PASS again (run "Sub-bank, release candidate"). The slice as a whole is
 **not signed off**: the top level `home_slice` has not yet passed, and our
 own RC-correlation and stage-margin checks fail at both levels. The top's
 best build is run "Home slice, deciding registers together": routed with no
@@ -83,7 +85,7 @@ repository. The technology set-up is generated into `build/tech/` at build time.
 | `make signoff` | every level to GDS, then `signoff` on both and our own checks (3 h 56 min at `THREADS=14`, outside CI); it fails until every step passes, and each step leaves its log and status in `build/checks/signoff/` |
 | `make check-floorplan` | the placed partition against the floorplan and scan targets |
 
-The test command is `make ci`. A trial of `.ci/run` (`make ci THREADS=8`) in a fresh clone with an empty HOME (commit 30c825f) took 15 min 58 s, all seven steps passing. `build/` may be a link to a cache folder. Every
+The test command is `make ci`. A trial of `.ci/run` (`make ci THREADS=8`) in a fresh clone with an empty HOME (commit 2018b4e) took 14 min 14 s, all seven steps passing. `build/` may be a link to a cache folder. Every
 stage reruns only when the content of its inputs changes.
 
 ## Layout of the repository
