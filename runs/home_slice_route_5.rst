@@ -131,3 +131,116 @@ partition can be shorter than the partition and one channel. Wider wires or
 wider spacing on M6 would take 1.5 to 2 tracks a bit. The count in
 "Floorplan", Track demand puts 53% to 72% of the M6 tracks in use at the
 cuts from the third column east, so neither has been tried.
+
+ECO
+---
+
+The ECO ran on the routed database with its 2,739 violations.
+
+.. code-block:: text
+
+   eco_before: worst setup slack -16.0 ps, total -83.1 ps, worst hold -2.9 ps
+   eco: round 1, 13 paths within the margin, 128 cells swapped, setup 11.3 ps
+   eco: 27 drivers upsized for slew on the extracted wires
+   eco: 294 cells new, resized or moved, 614 nets to route again
+   eco: 113 more nets meet a pin on a gcell edge
+   eco: the detailed router changed the wires of 1456 nets that were not taken up
+   eco: round 1 after the route, 25 drivers upsized for slew
+
+The incremental global route ended at once this time. The detailed route
+took about 75 min at 7 threads over the whole top and left 2,538 violations,
+again in the west strip, and it rerouted 1,456 nets beyond the 727 taken
+up. The first round after the route upsized 25 more drivers, and its
+second whole-top route was stopped: it could not have ended within the
+session. The database after the first route (``eco_check.odb``) was
+filled and taken through the final stage and GDS in a build folder of its
+own. The final stage reads +11.2 ps setup at SS and -15.9 ps hold at FF
+(``_58330_/D``) on its extraction. Hold was +10 ps or more before the
+route, so the router's detours in the west strip cost up to 26 ps.
+
+Sign-off of the ECO's first route
+---------------------------------
+
+Sign-off ran with ``--only`` on that database, leaving out the groups that
+the router's violations decide or that take hours (routing, lvs, drc, grid,
+ir, power) and the RTL groups, whose RTL is unchanged since they last
+passed:
+
+.. code-block:: text
+
+   PASS  size, structure, equiv, placement, parasitics, corners, exceptions, constrained, sdc
+   FAIL  crossings    5 of 6 items passed
+         fail pending/*: nothing fails under the pending row home_slice:crossings: remove the row
+   OPEN  slack        30 of 36 items passed
+         fail hold/func/SS: -0.041561 ns (at least 0), _56950_/QN to _57009_/SI; 14 of 26871 endpoints miss
+         fail hold/func/FF: -0.005977 ns (at least 0), _58554_/QN to _58553_/SI; 1 of 26871 endpoints miss
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/TT: 133.75 ps (at most 60), _58553_/CLK; 6 of 10902 pins over
+   OPEN  electrical   1 of 13 items passed
+         fail slew/func/SS: 2193 pins over; worst _33524_/A 0.7275 ns (at most 0.32)
+         fail capacitance/func/SS: 2 pins over; worst _58556_/QN 51.1 fF (at most 46.08)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - "Home slice, deciding registers together", no ECO
+     - This run, after the ECO's first route
+   * - Setup at SS (ps)
+     - -0.1
+     - +11.2
+   * - Hold at SS, TT, FF in func (ps)
+     - -33.9, -5.8, -21.3
+     - -41.6, -12.2, -6.0
+   * - Shift hold at SS from ``scan_in[35]`` (ps)
+     - -75.3
+     - met
+   * - Clock pins over 60 ps at TT
+     - 175
+     - 6
+   * - Pins over the slew limit at SS
+     - 2,218
+     - 2,193
+   * - Crossings
+     - fail (strip reset stages on the first stage)
+     - pass
+
+The crossings row was removed. The strip reset stages now pass with the
+RTL of commit 85170b4.
+
+Delay cells for hold
+--------------------
+
+Commit 5247479 lets the top's hold repair at the tree and at global route
+use the kit's delay cells (HB1xp67 to HB4xp67), and splits the leaves that
+dummy loads had kept whole. A run from this run's scan-stitched placement
+(8 threads) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - This run
+     - With delay cells
+   * - Hold cells inserted at the tree, at global route
+     - 11,203, 193
+     - 750, 148
+   * - After the tree, setup and hold (ps)
+     - +13.0, +8.7
+     - -25.8, +6.1
+   * - Global route, after repair (ps)
+     - -31.2
+     - -108.2
+   * - Overflows at the first global route
+     - 536
+     - 694
+   * - Entries in the congestion report after repair
+     - 611
+     - 575
+
+After the tree, three HB4xp67 in front of ``input11374`` on
+``req_in_data[37]`` (280 ps at SS) took the hash path into ``_59029_/D`` to
+-25.8 ps, against a 500 ps input budget. At global route the worst path is
+again the egress from ``u_subbank_0`` through four channel stages, at
+-108.2 ps (-31.2 ps in this run). Its detailed route had not ended when the
+session closed, so these figures have not been judged past global route.

@@ -312,10 +312,19 @@ Runs
      - 38,375 cells, every database equal to run "Sub-bank, ECO slew check"
    * - Home slice, split leaves
      - ``home_slice``
-     - detailed route and ECO; RTL of commit 85170b4, flow of commit 10ea723 to the route and 2018b4e from the ECO, 7 threads
-     - +2.8 placed, +13.0 after the tree, -31.2 after global-route repair, -16.0 routed (flow)
-     - -137.1 (global route), -83.1 (routed)
-     - +8.7 after the tree, -1.4 at global route, -2.9 routed (flow)
+     - detailed route, the ECO's first route and sign-off with ``--only`` (routing, lvs and drc not run); RTL of commit 85170b4, flow of commit 10ea723 to the route and 2018b4e from the ECO, 7 threads
+     - +2.8 placed, +13.0 after the tree, -31.2 after global-route repair, -16.0 routed (flow), +11.2 after the ECO (sign-off)
+     - -137.1 (global route), -83.1 (routed), 0 after the ECO
+     - +8.7 after the tree, -1.4 at global route, -2.9 routed (flow); after the ECO -41.6 at SS and -6.0 at FF (sign-off)
      - 536 at the first global route (460 on M6)
-     - 2,739 router violations after 7 iterations, 2,719 in the west strip between y = 195 and 280 um
+     - 2,739 router violations after 7 iterations, 2,719 in the west strip between y = 195 and 280 um; 2,538 after the ECO's route; 2,193 pins over the slew limit
      - 77,903 cells after global-route repair, taps apart
+   * - Home slice, delay cells
+     - ``home_slice``
+     - global route; from the stitched placement of run "Home slice, split leaves", flow of commit 5247479, 8 threads; detailed route stopped at the end of the session
+     - -25.8 after the tree, -108.2 after global-route repair
+     - -209.2 (global route)
+     - +6.1 after the tree, +7.2 at global route
+     - 694 at the first global route
+     - not routed
+     - 750 hold cells at the tree and 148 at global route, against 11,203 and 193

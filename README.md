@@ -15,12 +15,18 @@ routed at commit 890c5bd, ECO at commit 5d95150). A clean checkout of commit
 PASS again (run "Sub-bank, release candidate"). The slice as a whole is
 **not signed off**: the top level `home_slice` has not yet passed, and our
 own RC-correlation and stage-margin checks fail at both levels. The top's
-best build is run "Home slice, deciding registers together": routed with no
-router violation and judged without its ECO, which did not finish, it reads
--0.1 ps setup, -33.9 ps hold, 2,218 pins over the slew limit and a
-crossings failure that the RTL has been changed for since. Every miss is
-listed in `signoff/pending`, and the RTL changes made after freeze are
-listed with their reasons in the specification, "RTL freeze".
+newest build is run "Home slice, split leaves", the first with the RTL of
+commit 85170b4. After its ECO's first route, sign-off (run with `--only`,
+without routing, lvs and drc) reads +11.2 ps setup, hold -41.6 ps at SS and
+-6.0 ps at FF, 6 clock pins over the slew limit at TT (175 before the leaf
+split), 2,193 pins over the 320 ps slew limit, and crossings passing. Its
+detailed router left 2,538 violations, in the west strip among the chains
+of hold buffers there; the last top routed clean is run "Home slice,
+deciding registers together". The slew misses sit on channel stages that
+cross a whole partition, where no repeater can stand, and three attempts
+have not met them ("Home slice, split leaves", Channel-stage slew). Every
+miss is listed in `signoff/pending`, and the RTL changes made after freeze
+are listed with their reasons in the specification, "RTL freeze".
 
 ![Routed home slice](doc/images/home_slice_final.png)
 
@@ -39,11 +45,14 @@ figure names its run; runs/runs.rst gives their commits and records.
 | Partition setup and hold, extracted | met at SS and FF | +15.7 ps setup, +6.4 ps hold | "Sub-bank, ECO slew check" (route of commit 890c5bd, ECO of 5d95150) |
 | Partition routing, DRC, LVS | clean | 0 overflows, 0 router violations; routing, drc and lvs pass | same |
 | Partition slew | 320 ps | no pin over | same |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed | same |
-| Top setup and hold, extracted | met at SS and FF | routed, without the ECO: -0.1 ps setup at SS (1 endpoint); hold -33.9 ps at SS, -21.3 ps at FF (42 endpoints) in func, -75.3 ps at SS in shift from `scan_in[35]` | "Home slice, deciding registers together" (RTL and placement of commits 48d3dab and a7ef26b, final at 3e304ea) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed, again from a clean checkout at 8 threads with equal databases | same; "Sub-bank, release candidate" (commit 10ea723) |
+| Top setup and hold, extracted | met at SS and FF | after the ECO's first route: +11.2 ps setup at SS; hold -41.6 ps at SS (14 endpoints), -12.2 ps at TT, -6.0 ps at FF (1 endpoint) in func and shift; shift hold from `scan_in` met | "Home slice, split leaves" (RTL of commit 85170b4, flow of 10ea723, ECO of 2018b4e) |
+| Top setup and hold, routed clean | met at SS and FF | without the ECO: -0.1 ps setup at SS (1 endpoint); hold -33.9 ps at SS, -21.3 ps at FF (42 endpoints) in func, -75.3 ps at SS in shift from `scan_in[35]` | "Home slice, deciding registers together" (RTL and placement of commits 48d3dab and a7ef26b, final at 3e304ea) |
 | Top at global route | met, no overflow | -21.2 ps setup (the core reset to `u_subbank_0/rst_n`), +9.1 ps hold; 486 overflows (427 on M6) | same |
-| Top routing, DRC, LVS | clean | 0 router violations after 7 iterations; routing and lvs pass; drc not judged on this run (stopped after 194 of 837 windows) | same |
-| Top slew | 320 ps | 2,218 pins over at SS without the ECO (worst 0.951 ns at `channel_repeater_2888/A`) | same |
+| Top routing, DRC, LVS | clean | 0 router violations after 7 iterations; routing and lvs pass; drc not judged on this run (stopped after 194 of 837 windows) | "Home slice, deciding registers together" |
+| | | 2,739 router violations after the route and 2,538 after the ECO's first route, almost all in the west strip between y = 195 and 280 um; not judged by sign-off | "Home slice, split leaves" |
+| Top slew | 320 ps | 2,193 pins over at SS after the ECO's first route (worst 0.728 ns at `_33524_/A`), 2 pins over the capacitance limit; 2,218 without an ECO | "Home slice, split leaves"; "Home slice, deciding registers together" |
+| Top clock slew | 60 ps at TT | 6 pins over (worst 133.75 ps at `_58553_/CLK`); 175 before the leaf split | "Home slice, split leaves"; "Home slice, deciding registers together" |
 | Top static IR drop | 2% | 1.47% (VDD), 1.76% (VSS) at the top's cells and 1.33% along the partitions' pins, `make ir-partitions`; sign-off's own check draws each partition at one point (a fault of the command, listed; 11.99% read again on this run) | "Home slice, deciding registers together" |
 | Read-hit latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | Response throughput | at least 51.2 GB/s | 51.2 GB/s (also at 8 entries) | bench `+test=workload`, `make bench-workload-8` |
