@@ -114,7 +114,8 @@ Level files
      - RTL, SDC, partition views, 4 chains from bit 32, strip, band and channel
        widths, pin groups, M8 and M9 straps, density 0.60, goal and tree margins
        as the partition, M4 to M7 for placement estimates, 60 um tree repeaters,
-       5 global-route and 6 detailed-route iterations
+       5 global-route and 6 detailed-route iterations, HB delay cells for hold,
+       leaf span 30 um
    * - ``floorplan.tcl``
      - data SRAMs in four facing pairs on the north edge, tag SRAMs facing at the
        south edge, soft blockages over the SRAM pin channels, pins by group
@@ -166,7 +167,7 @@ Don't-use     the kit's ``*x1p*`` and ``*xp*``, and ``DFFHQx4``, ``DFFLQx4`` (no
 Synthesis     also ``SDF*``, ``ICG*``, ``DFFL*``, ``DHL*``, ``DLL*`` and every SLVT cell
 Scan          ``DFFHQNx1``, ``x2``, ``x3`` swapped to ``SDFHx1``, ``x2``, ``x3``
 Clock         ``BUFx4``, ``BUFx8``, ``BUFx12f``, ``BUFx16f`` (root)
-Delay         ``BUFx2`` for the top's tree balance, ``HB1xp67`` to ``HB4xp67`` in ECO hold repair
+Delay         ``BUFx2`` for the top's tree balance, ``HB1xp67`` to ``HB4xp67`` in hold repair (see below)
 Tie           ``TIEHIx1`` (pin H), ``TIELOx1`` (pin L), one for each constant load
 Tap           ``TAPCELL``, every 25 um and as end cap
 Fill          ``FILLERxp5``, ``FILLER``, ``DECAPx1`` to ``DECAPx10``, SLVT twins beside SLVT cells
@@ -174,7 +175,10 @@ Fill          ``FILLERxp5``, ``FILLER``, ``DECAPx1`` to ``DECAPx10``, SLVT twins
 
 SLVT enters only through repair and the ECO's Vt swaps. Hold repair at the tree and
 at global route takes the resizer's own choice of allowed cells. The HB cells fall
-under the kit's ``*xp*`` and are allowed for the ECO's hold repair alone.
+under the kit's ``*xp*``. They are allowed for the ECO's hold repair at both levels,
+and at the top also for hold repair at the tree and at global route, where chains of
+``BUFx2`` on the west inputs crowded the strip past what the router could clear (run
+"Home slice, split leaves").
 
 ============  ==========  ==========  =============  =================================
 Level         Signal      Clock       Supply up to   Tracks kept free
