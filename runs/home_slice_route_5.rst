@@ -242,5 +242,6 @@ After the tree, three HB4xp67 in front of ``input11374`` on
 ``req_in_data[37]`` (280 ps at SS) took the hash path into ``_59029_/D`` to
 -25.8 ps, against a 500 ps input budget. At global route the worst path is
 again the egress from ``u_subbank_0`` through four channel stages, at
--108.2 ps (-31.2 ps in this run). Its detailed route had not ended when the
-session closed, so these figures have not been judged past global route.
+-108.2 ps (-31.2 ps in this run). Its detailed route left 32,542 violations
+after the first iteration, against 38,636 in this run, and was then stopped
+at the end of the session, so nothing of it has been judged past that.

@@ -321,10 +321,10 @@ Runs
      - 77,903 cells after global-route repair, taps apart
    * - Home slice, delay cells
      - ``home_slice``
-     - global route; from the stitched placement of run "Home slice, split leaves", flow of commit 5247479, 8 threads; detailed route stopped at the end of the session
+     - first detailed-route iteration; from the stitched placement of run "Home slice, split leaves", flow of commit 5247479, 8 threads; stopped at the end of the session
      - -25.8 after the tree, -108.2 after global-route repair
      - -209.2 (global route)
      - +6.1 after the tree, +7.2 at global route
      - 694 at the first global route
-     - not routed
+     - 32,542 router violations after the first iteration (38,636 in run "Home slice, split leaves")
      - 750 hold cells at the tree and 148 at global route, against 11,203 and 193
