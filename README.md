@@ -21,7 +21,7 @@ without routing, lvs and drc) reads +11.2 ps setup, hold -41.6 ps at SS and
 -6.0 ps at FF, 6 clock pins over the slew limit at TT (175 before the leaf
 split), 2,193 pins over the 320 ps slew limit, and crossings passing. Its
 detailed router left 2,538 violations, in the west strip among the chains
-of hold buffers there; the last top routed clean is run "Home slice,
+of hold buffers there. The last top routed clean is run "Home slice,
 deciding registers together". The slew misses sit on channel stages that
 cross a whole partition, where no repeater can stand, and three attempts
 have not met them ("Home slice, split leaves", Channel-stage slew). Every
