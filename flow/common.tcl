@@ -143,11 +143,14 @@ proc drop_scan_control_paths {} {
 }
 
 # With the slow and fast corners in one session, a divided clock takes the
-# slow corner's latency up to its gate at the fast corner too. Paths from
-# its master then read hold misses at FF that a session with FF alone does
-# not show (lite_clk: -225.9 ps against +9.4 ps, run "Home slice, reset
-# copies"), and hold repair chased them with about 2,000 buffers. Repair
-# leaves their hold to sign-off, which loads one corner at a time.
+# slow corner's latency up to its gate at the fast corner, and the fast
+# corner's at the slow. Paths from its master then read hold misses at FF
+# that a session with FF alone does not show (lite_clk: -225.9 ps against
+# +9.4 ps, run "Home slice, reset copies"), and paths to its master read
+# them at SS (-385.7 ps on scan hops from lite_clk, run "Home slice, delay
+# cells"). Repair chased both with chains of buffers and delay cells. It
+# leaves their hold to sign-off, which loads one corner at a time, and to
+# the tree's balance of the two clocks' registers.
 proc drop_divided_clock_hold {} {
     set generated {}
     set masters {}
@@ -160,22 +163,45 @@ proc drop_divided_clock_hold {} {
     }
     if {[llength $generated] && [llength $masters]} {
         set_false_path -hold -from $masters -to $generated
+        set_false_path -hold -from $generated -to $masters
     }
 }
 
-# Hold repair with the delay cells of design(hold_delay_cells) let in, where
-# a level names them. The kit bars every cell with "xp" in its name, the
-# delay cells among them.
-proc with_delay_cells {script} {
+# Hold repair before routing. A level's delay cells in design(hold_delay_cells)
+# are let in for it; the kit bars every cell with "xp" in its name, the delay
+# cells among them.
+#
+# Repair buffers the first net of a path that it may change, so a delay on
+# an input port's net reaches every load of the port. At the top three
+# HB4xp67 on req_in_data[37] cost its hash path 280 ps at SS (run "Home
+# slice, delay cells"). A level that sets design(hold_port_nets_kept) holds
+# the nets from its input ports to the port buffers, and the delay goes
+# behind the port buffer to the short paths alone.
+proc repair_hold {margin buffer_percent} {
     global design
-    if {![info exists design(hold_delay_cells)]} {
-        uplevel 1 $script
-        return
+    set port_nets {}
+    if {[info exists design(hold_port_nets_kept)] && $design(hold_port_nets_kept)} {
+        set block [ord::get_db_block]
+        foreach port [all_inputs -no_clocks] {
+            set net [[$block findBTerm [get_full_name $port]] getNet]
+            if {$net ne "NULL"} {
+                lappend port_nets [get_nets [$net getName]]
+            }
+        }
+        set_dont_touch $port_nets
     }
-    set delay_cells [get_lib_cells [lmap cell $design(hold_delay_cells) { string cat */ $cell }]]
-    unset_dont_use $delay_cells
-    uplevel 1 $script
-    set_dont_use $delay_cells
+    set delay_cells {}
+    if {[info exists design(hold_delay_cells)]} {
+        set delay_cells [get_lib_cells [lmap cell $design(hold_delay_cells) { string cat */ $cell }]]
+        unset_dont_use $delay_cells
+    }
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+    if {[llength $delay_cells]} {
+        set_dont_use $delay_cells
+    }
+    if {[llength $port_nets]} {
+        unset_dont_touch $port_nets
+    }
 }
 
 # Legalization. Buffers that repair drops over a partition at the top stand

@@ -127,9 +127,7 @@ estimate_parasitics -placement
 repair_clock_nets
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $design(cts_setup_margin_ps)
-with_delay_cells {
-    repair_timing -hold -hold_margin $design(cts_hold_margin_ps) -max_buffer_percent $design(hold_buffer_percent)
-}
+repair_hold $design(cts_hold_margin_ps) $design(hold_buffer_percent)
 legalize
 check_placement
 estimate_parasitics -placement

@@ -48,9 +48,7 @@ if {$incremental} {
 }
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $design(cts_setup_margin_ps)
-with_delay_cells {
-    repair_timing -hold -hold_margin $design(cts_hold_margin_ps) -max_buffer_percent 10
-}
+repair_hold $design(cts_hold_margin_ps) 10
 legalize
 check_placement
 if {$incremental} {

@@ -472,6 +472,12 @@ proc build_clock_tree {} {
     # still needs to reach the latest group's mean arrival. A partition's
     # pin is due its mean insertion delay at SS before the top's registers.
     # Arrivals are the latest over the corners, which are those at SS.
+    # Each pass aims at the latest group of that pass. A chain of delay
+    # buffers runs slower than its count of steps, and with the first pass's
+    # target kept, the latest group ended at 961.6 ps against 912.4 (run
+    # "Home slice, delay cells"). In sign-off the scan hops from clk to
+    # lite_clk registers then failed hold by up to 41.6 ps at SS (run "Home
+    # slice, split leaves").
     set insertion [partition_insertion [lindex $design(views) 1] [get_property [lindex $partition_pins 0] lib_pin_name]]
     set_propagated_clock [all_clocks]
     set points [concat $partition_drivers [get_pins clock_region_*/A] [get_pins clock_gate_tap_*/A] \
@@ -510,9 +516,7 @@ proc build_clock_tree {} {
                 unset -nocomplain arrival($name)
             }
         }
-        if {$pass == 0} {
-            set target $latest
-        }
+        set target $latest
         set tops $stops
         foreach name $stops {
             foreach child $children($name) {

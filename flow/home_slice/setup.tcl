@@ -104,12 +104,15 @@ set design(leaf_fanout) 32
 set design(cts_setup_margin_ps) 20               ;# kept for the move from estimated to extracted wires
 set design(cts_hold_margin_ps) 10                ;# fast corner
 
-# A west input register is clocked up to about 45 ps after the register that
-# the port budgets count from, so each input bit took a chain of BUFx2. With
-# the scan hops, the tree stage put 6,379 hold buffers in 85 um of the west
-# strip, where the detailed router left 2,719 violations (run "Home slice,
-# split leaves"). Delay cells hold the same delay in fewer cells.
+# The port budgets count from one register's clock pin, and a hold check
+# takes that pin's arrival 5% early and the input register's 5% late, with
+# no common path between them to credit. On a tree of about 900 ps at SS,
+# each input bit took a chain of BUFx2. With the scan hops, the tree stage
+# put 6,379 hold buffers in 85 um of the west strip, where the detailed
+# router left 2,719 violations (run "Home slice, split leaves"). Delay cells
+# hold the same delay in fewer cells, behind the port buffers.
 set design(hold_delay_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set design(hold_port_nets_kept) 1
 
 # ROUTING
 set design(route_adjustment) {M2 0.3 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}   ;# share of tracks kept free, per layer
