@@ -114,8 +114,8 @@ Level files
      - RTL, SDC, partition views, 4 chains from bit 32, strip, band and channel
        widths, pin groups, M8 and M9 straps, density 0.60, goal and tree margins
        as the partition, M4 to M7 for placement estimates, 60 um tree repeaters,
-       5 global-route and 6 detailed-route iterations, HB delay cells for hold,
-       leaf span 30 um
+       5 global-route and 6 detailed-route iterations, HB delay cells for hold
+       behind the input port buffers, leaf span 30 um
    * - ``floorplan.tcl``
      - data SRAMs in four facing pairs on the north edge, tag SRAMs facing at the
        south edge, soft blockages over the SRAM pin channels, pins by group
@@ -133,7 +133,8 @@ Level files
    * - ``cts.tcl``
      - none (the tree builder, each SRAM clock pin on a buffer of its own)
      - designed tree, a trunk along the channels, partition clock pins driven
-       their insertion delay early, leaf nets split to 30 um and 32 registers
+       their insertion delay early, leaf nets split to 30 um and 32 registers,
+       register groups balanced to each pass's latest group
    * - ``eco.tcl``
      - margins 10 ps and 10% slew, HB delay cells, 23 ps hold uncertainty at the
        SRAM clock pins
@@ -178,7 +179,15 @@ at global route takes the resizer's own choice of allowed cells. The HB cells fa
 under the kit's ``*xp*``. They are allowed for the ECO's hold repair at both levels,
 and at the top also for hold repair at the tree and at global route, where chains of
 ``BUFx2`` on the west inputs crowded the strip past what the router could clear (run
-"Home slice, split leaves").
+"Home slice, split leaves"). At the top the nets from the input ports to their port
+buffers are held during that repair, so that hold delay goes behind the port buffer to
+the input register alone and not into the hash logic that shares the port bit.
+
+Repair before routing loads SS and FF in one session, where OpenSTA takes the wrong
+corner's latency for ``lite_clk`` up to its gate. Hold between ``clk`` and
+``lite_clk`` is therefore left out of repair in both directions, and the top's tree
+balance brings the two clocks' register groups to one arrival. Sign-off, which loads
+one corner a session, reads those paths.
 
 ============  ==========  ==========  =============  =================================
 Level         Signal      Clock       Supply up to   Tracks kept free
