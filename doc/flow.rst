@@ -47,6 +47,8 @@ leaves drivers of x6 and up at their size, because the pins over the limit are o
 channel stages that cross a whole partition: a buffer cannot stand there, and a
 stronger driver barely changes a slew that the wire sets. The final stage writes
 netlist and DEF before extracting, because extraction drops the router's patches.
+The top routes with a copy of the partition abstract that has no M5 obstruction, so
+its final stage reads ``final.odb`` back from the DEF with the hand-off abstract.
 The abstract runs once a corner (``abstract_ss``, ``_tt``, ``_ff``) on the stage
 named by ``ABSTRACT_SOURCE``, ``final`` in make and ``place`` in CI. The hand-off
 sessions have no stamp and run on every ``make handoff``. Their files are listed in

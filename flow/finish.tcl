@@ -13,7 +13,22 @@ global_connect
 write_verilog $build/final.v
 write_def $build/final.def
 report_design_area > $build/reports/final_area.txt
-write_stage final
+
+# A level that routed over its partitions with a copy of their abstract
+# (design(partition_open_layers)) reads its final database back from the
+# DEF with the hand-off abstract, so that sign-off and the level's own views
+# see each partition as it is delivered.
+if {[info exists design(partition_open_layers)]} {
+    set handoff_db [odb::dbDatabase_create]
+    odb::read_lef $handoff_db $tech(tech_lef)
+    foreach lef [concat $tech(cell_lefs) $tech(macro_lefs)] {
+        odb::read_lef $handoff_db $lef
+    }
+    odb::read_def [$handoff_db getTech] $build/final.def
+    odb::write_db $handoff_db $build/final.odb
+} else {
+    write_stage final
+}
 
 # EXTRACTION
 # The kit has one set of rules, so both corners take the same SPEF.
