@@ -186,10 +186,11 @@ buffers are held during that repair, so that hold delay goes behind the port buf
 the input register alone and not into the hash logic that shares the port bit.
 
 Repair before routing loads SS and FF in one session, where OpenSTA takes the wrong
-corner's latency for ``lite_clk`` up to its gate. Hold between ``clk`` and
-``lite_clk`` is therefore left out of repair in both directions, and the top's tree
-balance brings the two clocks' register groups to one arrival. Sign-off, which loads
-one corner a session, reads those paths.
+corner's latency for ``lite_clk`` up to its gate. Hold from ``clk`` to ``lite_clk``
+reads a miss at FF that does not exist, so repair leaves it to sign-off, which loads
+one corner a session, and to the top's tree balance. Hold from ``lite_clk`` to
+``clk`` reads too short at SS but is real, about 100 ps on the scan hops between the
+two clocks, so repair keeps it and gives those paths more delay than they need.
 
 ============  ==========  ==========  =============  =================================
 Level         Signal      Clock       Supply up to   Tracks kept free

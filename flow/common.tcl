@@ -146,11 +146,16 @@ proc drop_scan_control_paths {} {
 # slow corner's latency up to its gate at the fast corner, and the fast
 # corner's at the slow. Paths from its master then read hold misses at FF
 # that a session with FF alone does not show (lite_clk: -225.9 ps against
-# +9.4 ps, run "Home slice, reset copies"), and paths to its master read
-# them at SS (-385.7 ps on scan hops from lite_clk, run "Home slice, delay
-# cells"). Repair chased both with chains of buffers and delay cells. It
-# leaves their hold to sign-off, which loads one corner at a time, and to
-# the tree's balance of the two clocks' registers.
+# +9.4 ps, run "Home slice, reset copies"), and hold repair chased them with
+# about 2,000 buffers. Repair leaves their hold to sign-off, which loads one
+# corner at a time.
+#
+# Paths to the master read too short at SS in the same way (-385.7 ps on
+# scan hops from lite_clk, run "Home slice, delay cells"), but they keep
+# their hold check. Their real miss is about 100 ps (-107.8 ps at SS in
+# sign-off when left out of repair, run "Home slice, hold across the divided
+# clock"). With the surplus delay that repair gave them, sign-off read no
+# hold miss on them and setup met (run "Home slice, split leaves").
 proc drop_divided_clock_hold {} {
     set generated {}
     set masters {}
@@ -163,7 +168,6 @@ proc drop_divided_clock_hold {} {
     }
     if {[llength $generated] && [llength $masters]} {
         set_false_path -hold -from $masters -to $generated
-        set_false_path -hold -from $generated -to $masters
     }
 }
 
