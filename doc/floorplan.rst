@@ -395,6 +395,9 @@ check read 4.28% on VDD and 4.02% on VSS, and M9 alone dropped 19 mV of it,
 because the 0.84 A of the eight partitions reached the bumps over 1.6 um
 straps 21.6 um apart.
 
-Sign-off's static IR check draws each partition's power at one node at the
-partition's centre and reads a drop of about 20% there, which is listed as
-a fault of the command.
+Sign-off's static IR check drew each partition's power at one node at the
+partition's centre and read a drop of 10% to 20% there, on every final
+database that carried the routing copy of the partition abstract. On the
+first final database read back with the hand-off abstract (run "Home slice,
+hold across the divided clock") it reads 1.18% on VDD and 1.33% on VSS and
+passes.

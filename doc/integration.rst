@@ -137,9 +137,11 @@ shared out between the levels, whose drops add.
      - ``make ir-partitions``, run "Home slice, clean checkout"
 
 A partition's cells therefore see about 1.32% + 0.47% = 1.79%.
-Sign-off's own IR check of the top draws each partition's current at one node in
-the middle of the partition and reads 11.97%.
-That is listed as a fault of the command, and our own check stands in for it.
+Sign-off's own IR check of the top drew each partition's current at one node in
+the middle of the partition and read 11.97% on the databases routed with the copy
+of the partition abstract. On a final database that carries the hand-off abstract
+(run "Home slice, hold across the divided clock") it reads 1.18% on VDD and 1.33% on
+VSS and passes. Our own check covers the partition's share as well.
 
 Clocks
 ------
@@ -651,7 +653,8 @@ Those that the tile sees are:
   ports`_)
 - one short in LVS and 4 router violations, at one place in the west strip
 - 5,652 pins over the slew limit at SS
-- sign-off's static IR check, which is a fault of the command (see `Power`_)
+- sign-off's static IR check, which drew each partition at one node on that
+  database (see `Power`_)
 
 A later top (run "Home slice, deciding registers together"), routed with no
 router violation and judged without its ECO, reads -0.1 ps setup, -33.9 ps
@@ -660,4 +663,10 @@ pins over the clock slew limit at TT, and a crossings failure at the strips'
 reset stages, for which the RTL has since been changed. Its LVS passes. Its
 views have not been written, and the figures of these notes are not taken
 from it.
+
+The newest top (run "Home slice, hold across the divided clock"), also judged
+without its ECO, reads -5.9 ps setup at SS and hold misses of up to 107.8 ps on
+the scan hops between ``lite_clk`` and ``clk`` registers, 2,280 pins over the slew
+limit and 7 shorts at the router's 45 violations. Its crossings, clocks, macros and
+IR checks pass. Its views have not been written either.
 

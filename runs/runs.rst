@@ -328,3 +328,12 @@ Runs
      - 694 at the first global route
      - 32,542 router violations after the first iteration (38,636 in run "Home slice, split leaves")
      - 750 hold cells at the tree and 148 at global route, against 11,203 and 193
+   * - Home slice, hold across the divided clock
+     - ``home_slice``
+     - detailed route, ECO stopped in its route, sign-off with ``--only`` on the routed database without the ECO (drc not run); from the stitched placement of run "Home slice, split leaves", flow of commit b4a8875 and the final stage of 1c193c0, 7 threads
+     - +13.0 after the tree, -9.8 after global-route repair, -5.9 routed (flow and sign-off)
+     - -42.2 (global route), -10.1 (routed)
+     - +9.5 after the tree, -7.1 at global route, -23.0 routed (flow); -107.8 at SS and -103.5 at FF (sign-off), on scan hops from lite_clk to clk
+     - 480 at the first global route
+     - 45 router violations after 7 iterations; lvs 7 shorts; 2,280 pins over the slew limit; clocks, macros, ir and crossings pass
+     - 90,316 cells after the tree stage, 92,321 after global-route repair

@@ -14,17 +14,19 @@ routed at commit 890c5bd, ECO at commit 5d95150). A clean checkout of commit
 10ea723 at 8 threads rebuilt the same databases byte for byte and read SIGNOFF
 PASS again (run "Sub-bank, release candidate"). The slice as a whole is
 **not signed off**: the top level `home_slice` has not yet passed, and our
-own RC-correlation and stage-margin checks fail at both levels. The top's
-newest build is run "Home slice, split leaves", the first with the RTL of
-commit 85170b4. After its ECO's first route, sign-off (run with `--only`,
-without routing, lvs and drc) reads +11.2 ps setup, hold -41.6 ps at SS and
--6.0 ps at FF, 6 clock pins over the slew limit at TT (175 before the leaf
-split), 2,193 pins over the 320 ps slew limit, and crossings passing. Its
-detailed router left 2,538 violations, in the west strip among the chains
-of hold buffers there. The last top routed clean is run "Home slice,
-deciding registers together". The slew misses sit on channel stages that
-cross a whole partition, where no repeater can stand, and three attempts
-have not met them ("Home slice, split leaves", Channel-stage slew). Every
+own RC-correlation check fails at both levels and the stage-margin check at
+the partition. The top's newest build is run "Home slice, hold across the
+divided clock". Its detailed router left 45 violations, and sign-off of the
+routed top without an ECO (run with `--only`, without drc) reads -5.9 ps
+setup at SS, hold misses of up to 107.8 ps on the scan hops between
+`lite_clk` and `clk` registers, 7 shorts in lvs and 2,280 pins over the
+320 ps slew limit; its clocks, macros, IR drop, crossings and stage margins
+pass. Its ECO did not finish its route within the session. After an ECO,
+run "Home slice, split leaves" read +11.2 ps setup and -41.6 ps hold at SS.
+The last top routed clean is run "Home slice, deciding registers together".
+The slew misses sit on channel stages that cross a whole partition, where no
+repeater can stand, and three attempts have not met them ("Home slice,
+split leaves", Channel-stage slew). Every
 miss is listed in `signoff/pending`, and the RTL changes made after freeze
 are listed with their reasons in the specification, "RTL freeze".
 
@@ -47,25 +49,26 @@ figure names its run; runs/runs.rst gives their commits and records.
 | Partition slew | 320 ps | no pin over | same |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed, again from a clean checkout at 8 threads with equal databases | same; "Sub-bank, release candidate" (commit 10ea723) |
 | Top setup and hold, extracted | met at SS and FF | after the ECO's first route: +11.2 ps setup at SS; hold -41.6 ps at SS (14 endpoints), -12.2 ps at TT, -6.0 ps at FF (1 endpoint) in func and shift; shift hold from `scan_in` met | "Home slice, split leaves" (RTL of commit 85170b4, flow of 10ea723, ECO of 2018b4e) |
+| Top setup and hold, routed without an ECO | met at SS and FF | -5.9 ps setup at SS (4 endpoints); hold -107.8 ps at SS and -103.5 ps at FF on scan hops from `lite_clk` to `clk`, which the flow of commit b4a8875 left out of hold repair (repaired again since c185d6d), and up to -38.3 ps at SS from `clk` to `lite_clk` | "Home slice, hold across the divided clock" (RTL of commit 85170b4, flow of b4a8875, final stage of 1c193c0) |
 | Top setup and hold, routed clean | met at SS and FF | without the ECO: -0.1 ps setup at SS (1 endpoint); hold -33.9 ps at SS, -21.3 ps at FF (42 endpoints) in func, -75.3 ps at SS in shift from `scan_in[35]` | "Home slice, deciding registers together" (RTL and placement of commits 48d3dab and a7ef26b, final at 3e304ea) |
-| Top at global route | met, no overflow | -21.2 ps setup (the core reset to `u_subbank_0/rst_n`), +9.1 ps hold; 486 overflows (427 on M6) | same |
+| Top at global route | met, no overflow | -9.8 ps setup (a clock gate enable), -7.1 ps hold; 480 overflows | "Home slice, hold across the divided clock" |
 | Top routing, DRC, LVS | clean | 0 router violations after 7 iterations; routing and lvs pass; drc not judged on this run (stopped after 194 of 837 windows) | "Home slice, deciding registers together" |
-| | | 2,739 router violations after the route and 2,538 after the ECO's first route, almost all in the west strip between y = 195 and 280 um; not judged by sign-off | "Home slice, split leaves" |
-| Top slew | 320 ps | 2,193 pins over at SS after the ECO's first route (worst 0.728 ns at `_33524_/A`), 2 pins over the capacitance limit; 2,218 without an ECO | "Home slice, split leaves"; "Home slice, deciding registers together" |
-| Top clock slew | 60 ps at TT | 6 pins over (worst 133.75 ps at `_58553_/CLK`); 175 before the leaf split | "Home slice, split leaves"; "Home slice, deciding registers together" |
-| Top static IR drop | 2% | 1.47% (VDD), 1.76% (VSS) at the top's cells and 1.33% along the partitions' pins, `make ir-partitions`; sign-off's own check draws each partition at one point (a fault of the command, listed; 11.99% read again on this run) | "Home slice, deciding registers together" |
+| | | 45 router violations after 7 iterations, in three spots; lvs reads 7 shorts there; drc not run | "Home slice, hold across the divided clock" |
+| Top slew | 320 ps | 2,280 pins over at SS without an ECO (worst 1.01 ns at `channel_repeater_2917/A`), capacitance passes; 2,193 after an ECO's first route | "Home slice, hold across the divided clock"; "Home slice, split leaves" |
+| Top clock slew | 60 ps at TT | no pin over; 6 in run "Home slice, split leaves" and 175 before the leaf split | "Home slice, hold across the divided clock" |
+| Top static IR drop | 2% | sign-off: 1.18% (VDD), 1.33% (VSS), passing on the first final database that carries the hand-off partition abstract; `make ir-partitions`: 1.47% (VDD), 1.76% (VSS) at the top's cells and 1.33% along the partitions' pins | "Home slice, hold across the divided clock"; "Home slice, deciding registers together" |
 | Read-hit latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | Response throughput | at least 51.2 GB/s | 51.2 GB/s (also at 8 entries) | bench `+test=workload`, `make bench-workload-8` |
 | Request rate | at least 800 per us | 800 per us (also at 8 entries) | same |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 in control at both levels, each level's one survivor equivalent at the ports; a second draw (`--seed 2`) gives 30 of 30 and 19 of 20 at the top, 29 of 30 and 18 of 20 in the partition, every survivor equivalent; the top's default draw again 29 of 30 and 20 of 20 on the RTL of commit 85170b4 | "Mutants, a second draw", commit b174d2c |
 | Coverage | 90% of lines and branches | 100% at both levels | same |
-| Scan chains | 4 a partition, 4 at the top, 36 port pairs | shift simulation passes through all 36 chains of both levels' final netlists | "Home slice, deciding registers together"; the partition's 4 on "Sub-bank, ECO slew check" |
+| Scan chains | 4 a partition, 4 at the top, 36 port pairs | shift simulation passes through all 36 chains of both levels' final netlists | "Home slice, hold across the divided clock"; the partition's 4 on "Sub-bank, ECO slew check" |
 | Cells as placed | about 241,000 for the slice | partition 27,122 placed and 38,375 in its signed-off final, besides 4,996 tap cells; top 61,640 placed (13,709 channel repeaters) and 76,118 after global-route repair, besides 20,809 tap cells; the slice 278,616 placed and 383,118 in the final databases | "Sub-bank, estimates from extraction", "Sub-bank, ECO slew check", "Home slice, deciding registers together" |
 | Top outline | about 1.9:1, channels at most 12 um | 881.28 x 462.24 um (1.91:1), 10.8 um channels | "Floorplan", Top level |
-| SLVT share | at most 32% of cells | 3.95% in the partition, 0.41% at the top | `make vt-share`, "Sub-bank, ECO slew check", "Home slice, deciding registers together" |
-| RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | partition -0.20%, 50 of 272 endpoints over 15 ps (largest 34.7 ps); top -2.11%, 227 of 272 over (largest 233.8 ps); no per-layer value found that passes | `make rc-correlation`; "Sub-bank, estimates from extraction", "Home slice, deciding registers together"; "Correlation and margin record" |
-| Stage margins | place 62, tree 20, global route 15 ps | partition: placement -67.9 ps, tree -56.3 ps, global route -15.0 ps to the routed result; top: placement -4.5 ps and tree -19.3 ps (met), global route +21.1 ps | `make stage-margins`, same runs |
-| Flat timing | met | func: -0.1 ps setup and -33.9 ps hold at SS, -21.3 ps hold at FF; shift hold -16.4 ps at SS | `make flat-timing`, "Home slice, deciding registers together" with "Sub-bank, ECO slew check" |
+| SLVT share | at most 32% of cells | 3.95% in the partition, 0.46% at the top | `make vt-share`, "Sub-bank, ECO slew check", "Home slice, hold across the divided clock" |
+| RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | partition -0.20%, 50 of 272 endpoints over 15 ps (largest 34.7 ps); top -1.96%, 103 of 246 over (largest 171.9 ps); no per-layer value found that passes | `make rc-correlation`; "Sub-bank, estimates from extraction", "Home slice, hold across the divided clock"; "Correlation and margin record" |
+| Stage margins | place 62, tree 20, global route 15 ps | partition: placement -67.9 ps, tree -56.3 ps, global route -15.0 ps to the routed result; top: placement -8.7 ps, tree -18.9 ps, global route +3.9 ps (met at every stage) | `make stage-margins`; "Sub-bank, estimates from extraction", "Home slice, hold across the divided clock" |
+| Flat timing | met | func: -5.9 ps setup and -107.8 ps hold at SS, -103.5 ps hold at FF; shift hold -94.7 ps at SS, all on the scan hops from `lite_clk` to `clk` | `make flat-timing`, "Home slice, hold across the divided clock" without an ECO, with "Sub-bank, ECO slew check" |
 
 ## Tools
 
@@ -89,7 +92,7 @@ repository. The technology set-up is generated into `build/tech/` at build time.
 | `make scan-shift LEVEL=home_subbank` | scan shift simulation through every chain of a stitched level; with `SCAN_STAGE=final`, of its routed netlist (as `make signoff` runs it) |
 | `make bumps` | the top's supply feed points for sign-off, from its power grid |
 | `make vt-share`, `stage-margins`, `rc-correlation` (with `LEVEL=`), `flat-timing` | our own checks of what `signoff` does not measure |
-| `make ir-partitions` | our own static drop check of the top's grid with each partition's current spread over its supply pins; it stands in for sign-off's IR check, which draws each partition's power at one point (a fault of the command, listed in `signoff/pending`) |
+| `make ir-partitions` | our own static drop check of the top's grid with each partition's current spread over its supply pins, with the partition's own drop added to it |
 | `make handoff` | the hand-off views of both levels from their final databases into `build/handoff/home_slice/` and `build/handoff/home_subbank/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and SDC for each mode (at the `THREADS` of the routed build, since at another count make rebuilds both levels first); `make signoff` writes them too |
 | `make signoff` | every level to GDS, then `signoff` on both and our own checks (3 h 56 min at `THREADS=14`, outside CI); it fails until every step passes, and each step leaves its log and status in `build/checks/signoff/` |
 | `make check-floorplan` | the placed partition against the floorplan and scan targets |
