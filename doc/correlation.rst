@@ -560,6 +560,12 @@ settings:
      - -21.2
      - -0.1
      - -4.5, -19.3, +21.1
+   * - "Home slice, hold across the divided clock"
+     - +2.8
+     - +13.0
+     - -9.8
+     - -5.9
+     - -8.7, -18.9, +3.9
 
 The partition misses at placement and after the tree. Its routed worst path
 is one AO21x1 that drives 27.8 fF of wire at 360 ps of slew into
@@ -573,4 +579,11 @@ synchronizer in the north band to ``u_subbank_0/rst_n``, through 20 buffers,
 whose estimate is 21.1 ps slower than its extraction. The same estimate
 error on the long top-level nets fails the top's endpoint correlation
 (227 of 272 endpoints over 15 ps, total capacitance -2.11%).
+
+On run "Home slice, hold across the divided clock" the top meets all three
+margins. Its global-route repair ended at -9.8 ps on a clock gate enable,
+3.9 ps below the routed figure. The endpoint correlation still fails there,
+with 103 of 246 endpoints over 15 ps and -1.96% total capacitance; the
+largest difference is 171.9 ps at ``u_subbank_4/req_out_credit`` (28.1 ps
+estimated, 200.0 ps extracted).
 
