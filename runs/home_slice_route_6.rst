@@ -179,7 +179,16 @@ passed:
          fail pending/*: nothing fails under the pending row home_slice:clocks: remove the row
    FAIL  lvs          6 of 7 items passed
          fail shorts: 7 shorts: VDD to channel_net_8377, _29411_ to select_net_134, ...
+   FAIL  routing      4 of 17 items passed
+         fail rules/Lef58EolKeepOut/M2: 12 in .../routing/violations.txt: _01655_ and channel_net_6120 at 842.238 331.092 um, ...
+   FAIL  levels       0 of 1 items passed
+   ERROR goals        1 of 4 items passed
+         error bench_rsp_gbps: this run measured no figure bench_rsp_gbps; ...
 
+Routing fails on the detailed router's 45 violations, which the ECO's route
+would have taken up. Levels and goals fail on the ``--only`` selection itself:
+levels found a partial sign-off report of the partition in the build folder
+given to it, and goals needs the bench figures, whose group was not run.
 The macros, clocks and ir rows were removed from ``signoff/pending``.
 
 - Macros pass because the final stage now reads its database back from the
