@@ -248,11 +248,26 @@ Own checks
 
 Not run on this database: drc, ``make ir-partitions`` and the ECO's sign-off.
 
+Check of commit c185d6d
+-----------------------
+
+The tree and global-route stages ran again with commit c185d6d, which
+repairs hold from ``lite_clk`` to ``clk`` again, on the same placement at 5
+threads. After the tree setup is +13.0 ps and hold +9.5 ps as in this run,
+with 90,408 cells (92 more), and the repair ended at +10.0 ps over both
+corners. The global route had 744 overflows at its first pass against 480
+here, and after repair it read -61.6 ps on the egress from ``u_subbank_0``
+through four channel stages, whose long M6 spans took 329 ps and 214 ps.
+That path has read -9.8 ps (this run), -31.2 ps (run "Home slice, split
+leaves") and -108.2 ps (run "Home slice, delay cells") at this stage, with
+small changes before the route. It was not routed.
+
 Next
 ----
 
-The hops from ``clk`` to ``lite_clk`` need a repair in a session with one
-corner, where the divided clock's latency is read right, or a clock balance
+The egress stages from the west column need a global route that does not
+detour them, or a bound from the floorplan on their M6 spans. The hops from
+``clk`` to ``lite_clk`` need a repair in a session with one corner, where the divided clock's latency is read right, or a clock balance
 that brings the ``lite_clk`` group to the ``clk`` groups it meets in the scan
 chains. The ECO's detailed route, at about 25 minutes an iteration over the
 whole top, must end within a session.

@@ -337,3 +337,12 @@ Runs
      - 480 at the first global route
      - 45 router violations after 7 iterations; lvs 7 shorts; 2,280 pins over the slew limit; clocks, macros, ir and crossings pass
      - 90,316 cells after the tree stage, 92,321 after global-route repair
+   * - Home slice, hold across the divided clock, tree and global route again
+     - ``home_slice``
+     - global route; the same placement, flow of commit c185d6d, 5 threads
+     - +13.0 after the tree, -61.6 after global-route repair
+     - -238.2 (global route)
+     - +9.5 after the tree, +2.9 at global route
+     - 744 at the first global route
+     - not routed
+     - 90,408 cells after the tree stage, 92,329 after global-route repair
