@@ -21,7 +21,7 @@ routed top without an ECO (run with `--only`, without drc) reads -5.9 ps
 setup at SS, hold misses of up to 107.8 ps on the scan hops between
 `lite_clk` and `clk` registers, 7 shorts in lvs and 2,280 pins over the
 320 ps slew limit; its clocks, macros, IR drop, crossings and stage margins
-pass. Its ECO did not finish its route within the session. After an ECO,
+pass. Its ECO was stopped in its detailed route. After an ECO,
 run "Home slice, split leaves" read +11.2 ps setup and -41.6 ps hold at SS.
 The last top routed clean is run "Home slice, deciding registers together".
 The slew misses sit on channel stages that cross a whole partition, where no
