@@ -147,8 +147,9 @@ proc drop_scan_control_paths {} {
 # corner's at the slow. Paths from its master then read hold misses at FF
 # that a session with FF alone does not show (lite_clk: -225.9 ps against
 # +9.4 ps, run "Home slice, reset copies"), and hold repair chased them with
-# about 2,000 buffers. Repair leaves their hold to sign-off, which loads one
-# corner at a time.
+# about 2,000 buffers. Repair in such a session leaves their hold out, and
+# the tree stage repairs them in sessions of one corner each
+# (flow/divided_hold.tcl).
 #
 # Paths to the master read too short at SS in the same way (-385.7 ps on
 # scan hops from lite_clk, run "Home slice, delay cells"), but they keep
@@ -171,6 +172,21 @@ proc drop_divided_clock_hold {} {
     }
 }
 
+# The functional SDC drops every path from the scan inputs, so repair never
+# saw the hold of a scan input at the first register of a chain, which
+# sign-off times in shift mode (scan_in[35] to _64294_/SI, -75.3 ps at SS in
+# run "Home slice, deciding registers together"). Where a level asks for it,
+# those paths keep their hold check during hold repair, up to the level's
+# own registers. A partition's scan inputs are left out, as its view's hold
+# check there read 417 ps below sign-off's in shift mode.
+proc keep_scan_input_hold {} {
+    set scan_inputs [get_ports scan_in*]
+    unset_path_exceptions -from $scan_inputs
+    set_false_path -setup -from $scan_inputs
+    set_false_path -hold -from $scan_inputs -to [get_cells -filter is_macro]
+    return $scan_inputs
+}
+
 # Hold repair before routing. A level's delay cells in design(hold_delay_cells)
 # are let in for it; the kit bars every cell with "xp" in its name, the delay
 # cells among them.
@@ -183,6 +199,10 @@ proc drop_divided_clock_hold {} {
 # behind the port buffer to the short paths alone.
 proc repair_hold {margin buffer_percent} {
     global design
+    set scan_inputs {}
+    if {[info exists design(scan_in_hold)] && $design(scan_in_hold)} {
+        set scan_inputs [keep_scan_input_hold]
+    }
     set port_nets {}
     if {[info exists design(hold_port_nets_kept)] && $design(hold_port_nets_kept)} {
         set block [ord::get_db_block]
@@ -205,6 +225,10 @@ proc repair_hold {margin buffer_percent} {
     }
     if {[llength $port_nets]} {
         unset_dont_touch $port_nets
+    }
+    if {[llength $scan_inputs]} {
+        unset_path_exceptions -from $scan_inputs
+        set_false_path -from $scan_inputs
     }
 }
 

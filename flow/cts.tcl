@@ -134,3 +134,23 @@ estimate_parasitics -placement
 
 write_stage cts
 report_stage_timing cts
+
+# HOLD INTO GENERATED CLOCKS
+# The repair above leaves out the paths from a master to its generated
+# clocks (drop_divided_clock_hold). They are repaired in sessions of one
+# corner each, the slow corner first, where their setup is seen too.
+set generated 0
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+        incr generated
+    }
+}
+if {$generated} {
+    foreach corner {SS TT FF} {
+        set env(HOLD_CORNER) $corner
+        if {[catch {exec openroad -no_init -no_splash -exit flow/divided_hold.tcl >@ stdout 2>@ stderr} message]} {
+            fail "hold repair into the generated clocks at $corner stopped: $message"
+        }
+    }
+    unset env(HOLD_CORNER)
+}

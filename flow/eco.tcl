@@ -222,18 +222,8 @@ if {[info exists design(eco_macro_hold_uncertainty_ps)]} {
 }
 unset_dont_use $delay_cells
 
-# The functional SDC drops every path from the scan inputs, so the flow never
-# saw the hold of a scan input at the first register of a chain, which
-# sign-off times in shift mode (scan_in[35] to _64294_/SI, -75.3 ps at SS in
-# run "Home slice, deciding registers together"). Where a level asks for it,
-# those paths keep their hold check here, up to the level's own registers.
-# A partition's scan inputs are left out, as its view's hold check there
-# read 417 ps below sign-off's in shift mode.
-if {[info exists design(eco_scan_in_hold)] && $design(eco_scan_in_hold)} {
-    set scan_inputs [get_ports scan_in*]
-    unset_path_exceptions -from $scan_inputs
-    set_false_path -setup -from $scan_inputs
-    set_false_path -hold -from $scan_inputs -to [get_cells -filter is_macro]
+if {[info exists design(scan_in_hold)] && $design(scan_in_hold)} {
+    keep_scan_input_hold
 }
 repair_timing -hold -hold_margin $design(eco_hold_margin_ps) -max_buffer_percent 10
 set_dont_use $delay_cells

@@ -37,7 +37,7 @@ set stages [dict create \
     grid      [list openroad flow/grid.tcl      [list flow/common.tcl flow/$level/grid.tcl] [list $build/floorplan.odb] grid.odb] \
     place     [list openroad flow/place.tcl     {flow/common.tcl}                         [list $build/grid.odb $sdc] place.odb] \
     stitch    [list openroad flow/stitch.tcl    {flow/common.tcl}                         [list $build/place.odb]     stitch.odb] \
-    cts       [list openroad flow/cts.tcl       {flow/common.tcl}                         [list $build/stitch.odb $sdc] cts.odb] \
+    cts       [list openroad flow/cts.tcl       {flow/common.tcl flow/divided_hold.tcl}   [list $build/stitch.odb $sdc] cts.odb] \
     groute    [list openroad flow/groute.tcl    {flow/common.tcl}                         [list $build/cts.odb $sdc]  groute.odb] \
     route     [list openroad flow/route.tcl     {flow/common.tcl}                         [list $build/groute.odb $sdc] route.odb] \
     eco       [list openroad flow/eco.tcl       {flow/common.tcl flow/extract.tcl}        [list $build/route.odb $sdc] eco.odb] \

@@ -466,6 +466,16 @@ proc build_clock_tree {} {
     puts "clock tree: $split_leaves leaf nets split, $twins leaf buffers added"
     legalize
 
+    # LONG CLOCK NETS
+    # Repeaters on the long nets of the designed tree go in ahead of the
+    # balance, so that it counts them. Added after it by the stage's repair,
+    # two BUFx16f on the channel region's net put its registers about 85 ps
+    # behind the lite_clk registers at SS (run "Home slice, hold across the
+    # divided clock"), and the scan hops between the two failed hold.
+    estimate_parasitics -placement
+    repair_clock_nets
+    legalize
+
     # BALANCE
     # Delay buffers go in front of the partition drivers, region roots, taps
     # and clock gates, at each as much as every group of registers below it

@@ -9,7 +9,6 @@ set design(eco_buffer_slew) 0           ;# weak drivers are upsized instead
 # those behind a BUFx24 0.356 ns (run "Home slice, deciding registers
 # together"), so drivers from x6 up keep their size.
 set design(eco_upsize_below) 6
-set design(eco_scan_in_hold) 1
 
 # DELAY CELLS
 set design(eco_delay_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

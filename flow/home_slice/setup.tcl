@@ -113,18 +113,20 @@ set design(cts_hold_margin_ps) 10                ;# fast corner
 # hold the same delay in fewer cells, behind the port buffers.
 set design(hold_delay_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set design(hold_port_nets_kept) 1
+set design(scan_in_hold) 1                      ;# the scan inputs' hold is repaired too
 
 # ROUTING
 set design(route_adjustment) {M2 0.3 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}   ;# share of tracks kept free, per layer
 set design(groute_critical_pct) 5                ;# worst-slack nets routed first, on low-resistance layers
-# Iterations are bounded by run time, not by convergence. Fifteen
-# congestion iterations took 1 h 34 min and left 252 overflows, five took
-# 16 minutes and left 10,463, which the detailed router must then clear
-# (run "Home slice, spread egress"). The detailed router's first iteration
-# on the top takes about 17 minutes at 14 threads.
+# Global-route iterations are bounded by run time, not by convergence.
+# Fifteen congestion iterations took 1 h 34 min and left 252 overflows, five
+# took 16 minutes and left 10,463, which the detailed router must then clear
+# (run "Home slice, spread egress"). The detailed router keeps its default
+# count: seven iterations left 45 violations in three spots, and each of the
+# last three took under two minutes at 7 threads (run "Home slice, hold
+# across the divided clock").
 set design(groute_iterations) 5                  ;# congestion iterations of the global router, 15 unless set
 set design(groute_incremental) 1                 ;# after repair, route again only the nets that changed
-set design(route_iterations) 6                   ;# detailed-router iterations, 24 unless set
 
 # STREAM-OUT
 set design(partition_gds) build/home_subbank/final.gds
