@@ -28,7 +28,7 @@ floorplan  OpenROAD  ``floorplan.tcl``, level   ``floorplan.odb`` with outline, 
 grid       OpenROAD  ``grid.tcl``, level        ``grid.odb`` with the power grid, every macro's supply vias checked
 place      OpenROAD  ``place.tcl``, level       ``place.odb``, globally placed, tie cells, repaired and legalized
 stitch     OpenROAD  ``stitch.tcl``             ``stitch.odb``, four scan chains a level, ordered by location
-cts        OpenROAD  ``cts.tcl``, level         ``cts.odb`` with the clock tree, setup repair and hold repair at FF
+cts        OpenROAD  ``cts.tcl``, level         ``cts.odb`` with the clock tree, setup and hold repair, hold into generated clocks (``divided_hold.tcl``)
 groute     OpenROAD  ``groute.tcl``             ``groute.odb`` and ``route.guide``, repaired on global-route estimates
 route      OpenROAD  ``route.tcl``              ``route.odb`` with fill, ``route_unfilled.odb``
 eco        OpenROAD  ``eco.tcl``, level         ``eco.odb``, and ``eco_before.spef`` of ``route.odb`` (``extract.tcl``)
@@ -43,9 +43,12 @@ extracted wires and routes again only the nets that changed, with the level's bo
 on global-route congestion iterations. It then extracts its own route once more and
 upsizes the driver of any pin still over a slew or capacitance limit, routing those
 nets again, in two rounds at most. At the top the ECO inserts no slew buffers and
-leaves drivers of x6 and up at their size, because the pins over the limit are on
-channel stages that cross a whole partition: a buffer cannot stand there, and a
-stronger driver barely changes a slew that the wire sets. The final stage writes
+leaves every driver at its size, because the pins over the limit are on channel
+stages that cross a whole partition: a buffer cannot stand there, and a stronger
+driver barely changes a slew that the wire sets. At the top any changed cell makes
+the detailed router take up the whole design again, since it assigns tracks to
+every net from the guides and checks every region in each of its first three
+iterations (31 minutes for the first at 7 threads). The final stage writes
 netlist and DEF before extracting, because extraction drops the router's patches.
 The top routes with a copy of the partition abstract that has no M5 obstruction, so
 its final stage reads ``final.odb`` back from the DEF with the hand-off abstract.
@@ -116,8 +119,8 @@ Level files
      - RTL, SDC, partition views, 4 chains from bit 32, strip, band and channel
        widths, pin groups, M8 and M9 straps, density 0.60, goal and tree margins
        as the partition, M4 to M7 for placement estimates, 60 um tree repeaters,
-       5 global-route and 6 detailed-route iterations, HB delay cells for hold
-       behind the input port buffers, leaf span 30 um
+       5 global-route iterations, HB delay cells for hold behind the input port
+       buffers, hold from the scan inputs repaired too, leaf span 30 um
    * - ``floorplan.tcl``
      - data SRAMs in four facing pairs on the north edge, tag SRAMs facing at the
        south edge, soft blockages over the SRAM pin channels, pins by group
@@ -136,12 +139,13 @@ Level files
      - none (the tree builder, each SRAM clock pin on a buffer of its own)
      - designed tree, a trunk along the channels, partition clock pins driven
        their insertion delay early, leaf nets split to 30 um and 32 registers,
-       register groups balanced to each pass's latest group
+       long tree nets repeated, then register groups balanced to each pass's
+       latest group
    * - ``eco.tcl``
      - margins 10 ps and 10% slew, HB delay cells, 23 ps hold uncertainty at the
        SRAM clock pins
-     - margins 10 ps and 10% slew, HB delay cells, no slew buffering, drivers
-       below x6 upsized, hold from the scan inputs to the top's registers
+     - margins 10 ps and 10% slew, HB delay cells, no slew buffering, no
+       upsizing
    * - ``margins.tcl``
      - placement 62 ps, tree 20 ps, global route 15 ps (``make stage-margins``)
      - the same as the partition
@@ -187,10 +191,16 @@ the input register alone and not into the hash logic that shares the port bit.
 
 Repair before routing loads SS and FF in one session, where OpenSTA takes the wrong
 corner's latency for ``lite_clk`` up to its gate. Hold from ``clk`` to ``lite_clk``
-reads a miss at FF that does not exist, so repair leaves it to sign-off, which loads
-one corner a session, and to the top's tree balance. Hold from ``lite_clk`` to
-``clk`` reads too short at SS but is real, about 100 ps on the scan hops between the
-two clocks, so repair keeps it and gives those paths more delay than they need.
+reads a miss at FF that does not exist, so that session leaves it out. The tree stage
+then repairs it in three sessions of one corner each (SS, TT, FF), in which only the
+paths from a master to its generated clocks keep their hold check. Hold from
+``lite_clk`` to ``clk`` reads too short at SS but is real, about 100 ps on the scan
+hops between the two clocks, so the two-corner repair keeps it and gives those paths
+more delay than they need.
+
+Where a level sets ``scan_in_hold``, as the top does, hold repair at every stage
+also times the scan inputs up to the level's own registers. The functional SDC drops
+every path from them, while sign-off times their hold in shift mode.
 
 ============  ==========  ==========  =============  =================================
 Level         Signal      Clock       Supply up to   Tracks kept free

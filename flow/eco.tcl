@@ -195,7 +195,12 @@ proc upsize_slew_drivers {} {
     return [lsort -unique $upsized]
 }
 
-set upsized [llength [upsize_slew_drivers]]
+# A level can keep its drivers at their size
+set upsize [expr {![info exists design(eco_upsize)] || $design(eco_upsize)}]
+set upsized 0
+if {$upsize} {
+    set upsized [llength [upsize_slew_drivers]]
+}
 puts "eco: $upsized drivers upsized for slew on the extracted wires"
 
 # HOLD
@@ -438,7 +443,7 @@ if {![dict get $changes rerouted_nets]} {
 # pin still over the limit takes the next stronger cell, and its nets are
 # routed again, in two rounds at most.
 set late_upsized 0
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$upsize && $round <= 2} {incr round} {
     rename_nets_apart $block
     write_db $build/eco_check.odb
     set env(EXTRACT_DB) $build/eco_check.odb
