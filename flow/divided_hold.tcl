@@ -16,15 +16,8 @@ drop_scan_control_paths
 set_propagated_clock [all_clocks]
 
 # PATHS FROM THE MASTERS TO THEIR GENERATED CLOCKS
-set generated {}
-set masters {}
-foreach clock [all_clocks] {
-    if {[get_property $clock is_generated]} {
-        lappend generated $clock
-    } else {
-        lappend masters $clock
-    }
-}
+set generated [lmap clock [all_clocks] {expr {[get_property $clock is_generated] ? $clock : [continue]}}]
+set masters [lmap clock [all_clocks] {expr {[get_property $clock is_generated] ? [continue] : $clock}}]
 if {![llength $generated] || ![llength $masters]} {
     fail "no generated clock and master in $design(sdc)"
 }
