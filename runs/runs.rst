@@ -346,3 +346,12 @@ Runs
      - 744 at the first global route
      - not routed
      - 90,408 cells after the tree stage, 92,329 after global-route repair
+   * - Home slice, lite_clk balanced
+     - ``home_slice``
+     - detailed route, ECO stopped before its route, sign-off with ``--only`` on the routed database without the ECO (drc not run); from the stitched placement of run "Home slice, hold across the divided clock", flow of commit 1cb55f5 to the route and 58bfc64 for the ECO, 7 threads
+     - +16.1 after the tree, -75.5 after global-route repair, -20.1 routed (flow and sign-off), +13.2 after the ECO's Vt swaps (flow, not routed)
+     - -122.5 (global route), -67.2 (routed)
+     - +9.3 after the tree, +1.8 at global route, -11.8 routed at FF (flow and sign-off), met at SS and TT (sign-off)
+     - 791 at the first global route (684 on M6)
+     - 0 router violations after 10 iterations; routing and lvs pass; 2,248 pins over the slew limit, 1 over its capacitance limit
+     - 90,498 cells after the tree stage, 92,325 after global-route repair

@@ -14,28 +14,26 @@ routed at commit 890c5bd, ECO at commit 5d95150). A clean checkout of commit
 10ea723 at 8 threads rebuilt the same databases byte for byte and read SIGNOFF
 PASS again (run "Sub-bank, release candidate"). The slice as a whole is
 **not signed off**: the top level `home_slice` has not yet passed, and our
-own RC-correlation check fails at both levels and the stage-margin check at
-the partition. The top's newest build is run "Home slice, hold across the
-divided clock". Its detailed router left 45 violations, and sign-off of the
-routed top without an ECO (run with `--only`, without drc) reads -5.9 ps
-setup at SS, hold misses of up to 107.8 ps on the scan hops between
-`lite_clk` and `clk` registers, 7 shorts in lvs and 2,280 pins over the
-320 ps slew limit; its clocks, macros, IR drop, crossings and stage margins
-pass. Its ECO was stopped in its detailed route. After an ECO,
-run "Home slice, split leaves" read +11.2 ps setup and -41.6 ps hold at SS.
-The last top routed clean is run "Home slice, deciding registers together".
-The slew misses sit on channel stages that cross a whole partition, where no
-repeater can stand, and three attempts have not met them ("Home slice,
-split leaves", Channel-stage slew). Every
-miss is listed in `signoff/pending`, and the RTL changes made after freeze
-are listed with their reasons in the specification, "RTL freeze".
+own RC-correlation and stage-margin checks fail at both levels. The top's
+newest build is run "Home slice, lite_clk balanced". Its detailed router
+ended clean, and sign-off of the routed top without an ECO (run with
+`--only`, without drc) passes routing, lvs, clocks, macros, IR drop and
+crossings, and hold at SS and TT. It fails setup by 20.1 ps at SS and hold
+by 11.8 ps at FF on partition inputs, both of which the ECO repairs on the
+flow's extraction, and 2,248 pins read over the 320 ps slew limit. That
+run's ECO was stopped before its detailed route, which takes up the whole
+top. The slew misses sit on channel stages that cross a whole partition,
+where no repeater can stand, and three attempts have not met them ("Home
+slice, split leaves", Channel-stage slew). Every miss is listed in
+`signoff/pending`, and the RTL changes made after freeze are listed with
+their reasons in the specification, "RTL freeze".
 
 ![Routed home slice](doc/images/home_slice_final.png)
 
-The routed home slice (881.28 x 462.24 um, run "Home slice, deciding
-registers together"), without its M8 and M9 supply straps: eight partitions in two
-rows of four, the ingress strip on the west, the egress strip on the east,
-M6 (east to west) and M7 (north to south) over the partitions.
+The routed home slice (881.28 x 462.24 um, run "Home slice, lite_clk
+balanced", before its ECO), without its M8 and M9 supply straps: eight
+partitions in two rows of four, the ingress strip on the west, the egress strip
+on the east, M6 (east to west) and M7 (north to south) over the partitions.
 
 ## Targets and results
 
@@ -49,26 +47,26 @@ figure names its run; runs/runs.rst gives their commits and records.
 | Partition slew | 320 ps | no pin over | same |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed, again from a clean checkout at 8 threads with equal databases | same; "Sub-bank, release candidate" (commit 10ea723) |
 | Top setup and hold, extracted | met at SS and FF | after the ECO's first route: +11.2 ps setup at SS; hold -41.6 ps at SS (14 endpoints), -12.2 ps at TT, -6.0 ps at FF (1 endpoint) in func and shift; shift hold from `scan_in` met | "Home slice, split leaves" (RTL of commit 85170b4, flow of 10ea723, ECO of 2018b4e) |
-| Top setup and hold, routed without an ECO | met at SS and FF | -5.9 ps setup at SS (4 endpoints); hold -107.8 ps at SS and -103.5 ps at FF on scan hops from `lite_clk` to `clk`, which the flow of commit b4a8875 left out of hold repair (repaired again since c185d6d), and up to -38.3 ps at SS from `clk` to `lite_clk` | "Home slice, hold across the divided clock" (RTL of commit 85170b4, flow of b4a8875, final stage of 1c193c0) |
+| Top setup and hold, routed without an ECO | met at SS and FF | -20.1 ps setup at SS (5 endpoints, four of them clock-gate enables); hold met at SS and TT in both modes, -11.8 ps at FF (13 endpoints, partition inputs judged on their views); the ECO's Vt swaps read +13.2 ps setup on the flow's extraction, not routed | "Home slice, lite_clk balanced" (RTL of commit 85170b4, flow of 1cb55f5, ECO of 58bfc64) |
 | Top setup and hold, routed clean | met at SS and FF | without the ECO: -0.1 ps setup at SS (1 endpoint); hold -33.9 ps at SS, -21.3 ps at FF (42 endpoints) in func, -75.3 ps at SS in shift from `scan_in[35]` | "Home slice, deciding registers together" (RTL and placement of commits 48d3dab and a7ef26b, final at 3e304ea) |
-| Top at global route | met, no overflow | -9.8 ps setup (a clock gate enable), -7.1 ps hold; 480 overflows | "Home slice, hold across the divided clock" |
+| Top at global route | met, no overflow | -75.5 ps setup (the egress from `u_subbank_0` through four channel stages), +1.8 ps hold; 791 overflows | "Home slice, lite_clk balanced" |
 | Top routing, DRC, LVS | clean | 0 router violations after 7 iterations; routing and lvs pass; drc not judged on this run (stopped after 194 of 837 windows) | "Home slice, deciding registers together" |
-| | | 45 router violations after 7 iterations, in three spots; lvs reads 7 shorts there; drc not run | "Home slice, hold across the divided clock" |
-| Top slew | 320 ps | 2,280 pins over at SS without an ECO (worst 1.01 ns at `channel_repeater_2917/A`), capacitance passes; 2,193 after an ECO's first route | "Home slice, hold across the divided clock"; "Home slice, split leaves" |
-| Top clock slew | 60 ps at TT | no pin over; 6 in run "Home slice, split leaves" and 175 before the leaf split | "Home slice, hold across the divided clock" |
-| Top static IR drop | 2% | sign-off: 1.18% (VDD), 1.33% (VSS), passing on the first final database that carries the hand-off partition abstract; `make ir-partitions`: 1.47% (VDD), 1.76% (VSS) at the top's cells and 1.33% along the partitions' pins | "Home slice, hold across the divided clock"; "Home slice, deciding registers together" |
+| | | 0 router violations after 10 iterations; routing and lvs pass; drc not run | "Home slice, lite_clk balanced" |
+| Top slew | 320 ps | 2,248 pins over at SS without an ECO (worst 1.07 ns at `channel_repeater_2917/A`), one pin over its capacitance limit at TT and FF by 0.9 fF; 2,193 slew pins after an ECO's first route | "Home slice, lite_clk balanced"; "Home slice, split leaves" |
+| Top clock slew | 60 ps at TT | no pin over; 6 in run "Home slice, split leaves" and 175 before the leaf split | "Home slice, lite_clk balanced"; "Home slice, hold across the divided clock" |
+| Top static IR drop | 2% | sign-off: 1.26% (VDD), 1.33% (VSS) on a final database that carries the hand-off partition abstract; `make ir-partitions`: 1.47% (VDD), 1.76% (VSS) at the top's cells and 1.33% along the partitions' pins | "Home slice, lite_clk balanced"; "Home slice, deciding registers together" |
 | Read-hit latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | Response throughput | at least 51.2 GB/s | 51.2 GB/s (also at 8 entries) | bench `+test=workload`, `make bench-workload-8` |
 | Request rate | at least 800 per us | 800 per us (also at 8 entries) | same |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 in control at both levels, each level's one survivor equivalent at the ports; a second draw (`--seed 2`) gives 30 of 30 and 19 of 20 at the top, 29 of 30 and 18 of 20 in the partition, every survivor equivalent; the top's default draw again 29 of 30 and 20 of 20 on the RTL of commit 85170b4 | "Mutants, a second draw", commit b174d2c |
 | Coverage | 90% of lines and branches | 100% at both levels | same |
-| Scan chains | 4 a partition, 4 at the top, 36 port pairs | shift simulation passes through all 36 chains of both levels' final netlists | "Home slice, hold across the divided clock"; the partition's 4 on "Sub-bank, ECO slew check" |
+| Scan chains | 4 a partition, 4 at the top, 36 port pairs | shift simulation passes through all 36 chains of both levels' final netlists | "Home slice, lite_clk balanced"; the partition's 4 on "Sub-bank, ECO slew check" |
 | Cells as placed | about 241,000 for the slice | partition 27,122 placed and 38,375 in its signed-off final, besides 4,996 tap cells; top 61,640 placed (13,709 channel repeaters) and 76,118 after global-route repair, besides 20,809 tap cells; the slice 278,616 placed and 383,118 in the final databases | "Sub-bank, estimates from extraction", "Sub-bank, ECO slew check", "Home slice, deciding registers together" |
 | Top outline | about 1.9:1, channels at most 12 um | 881.28 x 462.24 um (1.91:1), 10.8 um channels | "Floorplan", Top level |
-| SLVT share | at most 32% of cells | 3.95% in the partition, 0.46% at the top | `make vt-share`, "Sub-bank, ECO slew check", "Home slice, hold across the divided clock" |
-| RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | partition -0.20%, 50 of 272 endpoints over 15 ps (largest 34.7 ps); top -1.96%, 103 of 246 over (largest 171.9 ps); no per-layer value found that passes | `make rc-correlation`; "Sub-bank, estimates from extraction", "Home slice, hold across the divided clock"; "Correlation and margin record" |
-| Stage margins | place 62, tree 20, global route 15 ps | partition: placement -67.9 ps, tree -56.3 ps, global route -15.0 ps to the routed result; top: placement -8.7 ps, tree -18.9 ps, global route +3.9 ps (met at every stage) | `make stage-margins`; "Sub-bank, estimates from extraction", "Home slice, hold across the divided clock" |
-| Flat timing | met | func: -5.9 ps setup and -107.8 ps hold at SS, -103.5 ps hold at FF; shift hold -94.7 ps at SS, all on the scan hops from `lite_clk` to `clk` | `make flat-timing`, "Home slice, hold across the divided clock" without an ECO, with "Sub-bank, ECO slew check" |
+| SLVT share | at most 32% of cells | 3.95% in the partition, 0.43% at the top | `make vt-share`, "Sub-bank, ECO slew check", "Home slice, lite_clk balanced" |
+| RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | partition -0.20%, 50 of 272 endpoints over 15 ps (largest 34.7 ps); top -2.15%, 89 of 227 over (largest 287.4 ps); no per-layer value found that passes | `make rc-correlation`; "Sub-bank, estimates from extraction", "Home slice, lite_clk balanced"; "Correlation and margin record" |
+| Stage margins | place 62, tree 20, global route 15 ps | partition: placement -67.9 ps, tree -56.3 ps, global route -15.0 ps to the routed result; top: placement -22.9 ps, tree -36.2 ps, global route +55.4 ps (met at every stage on the same placement in run "Home slice, hold across the divided clock") | `make stage-margins`; "Sub-bank, estimates from extraction", "Home slice, lite_clk balanced" |
+| Flat timing | met | func: -20.4 ps setup at SS and -18.0 ps hold at FF, both behind partition inputs; shift hold -46.0 ps at SS and -26.9 ps at FF on one scan hop into `lite_clk`, which sign-off reads at +46.4 ps (the check's own weakness, see `signoff/pending`) | `make flat-timing`, "Home slice, lite_clk balanced" without an ECO, with "Sub-bank, ECO slew check" |
 
 ## Tools
 
