@@ -566,6 +566,12 @@ settings:
      - -9.8
      - -5.9
      - -8.7, -18.9, +3.9
+   * - "Home slice, lite_clk balanced"
+     - +2.8
+     - +16.1
+     - -75.5
+     - -20.1
+     - -22.9, -36.2, +55.4
 
 The partition misses at placement and after the tree. Its routed worst path
 is one AO21x1 that drives 27.8 fF of wire at 360 ps of slew into
@@ -586,4 +592,16 @@ margins. Its global-route repair ended at -9.8 ps on a clock gate enable,
 with 103 of 246 endpoints over 15 ps and -1.96% total capacitance; the
 largest difference is 171.9 ps at ``u_subbank_4/req_out_credit`` (28.1 ps
 estimated, 200.0 ps extracted).
+
+Run "Home slice, lite_clk balanced" starts from the same placement and misses
+the tree and global-route margins. Its global-route repair ended at -75.5 ps
+on the egress from ``u_subbank_0`` through four channel stages, one of which
+the incremental route estimated at 330 ps. The routed worst path is a clock
+gate enable at -20.1 ps, and the egress path's endpoint ``_63279_/D`` is
+not among the five that sign-off fails. That path has read from -9.8 ps to -108.2 ps at global
+route across runs with small changes before it, so the top's global-route
+figure depends more on how the global router takes a few long nets than on
+the estimate per um. The endpoint correlation reads 89 of 227 endpoints over
+15 ps and -2.15% total capacitance, the largest difference 287.4 ps at
+``u_subbank_3/rsp_in_data[79]`` (44.6 ps estimated, 332.0 ps extracted).
 

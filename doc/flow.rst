@@ -46,9 +46,9 @@ nets again, in two rounds at most. At the top the ECO inserts no slew buffers an
 leaves every driver at its size, because the pins over the limit are on channel
 stages that cross a whole partition: a buffer cannot stand there, and a stronger
 driver barely changes a slew that the wire sets. At the top any changed cell makes
-the detailed router take up the whole design again, since it assigns tracks to
-every net from the guides and checks every region in each of its first three
-iterations (31 minutes for the first at 7 threads). The final stage writes
+the detailed router take up the whole design again: it assigns tracks to every net
+from the guides, and its first iteration took 31 minutes at 7 threads, about as
+long as on the unrouted top (run "Home slice, hold across the divided clock"). The final stage writes
 netlist and DEF before extracting, because extraction drops the router's patches.
 The top routes with a copy of the partition abstract that has no M5 obstruction, so
 its final stage reads ``final.odb`` back from the DEF with the hand-off abstract.
