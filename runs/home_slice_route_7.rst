@@ -205,6 +205,15 @@ Next
 The ECO's repairs cover what sign-off still fails on timing: its Vt swaps read
 +13.2 ps setup, and its hold repair takes up the partition inputs at FF. Its
 detailed route over the whole top must run within a session, so it goes
-first in the next one. The clean checkout's run of commit c90fb46 routed its
-own top in the same session and gives the next ``make signoff`` its databases
-up to the route.
+first in the next one.
+
+The clean checkout's ``make signoff`` ran in the same session at 8 threads,
+from commit 1cb55f5 and pulled to c90fb46 before its top's route (the later
+commits change only the ECO, the documents and the form of
+``flow/divided_hold.tcl``). Its partition databases are byte-equal to run
+"Sub-bank, ECO slew check" and sign-off again reads SIGNOFF PASS there. Its
+top is a placement of its own: +6.9 ps after the tree, hold into
+``lite_clk`` at SS from -73.3 ps to +14.4 ps in the one-corner repair,
+-68.4 ps after global-route repair with 552 overflows, and 0 router
+violations after 9 iterations in 6,011 s. Its ECO was still running at the
+end of this record.
