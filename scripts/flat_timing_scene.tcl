@@ -131,23 +131,25 @@ set ::clock_tree_built 1
 read_sdc constraints/${top}_$mode.sdc
 set_propagated_clock [all_clocks]
 
-# In shift mode test_mode holds the lite clock gate open, and OpenSTA then
-# passes no edge through the gate, so lite_clk would start at the gate's
-# output with no latency. Its source latency is measured with the case on
-# test_mode lifted, then set on the clock.
+# In shift mode test_mode holds the lite clock gate open. With a constant on
+# the gate's SE pin, OpenSTA passes no edge of clk through the gate to the
+# generated clock: lite_clk then starts at the gate's output with no source
+# latency, and no common clock path with clk is credited on the hops between
+# them (flat hold -46.0 ps where sign-off reads +46.4 ps on the same hop, run
+# "Home slice, lite_clk balanced"). This scene therefore lifts the case on
+# test_mode. Every arc in its fanout is then timed at either value, which
+# contains the paths of shift mode, and lite_clk takes its latency through
+# the gate.
 if {$mode eq "shift"} {
-    set gate [get_pins u_clock_reset.u_lite_gate.u_icg/GCLK]
     unset_case_analysis [get_ports test_mode]
     sta::find_timing_cmd 1
+    set gate [get_pins u_clock_reset.u_lite_gate.u_icg/GCLK]
     set late [get_property $gate arrival_max_rise]
     set early [get_property $gate arrival_min_rise]
-    set_case_analysis 1 [get_ports test_mode]
-    puts [format "lite_clk source latency %.1f ps early, %.1f ps late" $early $late]
+    puts [format "lite_clk source latency %.1f ps early, %.1f ps late, test_mode not held" $early $late]
     if {!($early > 0 && $late >= $early)} {
         finish [list "no source latency for lite_clk at the gate ($early, $late)"]
     }
-    set_clock_latency -source -early $early [get_clocks lite_clk]
-    set_clock_latency -source -late $late [get_clocks lite_clk]
 }
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
