@@ -2,19 +2,19 @@ name,figure,value
 home_slice,bench_hit_latency_cycles,9
 home_slice,bench_req_mps,800
 home_slice,bench_rsp_gbps,51.2
-home_slice,cell_area_um2,11183
+home_slice,cell_area_um2,14114.6
 home_slice,core_area_um2,401578
 home_slice,die_area_um2,407363
-home_slice,excepted_endpoints,100
+home_slice,excepted_endpoints,108
 home_slice,exceptions,12
-home_slice,hold_slack_ns,-0.100034
+home_slice,hold_slack_ns,-0.00834
 home_slice,max_delays_ns,11.25
 home_slice,period_ns,1.25
-home_slice,power_mw,550.114
-home_slice,setup_slack_ns,-0.225852
-home_slice,synth_cells,25283
-home_slice,timed_endpoints,55176
-home_slice,wire_length_um,3.92314e+06
+home_slice,power_mw,562.035
+home_slice,setup_slack_ns,0.017075
+home_slice,synth_cells,35009
+home_slice,timed_endpoints,55170
+home_slice,wire_length_um,4.27636e+06
 home_subbank,bench_hit_latency_cycles,9
 home_subbank,bench_req_mps,800
 home_subbank,bench_rsp_gbps,51.2
