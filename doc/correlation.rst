@@ -572,6 +572,12 @@ settings:
      - -75.5
      - -20.1
      - -22.9, -36.2, +55.4
+   * - "Release 1.0"
+     - +7.0
+     - +6.9
+     - -68.4
+     - -24.9
+     - -31.9, -31.8, +43.5
 
 The partition misses at placement and after the tree. Its routed worst path
 is one AO21x1 that drives 27.8 fF of wire at 360 ps of slew into
@@ -605,3 +611,11 @@ the estimate per um. The endpoint correlation reads 89 of 227 endpoints over
 15 ps and -2.15% total capacitance, the largest difference 287.4 ps at
 ``u_subbank_3/rsp_in_data[79]`` (44.6 ps estimated, 332.0 ps extracted).
 
+Run "Release 1.0" has a placement of its own, made in a fresh clone with the
+same scripts. It meets the placement margin and misses the tree and
+global-route margins, as run "Home slice, lite_clk balanced" did. Its
+global-route repair ended at -68.4 ps on ``_63277_/D``, again on the egress
+through the channel stages, and the routed worst path is ``_57005_/D`` at
+-24.9 ps. The endpoint correlation reads 125 of 237 endpoints over 15 ps and
+-2.06% total capacitance. The largest difference is 188.8 ps at
+``u_subbank_7/way_mask[4]`` (62.8 ps estimated, 251.6 ps extracted).

@@ -265,41 +265,36 @@ Target                              Produces
 Stage times
 -----------
 
-The times are from one ``make signoff THREADS=14`` at commit 3f78168 in a fresh
-clone, run "Sub-bank, channel blockages" for the partition and run "Home slice,
-clean checkout" for the top. They are the stage runner's "done in N s" lines in the
-run's ``build/checks/signoff/gds-LEVEL.log``, and the stamps' file times agree
-within about a second.
+The times are from the ``make signoff THREADS=8`` of run "Release 1.0", a
+fresh clone whose build spread over three sessions. They are the stage
+runner's "done in N s" lines. The top's grid, placement and tree ran beside
+other jobs, and its ECO beside the partition's ``signoff run --release``.
 
 ===========  =============  =============
 Stage        Partition (s)  Top (s)
 ===========  =============  =============
-synth        25             16
-scan         6              8
-floorplan    6              6
-grid         53             438
-place        218            499
-stitch       8              8
-cts          148            325
-groute       242            2,776
-route        1,811          2,979
-eco          93             128
-final        74             117
-gds          7              22
-abstract     35, 26, 33     not run
-Sum          2,785          7,322
-Step         46 min 31 s    2 h 2 min 7 s
+synth        29             23
+scan         7              10
+floorplan    6              12
+grid         70             784
+place        209            1,119
+stitch       6              9
+cts          140            635
+groute       218            2,003
+route        2,433          6,011
+eco          841            4,953
+final        95             228
+gds          11             29
+abstract     40, 32, 34     92, 82, 79
+Sum          4,171          16,069
 ===========  =============  =============
 
-The abstract figures are SS, TT and FF. A step is the wall time of that level's
-``gds-LEVEL`` step, which also holds the set-up generation and, for the top, the
-up-to-date checks of the partition. The top's grid and placement shared the cores
-with the partition's sign-off run. The whole ``make signoff`` took 3 h 56 min, with
-``signoff run`` at 11 min on the partition and 54 min on the top.
-Run times do not repeat as results do. The partition's detailed route took 1,279 s
-in the ``make signoff`` before (commit 4277be4), with the same figures up to it.
+The abstract figures are SS, TT and FF. Both ECOs route again over the whole
+level, and at the top that takes about as long as the first route (1 h 6 min
+of detailed route in run "Release 1.0"). The partition's sign-off run took
+13 to 17 minutes and the top's about an hour. Two top sign-off runs must not
+share the machine, because each holds about 15 GB in its routing check.
+Run times do not repeat as results do.
 
-Not measured: the set-up generation alone (it prints no time), the top's abstract
-and ``make handoff`` (not part of ``make signoff`` at that commit), and memory. The
-ECO of that commit made Vt swaps alone, while the ECO stage now also repairs and
-routes again. No later run has built both levels to GDS from a clean checkout.
+Not measured: the set-up generation alone (it prints no time) and memory,
+except for the ECO's detailed route.

@@ -355,3 +355,12 @@ Runs
      - 791 at the first global route (684 on M6)
      - 0 router violations after 10 iterations; routing and lvs pass; 2,248 pins over the slew limit, 1 over its capacitance limit
      - 90,498 cells after the tree stage, 92,325 after global-route repair
+   * - Release 1.0
+     - ``home_slice`` (and ``home_subbank``, databases equal to run "Sub-bank, ECO slew check")
+     - sign-off after the ECO; a fresh clone's ``make signoff THREADS=8``, commits 1cb55f5 to 710ef53
+     - +6.9 after the tree, -68.4 after global-route repair, -24.9 routed before the ECO (flow), +17.1 after the ECO (flow and sign-off)
+     - -125.6 (global route), -36.0 (routed), 0 after the ECO
+     - +9.4 after the tree, -14.4 at global route, -3.8 after the ECO (flow, FF); sign-off met in func, -8.3 at FF in shift on one endpoint
+     - 552 at the first global route (465 on M6)
+     - 0 router violations after 9 iterations and after the ECO's 6; routing and lvs pass; 2,186 slew pins; 14 clock pins over at TT
+     - 82,363 cells placed and 90,847 after the tree stage, tap cells included; 92,792 after global-route repair

@@ -8,65 +8,72 @@ response and unblock networks, steers requests, arbitrates egress, fans out
 invalidations and holds the AXI4-Lite registers.
 It is built on ASAP7 with Yosys and OpenROAD for 800 MHz at SS, 0.63 V, 100 C.
 
-The partition `home_subbank` is signed off: sign-off reads SIGNOFF PASS
-with +15.7 ps setup and +6.4 ps hold (run "Sub-bank, ECO slew check",
-routed at commit 890c5bd, ECO at commit 5d95150). A clean checkout of commit
-10ea723 at 8 threads rebuilt the same databases byte for byte and read SIGNOFF
-PASS again (run "Sub-bank, release candidate"). The slice as a whole is
-**not signed off**: the top level `home_slice` has not yet passed, and our
-own RC-correlation and stage-margin checks fail at both levels. The top's
-newest build is run "Home slice, lite_clk balanced". Its detailed router
-ended clean, and sign-off of the routed top without an ECO (run with
-`--only`, without drc) passes routing, lvs, clocks, macros, IR drop and
-crossings, and hold at SS and TT. It fails setup by 20.1 ps at SS and hold
-by 11.8 ps at FF on partition inputs, both of which the ECO repairs on the
-flow's extraction, and 2,248 pins read over the 320 ps slew limit. That
-run's ECO was stopped before its detailed route, which takes up the whole
-top. The slew misses sit on channel stages that cross a whole partition,
-where no repeater can stand, and three attempts have not met them ("Home
-slice, split leaves", Channel-stage slew). Every miss is listed in
-`signoff/pending`, and the RTL changes made after freeze are listed with
-their reasons in the specification, "RTL freeze".
+Release 1.0 is commit 710ef53. A `make signoff THREADS=8` in a clone of it,
+with a build folder of its own, built both levels to GDS with their hand-off
+views and judged them (run "Release 1.0"). Commits after it change only
+documents and records.
+
+The partition `home_subbank` is signed off. Sign-off reads SIGNOFF PASS with
++15.7 ps setup and +6.4 ps hold, and `signoff run --release` reads SIGNOFF
+PASS as well. The slice as a whole is **not signed off**. On the top level
+`home_slice`, sign-off reads SIGNOFF FAIL (26 groups pass, among them drc, lvs and routing; ir and clocks fail, and slack and electrical are open). Setup is met at every
+corner (+17.1 ps), and so is hold in functional mode. The misses are:
+
+- hold in shift mode at FF, 8.3 ps on one scan input into a partition, which
+  the flow's hold repair does not yet reach;
+- slew on 2,186 pins at SS, at the ends of channel stages that cross a whole
+  partition, where no repeater can stand (three attempts, "Home slice, split
+  leaves", Channel-stage slew);
+- clock slew on 14 pins at TT, one leaf net of the west strip that the tree
+  stage did not split;
+- static IR drop as the command draws it, with each partition's current at
+  one node (a fault of the command); our own `make ir-partitions` stands in
+  and passes (1.41% on VDD and 1.68% on VSS against the top's 2% share).
+
+Our own RC-correlation and stage-margin checks fail at both levels. Every
+miss is listed with its figure and cause in `signoff/pending`, and the RTL
+changes made after freeze are listed with their reasons in the
+specification, "RTL freeze".
 
 ![Routed home slice](doc/images/home_slice_final.png)
 
-The routed home slice (881.28 x 462.24 um, run "Home slice, lite_clk
-balanced", before its ECO), without its M8 and M9 supply straps: eight
-partitions in two rows of four, the ingress strip on the west, the egress strip
-on the east, M6 (east to west) and M7 (north to south) over the partitions.
+The routed home slice (881.28 x 462.24 um, run "Release 1.0"), without its
+M8 and M9 supply straps: eight partitions in two rows of four, the ingress
+strip on the west, the egress strip on the east, M6 (east to west) and M7
+(north to south) over the partitions.
 
 ## Targets and results
 
 Slacks rest on the kit's typical-only SRAM views and are estimates. Each
-figure names its run; runs/runs.rst gives their commits and records.
+figure names its run; runs/runs.rst gives their commits and records. Run
+"Release 1.0" is that clone's `make signoff` at commit 710ef53.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition setup and hold, extracted | met at SS and FF | +15.7 ps setup, +6.4 ps hold | "Sub-bank, ECO slew check" (route of commit 890c5bd, ECO of 5d95150) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed; `--release` also SIGNOFF PASS | "Release 1.0", with databases byte-equal to "Sub-bank, ECO slew check" |
+| Partition setup and hold, extracted | met at SS and FF | +15.7 ps setup, +6.4 ps hold | same |
 | Partition routing, DRC, LVS | clean | 0 overflows, 0 router violations; routing, drc and lvs pass | same |
 | Partition slew | 320 ps | no pin over | same |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed, again from a clean checkout at 8 threads with equal databases | same; "Sub-bank, release candidate" (commit 10ea723) |
-| Top setup and hold, extracted | met at SS and FF | after the ECO's first route: +11.2 ps setup at SS; hold -41.6 ps at SS (14 endpoints), -12.2 ps at TT, -6.0 ps at FF (1 endpoint) in func and shift; shift hold from `scan_in` met | "Home slice, split leaves" (RTL of commit 85170b4, flow of 10ea723, ECO of 2018b4e) |
-| Top setup and hold, routed without an ECO | met at SS and FF | -20.1 ps setup at SS (5 endpoints, four of them clock-gate enables); hold met at SS and TT in both modes, -11.8 ps at FF (13 endpoints, partition inputs judged on their views); the ECO's Vt swaps read +13.2 ps setup on the flow's extraction, not routed | "Home slice, lite_clk balanced" (RTL of commit 85170b4, flow of 1cb55f5, ECO of 58bfc64) |
-| Top setup and hold, routed clean | met at SS and FF | without the ECO: -0.1 ps setup at SS (1 endpoint); hold -33.9 ps at SS, -21.3 ps at FF (42 endpoints) in func, -75.3 ps at SS in shift from `scan_in[35]` | "Home slice, deciding registers together" (RTL and placement of commits 48d3dab and a7ef26b, final at 3e304ea) |
-| Top at global route | met, no overflow | -75.5 ps setup (the egress from `u_subbank_0` through four channel stages), +1.8 ps hold; 791 overflows | "Home slice, lite_clk balanced" |
-| Top routing, DRC, LVS | clean | 0 router violations after 7 iterations; routing and lvs pass; drc not judged on this run (stopped after 194 of 837 windows) | "Home slice, deciding registers together" |
-| | | 0 router violations after 10 iterations; routing and lvs pass; drc not run | "Home slice, lite_clk balanced" |
-| Top slew | 320 ps | 2,248 pins over at SS without an ECO (worst 1.07 ns at `channel_repeater_2917/A`), one pin over its capacitance limit at TT and FF by 0.9 fF; 2,193 slew pins after an ECO's first route | "Home slice, lite_clk balanced"; "Home slice, split leaves" |
-| Top clock slew | 60 ps at TT | no pin over; 6 in run "Home slice, split leaves" and 175 before the leaf split | "Home slice, lite_clk balanced"; "Home slice, hold across the divided clock" |
-| Top static IR drop | 2% | sign-off: 1.26% (VDD), 1.33% (VSS) on a final database that carries the hand-off partition abstract; `make ir-partitions`: 1.47% (VDD), 1.76% (VSS) at the top's cells and 1.33% along the partitions' pins | "Home slice, lite_clk balanced"; "Home slice, deciding registers together" |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 groups passed; failed: ir, clocks; open: slack, electrical | "Release 1.0" |
+| Top setup, extracted | met at SS and FF | +17.1 ps at SS, met at every corner in func and shift | same |
+| Top hold, extracted | met at SS and FF | met at every corner in func; shift -8.3 ps at FF on one endpoint (`scan_in[18]` to `u_subbank_4/scan_in[2]`) | same |
+| Top at global route | met, no overflow | -68.4 ps setup after repair (the egress from `u_subbank_0` through four channel stages), -14.4 ps hold; 552 overflows | same |
+| Top routing, DRC, LVS | clean | 0 router violations after 9 iterations, and after the ECO's 6; routing, lvs and drc pass (drc on 837 of the 4,183 windows, as the command samples them) | same |
+| Top slew | 320 ps | 2,186 pins over at SS (worst 0.944 ns at `channel_repeater_2901/A`), 1,721 at TT, 1,514 at FF; no capacitance pin over | same |
+| Top clock slew | 60 ps at TT | 14 of 10,902 pins over, worst 105.8 ps at `_64626_/CLK` | same |
+| Top static IR drop | 2% | sign-off 11.99% (VDD), 10.02% (VSS), the command's fault; `make ir-partitions`: 1.41% (VDD), 1.68% (VSS) at the top's cells, 1.33% along the partitions' pins (pass) | same |
 | Read-hit latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | Response throughput | at least 51.2 GB/s | 51.2 GB/s (also at 8 entries) | bench `+test=workload`, `make bench-workload-8` |
 | Request rate | at least 800 per us | 800 per us (also at 8 entries) | same |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 in control at both levels, each level's one survivor equivalent at the ports; a second draw (`--seed 2`) gives 30 of 30 and 19 of 20 at the top, 29 of 30 and 18 of 20 in the partition, every survivor equivalent; the top's default draw again 29 of 30 and 20 of 20 on the RTL of commit 85170b4 | "Mutants, a second draw", commit b174d2c |
 | Coverage | 90% of lines and branches | 100% at both levels | same |
-| Scan chains | 4 a partition, 4 at the top, 36 port pairs | shift simulation passes through all 36 chains of both levels' final netlists | "Home slice, lite_clk balanced"; the partition's 4 on "Sub-bank, ECO slew check" |
-| Cells as placed | about 241,000 for the slice | partition 27,122 placed and 38,375 in its signed-off final, besides 4,996 tap cells; top 61,640 placed (13,709 channel repeaters) and 76,118 after global-route repair, besides 20,809 tap cells; the slice 278,616 placed and 383,118 in the final databases | "Sub-bank, estimates from extraction", "Sub-bank, ECO slew check", "Home slice, deciding registers together" |
+| Scan chains | 4 a partition, 4 at the top, 36 port pairs | shift simulation passes through all 36 chains of both levels' final netlists | "Release 1.0" |
+| Cells as placed | about 241,000 for the slice | partition 27,122 placed and 38,375 in its signed-off final, besides 4,996 tap cells; top 82,363 placed and 92,792 after global-route repair, tap cells included | "Sub-bank, estimates from extraction", "Sub-bank, ECO slew check", "Release 1.0" |
 | Top outline | about 1.9:1, channels at most 12 um | 881.28 x 462.24 um (1.91:1), 10.8 um channels | "Floorplan", Top level |
-| SLVT share | at most 32% of cells | 3.95% in the partition, 0.43% at the top | `make vt-share`, "Sub-bank, ECO slew check", "Home slice, lite_clk balanced" |
-| RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | partition -0.20%, 50 of 272 endpoints over 15 ps (largest 34.7 ps); top -2.15%, 89 of 227 over (largest 287.4 ps); no per-layer value found that passes | `make rc-correlation`; "Sub-bank, estimates from extraction", "Home slice, lite_clk balanced"; "Correlation and margin record" |
-| Stage margins | place 62, tree 20, global route 15 ps | partition: placement -67.9 ps, tree -56.3 ps, global route -15.0 ps to the routed result; top: placement -22.9 ps, tree -36.2 ps, global route +55.4 ps (met at every stage on the same placement in run "Home slice, hold across the divided clock") | `make stage-margins`; "Sub-bank, estimates from extraction", "Home slice, lite_clk balanced" |
-| Flat timing | met | func: -20.4 ps setup at SS and -18.0 ps hold at FF, both behind partition inputs; shift hold -46.0 ps at SS and -26.9 ps at FF on one scan hop into `lite_clk`, which sign-off reads at +46.4 ps (the check's own weakness, see `signoff/pending`) | `make flat-timing`, "Home slice, lite_clk balanced" without an ECO, with "Sub-bank, ECO slew check" |
+| SLVT share | at most 32% of cells | 3.95% in the partition, 0.60% at the top | `make vt-share`, "Release 1.0" |
+| RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | partition -0.20%, 50 of 272 endpoints over 15 ps (largest 34.7 ps); top -2.06%, 125 of 237 over (largest 188.8 ps); no per-layer value found that passes | `make rc-correlation`, "Release 1.0"; "Correlation and margin record" |
+| Stage margins | place 62, tree 20, global route 15 ps | partition: placement -67.9 ps, tree -56.3 ps, global route -15.0 ps to the routed result; top: placement -31.9 ps, tree -31.8 ps, global route +43.5 ps (met at every stage in run "Home slice, hold across the divided clock") | `make stage-margins`, "Release 1.0" |
+| Flat timing | met | met in both modes at SS and FF: func +15.6 ps setup at SS, +2.0 ps hold at FF; shift hold +2.0 ps at FF | `make flat-timing`, "Release 1.0" |
 
 ## Tools
 
@@ -92,7 +99,7 @@ repository. The technology set-up is generated into `build/tech/` at build time.
 | `make vt-share`, `stage-margins`, `rc-correlation` (with `LEVEL=`), `flat-timing` | our own checks of what `signoff` does not measure |
 | `make ir-partitions` | our own static drop check of the top's grid with each partition's current spread over its supply pins, with the partition's own drop added to it |
 | `make handoff` | the hand-off views of both levels from their final databases into `build/handoff/home_slice/` and `build/handoff/home_subbank/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and SDC for each mode (at the `THREADS` of the routed build, since at another count make rebuilds both levels first); `make signoff` writes them too |
-| `make signoff` | every level to GDS, then `signoff` on both and our own checks (3 h 56 min at `THREADS=14`, outside CI); it fails until every step passes, and each step leaves its log and status in `build/checks/signoff/` |
+| `make signoff` | every level to GDS with its hand-off views, then `signoff` on both and our own checks (about 7 hours at `THREADS=8` from an empty `build/`, outside CI; stage times in the flow document); it fails until every step passes, and each step leaves its log and status in `build/checks/signoff/` |
 | `make check-floorplan` | the placed partition against the floorplan and scan targets |
 
 The test command is `make ci`. A trial of `.ci/run` (`make ci THREADS=8`) in a fresh clone with an empty HOME passed all seven steps at commit 41967ed in about 22 minutes, beside a detailed route of the top at 8 threads (15 min 52 s alone at commit 9d88a18). `build/` may be a link to a cache folder. Every
