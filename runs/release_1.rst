@@ -114,6 +114,14 @@ The top's ``signoff run`` in ``make signoff``:
 drc ran on 837 of the die's 4,183 windows, as the command samples them, and
 passes for the first time on a routed top.
 
+``signoff run signoff/home_slice.toml --release -j 14`` on the same build
+(65 minutes, run alone after ``make signoff``) reads the same groups, with
+the open ones failing, as the release bars allow nothing open:
+
+.. code-block:: text
+
+   SIGNOFF FAIL home_slice (not signed off): 26 passed; failed: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
 Setup is met at every corner and mode, +17.1 ps at SS. Hold is met at every
 corner in functional mode. The one hold miss is a scan input that reaches a
 partition's scan input through one buffer. The flow repairs scan-input hold

@@ -17,7 +17,8 @@ The partition `home_subbank` is signed off. Sign-off reads SIGNOFF PASS with
 +15.7 ps setup and +6.4 ps hold, and `signoff run --release` reads SIGNOFF
 PASS as well. The slice as a whole is **not signed off**. On the top level
 `home_slice`, sign-off reads SIGNOFF FAIL (26 groups pass, among them drc, lvs and routing; ir and clocks fail, and slack and electrical are open). Setup is met at every
-corner (+17.1 ps), and so is hold in functional mode. The misses are:
+corner (+17.1 ps), and so is hold in functional mode. `signoff run --release`
+on the top reads SIGNOFF FAIL with the same 26 groups passing. The misses are:
 
 - hold in shift mode at FF, 8.3 ps on one scan input into a partition, which
   the flow's hold repair does not yet reach;
@@ -54,7 +55,7 @@ figure names its run; runs/runs.rst gives their commits and records. Run
 | Partition setup and hold, extracted | met at SS and FF | +15.7 ps setup, +6.4 ps hold | same |
 | Partition routing, DRC, LVS | clean | 0 overflows, 0 router violations; routing, drc and lvs pass | same |
 | Partition slew | 320 ps | no pin over | same |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 groups passed; failed: ir, clocks; open: slack, electrical | "Release 1.0" |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 groups passed; failed: ir, clocks; open: slack, electrical; `--release`: SIGNOFF FAIL, 26 passed, failed: ir, slack, clocks, electrical | "Release 1.0" |
 | Top setup, extracted | met at SS and FF | +17.1 ps at SS, met at every corner in func and shift | same |
 | Top hold, extracted | met at SS and FF | met at every corner in func; shift -8.3 ps at FF on one endpoint (`scan_in[18]` to `u_subbank_4/scan_in[2]`) | same |
 | Top at global route | met, no overflow | -68.4 ps setup after repair (the egress from `u_subbank_0` through four channel stages), -14.4 ps hold; 552 overflows | same |
