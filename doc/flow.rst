@@ -266,7 +266,7 @@ Stage times
 -----------
 
 The times are from the ``make signoff THREADS=8`` of run "Release 1.0", a
-fresh clone whose build spread over three sessions. They are the stage
+clone of main whose build was stopped twice and resumed. They are the stage
 runner's "done in N s" lines. The top's grid, placement and tree ran beside
 other jobs, and its ECO beside the partition's ``signoff run --release``.
 

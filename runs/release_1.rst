@@ -2,8 +2,8 @@ Release 1.0
 ===========
 
 A clone of main with a build folder of its own ran ``make signoff
-THREADS=8``. The run spread over three sessions, and every stage that an
-ended session cut short was started again by make. Commit 1cb55f5 changed
+THREADS=8``. The run was stopped twice and resumed, and make started again
+every stage that a stop had cut short. Commit 1cb55f5 changed
 the stage runner, which every stage's stamp includes, so every stage from
 synthesis on ran at that commit or later, and no database of an older commit
 remains. The clone was brought to c90fb46 before the top's global route and
@@ -115,7 +115,7 @@ drc ran on 837 of the die's 4,183 windows, as the command samples them, and
 passes for the first time on a routed top.
 
 ``signoff run signoff/home_slice.toml --release -j 14`` on the same build
-(65 minutes, run alone after ``make signoff``) reads the same groups, with
+(70 minutes, run alone after ``make signoff``) reads the same groups, with
 the open ones failing, as the release bars allow nothing open:
 
 .. code-block:: text
