@@ -9,7 +9,8 @@ The ports, messages and registers are specified in "Home slice interface".
 
 The figures in these notes come from the routed databases of one ``make signoff``
 at commit 3f78168, run "Home slice, clean checkout" for the top and run "Sub-bank,
-channel blockages" for the partition.
+channel blockages" for the partition, except the top's IR figures under `Power`_,
+which come from run "Release 1.0".
 The slice is not signed off yet, and the open items that the tile sees are listed
 under `Open items`_.
 
@@ -132,16 +133,15 @@ shared out between the levels, whose drops add.
      - sign-off, run "Sub-bank, channel blockages"
    * - ``home_slice``
      - 2%
-     - 1.71% (``VDD``) and 1.66% (``VSS``) at the top's cells, 1.32% along the
+     - 1.41% (``VDD``) and 1.68% (``VSS``) at the top's cells, 1.33% along the
        partitions' pins
-     - ``make ir-partitions``, run "Home slice, clean checkout"
+     - ``make ir-partitions``, run "Release 1.0"
 
-A partition's cells therefore see about 1.32% + 0.47% = 1.79%.
-Sign-off's own IR check of the top drew each partition's current at one node in
-the middle of the partition and read 11.97% on the databases routed with the copy
-of the partition abstract. On a final database that carries the hand-off abstract
-(run "Home slice, hold across the divided clock") it reads 1.18% on VDD and 1.33% on
-VSS and passes. Our own check covers the partition's share as well.
+A partition's cells therefore see about 1.33% + 0.47% = 1.80%.
+Sign-off's own IR check of the top draws each partition's current at one node in
+the middle of the partition. On the release database it fails at 11.99% on VDD
+and 10.02% on VSS (run "Release 1.0"), which is the listed fault of the command.
+``make ir-partitions`` stands in for it and covers the partition's share as well.
 
 Clocks
 ------

@@ -214,7 +214,7 @@ Response flit, 576 bits: the header in bits 575:512 and the line in bits 511:0
    * - 59:54
      - node: source on ``rsp_in``, destination on ``rsp_out``
    * - 53:46
-     - HID
+     - HID, ignored on PutM and PutE
    * - 45:8
      - line address
    * - 7:0
@@ -287,7 +287,8 @@ Opcodes:
    * - response out
      - 11
      - Retry
-     - request not served, send it again; data field zero
+     - request not served, send it again; data field zero, HID free because Retry
+       opens no transaction
    * - response out
      - 12
      - WbData
@@ -492,6 +493,8 @@ entries.
 When the wait buffer is full, or when a transaction entry or output space for the
 request's messages has been unavailable for 16 cycles, the request is answered with
 Retry and no transaction is opened.
+The 16 cycles are counted while the request is next to issue and lacks an entry or
+output space. The count restarts whenever a request issues.
 A request blocked by its line needs no entry, so it goes to the wait buffer whenever
 the buffer has room, however long entries have been busy.
 Once the 16 cycles have passed, the request issues as soon as response-network space
@@ -545,7 +548,7 @@ The registers are 32 bits wide at byte addresses, on ``lite_clk``.
      - ``EVT_REQUESTS``
      - RO
      - 0
-     - requests accepted from ``req_in``
+     - flits taken from ``req_in``, unknown opcodes included
    * - 0x14
      - ``EVT_RESPONSES``
      - RO
@@ -568,9 +571,13 @@ The event counters are reset by ``rst_n``, count on ``clk`` and wrap at 2^32.
 A read returns the counter's value in a ``clk`` cycle between the read's address
 handshake and its data handshake.
 A request that waits and is replayed counts one lookup each time it is looked up.
+A request answered with Retry at issue is not counted. A miss that finds no way and
+a full wait buffer counts as a miss before its Retry.
 
 ``WAY_MASK`` may be written at any time. A miss looked up at least 8 ``clk`` cycles
-after the write response uses the new mask.
+after ``s_axil_bvalid`` rises uses the new mask.
+A write that has not been answered when either reset is asserted may or may not
+take effect. The register then holds the old or the written value.
 ``HASH_SELECT`` is copied into the core domain once after each core reset ends,
 before the slice returns its first credit. ``HASH_ACTIVE`` shows the copy.
 The copy waits until ``lite_rst_n`` has been released, so the slice returns no
@@ -618,12 +625,13 @@ cycles after the synchronized core reset ends.
 
 Core reset:
 
-- All output valid signals fall within 3 ``clk`` cycles of ``rst_n`` falling and stay
-  low until the reset ends. Flits that were queued are lost.
-- While ``rst_n`` is low the slice returns no credits and counts no credits.
+- All output valid and credit signals fall within 3 ``clk`` cycles of ``rst_n``
+  falling and stay low until the reset ends. Flits that were queued are lost.
+- While ``rst_n`` is low the slice counts no credits.
   Credits that the mesh stop returns before the slice's reset has ended are lost, as
-  are flits that it sends. The mesh stop must therefore be reset by the same tile
-  reset.
+  are flits that it sends. The mesh stop, and every core and memory controller that
+  exchanges messages with the slice, must therefore be reset with it. An answer for
+  a transaction that the reset cleared is not allowed.
 - After the reset ends, every sub-bank writes invalid into all 64 rows of its tag
   SRAMs (64 cycles), ``HASH_SELECT`` is copied to ``HASH_ACTIVE``, and only then are
   the input credits returned.

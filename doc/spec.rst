@@ -290,7 +290,8 @@ Victim choice
 
 A miss takes the lowest-numbered invalid way that the way mask allows.
 Otherwise it takes the first allowed way that no open entry holds, starting at a
-round-robin pointer of the sub-bank, which moves past each way that it chooses.
+round-robin pointer of the sub-bank, which moves past the way it chooses only when
+this round-robin choice is used.
 The partition registers ``way_mask`` at its edge.
 
 Reset
@@ -436,7 +437,10 @@ A read hit with no invalidation, from the cycle its flit is valid on the west po
 Nine cycles meet the limit of ten. The spare cycle is kept for timing closure.
 
 Eight sub-banks at one slot every other cycle give four lookups a cycle against the
-one needed at one request per cycle.
+one needed at one request per cycle. The 51.2 GB/s and 800 requests per us hold for
+read hits to distinct lines that visit the eight sub-banks in turn. Requests to one
+line are served one at a time, so a stream that reads a line again while its
+transaction is open gets less.
 Each read hit holds an entry from issue until its Unblock. At one request in eight
 cycles per sub-bank and an Unblock within 40 cycles of issue, a sub-bank holds about
 five entries open, so eight entries carry the rate and sixteen leave room for misses.

@@ -64,7 +64,7 @@ figure names its run; runs/runs.rst gives their commits and records. Run
 | Top clock slew | 60 ps at TT | 14 of 10,902 pins over, worst 105.8 ps at `_64626_/CLK` | same |
 | Top static IR drop | 2% | sign-off 11.99% (VDD), 10.02% (VSS), the command's fault; `make ir-partitions`: 1.41% (VDD), 1.68% (VSS) at the top's cells, 1.33% along the partitions' pins (pass) | same |
 | Read-hit latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
-| Response throughput | at least 51.2 GB/s | 51.2 GB/s (also at 8 entries) | bench `+test=workload`, `make bench-workload-8` |
+| Response throughput, read hits to distinct lines that visit the sub-banks in turn | at least 51.2 GB/s | 51.2 GB/s (also at 8 entries) | bench `+test=workload`, `make bench-workload-8` |
 | Request rate | at least 800 per us | 800 per us (also at 8 entries) | same |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 in control at both levels, each level's one survivor equivalent at the ports; a second draw (`--seed 2`) gives 30 of 30 and 19 of 20 at the top, 29 of 30 and 18 of 20 in the partition, every survivor equivalent; the top's default draw again 29 of 30 and 20 of 20 on the RTL of commit 85170b4 | "Mutants, a second draw", commit b174d2c |
 | Coverage | 90% of lines and branches | 100% at both levels | same |
