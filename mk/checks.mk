@@ -6,7 +6,7 @@ CHECK_LIMIT ?= 7200
 CHECK_LEVELS := home_subbank home_slice
 OPENROAD_CHECK := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
-.PHONY: vt-share stage-margins rc-correlation flat-timing ir-partitions signoff
+.PHONY: vt-share stage-margins rc-correlation flat-timing ir-partitions reset-reach signoff
 
 ifneq ($(filter vt-share stage-margins rc-correlation,$(MAKECMDGOALS)),)
 ifneq ($(words $(LEVEL)) $(filter $(LEVEL),$(CHECK_LEVELS)),1 $(LEVEL))
@@ -51,6 +51,17 @@ flat-timing:
 	$(call run_check,flat-timing,$(CHECK_OUT)/flat_timing/flat_timing.log,\
 	  CHECK_ROOT=$(CHECK_ROOT) CHECK_OUT=$(CHECK_OUT)/flat_timing CHECK_THREADS=$(CHECK_THREADS) \
 	  tclsh scripts/flat_timing.tcl)
+
+# RESET REACH
+# Works on the RTL of the whole slice. RESET_REACH_CASE=tests/cases/NAME.sv
+# checks module NAME, read beside the RTL, in place of the top.
+RESET_REACH_CASE ?=
+RESET_REACH_OUT := $(CHECK_OUT)/reset_reach$(if $(RESET_REACH_CASE),/$(basename $(notdir $(RESET_REACH_CASE))))
+reset-reach: CHECK_LIMIT := 300
+reset-reach:
+	$(call run_check,reset-reach,$(RESET_REACH_OUT)/reset_reach.log,\
+	  CHECK_OUT=$(RESET_REACH_OUT) RESET_REACH_CASE=$(RESET_REACH_CASE) \
+	  yosys -q -l $(RESET_REACH_OUT)/yosys.log -c scripts/reset_reach.tcl)
 
 # PARTITION CURRENT IN THE TOP'S GRID
 # Needs both levels' sign-off output (power figures) and ngspice. One
