@@ -9,13 +9,14 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: help ci signoff-function
 
 # Every CI step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := signoff-function ci-flow early-home_subbank scan-shift-home_subbank early-home_slice xcheck model-ref
+CI_STEPS := signoff-function ci-flow early-home_subbank scan-shift-home_subbank early-home_slice xcheck reset-reach model-ref
 
 help:
 	@echo "make ci            checks run on every landing"
 	@echo "make bench         testbench runs under Verilator"
 	@echo "make model         Murphi models (outside CI)"
 	@echo "make scan-shift LEVEL=home_subbank   scan shift through every chain of a stitched level"
+	@echo "make reset-reach   no asynchronous reset reaches the data or enable of a flop that it does not reset"
 	@echo "make LEVEL-STAGE   one flow stage of home_subbank or home_slice (synth to gds)"
 	@echo "make handoff       views of both routed levels for the level above, in build/handoff"
 

@@ -258,9 +258,35 @@ Target                              Produces
 ``make vt-share LEVEL=...``         SLVT share of ``final.odb``
 ``make ir-partitions``              static drop of the top's grid with each partition's current
                                     over its supply pins (ngspice), from sign-off's power figures
+``make reset-reach``                no asynchronously asserted reset reaches the data, enable or
+                                    clock-gate enable of a flop that it does not reset (RTL)
 ``make bench``                      every testbench run under Verilator
-``make ci``                         the seven landing steps, a log each in ``build/ci/``
+``make ci``                         the eight landing steps, a log each in ``build/ci/``
 ==================================  ============================================================
+
+Reset reach
+~~~~~~~~~~~
+
+A reset that is asserted asynchronously can fall inside the setup window of a clock
+edge. A flop that it does not reset, but whose data or enable depends on it, can
+then take a mix of old and new bits, which a two-state simulation never shows.
+``make reset-reach`` looks for such flops in the RTL of the whole slice, partitions
+included, with the kit cells and SRAM models as black boxes. It takes about 15 s.
+
+The sources are the reset inputs, the output of every kit flop whose clear or preset
+is driven (the synchronizers and the output gate), and every net computed from them
+without a register. The check follows each source to the data and enable of every
+flop, after synthesis has separated synchronous resets and enables, to the enable
+of every clock gate and to every SRAM pin. A flop passes only when the source resets
+it, that is when its next state is a constant with the source asserted and every
+other input unknown. A synchronizer flop is judged in the same way. An SRAM pin
+reached by a source fails, and so does every cell that the check does not know, a
+latch or a flop with an asynchronous reset of its own among them. Each failure is
+one line with the register, the pins and the source.
+
+``RESET_REACH_CASE=tests/cases/NAME.sv`` checks module NAME in place of the slice.
+``reset_reach_bad`` fails on its mask register and its gated register, and
+``reset_reach_good`` passes.
 
 Stage times
 -----------

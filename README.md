@@ -89,10 +89,11 @@ repository. The technology set-up is generated into `build/tech/` at build time.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: sign-off's lock, design, bench, mutants and coverage checks, the partition through global placement with the floorplan check, `signoff run --early` on both levels, the partition's scan shift simulation, the four-state check and the reference model's self-test |
+| `make ci` | the landing checks: sign-off's lock, design, bench, mutants and coverage checks, the partition through global placement with the floorplan check, `signoff run --early` on both levels, the partition's scan shift simulation, the four-state check, the reset reach check and the reference model's self-test |
 | `make bench` | every testbench run under Verilator |
 | `make bench-workload-8` | the workload at eight transaction entries |
 | `make xcheck` | four-state Icarus simulation, no unknown control output after reset |
+| `make reset-reach` | no asynchronously asserted reset reaches the data or enable of a flop that it does not reset, on the RTL |
 | `make model` | the Murphi models (outside CI) |
 | `make LEVEL-STAGE` | one level through one stage (`synth`, `scan`, `floorplan`, `grid`, `place`, `stitch`, `cts`, `groute`, `route`, `eco`, `final`, `gds`) for `home_subbank` or `home_slice` |
 | `make scan-shift LEVEL=home_subbank` | scan shift simulation through every chain of a stitched level; with `SCAN_STAGE=final`, of its routed netlist (as `make signoff` runs it) |
@@ -103,7 +104,7 @@ repository. The technology set-up is generated into `build/tech/` at build time.
 | `make signoff` | every level to GDS with its hand-off views, then `signoff` on both and our own checks (about 7 hours at `THREADS=8` from an empty `build/`, outside CI; stage times in the flow document); it fails until every step passes, and each step leaves its log and status in `build/checks/signoff/` |
 | `make check-floorplan` | the placed partition against the floorplan and scan targets |
 
-The test command is `make ci`. A trial of `.ci/run` (`make ci THREADS=8`) in a fresh clone with an empty HOME passed all seven steps at commit 718ef5e in 22 min 42 s, beside the top's ECO at 8 threads (15 min 52 s alone at commit 9d88a18). `build/` may be a link to a cache folder. Every
+The test command is `make ci`. A trial of `.ci/run` (`make ci THREADS=8`) in a fresh clone with an empty HOME passed all seven steps at commit 718ef5e in 22 min 42 s, beside the top's ECO at 8 threads (15 min 52 s alone at commit 9d88a18). The reset reach check came later and fails on ten registers of `lite_regs`, so `make ci` fails until they are fixed. `build/` may be a link to a cache folder. Every
 stage reruns only when the content of its inputs changes.
 
 ## Layout of the repository
