@@ -141,10 +141,11 @@ reject_unknown [concat $word_comb $word_state {$mem_v2}]
 set memory_write {WR_DATA D WR_EN EN WR_ADDR {write address}}
 set memory_rule -\$mem_v2\[[join [dict keys $memory_write] ,]\]
 set word_rule $memory_rule:-[join $word_state ,]
+set clock_rule +$gate_cell\[CLK,GCLK\]
 set starts [concat [union w: [lmap {port value} $resets {exact $port}]] t:$flop_cell %co:+\[QN\] w:* %i %u]
 select -set reach {*}$starts %co*:$word_rule
 select -set ends @reach %co {*}[union t: $word_state] %i
-select -set ends @ends @ends t:$gate_cell %i %co:+\[GCLK\] %co*:$word_rule %co:+\[CLK\] {*}[union t: $word_state] %i %u
+select -set ends @ends @ends t:$gate_cell %i %co:+\[GCLK\] %co*:$clock_rule:$word_rule %co:+\[CLK\] {*}[union t: $word_state] %i %u
 select -set memories @reach %co:+\[[join [dict keys $memory_write] ,]\] t:\$mem_v2 %i
 select -set ends @ends @memories %u
 select -set region @reach @ends %u @ends %ci1 %ci*:$word_rule:-\$mem_v2 %u t:$flop_cell %u
@@ -152,7 +153,7 @@ delete t:* @region %d
 memory_map @memories
 
 # Most flops have lost their fan-out here. They and their outputs are kept,
-# which also keeps the register's own name ahead of a port name downstream.
+# so that a register keeps its own name unless it drives an output port.
 setattr -set keep 1 {*}[union t: $word_state]
 setattr -set keep 1 {*}[union t: $word_state] %co:+\[Q\] w:* %i
 
@@ -230,7 +231,7 @@ foreach {net value} $sources {
     # Flops behind a reached clock gate
     set gates {}
     foreach gate [objects @cone %co:+\[ENA,SE\] t:$gate_cell %i] {
-        foreach cell [objects c:[exact $gate] %co:+\[GCLK\] %co*:$bit_comb_rule %co:+\[C,CLK\] @flops %i] {
+        foreach cell [objects c:[exact $gate] %co:+\[GCLK\] %co*:$clock_rule:$bit_comb_rule %co:+\[C,CLK\] @flops %i] {
             dict lappend reached $cell "clock gate"
             dict lappend gates $cell $gate
         }
