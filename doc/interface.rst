@@ -490,13 +490,20 @@ Retry
 The home never leaves a request in the mesh because of line state.
 A request that finds its line blocked waits in its sub-bank's wait buffer of 4
 entries.
-When the wait buffer is full, or when a transaction entry or output space for the
-request's messages has been unavailable for 16 cycles, the request is answered with
-Retry and no transaction is opened.
+When the wait buffer has no place for it, or when a transaction entry or output
+space for the request's messages has been unavailable for 16 cycles, the request is
+answered with Retry and no transaction is opened.
 The 16 cycles are counted while the request is next to issue and lacks an entry or
 output space. The count restarts whenever a request issues.
 A request blocked by its line needs no entry, so it goes to the wait buffer whenever
-the buffer has room, however long entries have been busy.
+the buffer has a place for it, however long entries have been busy.
+Once a full wait buffer has refused a core, the places that free up are kept for the
+refused cores in rounds. A core refused while a round is open joins the next round.
+Both rounds are given up when a place has stayed free for 64 cycles without one of
+their cores taking it.
+Parked requests are replayed oldest first, so a request that its core sends again
+within 64 cycles of each Retry gets a place within two rounds of refused cores and is
+then served after at most the three parked requests ahead of it.
 Once the 16 cycles have passed, the request issues as soon as response-network space
 is free: as an ordinary request if an entry and request-network space have come back
 by then, and with Retry otherwise.
@@ -572,7 +579,7 @@ A read returns the counter's value in a ``clk`` cycle between the read's address
 handshake and its data handshake.
 A request that waits and is replayed counts one lookup each time it is looked up.
 A request answered with Retry at issue is not counted. A miss that finds no way and
-a full wait buffer counts as a miss before its Retry.
+no place in the wait buffer counts as a miss before its Retry.
 
 ``WAY_MASK`` may be written at any time. A miss looked up at least 8 ``clk`` cycles
 after ``s_axil_bvalid`` rises uses the new mask.

@@ -98,12 +98,14 @@ Each clock step does the following, in this order:
 #. The operation issued in the previous cycle does its lookup.
 #. The head of the unblock queue updates its entry directly.
 
-Issue takes a response first, then a ready send operation, then a replay whose
-mask has cleared, then a new request, as the specification orders them.
+Issue takes a response first, then a ready send operation, then the oldest parked
+request whose mask has cleared, then a new request, as the specification orders
+them. A new request waits while that replay lacks an entry or output space.
 It reads the tag row, does the same-line check against the line and victim of
 every open entry, and reserves one response and two request slots for a request.
 Lookup writes the tag row, allocates the entry, parks a blocked request with its
-mask, and releases the reservation that it does not use.
+mask (a replay in its own slot, keeping its age), and releases the reservation
+that it does not use.
 Flits reach the output queues two cycles after lookup.
 Cores and memory answer every flit that leaves, in any order and at any time,
 and each core has one request in flight.
@@ -167,8 +169,8 @@ compiled with ``cc -O2 -mcx16 -pthread``.
      - 24 s
      - no error, liveness holds
    * - ``pipeline`` (two cores, without liveness)
-     - 30,660,568
-     - 141 s
+     - 33,579,868
+     - 183 s
      - no error
    * - ``pipeline_progress`` (one core)
      - 28,768
@@ -185,7 +187,7 @@ The full runs check the invariants, assertions and, for the message model,
 deadlock only.
 Rumur proves liveness in a second pass that handles about 35,000 states a
 second, and on the full message model (13.3 million states, explored in 97 s) and
-the two-core pipeline model (30.7 million states) that pass did not finish within
+the two-core pipeline model (33.6 million states) that pass did not finish within
 the five-minute limit.
 Every cover point of the message model (Retry after the timeout, and an eviction
 before and after RecallAbsent) is reached in every message run.
@@ -321,6 +323,9 @@ What the models leave out
   waits for (an owner's plain eviction) is not sent to it.
 - The pipeline model has no top level (no ingress, egress, landing registers or
   credits), and the output queues drain whenever the model chooses.
+- The pipeline model's cores send nothing again after Retry, so the places that
+  the sub-bank keeps for refused cores are not modelled, and neither is the
+  16-cycle Retry of a replay.
 
 - Resets, the AXI4-Lite registers and the event counters are in none of the
   models.

@@ -215,8 +215,8 @@ contend for the data SRAMs.
      - 7
      - output queue head on the partition's east edge
 
-Issue arbitration takes, in order: a response, a ready send operation, a replay from
-the wait buffer, and a new request.
+Issue arbitration takes, in order: a response, a ready send operation, the oldest
+ready replay from the wait buffer, and a new request.
 Requests bypass their queue when it is empty. Responses do not, because the queue
 head holds the line until the data SRAM write of its lookup cycle, so a response
 issues one cycle after its input register.
@@ -235,12 +235,13 @@ updated its entry, and has already written its tag row, when the next one issues
 No other in-flight stage can hold a different state for the line.
 A request that matches is moved to the wait buffer with a mask of the entries that
 block it, and is replayed once none of them is open.
-A move to the wait buffer uses no tag slot, and a replay frees its wait buffer slot
-when it issues.
+A move to the wait buffer uses no tag slot. A replay keeps its slot and its age
+through its lookup cycle, and frees the slot only if it is not parked again.
 A request is taken from its queue only when every outcome of its check has room:
 an entry and output space if it is free, a wait buffer slot if it is blocked.
 A miss in the lookup cycle that finds no way that the mask allows and no entry
-blocks is moved to the wait buffer with a mask of the set's open entries.
+blocks is moved to the wait buffer with a mask of the set's open entries, a replay
+back into its own slot.
 
 A response (PutM or PutE) is compared with the same lines and also with the owner
 that each recall waits for. RecallData and MemData carry their entry number and need
@@ -283,7 +284,11 @@ The response output queue holds 3 flits and the request output queue 4.
 A request that cannot reserve its space or a free entry for 16 cycles is answered
 with Retry, which needs one response slot. One timer serves whichever request is
 next, replay or new, and restarts whenever a request-side operation issues. The wait buffer holds 4 requests. A
-request that must wait when it is full is answered with Retry.
+request that must wait when it has no place is answered with Retry, and its core
+joins a round of refused cores (a 32-bit vector), or the next round while one is
+open. While a round is open, only its cores take the places that free up, and a
+core leaves it when a request of its own is parked or served. Both rounds are
+cleared when a place has stayed free for 64 cycles without one of their cores.
 
 Victim choice
 ~~~~~~~~~~~~~
@@ -548,3 +553,27 @@ partitions, which register the reset once more at their edge. The slice
 therefore counts output credits from the third rising edge of ``clk`` after
 ``rst_n`` rises instead of the second (see "Home slice interface", Credit flow control). Reset
 assertion is unchanged.
+
+Two more changes followed from failing checks after release 1.0.
+
+- Waiting requests could starve. The wait buffer replayed its lowest-numbered
+  ready slot, and a new request took the lowest free slot, so a request that
+  was parked again after its replay lost its turn to later ones for as long
+  as they kept coming. A request refused for a full buffer could likewise be
+  refused at every arrival while later requests took the places that freed
+  up. The bench's ``waitorder`` test failed on both. The sub-bank now
+  replays the oldest ready request, keeps a replay's slot and age through its
+  lookup, and keeps freed places for refused cores in rounds (see
+  "Pipeline", "Same-line check" and "Output reservation" above, and "Home
+  slice interface", Retry).
+- A core reset could leave ``WAY_MASK`` with bits of both the old and a newly
+  written value. The write's apply enable included ``bus_rst_n``, which falls
+  at once when ``rst_n`` is asserted, and so could fall inside the setup
+  window of the edge that loads the mask. The AXI4-Lite channels and the
+  ``HASH_ACTIVE`` copy used ``bus_block`` and ``config_rst_n`` in the same
+  way. They now take their handshakes, loads and the copy from two
+  ``lite_clk`` registers, ``bus_open`` and ``config_open``, which follow the
+  two resets one edge later and fall only on an edge, while the ports stay
+  gated by ``bus_block``. ``make reset-reach`` failed on ten registers of
+  ``lite_regs`` before the change and passes after it. A two-state
+  simulation cannot show this fault.

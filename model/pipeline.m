@@ -87,6 +87,7 @@ type
 
   Parked: record
     valid: boolean;
+    rank: Slot;                          -- number of older parked requests
     core: Core;
     line: Line;
     op: Opcode;
@@ -305,6 +306,12 @@ begin
   else
     for s: Slot do
       if !placed & !wait[s].valid then
+        wait[s].rank := 0;
+        for t: Slot do
+          if wait[t].valid then
+            wait[s].rank := wait[s].rank + 1;
+          end;
+        end;
         wait[s].valid := true;
         wait[s].core := o.core;
         wait[s].line := o.line;
@@ -377,6 +384,11 @@ begin
   end;
   assert found "issued request found no entry";
   if o.kind = Replay then
+    for s: Slot do
+      if wait[s].valid & wait[s].rank > wait[o.slot].rank then
+        wait[s].rank := wait[s].rank - 1;
+      end;
+    end;
     undefine wait[o.slot];
     wait[o.slot].valid := false;
   end;
@@ -560,6 +572,8 @@ end;
 
 procedure Issue(timeout: boolean);
 var done: boolean;
+    ready: boolean;
+    oldest: Slot;
 begin
   done := false;
 
@@ -605,18 +619,31 @@ begin
   end;
 
   -- REPLAY
+  -- The oldest ready request is next. New requests wait behind it while it
+  -- lacks an entry or output space.
+  ready := false;
   for s: Slot do
-    if !done & wait[s].valid & MaskClear(wait[s]) & CanIssueRequest(wait[s].line) then
+    if wait[s].valid & MaskClear(wait[s]) then
+      if !ready then
+        oldest := s;
+        ready := true;
+      elsif wait[s].rank < wait[oldest].rank then
+        oldest := s;
+      end;
+    end;
+  end;
+  if !done & ready then
+    if CanIssueRequest(wait[oldest].line) then
       StartOperation(Replay);
-      lookup.slot := s;
-      lookup.core := wait[s].core;
-      lookup.line := wait[s].line;
-      lookup.op := wait[s].op;
-      SameLineCheck(wait[s].line);
+      lookup.slot := oldest;
+      lookup.core := wait[oldest].core;
+      lookup.line := wait[oldest].line;
+      lookup.op := wait[oldest].op;
+      SameLineCheck(wait[oldest].line);
       rspReserved := rspReserved + 1;
       reqReserved := reqReserved + 2;
-      done := true;
     end;
+    done := true;
   end;
 
   -- NEW REQUEST

@@ -93,7 +93,8 @@ module home_subbank
   logic [LINE_W-1:0] response_line;
   logic wait_push;
   logic [TXN_ENTRIES-1:0] wait_push_mask;
-  logic wait_full;
+  logic wait_needed;
+  logic wait_no_place;
   logic [SET_W-1:0] read_set;
   logic [TAG_W-1:0] read_tag;
   logic [TAG_W-1:0] read_victim_tag;
@@ -180,9 +181,10 @@ module home_subbank
     .lookup_recall_hit(lookup_recall_hit),
     .lookup_send_writeback(lookup_send_writeback),
     .response_line(response_line),
+    .wait_needed(wait_needed),
     .wait_push(wait_push),
     .wait_push_mask(wait_push_mask),
-    .wait_full(wait_full)
+    .wait_no_place(wait_no_place)
   );
 
   // TAGS AND DIRECTORY
@@ -219,7 +221,7 @@ module home_subbank
     .lookup_entry(lookup_entry),
     .lookup_recall_hit(lookup_recall_hit),
     .lookup_send_writeback(lookup_send_writeback),
-    .wait_full(wait_full),
+    .wait_no_place(wait_no_place),
     .read_set(read_set),
     .read_tag(read_tag),
     .read_victim_tag(read_victim_tag),
@@ -247,6 +249,7 @@ module home_subbank
     .update_memdata(update_memdata),
     .update_sent_data(update_sent_data),
     .update_sent_writeback(update_sent_writeback),
+    .wait_needed(wait_needed),
     .wait_push(wait_push),
     .wait_push_mask(wait_push_mask),
     .release_rsp(release_rsp),

@@ -81,6 +81,31 @@ module lite_regs
   logic [31:0] hits;
   logic [31:0] misses;
 
+  // BUS STATE
+  // The ports are gated by bus_block, which rises as soon as a reset is asserted.
+  // Registers take their handshakes and loads from bus_open instead, which falls only
+  // on a lite_clk edge. An asserted reset therefore never reaches the enable of a
+  // register that it does not clear, so a register that keeps its value through the
+  // reset holds either its old value or a whole written one.
+  logic bus_open;
+  logic config_open;
+
+  always_ff @(posedge lite_clk) begin
+    if (!bus_rst_n) begin
+      bus_open <= 1'b0;
+    end else begin
+      bus_open <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge lite_clk) begin
+    if (!config_rst_n) begin
+      config_open <= 1'b0;
+    end else begin
+      config_open <= 1'b1;
+    end
+  end
+
   // WRITE CHANNEL
   logic write_address_held;
   logic write_data_held;
@@ -89,14 +114,18 @@ module lite_regs
   logic [7:0] write_byte;
   logic write_strobe;
   logic write_apply;
+  logic write_address_take;
+  logic write_data_take;
 
   assign s_axil_awready = !bus_block && !write_address_held && !write_response_valid;
   assign s_axil_wready = !bus_block && !write_data_held && !write_response_valid;
   assign s_axil_bvalid = !bus_block && write_response_valid;
+  assign write_address_take = s_axil_awvalid && bus_open && !write_address_held && !write_response_valid;
+  assign write_data_take = s_axil_wvalid && bus_open && !write_data_held && !write_response_valid;
 
-  // A write held across a core reset is dropped, since lite_clk only restarts
-  // while the bus reset is still asserted.
-  assign write_apply = bus_rst_n && write_address_held && write_data_held;
+  // A write held when lite_clk stops for a core reset is dropped at the first
+  // edge after the restart, when bus_open is low.
+  assign write_apply = bus_open && write_address_held && write_data_held;
 
   always_ff @(posedge lite_clk) begin
     if (!bus_rst_n) begin
@@ -105,8 +134,8 @@ module lite_regs
       write_response_valid <= 1'b0;
       s_axil_bresp <= 2'b00;
     end else begin
-      write_address_held <= (write_address_held || (s_axil_awvalid && s_axil_awready)) && !write_apply;
-      write_data_held <= (write_data_held || (s_axil_wvalid && s_axil_wready)) && !write_apply;
+      write_address_held <= (write_address_held || write_address_take) && !write_apply;
+      write_data_held <= (write_data_held || write_data_take) && !write_apply;
       write_response_valid <= write_apply || (write_response_valid && !s_axil_bready);
       if (write_apply) begin
         s_axil_bresp <= {write_select == SELECT_UNMAPPED, 1'b0};
@@ -115,10 +144,10 @@ module lite_regs
   end
 
   always_ff @(posedge lite_clk) begin
-    if (s_axil_awvalid && s_axil_awready) begin
+    if (write_address_take) begin
       write_select <= select_of(s_axil_awaddr);
     end
-    if (s_axil_wvalid && s_axil_wready) begin
+    if (write_data_take) begin
       write_byte <= s_axil_wdata[7:0];
       write_strobe <= s_axil_wstrb[0];
     end
@@ -147,8 +176,10 @@ module lite_regs
   logic read_data_valid;
   logic [2:0] read_select;
   logic [31:0] read_value;
+  logic read_address_take;
 
   assign s_axil_arready = !bus_block && !read_address_held && !read_data_valid;
+  assign read_address_take = s_axil_arvalid && bus_open && !read_address_held && !read_data_valid;
   assign s_axil_rvalid = !bus_block && read_data_valid;
 
   always_ff @(posedge lite_clk) begin
@@ -157,7 +188,7 @@ module lite_regs
       read_data_valid <= 1'b0;
       s_axil_rresp <= 2'b00;
     end else begin
-      read_address_held <= s_axil_arvalid && s_axil_arready;
+      read_address_held <= read_address_take;
       read_data_valid <= read_address_held || (read_data_valid && !s_axil_rready);
       if (read_address_held) begin
         s_axil_rresp <= {read_select == SELECT_UNMAPPED, 1'b0};
@@ -179,7 +210,7 @@ module lite_regs
   end
 
   always_ff @(posedge lite_clk) begin
-    if (s_axil_arvalid && s_axil_arready) begin
+    if (read_address_take) begin
       read_select <= select_of(s_axil_araddr);
     end
     if (read_address_held) begin
@@ -202,8 +233,8 @@ module lite_regs
       hash_active <= 1'b0;
     end else begin
       lite_edge_seen <= lite_edge_seen || lite_phase;
-      hash_copied <= hash_copied || (lite_edge_seen && config_rst_n);
-      if (!hash_copied && lite_edge_seen && config_rst_n) begin
+      hash_copied <= hash_copied || (lite_edge_seen && config_open);
+      if (!hash_copied && lite_edge_seen && config_open) begin
         hash_active <= hash_select;
       end
     end

@@ -59,9 +59,10 @@ module sb_inq
   output logic [LINE_W-1:0] response_line,
 
   // WAIT BUFFER FROM LOOKUP
+  input  logic wait_needed,
   input  logic wait_push,
   input  logic [TXN_ENTRIES-1:0] wait_push_mask,
-  output logic wait_full
+  output logic wait_no_place
 );
 
   localparam int REQ_DEPTH = 4;
@@ -69,6 +70,7 @@ module sb_inq
   localparam int UNB_DEPTH = 4;
   localparam int WAIT_DEPTH = 4;
   localparam int RETRY_CYCLES = 16;
+  localparam int KEEP_CYCLES = 63;
 
   // INPUT REGISTERS
   logic request_input_valid;
@@ -147,15 +149,23 @@ module sb_inq
     send_any = |send_eligible;
   end
 
+  // Oldest ready slot
+  logic [WAIT_DEPTH-1:0] wait_older [WAIT_DEPTH];   // [j][k]: slot j was written before slot k
+
   always_comb begin
     replay_slot = '0;
-    for (int j = WAIT_DEPTH - 1; j >= 0; j--) begin
+    for (int j = 0; j < WAIT_DEPTH; j++) begin
       replay_ready[j] = wait_ready[j];
+      for (int k = 0; k < WAIT_DEPTH; k++) begin
+        if (k != j && wait_ready[k] && wait_older[k][j]) begin
+          replay_ready[j] = 1'b0;
+        end
+      end
       if (replay_ready[j]) begin
         replay_slot = 2'(j);
       end
     end
-    replay_any = |replay_ready;
+    replay_any = |wait_ready;
   end
 
   assign new_from_queue = request_queued;
@@ -217,7 +227,30 @@ module sb_inq
     wait_free_any = !(&wait_valid);
   end
 
-  assign wait_full = !wait_free_any;
+  // PLACES KEPT FOR REFUSED CORES
+  // A core refused for a full wait buffer joins the current round if none is open,
+  // and the next one otherwise. While a round is open, only its cores take places.
+  // Both rounds are given up when a place has stayed free for KEEP_CYCLES cycles
+  // without one of their cores, so cores that do not send their requests again
+  // cannot stop the others for long.
+  logic [CORES-1:0] round_cores;
+  logic [CORES-1:0] next_round_cores;
+  logic [5:0] round_idle;
+  logic round_open;
+  logic candidate_admitted;
+  logic lookup_admitted;
+  logic place_new;
+
+  assign round_open = round_cores != '0;
+  assign candidate_admitted = !round_open || round_cores[candidate.node[4:0]];
+  assign lookup_admitted = !round_open || round_cores[lookup_node[4:0]];
+  assign place_new = wait_free_any && candidate_admitted;
+
+  // A replay keeps its own slot through its lookup
+  logic lookup_replay;
+  logic [1:0] lookup_slot;
+
+  assign wait_no_place = !lookup_replay && !(wait_free_any && lookup_admitted);
 
   // ARBITRATION
   logic [4:0] retry_timer;
@@ -243,8 +276,8 @@ module sb_inq
   assign blocked = |check_block;
   assign resources = entry_free_any && rsp_free != '0 && req_free >= 3'd2;
   assign lookup_space = resources || (retry_due && rsp_free != '0);
-  assign wait_space = replay_any || wait_free_any || rsp_free != '0;
-  assign act_wait = blocked && (replay_any || wait_free_any);
+  assign wait_space = replay_any || place_new || rsp_free != '0;
+  assign act_wait = blocked && (replay_any || place_new);
   assign act_lookup = !blocked && resources;
 
   assign issue_open = clear_done && !lookup_valid;
@@ -297,6 +330,8 @@ module sb_inq
     lookup_tag <= candidate.tag;
     lookup_set <= candidate.set;
     lookup_entry <= free_entry;
+    lookup_replay <= take_replay;
+    lookup_slot <= replay_slot;
     if (response_go) begin
       lookup_opcode <= response_head.hdr.opcode;
       lookup_node <= response_head.hdr.node;
@@ -374,26 +409,40 @@ module sb_inq
   // WAIT BUFFER
   // Readiness is registered so that replay selection starts from flops. A slot written in
   // this cycle becomes ready one cycle late, which keeps the same-line check out of this path.
+  // A replayed request keeps its slot and its age through its lookup in the next cycle.
+  // A miss that still finds no way goes back into the same slot, so it keeps its turn.
   logic [WAIT_DEPTH-1:0] wait_valid_next;
   logic [TXN_ENTRIES-1:0] wait_mask_next [WAIT_DEPTH];
   logic [WAIT_DEPTH-1:0] wait_written;
+  logic [WAIT_DEPTH-1:0] wait_new;
+  logic park_new;
+  logic replay_done;
+  logic push_new;
+  logic [1:0] push_slot;
+
+  assign park_new = request_go && act_wait && !replay_any;
+  assign replay_done = lookup_valid && lookup_replay && !wait_push;
+  assign push_new = wait_push && !lookup_replay;
+  assign push_slot = lookup_replay ? lookup_slot : wait_free_slot;
 
   always_comb begin
     for (int j = 0; j < WAIT_DEPTH; j++) begin
-      wait_written[j] = (request_go && act_wait && (replay_any ? replay_slot : wait_free_slot) == 2'(j))
-                        || (wait_push && wait_free_slot == 2'(j));
+      wait_new[j] = (park_new || push_new) && wait_free_slot == 2'(j);
+      wait_written[j] = wait_new[j]
+                        || (request_go && act_wait && replay_any && replay_slot == 2'(j))
+                        || (wait_push && push_slot == 2'(j));
       wait_valid_next[j] = wait_valid[j];
       wait_mask_next[j] = wait_mask[j] & ~entry_close;
       if (request_go && act_wait && replay_any && replay_slot == 2'(j)) begin
         wait_mask_next[j] = check_block & ~entry_close;
-      end else if (take_replay && replay_slot == 2'(j)) begin
-        wait_valid_next[j] = 1'b0;
-      end else if (request_go && act_wait && !replay_any && wait_free_slot == 2'(j)) begin
+      end else if (park_new && wait_free_slot == 2'(j)) begin
         wait_valid_next[j] = 1'b1;
         wait_mask_next[j] = check_block & ~entry_close;
-      end else if (wait_push && wait_free_slot == 2'(j)) begin
+      end else if (wait_push && push_slot == 2'(j)) begin
         wait_valid_next[j] = 1'b1;
         wait_mask_next[j] = wait_push_mask;
+      end else if (replay_done && lookup_slot == 2'(j)) begin
+        wait_valid_next[j] = 1'b0;
       end
     end
   end
@@ -406,12 +455,84 @@ module sb_inq
         wait_ready[j] <= 1'b0;
       end else begin
         wait_valid[j] <= wait_valid_next[j];
-        wait_ready[j] <= wait_valid_next[j] && !wait_written[j] && (wait_mask[j] & ~entry_close) == '0;
+        wait_ready[j] <= wait_valid_next[j] && !wait_written[j] && !(take_replay && replay_slot == 2'(j))
+                         && (wait_mask[j] & ~entry_close) == '0;
       end
-      if (take_new && !wait_valid[j] && wait_free_slot == 2'(j)) begin
+      if (park_new && wait_free_slot == 2'(j)) begin
         wait_request[j] <= candidate;
-      end else if (wait_push && wait_free_slot == 2'(j)) begin
+      end else if (push_new && wait_free_slot == 2'(j)) begin
         wait_request[j] <= {lookup_opcode, lookup_node, lookup_tag, lookup_set};
+      end
+    end
+  end
+
+  // A new slot is younger than every other
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < WAIT_DEPTH; j++) begin
+      for (int k = 0; k < WAIT_DEPTH; k++) begin
+        if (wait_new[k]) begin
+          wait_older[j][k] <= 1'b1;
+        end else if (wait_new[j]) begin
+          wait_older[j][k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ROUNDS OF REFUSED CORES
+  // Issue and lookup never fall in the same cycle, so one core at most is
+  // refused or given its place in a cycle.
+  logic [NODE_W-1:0] event_node;
+  logic lookup_new_request;
+  logic refused;
+  logic served;
+  logic [CORES-1:0] round_after;
+  logic [CORES-1:0] next_round_after;
+  logic round_expired;
+  logic round_progress;
+
+  assign event_node = lookup_valid ? lookup_node : candidate.node;
+  assign lookup_new_request = lookup_valid && lookup_request && !lookup_replay;
+  assign refused = (request_go && !replay_any && blocked && !place_new)
+                   || (lookup_new_request && wait_needed && wait_no_place);
+  assign served = park_new || (lookup_new_request && !(wait_needed && wait_no_place));
+  assign round_expired = round_idle == 6'(KEEP_CYCLES);
+  assign round_progress = served && round_cores[event_node[4:0]];
+
+  always_comb begin
+    round_after = round_cores;
+    next_round_after = next_round_cores;
+    if (served) begin
+      round_after[event_node[4:0]] = 1'b0;
+      next_round_after[event_node[4:0]] = 1'b0;
+    end
+    if (refused && !round_open) begin
+      round_after[event_node[4:0]] = 1'b1;
+    end else if (refused && !round_cores[event_node[4:0]]) begin
+      next_round_after[event_node[4:0]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      round_cores <= '0;
+      next_round_cores <= '0;
+      round_idle <= '0;
+    end else begin
+      if (round_expired) begin
+        round_cores <= '0;
+        next_round_cores <= '0;
+      end else if (round_after == '0) begin
+        round_cores <= next_round_after;
+        next_round_cores <= '0;
+      end else begin
+        round_cores <= round_after;
+        next_round_cores <= next_round_after;
+      end
+      if (!round_open || round_progress || round_expired) begin
+        round_idle <= '0;
+      end else if (wait_free_any) begin
+        round_idle <= round_idle + 1'b1;
       end
     end
   end
@@ -470,7 +591,8 @@ module sb_inq
     if (reset_seen && !reset) begin
       assert (!(request_push && !request_pop && request_count == 3'(REQ_DEPTH)));
       assert (!(response_input_valid && !response_pop && response_count == 2'(RSP_DEPTH)));
-      assert (!(wait_push && wait_full));
+      assert (!(push_new && !wait_free_any));
+      assert (!(lookup_valid && lookup_replay && !lookup_request && !replay_done));
       assert (!(response_go && is_put && (check_recall & (check_recall - 1'b1)) != '0));
     end
   end

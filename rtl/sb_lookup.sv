@@ -40,7 +40,7 @@ module sb_lookup
   input  logic [ENTRY_W-1:0] lookup_entry,
   input  logic lookup_recall_hit,
   input  logic lookup_send_writeback,
-  input  logic wait_full,
+  input  logic wait_no_place,
   input  logic [SET_W-1:0] read_set,
   input  logic [TAG_W-1:0] read_tag,
   input  logic [TAG_W-1:0] read_victim_tag,
@@ -72,6 +72,7 @@ module sb_lookup
   output logic update_sent_writeback,
 
   // WAIT BUFFER AND OUTPUT SPACE
+  output logic wait_needed,
   output logic wait_push,
   output logic [TXN_ENTRIES-1:0] wait_push_mask,
   output logic release_rsp,
@@ -467,9 +468,9 @@ module sb_lookup
     count_next = 1'b0;
     count_sharers_next = other_sharers;
 
-    // No way and a full wait buffer
+    // No way and no wait buffer place
     if (lookup_request && !request_served) begin
-      rsp_next = wait_full;
+      rsp_next = wait_no_place;
       rsp_header_next.entry = '0;
     end
 
@@ -549,7 +550,8 @@ module sb_lookup
     end
   end
 
-  assign wait_push = lookup_valid && request_waits && !wait_full;
+  assign wait_needed = lookup_valid && request_waits;
+  assign wait_push = wait_needed && !wait_no_place;
   assign wait_push_mask = lookup_set_open & entry_open & ~entry_close;
 
   // STAGE REGISTERS
