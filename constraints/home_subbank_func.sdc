@@ -26,13 +26,17 @@ set_load 5 [all_outputs]
 
 # PORT BUDGETS
 # Every port is registered at the partition edge, and the crossing to or from
-# the top takes a cycle of its own, so 1000 of the 1250 ps lie outside. The
-# top's launching register gives every input at least 30 ps.
+# the top takes a cycle of its own, so 1000 of the 1250 ps lie outside. A
+# register in the top launches every input except the scan and test inputs,
+# which the top wires straight from its own ports with no minimum delay.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inputs [get_ports {req_in_valid req_in_data* rsp_in_valid rsp_in_data* unb_in_valid unb_in_data* req_out_credit rsp_out_credit way_mask* rst_n scan_in* scan_en test_mode}]
+set registered [get_ports {req_in_valid req_in_data* rsp_in_valid rsp_in_data* unb_in_valid unb_in_data* req_out_credit rsp_out_credit way_mask* rst_n}]
+set test_inputs [get_ports {scan_in* scan_en test_mode}]
+set inputs [concat $registered $test_inputs]
 set outputs [get_ports {req_in_credit rsp_in_credit unb_in_credit req_out_valid req_out_data* rsp_out_valid rsp_out_data* evt_hit evt_miss scan_out*}]
 set_input_delay {*}$outside -max 1000 $inputs
-set_input_delay {*}$outside -min 30 $inputs
+set_input_delay {*}$outside -min 30 $registered
+set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 1000 $outputs
 set_output_delay {*}$outside -min 0 $outputs

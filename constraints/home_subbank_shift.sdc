@@ -26,13 +26,16 @@ set_load 5 [all_outputs]
 
 # PORT BUDGETS
 # The tester gives half the shift period to the outside at each port. As in
-# functional mode, the top's launching register gives every input at least
-# 30 ps.
+# functional mode, the scan and test inputs come straight from the top's ports
+# with no minimum delay, and a register in the top launches every other input.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inputs [get_ports {req_in_valid req_in_data* rsp_in_valid rsp_in_data* unb_in_valid unb_in_data* req_out_credit rsp_out_credit way_mask* rst_n scan_in* scan_en test_mode}]
+set registered [get_ports {req_in_valid req_in_data* rsp_in_valid rsp_in_data* unb_in_valid unb_in_data* req_out_credit rsp_out_credit way_mask* rst_n}]
+set test_inputs [get_ports {scan_in* scan_en test_mode}]
+set inputs [concat $registered $test_inputs]
 set outputs [get_ports {req_in_credit rsp_in_credit unb_in_credit req_out_valid req_out_data* rsp_out_valid rsp_out_data* evt_hit evt_miss scan_out*}]
 set_input_delay {*}$outside -max 5000 $inputs
-set_input_delay {*}$outside -min 30 $inputs
+set_input_delay {*}$outside -min 30 $registered
+set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 5000 $outputs
 set_output_delay {*}$outside -min 0 $outputs

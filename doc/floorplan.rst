@@ -130,16 +130,17 @@ Delays count from the mean clock arrival at the registers.
   leaves 212 ps inside after the 38 ps uncertainty, and 1,000 ps for the
   top's wire and repeaters across up to 800 um.
 - The minimum output delay is zero.
-- The minimum input delay is 30 ps, which the top's launching register alone
-  gives (its clock-to-output is about 25 ps at FF, and its pin buffer adds
-  the rest).
+- The minimum input delay is 30 ps on the inputs that a register in the top
+  launches (its clock-to-output is about 25 ps at FF, and its pin buffer adds
+  the rest). ``scan_in``, ``scan_en`` and ``test_mode`` come straight from the
+  top's ports, so their minimum input delay is zero.
 - In shift mode every port gets half of the 10 ns period.
 
-With a minimum input delay of zero, the partition's input registers, clocked
-about 18 ps after the mean, needed five or six hold buffers a port at FF.
-These took the setup slack below zero at SS and crowded the west edge (run
-"Sub-bank route, first run"). Flat timing across both levels checks the
-30 ps assumption.
+With a minimum input delay of zero on every port, the partition's input
+registers, clocked about 18 ps after the mean, needed five or six hold buffers
+a port at FF. These took the setup slack below zero at SS and crowded the west
+edge (run "Sub-bank route, first run"). Only the scan inputs take such buffers
+now. Flat timing across both levels checks the 30 ps assumption.
 
 Power grid
 ----------
