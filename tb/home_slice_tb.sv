@@ -323,6 +323,38 @@ module home_slice_tb;
   int core_limit = 3;
   int outstanding_limit = 40;
 
+  // one line kept busy by cores 8 to 31
+  bit stream_on = 1'b0;
+  line_t stream_line;
+  logic [3:0] stream_opcode = OP_GETS;
+  int stream_period = 3;
+  int stream_core = 8;
+  longint stream_next = 0;
+  bit resend_retry = 1'b0;
+  bit returns_owned[32];
+
+  // waits of every request, from the core's first send to its data
+  typedef struct {
+    logic [3:0] opcode;
+    longint first_send;
+    longint last_send;
+    bit waiting;                  // sent, no answer yet
+    int retries;
+    bit silent_reported;
+    bit late_reported;
+  } watched_t;
+
+  localparam int SILENT_LIMIT = 600;
+  localparam int DATA_LIMIT = 4000;
+  bit watch_waits = 1'b0;
+  string watch_name = "";
+  watched_t watched[logic [43:0]];
+  int silent_breaches = 0;
+  int late_breaches = 0;
+  longint longest_silent = 0;
+  longint longest_data = 0;
+  int most_retries = 0;
+
   initial begin
     /*verilator unroll_disable*/
     for (int hid = 0; hid < 256; hid++) begin
@@ -339,7 +371,10 @@ module home_slice_tb;
       inv_nodes[hid] = '0;
     end
     /*verilator unroll_disable*/
-    for (int core = 0; core < 32; core++) core_pending[core] = 0;
+    for (int core = 0; core < 32; core++) begin
+      core_pending[core] = 0;
+      returns_owned[core] = 1'b0;
+    end
   end
 
   // HELPERS
@@ -462,6 +497,7 @@ module home_slice_tb;
     pending_issue[index] = -1;
     result_op.delete(index);
     core_pending[core]++;
+    if (watch_waits) watch_send(index, opcode);
     send_to_slice(NET_REQ, core, RSP_W'(request_flit(opcode, core, junk8(), line, junk8())), delay);
   endfunction
 
@@ -531,7 +567,11 @@ module home_slice_tb;
     pending_op.delete(index);
     core_pending[core]--;
     result_op[index] = opcode;
-    if (opcode == OP_RETRY) return;
+    if (watch_waits) watch_answer(core, line, opcode);
+    if (opcode == OP_RETRY) begin
+      if (resend_retry) core_request(core, line, asked, 0);
+      return;
+    end
     if (asked == OP_GETS && !(opcode inside {OP_DATAS, OP_DATAE}) || asked == OP_GETM && opcode != OP_DATAM)
       fail($sformatf("core %0d asked %s for line %h and received %s", core, request_name(asked), line, response_name(opcode)));
     if (state_of(core, line) inside {CORE_E, CORE_M}) fail($sformatf("core %0d received %s for line %h that it owns", core,
@@ -554,6 +594,10 @@ module home_slice_tb;
       send_to_slice(NET_UNB, core, RSP_W'(unblock_flit(OP_UNBLOCK, core, hid, 14'(random_word()))), unblock_delay(hid));
     end
     if (drop_shared && opcode == OP_DATAS) set_state(core, line, CORE_I);
+    if (returns_owned[core] && opcode == OP_DATAM) begin
+      core_write(core, line);
+      core_evict(core, line, 0);
+    end
   endfunction
 
   // In the workload every Unblock is queued between 24 and 31 cycles after its request was issued.
@@ -786,6 +830,8 @@ module home_slice_tb;
     result_op.delete();
     latest.delete();
     writeback_open.delete();
+    watched.delete();
+    stream_on = 1'b0;
     /*verilator unroll_disable*/
     for (int core = 0; core < 32; core++) core_pending[core] = 0;
     /*verilator unroll_disable*/
@@ -1053,6 +1099,120 @@ module home_slice_tb;
     end
   endfunction
 
+  // The next core in turn that neither waits on the line nor holds it sends one request. A slot with no
+  // such core passes.
+  function automatic void generate_stream();
+    int core;
+    if (!stream_on || stop_in_reset || cycle < stream_next) return;
+    stream_next = cycle + stream_period;
+    /*verilator unroll_disable*/
+    for (int step = 0; step < 24; step++) begin
+      core = 8 + (stream_core - 8 + step) % 24;
+      if (pending_op.exists(key(core, stream_line)) || state_of(core, stream_line) != CORE_I) continue;
+      core_request(core, stream_line, stream_opcode, 0);
+      stream_core = 8 + (core - 7) % 24;
+      return;
+    end
+  endfunction
+
+  // WAIT WATCH
+  // A send counts from the cycle in which the core issues its request, so that a wait for a request credit
+  // counts too.
+  function automatic void watch_send(logic [43:0] index, logic [3:0] opcode);
+    watched_t entry;
+    if (watched.exists(index)) begin
+      entry = watched[index];
+    end
+    else begin
+      entry.opcode = opcode;
+      entry.first_send = cycle;
+      entry.retries = 0;
+      entry.silent_reported = 1'b0;
+      entry.late_reported = 1'b0;
+    end
+    entry.last_send = cycle;
+    entry.waiting = 1'b1;
+    watched[index] = entry;
+  endfunction
+
+  function automatic string watched_request(int core, line_t line, watched_t entry);
+    return $sformatf("waitorder case %s: core %0d %s for line %h", watch_name, core, request_name(entry.opcode), line);
+  endfunction
+
+  // The first request of a case past each bound fails the run, and later ones are listed after it, so
+  // that every case still runs to its end.
+  function automatic watched_t judge_wait(int core, line_t line, watched_t entry);
+    string message;
+    if (entry.waiting && cycle - entry.last_send > SILENT_LIMIT && !entry.silent_reported) begin
+      entry.silent_reported = 1'b1;
+      message = $sformatf("%s has had neither data nor Retry for %0d cycles since its send in cycle %0d",
+                          watched_request(core, line, entry), cycle - entry.last_send, entry.last_send);
+      if (silent_breaches == 0) fail(message);
+      else $display("- cycle %0d: %s", cycle, message);
+      silent_breaches++;
+    end
+    if (cycle - entry.first_send > DATA_LIMIT && !entry.late_reported) begin
+      entry.late_reported = 1'b1;
+      message = $sformatf("%s has no data %0d cycles after its first send in cycle %0d, after %0d Retries",
+                          watched_request(core, line, entry), cycle - entry.first_send, entry.first_send, entry.retries);
+      if (late_breaches == 0) fail(message);
+      else $display("- cycle %0d: %s", cycle, message);
+      late_breaches++;
+    end
+    return entry;
+  endfunction
+
+  function automatic void watch_answer(int core, line_t line, logic [3:0] opcode);
+    logic [43:0] index;
+    watched_t entry;
+    index = key(core, line);
+    if (!watched.exists(index)) return;
+    entry = judge_wait(core, line, watched[index]);
+    if (cycle - entry.last_send > longest_silent) longest_silent = cycle - entry.last_send;
+    if (opcode == OP_RETRY) begin
+      entry.retries++;
+      entry.waiting = 1'b0;
+      if (entry.retries > most_retries) most_retries = entry.retries;
+      watched[index] = entry;
+      return;
+    end
+    if (cycle - entry.first_send > longest_data) longest_data = cycle - entry.first_send;
+    watched.delete(index);
+  endfunction
+
+  function automatic void check_waits();
+    if (!watch_waits) return;
+    foreach (watched[index]) watched[index] = judge_wait(int'(index[43:LINE_ADDR_W]), line_t'(index), watched[index]);
+  endfunction
+
+  function automatic void start_watch(string name);
+    watch_name = name;
+    watched.delete();
+    silent_breaches = 0;
+    late_breaches = 0;
+    longest_silent = 0;
+    longest_data = 0;
+    most_retries = 0;
+    watch_waits = 1'b1;
+  endfunction
+
+  // Requests still open count with their waits so far.
+  function automatic void finish_watch(longint misses);
+    foreach (watched[index]) begin
+      $display("- waitorder case %s: core %0d %s for line %h still open, first sent in cycle %0d", watch_name,
+               int'(index[43:LINE_ADDR_W]), request_name(watched[index].opcode), line_t'(index), watched[index].first_send);
+      if (cycle - watched[index].first_send > longest_data) longest_data = cycle - watched[index].first_send;
+      if (watched[index].waiting && cycle - watched[index].last_send > longest_silent) longest_silent = cycle - watched[index].last_send;
+      if (watched[index].retries > most_retries) most_retries = watched[index].retries;
+    end
+    $display("FIGURE waitorder_%s_silent_cycles %0d", watch_name, longest_silent);
+    $display("FIGURE waitorder_%s_data_cycles %0d", watch_name, longest_data);
+    $display("FIGURE waitorder_%s_retries %0d", watch_name, most_retries);
+    $display("FIGURE waitorder_%s_misses %0d", watch_name, misses);
+    watch_waits = 1'b0;
+    watched.delete();
+  endfunction
+
   always @(negedge clk) begin
     observe_resets();
     sample_credits();
@@ -1061,6 +1221,8 @@ module home_slice_tb;
     deliver_to_agents();
     memory_step();
     generate_traffic();
+    generate_stream();
+    check_waits();
     drive_inputs();
     if (cycle >= cycle_limit) begin
       fail($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle));
@@ -3249,6 +3411,83 @@ module home_slice_tb;
     drain(600);
   endtask
 
+  // WAIT ORDER
+  // Cores 8 to 31 keep one line blocked, so that its requests are parked in the sub-bank's wait buffer or
+  // refused with Retry while the buffer is full. Core 5 asks for ownership of that line, or in case 2 for
+  // another line of its set, which can take only the busy line's way.
+  task automatic wait_case(string name, logic [3:0] opcode, int period, bit other_line, int getm_delay);
+    line_t line;
+    line_t target;
+    int set;
+    longint stream_end;
+    logic [31:0] misses_start;
+    logic [31:0] misses_end;
+    set = empty_set();
+    line = fresh_line(2, set);
+    target = other_line ? fresh_line(2, set) : line;
+    if (other_line) set_way_mask(8'h01);
+    /*verilator unroll_disable*/
+    for (int core = 0; core < 32; core++) returns_owned[core] = opcode == OP_GETM && core >= 8;
+    start_watch(name);
+
+    // shared by cores 0 and 1
+    core_request(0, line, OP_GETS, 0);
+    wait_answer(0, line, 600);
+    expect_result(0, line, OP_DATAE, $sformatf("waitorder case %s, first reader", name));
+    core_request(1, line, OP_GETS, 0);
+    wait_answer(1, line, 600);
+    expect_result(1, line, OP_DATAS, $sformatf("waitorder case %s, second reader", name));
+    register_read(REG_EVT_MISSES, misses_start, RESP_OKAY);
+
+    // stream, with core 5 joining it
+    stream_line = line;
+    stream_opcode = opcode;
+    stream_period = period;
+    stream_core = 8;
+    stream_next = cycle;
+    stream_on = 1'b1;
+    stream_end = cycle + 8200;
+    cycles(getm_delay);
+    core_request(5, target, OP_GETM, 0);
+    while (cycle < stream_end) @(stepped);
+    stream_on = 1'b0;
+
+    // every request answered with data
+    drain(2000);
+    register_read(REG_EVT_MISSES, misses_end, RESP_OKAY);
+    finish_watch(longint'(misses_end - misses_start));
+    register_check(REG_EVT_REQUESTS, 32'(count_requests), $sformatf("EVT_REQUESTS after waitorder case %s", name));
+    register_check(REG_EVT_RESPONSES, 32'(count_responses), $sformatf("EVT_RESPONSES after waitorder case %s", name));
+    /*verilator unroll_disable*/
+    for (int core = 0; core < 32; core++) returns_owned[core] = 1'b0;
+    if (other_line) set_way_mask(8'hFF);
+  endtask
+
+  // Every agent answers at once, and a Retry is followed at once by the same request. The Unblock is queued
+  // with a delay of one cycle, because a delay of zero would put it on the port within the data's own cycle.
+  task automatic test_waitorder();
+    int getm_delay;
+    getm_delay = 200;
+    void'($value$plusargs("getm_delay=%d", getm_delay));
+    memory_read_min = 0;
+    memory_read_max = 0;
+    memory_write_min = 0;
+    memory_write_max = 0;
+    unblock_min = 1;
+    unblock_max = 1;
+    drop_shared = 1'b1;
+    resend_retry = 1'b1;
+    keep_log = 1'b0;
+    bring_up();
+    wait_case("1", OP_GETS, 3, 1'b0, getm_delay);
+    core_reset(8, 0);
+    wait_ready();
+    wait_case("1b", OP_GETM, 3, 1'b0, getm_delay);
+    core_reset(8, 0);
+    wait_ready();
+    wait_case("2", OP_GETS, 2, 1'b1, getm_delay);
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -3267,6 +3506,7 @@ module home_slice_tb;
       "races": test_races();
       "credits": test_credits();
       "resets": test_resets();
+      "waitorder": test_waitorder();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
