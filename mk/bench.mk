@@ -12,12 +12,12 @@ SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv
 CELL_MODELS := tb/cell_models.sv
 BENCH_FILES := tb/bench_pkg.sv tb/axil_master.sv tb/home_slice_tb.sv
 BENCH_RUNS := workload directed "random +seed=1" "random +seed=2 +sets=2 +tags=12 +mask=0f" \
-  "random +seed=3 +hash=1 +mask=03" resets axil hash waymask deadlock races credits
+  "random +seed=3 +hash=1 +mask=03" resets axil hash waymask deadlock races credits waitorder
 
 VERILATOR_FLAGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   --timescale 1ns/1ps --top-module home_slice_tb --output-split-cfuncs 1000
 
-.PHONY: bench bench-build bench-run bench-workload-8 xcheck
+.PHONY: bench bench-build bench-run bench-workload-8 bench-wait-8 xcheck
 
 # Icarus takes the kit's own models. The kit ships only the regular-threshold ones, and the
 # low-threshold cells behave the same.
@@ -57,6 +57,11 @@ bench-run: $(BENCH_DIR)/rtl/bench
 bench-workload-8: $(BENCH_DIR)/entries8/bench
 	$(BENCH_DIR)/entries8/bench +test=workload +period_ns=1.25 | tee $(BENCH_DIR)/entries8/run_workload.log
 	@grep -v '^- \|^FIGURE\|^$$' $(BENCH_DIR)/entries8/run_workload.log | tail -1 | grep -qx "BENCH PASS"
+
+bench-wait-8: $(BENCH_DIR)/entries8/bench
+	$(BENCH_DIR)/entries8/bench +test=waitorder +period_ns=1.25 | tee $(BENCH_DIR)/entries8/run_waitorder.log
+	@grep -v '^- \|^FIGURE\|^$$' $(BENCH_DIR)/entries8/run_waitorder.log | tail -1 | grep -qx "BENCH PASS"
+	@! grep -q "BENCH FAIL" $(BENCH_DIR)/entries8/run_waitorder.log
 
 XCHECK_DUT ?= $(RTL_FILES)
 
