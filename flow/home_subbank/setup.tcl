@@ -65,7 +65,6 @@ set design(cts_setup_margin_ps) 20               ;# kept for the move from estim
 # setup at global route fell from -45.0 to -129.8 ps. The -9.0 ps of hold that sign-off read after a
 # 10 ps margin is left to an ECO on the routed database.
 set design(cts_hold_margin_ps) 10                ;# fast corner
-set design(scan_in_hold) 1                      ;# the scan inputs' hold is repaired too
 
 # ROUTING
 set design(route_adjustment) {M2 0.3 M3 0.1 M4 0.1 M5 0.1}   ;# share of tracks kept free, per layer
