@@ -3505,7 +3505,10 @@ module home_slice_tb;
       "deadlock": test_deadlock();
       "races": test_races();
       "credits": test_credits();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        test_credits();
+      end
       "waitorder": test_waitorder();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
