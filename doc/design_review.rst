@@ -12,6 +12,8 @@ The plan was then changed, and "Home slice interface" and "Home slice specificat
 now hold the fixes.
 
 A second review of the amended plan found the cases S1 to S6.
+A review of the wait buffer's replay order and rounds of refused cores found W1 to
+W5. It was made after that change had been written and tested.
 Every later change to the architecture gets the same review before it is built, and
 its findings are added to this table.
 
@@ -126,7 +128,7 @@ Entries marked planned have not been run yet.
      - minor
      - Every sender starts at zero credits, and every receiver returns one credit per
        queue entry after its own reset (S6).
-     - ``+test=credits``, ``+test=resets``
+     - ``+test=resets``, which runs the credits test too
    * - R13
      - Event counters on ``lite_clk`` miss the events of ``clk`` cycles without a
        ``lite_clk`` edge, about half of them at one request a cycle.
@@ -195,9 +197,9 @@ Entries marked planned have not been run yet.
        restarted ``lite_clk``. ``HASH_ACTIVE`` could then take an unknown value or
        one that was about to be cleared.
      - serious
-     - ``HASH_ACTIVE`` is copied in the first ``clk`` cycle after the configuration
-       reset has released and a ``lite_clk`` edge has passed since the core reset
-       ended. No credit is returned before the copy.
+     - ``HASH_ACTIVE`` is copied in the first ``clk`` cycle after ``config_open`` has
+       followed the released configuration reset and a ``lite_clk`` edge has passed
+       since the core reset ended. No credit is returned before the copy.
      - ``+test=resets``, ``+test=hash``
    * - S6
      - The slice and the mesh stop release the tile reset through their own
@@ -207,4 +209,39 @@ Entries marked planned have not been run yet.
      - The release skew is at most 4 ``clk`` cycles in either order, and every
        receiver waits more than that after its own reset before its first credit.
        The slice waits at least 70 cycles.
-     - ``+test=credits``, ``+test=resets``
+     - ``+test=resets``, which runs the credits test too
+   * - W1
+     - A parked request whose blocking entries have closed can still be answered
+       with the 16-cycle Retry when entries or output space stay short, and it then
+       loses its place and its age.
+     - serious
+     - No change. The Retry keeps requests from waiting at the input for entries.
+       The interface's guarantee names this exception.
+     - none
+   * - W2
+     - Rounds record cores, not requests. A core that is refused for line A leaves
+       its round when another of its requests is served, so A can be refused again.
+     - serious
+     - No change. The guarantee is stated per core.
+     - none
+   * - W3
+     - The 64 cycles after which rounds are given up run from the moment a place is
+       free, not from the Retry, so a core that sends its request again late by the
+       mesh's round trip loses its place.
+     - serious
+     - The guarantee holds for a request that reaches the west port again within
+       40 cycles of its Retry leaving the east port.
+     - ``+test=waitorder`` (requests sent again at once)
+   * - W4
+     - A request's mask names the entries that block it. A victim line is free
+       before its entry closes, so later requests to that line can be served before
+       the parked one.
+     - minor
+     - No change. The wait is bounded by the blocking entry's life.
+     - none
+   * - W5
+     - "Home slice interface" said that a miss with no way waits until one can be
+       taken, where the wait buffer may have no place for it.
+     - minor
+     - The sentence names the Retry.
+     - ``+test=waitorder`` (case 2)

@@ -445,7 +445,8 @@ A miss takes an invalid way of its set if one is allowed by the way mask, and
 otherwise evicts a victim.
 Ways whose lines are blocked are never chosen.
 A way mask of zero allows every way.
-If no way can be taken, the request waits until one can.
+If no way can be taken, the request waits in the wait buffer until one can, or gets
+Retry when the buffer has no place for it (see `Retry`_).
 
 .. list-table::
    :header-rows: 1
@@ -498,12 +499,15 @@ output space. The count restarts whenever a request issues.
 A request blocked by its line needs no entry, so it goes to the wait buffer whenever
 the buffer has a place for it, however long entries have been busy.
 Once a full wait buffer has refused a core, the places that free up are kept for the
-refused cores in rounds. A core refused while a round is open joins the next round.
+refused cores in rounds. A core refused while a round is open joins the next round,
+and a core leaves its round when a request of its own is parked or served.
 Both rounds are given up when a place has stayed free for 64 cycles without one of
 their cores taking it.
-Parked requests are replayed oldest first, so a request that its core sends again
-within 64 cycles of each Retry gets a place within two rounds of refused cores and is
-then served after at most the three parked requests ahead of it.
+Parked requests whose blocking entries have closed are replayed oldest first.
+A core whose refused request reaches the west port again within 40 cycles of its
+Retry leaving the east port therefore gets a place within two rounds of refused
+cores, and a request that waits is served after a bounded number of transactions on
+its line or set, unless the 16-cycle Retry answers it first.
 Once the 16 cycles have passed, the request issues as soon as response-network space
 is free: as an ordinary request if an entry and request-network space have come back
 by then, and with Retry otherwise.

@@ -376,10 +376,15 @@ restarts.
 The AXI4-Lite ready and valid outputs are gated by a flop that either reset clears
 asynchronously, so they fall at once even with ``lite_clk`` stopped. The gate flop
 samples the released bus reset, so the outputs return on the third ``lite_clk`` edge.
+Inside, the channels take their handshakes and register loads from ``bus_open``,
+which rises on the same edge as the gate opens but falls only on a ``lite_clk``
+edge. ``config_open`` follows the configuration reset in the same way. An asserted
+reset therefore never reaches the enable of a register that it does not clear, and
+``make reset-reach`` checks this on the RTL.
 
 ``HASH_ACTIVE`` is copied from ``HASH_SELECT`` in the core domain once after each
-core reset, in the first ``clk`` cycle in which the configuration reset has been
-released and at least one ``lite_clk`` edge has passed since the core reset ended.
+core reset, in the first ``clk`` cycle in which ``config_open`` is high and at least
+one ``lite_clk`` edge has passed since the core reset ended.
 No AXI4-Lite write can be accepted before that cycle, because the bus reset releases
 no earlier than the configuration reset.
 The ingress returns its first credits only after the copy and after every sub-bank
@@ -571,9 +576,7 @@ Two more changes followed from failing checks after release 1.0.
   at once when ``rst_n`` is asserted, and so could fall inside the setup
   window of the edge that loads the mask. The AXI4-Lite channels and the
   ``HASH_ACTIVE`` copy used ``bus_block`` and ``config_rst_n`` in the same
-  way. They now take their handshakes, loads and the copy from two
-  ``lite_clk`` registers, ``bus_open`` and ``config_open``, which follow the
-  two resets one edge later and fall only on an edge, while the ports stay
-  gated by ``bus_block``. ``make reset-reach`` failed on ten registers of
-  ``lite_regs`` before the change and passes after it. A two-state
+  way. They now take them from ``bus_open`` and ``config_open`` (see
+  "Clocks, resets and test" above). ``make reset-reach`` failed on ten registers
+  of ``lite_regs`` before the change and passes after it. A two-state
   simulation cannot show this fault.
