@@ -40,9 +40,3 @@ set_input_delay {*}$outside -min 30 $registered
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 1000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
-
-# SCAN PORTS
-# With scan_en held low the scan inputs reach no register's next state:
-# sign-off's equivalence check proves the netlist equal to its unscanned
-# synthesis with scan_en at 0. Their hold is kept, as shift mode needs it.
-set_false_path -setup -from [get_ports scan_in*]
