@@ -24,7 +24,13 @@ legalize
 # at SS, which their read paths can't afford. The pins are taken off before
 # the tree is built, and each SRAM gets a buffer of its own, driven from the
 # net one level above the nearest ungated leaf, so that it is clocked with
-# the flops around it.
+# the flops around it. Where the leaf is over 40 um away, a second buffer
+# beside the leaf drives the wire up to the SRAM's buffer at its pin, which
+# is so for the data SRAMs in the north row. Without it, 112 um of wire hung on
+# a tree net that the builder had already balanced, and the routed wire
+# delayed that net's other leaves by 43 ps at FF. With the SRAM's own buffer
+# beside the leaf instead, its 25 fF pin at the end of the wire came 160 ps
+# late at FF.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $tech(macros)} continue
@@ -90,6 +96,7 @@ if {[llength $sram_clocks] && ![llength $leaves]} {
 }
 
 set sram_buffer [[ord::get_db] findMaster [lindex $tech(clock_buffers) end-1]]   ;# BUFx12f
+set tap_distance [expr {40 * [$block getDbUnitsPerMicron]}]                      ;# leaf to SRAM pin
 set index 0
 foreach iterm $sram_clocks {
     lassign [$iterm getAvgXY] found x y
@@ -104,6 +111,17 @@ foreach iterm $sram_clocks {
         }
     }
     set parent [[$best findITerm A] getNet]
+    if {$best_distance > $tap_distance} {
+        set tap [odb::dbInst_create $block $sram_buffer sram_clktap_$index]
+        set tap_net [odb::dbNet_create $block sram_clktapnet_$index]
+        $tap_net setSigType CLOCK
+        [$tap findITerm A] connect $parent
+        [$tap findITerm Y] connect $tap_net
+        lassign [$best getLocation] leaf_x leaf_y
+        $tap setLocation $leaf_x $leaf_y
+        $tap setPlacementStatus PLACED
+        set parent $tap_net
+    }
     set buffer [odb::dbInst_create $block $sram_buffer sram_clkbuf_$index]
     set net [odb::dbNet_create $block sram_clknet_$index]
     $net setSigType CLOCK
