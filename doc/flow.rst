@@ -136,7 +136,8 @@ Level files
      - strip registers by their ports and partition pins, channel repeaters, select
        trees for the egress mux, 320 ps slew limit
    * - ``cts.tcl``
-     - none (the tree builder, each SRAM clock pin on a buffer of its own)
+     - none (the tree builder, each SRAM clock pin on a buffer of its own, with a
+       tap buffer beside the leaf for an SRAM over 40 um away)
      - designed tree, a trunk along the channels, partition clock pins driven
        their insertion delay early, leaf nets split to 30 um and 32 registers,
        long tree nets repeated, then register groups balanced to each pass's
