@@ -3463,12 +3463,181 @@ module home_slice_tb;
     if (other_line) set_way_mask(8'hFF);
   endtask
 
+  // ROUNDS OF REFUSED CORES
+  // Cores 0 and 1 keep two lines of sub-bank 2 blocked by holding their Unblocks, cores 10 to 13 fill the
+  // wait buffer behind them, and core 20 is refused. Nobody sends a refused request again by itself.
+  function automatic void expect_waiting(int core, line_t line, string what);
+    if (!pending_op.exists(key(core, line)))
+      fail($sformatf("%s: core %0d received %s for line %h, expected no answer yet", what, core,
+                     result_op.exists(key(core, line)) ? response_name(result_op[key(core, line)]) : "nothing", line));
+  endfunction
+
+  function automatic void expect_data(int core, line_t line, string what);
+    logic [3:0] answer;
+    answer = 4'h0;
+    if (result_op.exists(key(core, line))) answer = result_op[key(core, line)];
+    if (!(answer inside {OP_DATAS, OP_DATAE, OP_DATAM}))
+      fail($sformatf("%s: core %0d received %s for line %h, expected data", what, core, response_name(answer), line));
+  endfunction
+
+  // A recall leaves only after its request was looked up, so the replay has given up its place by then.
+  task automatic wait_recall(int mark, int core, line_t line, int limit);
+    int wait_cycle;
+    /*verilator unroll_disable*/
+    for (wait_cycle = 0; wait_cycle < limit; wait_cycle++) begin
+      if (count_seen(mark, NET_REQ, OP_RECALLS, core, line) + count_seen(mark, NET_REQ, OP_RECALLI, core, line) != 0) return;
+      @(stepped);
+    end
+    fail($sformatf("no recall to core %0d for line %h after %0d cycles", core, line, limit));
+  endtask
+
+  task automatic fill_wait_buffer(line_t line, line_t other, string what);
+    hold_unblock[line] = 1'b1;
+    hold_unblock[other] = 1'b1;
+    expect_answer(0, line, OP_DATAM, $sformatf("%s, owner of the blocked line", what));
+    expect_answer(1, other, OP_DATAM, $sformatf("%s, owner of the other line", what));
+    /*verilator unroll_disable*/
+    for (int core = 10; core < 13; core++) begin
+      core_request(core, line, OP_GETS, 0);
+      cycles(4);
+    end
+    core_request(13, other, OP_GETS, 0);
+    cycles(30);
+    /*verilator unroll_disable*/
+    for (int core = 10; core < 13; core++) expect_waiting(core, line, $sformatf("%s, parked", what));
+    expect_waiting(13, other, $sformatf("%s, parked", what));
+  endtask
+
+  task automatic refuse_core(int core, line_t line, string what);
+    core_request(core, line, OP_GETS, 0);
+    wait_answer(core, line, 200);
+    expect_result(core, line, OP_RETRY, what);
+  endtask
+
+  // Core 20 leaves its round with a request on a free line, so core 21 is parked in the place that frees.
+  task automatic round_left();
+    line_t line;
+    line_t other;
+    line_t free_line;
+    int mark;
+    string what;
+    what = "waitorder case round left";
+    line = fresh_line(2, empty_set());
+    other = fresh_line(2, empty_set());
+    free_line = fresh_line(2, empty_set());
+    fill_wait_buffer(line, other, what);
+    refuse_core(20, line, $sformatf("%s, beyond a full wait buffer", what));
+
+    core_request(20, free_line, OP_GETS, 0);
+    wait_answer(20, free_line, 200);
+    expect_result(20, free_line, OP_DATAE, $sformatf("%s, refused core on a free line", what));
+
+    mark = seen.size();
+    release_line(other, 0);
+    wait_recall(mark, 1, other, 200);
+    core_request(21, line, OP_GETS, 0);
+    cycles(40);
+    expect_waiting(21, line, $sformatf("%s, blocked request with a place free and no round", what));
+
+    release_line(line, 0);
+    /*verilator unroll_disable*/
+    for (int core = 10; core < 13; core++) wait_answer(core, line, 400);
+    wait_answer(21, line, 400);
+    wait_answer(13, other, 400);
+    /*verilator unroll_disable*/
+    for (int core = 10; core < 13; core++) expect_data(core, line, $sformatf("%s, parked request", what));
+    expect_data(13, other, $sformatf("%s, parked request", what));
+    expect_data(21, line, $sformatf("%s, request parked after the round", what));
+    drain(600);
+  endtask
+
+  // The requests of cores 11 and 12 are replayed behind core 10's and parked again while core 20's round is
+  // open. That must not put them into a round, so once core 20 is parked no round is left.
+  task automatic replay_outside_round();
+    line_t line;
+    line_t other;
+    int mark;
+    string what;
+    what = "waitorder case parked again";
+    line = fresh_line(2, empty_set());
+    other = fresh_line(2, empty_set());
+    fill_wait_buffer(line, other, what);
+    refuse_core(20, line, $sformatf("%s, beyond a full wait buffer", what));
+
+    mark = seen.size();
+    release_line(line, 0);
+    hold_unblock[line] = 1'b1;
+    wait_recall(mark, 0, line, 200);
+    core_request(20, line, OP_GETS, 0);
+    wait_answer(10, line, 200);
+    expect_data(10, line, $sformatf("%s, first replay", what));
+    cycles(40);
+    /*verilator unroll_disable*/
+    for (int core = 11; core < 13; core++) expect_waiting(core, line, $sformatf("%s, replay behind a new transaction", what));
+    expect_waiting(20, line, $sformatf("%s, refused core in its kept place", what));
+
+    mark = seen.size();
+    release_line(other, 0);
+    wait_recall(mark, 1, other, 200);
+    core_request(21, line, OP_GETS, 0);
+    cycles(40);
+    expect_waiting(21, line, $sformatf("%s, blocked request with a place free and no round", what));
+
+    release_line(line, 0);
+    /*verilator unroll_disable*/
+    for (int core = 11; core < 13; core++) wait_answer(core, line, 400);
+    wait_answer(20, line, 400);
+    wait_answer(21, line, 400);
+    wait_answer(13, other, 400);
+    /*verilator unroll_disable*/
+    for (int core = 11; core < 13; core++) expect_data(core, line, $sformatf("%s, request parked twice", what));
+    expect_data(20, line, $sformatf("%s, refused core", what));
+    expect_data(21, line, $sformatf("%s, request parked after the round", what));
+    expect_data(13, other, $sformatf("%s, parked request", what));
+    drain(600);
+  endtask
+
+  // With one way allowed and that way held, core 20's miss finds no way and no place. Its Retry opens a
+  // round, so core 21's blocked request is refused although a place has freed.
+  task automatic no_way_round();
+    line_t line;
+    line_t other;
+    line_t missing;
+    int set;
+    int mark;
+    string what;
+    what = "waitorder case no way";
+    set_way_mask(8'h01);
+    set = empty_set();
+    line = fresh_line(2, set);
+    missing = fresh_line(2, set);
+    other = fresh_line(2, empty_set());
+    fill_wait_buffer(line, other, what);
+    refuse_core(20, missing, $sformatf("%s, miss with no way and no place", what));
+
+    mark = seen.size();
+    release_line(other, 0);
+    wait_recall(mark, 1, other, 200);
+    refuse_core(21, line, $sformatf("%s, blocked request outside the open round", what));
+
+    release_line(line, 0);
+    /*verilator unroll_disable*/
+    for (int core = 10; core < 13; core++) wait_answer(core, line, 400);
+    wait_answer(13, other, 400);
+    /*verilator unroll_disable*/
+    for (int core = 10; core < 13; core++) expect_data(core, line, $sformatf("%s, parked request", what));
+    expect_data(13, other, $sformatf("%s, parked request", what));
+    drain(600);
+    set_way_mask(8'hFF);
+  endtask
+
   // Every agent answers at once, and a Retry is followed at once by the same request. The Unblock is queued
   // with a delay of one cycle, because a delay of zero would put it on the port within the data's own cycle.
   task automatic test_waitorder();
     int getm_delay;
     getm_delay = 200;
     void'($value$plusargs("getm_delay=%d", getm_delay));
+    if (!$test$plusargs("cycles=")) cycle_limit = 60000;
     memory_read_min = 0;
     memory_read_max = 0;
     memory_write_min = 0;
@@ -3486,6 +3655,19 @@ module home_slice_tb;
     core_reset(8, 0);
     wait_ready();
     wait_case("2", OP_GETS, 2, 1'b1, getm_delay);
+
+    // rounds, with every Retry left unanswered
+    resend_retry = 1'b0;
+    keep_log = 1'b1;
+    core_reset(8, 0);
+    wait_ready();
+    round_left();
+    core_reset(8, 0);
+    wait_ready();
+    replay_outside_round();
+    core_reset(8, 0);
+    wait_ready();
+    no_way_round();
   endtask
 
   // MAIN
