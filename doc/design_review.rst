@@ -223,7 +223,7 @@ Entries marked planned have not been run yet.
        its round when another of its requests is served, so A can be refused again.
      - serious
      - No change. The guarantee is stated per core.
-     - none
+     - ``+test=waitorder`` (case round left)
    * - W3
      - The 64 cycles after which rounds are given up run from the moment a place is
        free, not from the Retry, so a core that sends its request again late by the
