@@ -287,7 +287,8 @@ next, replay or new, and restarts whenever a request-side operation issues. The 
 request that must wait when it has no place is answered with Retry, and its core
 joins a round of refused cores (a 32-bit vector), or the next round while one is
 open. While a round is open, only its cores take the places that free up, and a
-core leaves it when a request of its own is parked or served. Both rounds are
+core leaves it when a request of its own is parked or served (looked up and not
+answered with Retry). Both rounds are
 cleared when a place has stayed free for 64 cycles without one of their cores.
 
 Victim choice
