@@ -364,3 +364,21 @@ Runs
      - 552 at the first global route (465 on M6)
      - 0 router violations after 9 iterations and after the ECO's 6; routing and lvs pass; 2,186 slew pins; 14 clock pins over at TT
      - 82,363 cells placed and 90,847 after the tree stage, tap cells included; 92,792 after global-route repair
+   * - Sub-bank, wait order
+     - ``home_subbank``
+     - sign-off after the ECO; RTL after release 1.0, constraints with zero minimum delay on the scan and test inputs, flow of commit 687ebef, 10 threads
+     - -0.0 placed, -5.0 after the tree, -53.6 after global-route repair, -90.5 routed before the ECO, +10.5 after the ECO (flow), +0.3 (sign-off)
+     - -119.2 (global route), -420.1 (routed), 0 after the ECO
+     - +3.1 after the tree, -0.2 at global route, +1.9 after the ECO (flow), +4.7 (sign-off)
+     - no overflow
+     - 1 router violation after 8 iterations, 0 after the ECO; drc, lvs and routing pass
+     - 33,587 cells placed, 44,344 after global-route repair
+   * - Home slice, wait order, to global route
+     - ``home_slice``
+     - global route; RTL after release 1.0 on the partition of run "Sub-bank, wait order", flow of commit 687ebef, 10 threads; detailed route started, not recorded
+     - +0.5 placed, +20.1 after the tree, -118.2 before and -57.7 after global-route repair
+     - -401.8 (global route)
+     - -7.3 placed, +9.7 after the tree, +0.9 at global route
+     - 709 at the first global route (636 on M6)
+     - not routed
+     - 82,414 cells placed and 90,616 after the tree stage, 92,408 after global-route repair, tap cells included

@@ -18,7 +18,7 @@ home_slice,wire_length_um,4.27636e+06
 home_subbank,bench_hit_latency_cycles,9
 home_subbank,bench_req_mps,800
 home_subbank,bench_rsp_gbps,51.2
-home_subbank,cell_area_um2,5424.04
+home_subbank,cell_area_um2,5579.33
 home_subbank,core_area_um2,35313.9
 home_subbank,die_area_um2,36956.2
 home_subbank,excepted_endpoints,0
@@ -27,6 +27,6 @@ home_subbank,hold_slack_ns,0.005996
 home_subbank,period_ns,1.25
 home_subbank,power_mw,66.4509
 home_subbank,setup_slack_ns,0.015212
-home_subbank,synth_cells,24580
+home_subbank,synth_cells,25848
 home_subbank,timed_endpoints,31202
-home_subbank,wire_length_um,415486
+home_subbank,wire_length_um,426064

@@ -1,0 +1,106 @@
+Sub-bank, wait order
+====================
+
+The partition built again, from synthesis to its views and a whole sign-off
+run, with the RTL changes after release 1.0 (the wait buffer's replay order
+and rounds of refused cores, see the specification, "RTL freeze") and a zero
+minimum input delay on ``scan_in``, ``scan_en`` and ``test_mode``, at 10
+threads. The run that counts is the seventh attempt. The flow of the last
+three is that of commit 687ebef.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Result
+   * - 1
+     - RTL before the round timer's last change
+     - stopped at global route when the RTL changed again
+   * - 2
+     - scan inputs at zero minimum delay in both modes
+     - global route -3.2 ps setup after repair, on ``scan_in[1]`` through seven
+       hold buffers to an SI pin in functional mode, -1.3 ps hold; stopped for
+       the change below
+   * - 3
+     - functional mode drops every path from ``scan_in``, and the flow's hold
+       repair keeps their hold check
+     - global route -56.2 ps setup and -65.3 ps hold before repair, 2,372 hold
+       buffers, -321.7 ps setup after; 2,076 router violations after 9
+       iterations (stopped)
+   * - 4
+     - functional mode drops only setup from ``scan_in``
+     - the same placement and tree as attempt 3, the same global route
+       (stopped)
+   * - 5
+     - SRAM clock buffer beside the leaf instead of at the pin
+     - hold -78.9 ps after global-route repair into the data SRAMs (stopped)
+   * - 6
+     - a tap buffer beside the leaf drives the wire to the SRAM's buffer
+     - hold -8.6 ps before repair; setup -98.0 ps after repair (stopped)
+   * - 7
+     - constraints of attempt 2, tap buffer of attempt 6
+     - this run
+
+Attempts 3 and 4 placed the design differently from attempt 2, and their
+tree had one net, ``clknet_3_2_0_clk_regs``, that drove both the west input
+leaves and the buffers of two data SRAMs 112 um north. Those buffers are
+added after the tree is balanced. At global route the wire delayed the
+other leaves of that net by 43 ps at FF:
+
+.. code-block:: text
+
+  99.2   42.5   21.6  175.2 ^ clkbuf_3_2_0_clk_regs/Y (BUFx16f_ASAP7_75t_L)
+        134.7   42.9  218.1 ^ clkbuf_leaf_40_clk_regs/A (BUFx16f_ASAP7_75t_L)
+
+Moving the SRAM's buffer beside the leaf (attempt 5) put the SRAM's 25 fF
+clock pin at the far end of the wire, 160 ps late at FF. The tap buffer
+(attempt 6) keeps the wire off the balanced net and the SRAM's own buffer at
+its pin. With the constraints of attempt 3 the placement still gave -98.0 ps
+at global route, so attempt 7 went back to those of attempt 2, which time
+``scan_in`` in functional mode with 1,000 ps outside as every other input.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run "Sub-bank, estimates from extraction"
+     - This run
+   * - placed setup, hold, cells
+     - +10.7 ps, 32,128 cells
+     - -0.0 ps, +22.6 ps, 33,587 cells
+   * - after the tree
+     - -0.9 ps, hold +5.1 ps
+     - -5.0 ps, hold +3.1 ps, 43,167 cells
+   * - global route, before and after repair
+     - -104.5 ps before, -42.2 ps after, hold -12.4 ps
+     - -134.8 ps before, -53.6 ps after (TNS -119), hold -0.2 ps
+   * - detailed route
+     - 0 violations in 20 iterations
+     - 1 violation after 8 iterations, 1,190 s at 10 threads
+   * - extracted, before the ECO
+     - -57.2 ps, hold -11.3 ps
+     - -90.5 ps, hold -2.3 ps
+   * - after the ECO
+     - +10.1 ps, hold +6.0 ps
+     - +10.5 ps, hold +1.9 ps (208 Vt swaps, 384 cells changed, 819 nets
+       routed again, 0 violations), 484 s
+
+The worst path before the ECO is the same kind as in run "Sub-bank,
+estimates from extraction": tag SRAM, tag compare, and an AO21x1 driving a
+long wire into ``u_lookup.count_sharers_next[29]``:
+
+.. code-block:: text
+
+     1   32.3  422.7  157.8 1455.9 ^ _32847_/Y (AO21x1_ASAP7_75t_L)
+               463.1   72.2 1528.1 ^ _45193_/D (SDFHx1_ASAP7_75t_L)
+                             -90.5   slack (VIOLATED)
+
+Stage times at 10 threads: synthesis 29 s, placement 160 s, tree 148 s,
+global route 190 s, detailed route 1,190 s, ECO 484 s, final 48 s.
