@@ -3464,8 +3464,9 @@ module home_slice_tb;
   endtask
 
   // ROUNDS OF REFUSED CORES
-  // Cores 0 and 1 keep two lines of sub-bank 2 blocked by holding their Unblocks, cores 10 to 13 fill the
-  // wait buffer behind them, and core 20 is refused. Nobody sends a refused request again by itself.
+  // Cores 0 and 1 keep two lines of one sub-bank blocked by holding their Unblocks, cores 10 to 13 fill the
+  // wait buffer behind them, and core 20 is refused. Nobody sends a refused request again by itself. Each
+  // case runs in every sub-bank.
   function automatic void expect_waiting(int core, line_t line, string what);
     if (!pending_op.exists(key(core, line)))
       fail($sformatf("%s: core %0d received %s for line %h, expected no answer yet", what, core,
@@ -3515,16 +3516,16 @@ module home_slice_tb;
   endtask
 
   // Core 20 leaves its round with a request on a free line, so core 21 is parked in the place that frees.
-  task automatic round_left();
+  task automatic round_left(int subbank);
     line_t line;
     line_t other;
     line_t free_line;
     int mark;
     string what;
-    what = "waitorder case round left";
-    line = fresh_line(2, empty_set());
-    other = fresh_line(2, empty_set());
-    free_line = fresh_line(2, empty_set());
+    what = $sformatf("waitorder case round left, sub-bank %0d", subbank);
+    line = fresh_line(subbank, empty_set());
+    other = fresh_line(subbank, empty_set());
+    free_line = fresh_line(subbank, empty_set());
     fill_wait_buffer(line, other, what);
     refuse_core(20, line, $sformatf("%s, beyond a full wait buffer", what));
 
@@ -3551,16 +3552,49 @@ module home_slice_tb;
     drain(600);
   endtask
 
-  // The requests of cores 11 and 12 are replayed behind core 10's and parked again while core 20's round is
-  // open. That must not put them into a round, so once core 20 is parked no round is left.
-  task automatic replay_outside_round();
+  // Core 20's blocked request is refused at issue, which opens a round, so core 21's blocked request is
+  // refused although a place has freed, and core 20 then takes the kept place.
+  task automatic round_kept(int subbank);
     line_t line;
     line_t other;
     int mark;
     string what;
-    what = "waitorder case parked again";
-    line = fresh_line(2, empty_set());
-    other = fresh_line(2, empty_set());
+    what = $sformatf("waitorder case round kept, sub-bank %0d", subbank);
+    line = fresh_line(subbank, empty_set());
+    other = fresh_line(subbank, empty_set());
+    fill_wait_buffer(line, other, what);
+    refuse_core(20, line, $sformatf("%s, beyond a full wait buffer", what));
+
+    mark = seen.size();
+    release_line(other, 0);
+    wait_recall(mark, 1, other, 200);
+    refuse_core(21, line, $sformatf("%s, blocked request outside the open round", what));
+    core_request(20, line, OP_GETS, 0);
+    cycles(40);
+    expect_waiting(20, line, $sformatf("%s, refused core in its kept place", what));
+
+    release_line(line, 0);
+    /*verilator unroll_disable*/
+    for (int core = 10; core < 13; core++) wait_answer(core, line, 400);
+    wait_answer(20, line, 400);
+    wait_answer(13, other, 400);
+    /*verilator unroll_disable*/
+    for (int core = 10; core < 13; core++) expect_data(core, line, $sformatf("%s, parked request", what));
+    expect_data(20, line, $sformatf("%s, refused core", what));
+    expect_data(13, other, $sformatf("%s, parked request", what));
+    drain(600);
+  endtask
+
+  // The requests of cores 11 and 12 are replayed behind core 10's and parked again while core 20's round is
+  // open. That must not put them into a round, so once core 20 is parked no round is left.
+  task automatic replay_outside_round(int subbank);
+    line_t line;
+    line_t other;
+    int mark;
+    string what;
+    what = $sformatf("waitorder case parked again, sub-bank %0d", subbank);
+    line = fresh_line(subbank, empty_set());
+    other = fresh_line(subbank, empty_set());
     fill_wait_buffer(line, other, what);
     refuse_core(20, line, $sformatf("%s, beyond a full wait buffer", what));
 
@@ -3599,19 +3633,19 @@ module home_slice_tb;
 
   // With one way allowed and that way held, core 20's miss finds no way and no place. Its Retry opens a
   // round, so core 21's blocked request is refused although a place has freed.
-  task automatic no_way_round();
+  task automatic no_way_round(int subbank);
     line_t line;
     line_t other;
     line_t missing;
     int set;
     int mark;
     string what;
-    what = "waitorder case no way";
+    what = $sformatf("waitorder case no way, sub-bank %0d", subbank);
     set_way_mask(8'h01);
     set = empty_set();
-    line = fresh_line(2, set);
-    missing = fresh_line(2, set);
-    other = fresh_line(2, empty_set());
+    line = fresh_line(subbank, set);
+    missing = fresh_line(subbank, set);
+    other = fresh_line(subbank, empty_set());
     fill_wait_buffer(line, other, what);
     refuse_core(20, missing, $sformatf("%s, miss with no way and no place", what));
 
@@ -3637,7 +3671,7 @@ module home_slice_tb;
     int getm_delay;
     getm_delay = 200;
     void'($value$plusargs("getm_delay=%d", getm_delay));
-    if (!$test$plusargs("cycles=")) cycle_limit = 60000;
+    if (!$test$plusargs("cycles=")) cycle_limit = 150000;
     memory_read_min = 0;
     memory_read_max = 0;
     memory_write_min = 0;
@@ -3657,17 +3691,28 @@ module home_slice_tb;
     wait_case("2", OP_GETS, 2, 1'b1, getm_delay);
 
     // rounds, with every Retry left unanswered
+    // The sets are taken again after each core reset, which clears the tags.
     resend_retry = 1'b0;
     keep_log = 1'b1;
-    core_reset(8, 0);
-    wait_ready();
-    round_left();
-    core_reset(8, 0);
-    wait_ready();
-    replay_outside_round();
-    core_reset(8, 0);
-    wait_ready();
-    no_way_round();
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++) begin
+      core_reset(8, 0);
+      wait_ready();
+      next_set = 32;
+      round_left(subbank);
+      core_reset(8, 0);
+      wait_ready();
+      next_set = 32;
+      round_kept(subbank);
+      core_reset(8, 0);
+      wait_ready();
+      next_set = 32;
+      replay_outside_round(subbank);
+      core_reset(8, 0);
+      wait_ready();
+      next_set = 32;
+      no_way_round(subbank);
+    end
   endtask
 
   // MAIN
