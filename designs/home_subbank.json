@@ -14,7 +14,7 @@
             "plusargs": ["+test=workload", "+test=directed", "+test=random +seed=1",
                          "+test=random +seed=2 +sets=2 +tags=12 +mask=0f", "+test=random +seed=3 +hash=1 +mask=03",
                          "+test=resets", "+test=axil", "+test=hash", "+test=waymask", "+test=deadlock", "+test=races",
-                         "+test=credits"]},
+                         "+test=waitorder"]},
   "spec": "doc/spec.rst",
   "model": "model/home_ref.py",
   "platform": "asap7",

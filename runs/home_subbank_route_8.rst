@@ -104,3 +104,45 @@ long wire into ``u_lookup.count_sharers_next[29]``:
 
 Stage times at 10 threads: synthesis 29 s, placement 160 s, tree 148 s,
 global route 190 s, detailed route 1,190 s, ECO 484 s, final 48 s.
+
+Sign-off
+--------
+
+The first whole run failed only its record check, because the RTL change
+moved the recorded figures (25,848 cells from synthesis against 24,580,
+cell area and wire length by about 3%). The figures were renewed with
+``signoff run --record --only size,structure,routing`` and ``--only
+placement``, and a second whole run on the same databases reads:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS home_subbank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup is +0.3 ps at SS (``rsp_in_data[350]`` to ``_44715_/D``), hold
++4.7 ps at FF in both modes (``unb_in_data[14]`` to ``_44880_/D``), and the
+worst slew is 0.3196 ns against 0.32 ns. The scan inputs, now at zero
+minimum delay, are not among the worst hold paths in shift mode. Sign-off
+took 25 min at ``-j 4`` beside the top's route.
+
+Our own checks on the same build:
+
+- ``make vt-share``: 3.49% SLVT, pass.
+- scan shift through the 4 chains of the final netlist: pass.
+- ``make stage-margins``: fails. Placement moved -90.5 ps (margin 62), the
+  tree -85.5 ps (margin 20) and global route -36.9 ps (margin 15) to the
+  routed result at -90.5 ps.
+- ``make rc-correlation``: fails. Total capacitance is within -1.03%, but 38
+  of 235 endpoints differ by more than 15 ps (largest 58.2 ps at
+  ``_45094_/D``).
+
+A mistake during this run: ``make scan-shift`` was started at the default
+``THREADS=8`` after the flow had run at 10. The stage runner found the
+thread count changed in every stamp and rebuilt synthesis, scan,
+floorplan, grid, placement, stitch and tree at 8 threads before it was
+stopped in global route. Their summaries came out identical, and the routed,
+ECO and final databases, which sign-off reads, were not touched. The scan
+shift then ran on the final netlist directly. The stamps of the early stages
+now name 8 threads, so the next ``make`` at 10 threads runs them again.

@@ -34,16 +34,25 @@ output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# The top wires the scan and test inputs straight from its own ports.
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func"]
-input_ns = [0.03, 1.0]
+input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# In shift mode as well, the top's launching register gives every input at
-# least 30 ps (0.3% of the shift period).
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# In shift mode as well, the top's launching register gives every other
+# input at least 30 ps (0.3% of the shift period).
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -10,18 +10,34 @@ It is built on ASAP7 with Yosys and OpenROAD for 800 MHz at SS, 0.63 V, 100 C.
 
 Release 1.0 is commit 710ef53. A `make signoff THREADS=8` in a clone of it,
 with a build folder of its own, built both levels to GDS with their hand-off
-views and judged them (run "Release 1.0"). Commits after it change only
-documents and records.
+views and judged them (run "Release 1.0"). In that release the partition
+`home_subbank` reads SIGNOFF PASS (also with `signoff run --release`), and the
+top level `home_slice` reads SIGNOFF FAIL with 26 groups passing. The slice
+as a whole is **not signed off**.
 
-The partition `home_subbank` is signed off. Sign-off reads SIGNOFF PASS with
-+15.7 ps setup and +6.4 ps hold, and `signoff run --release` reads SIGNOFF
-PASS as well. The slice as a whole is **not signed off**. On the top level
-`home_slice`, sign-off reads SIGNOFF FAIL (26 groups pass, among them drc, lvs and routing; ir and clocks fail, and slack and electrical are open). Setup is met at every
-corner (+17.1 ps), and so is hold in functional mode. `signoff run --release`
-on the top reads SIGNOFF FAIL with the same 26 groups passing. The misses are:
+Main has since changed the RTL, which is therefore newer than every top
+layout (see the specification, "RTL freeze"):
+
+- a sub-bank's wait buffer replays the oldest waiting request and keeps
+  places for cores that it has refused, so waiting requests are no longer
+  passed over for good (bench run `waitorder`);
+- the AXI4-Lite registers take no enable from an asserted reset, so a core
+  reset during a `WAY_MASK` write leaves the old or the written value
+  (`make reset-reach`).
+
+The partition's scan and test inputs now have the zero minimum input delay
+that the top gives them, and the clock tree drives a far SRAM's clock
+through a tap buffer. The partition was built again with all of this at
+10 threads (run "Sub-bank, wait order"), and sign-off reads SIGNOFF PASS
+with +0.3 ps setup and +4.7 ps hold. A top on that partition has reached
+global route (-57.7 ps setup after repair, run "Home slice, wait order, to
+global route") but has not been routed or judged, so the top's figures
+below are those of release 1.0.
+
+The release's top misses are:
 
 - hold in shift mode at FF, 8.3 ps on one scan input into a partition, which
-  the flow's hold repair does not yet reach;
+  the partition's old 30 ps minimum input delay on `scan_in` hid;
 - slew on 2,186 pins at SS, at the ends of channel stages that cross a whole
   partition, where no repeater can stand (three attempts, "Home slice, split
   leaves", Channel-stage slew);
@@ -47,14 +63,16 @@ strip on the west, the egress strip on the east, M6 (east to west) and M7
 
 Slacks rest on the kit's typical-only SRAM views and are estimates. Each
 figure names its run; runs/runs.rst gives their commits and records. Run
-"Release 1.0" is that clone's `make signoff` at commit 710ef53.
+"Release 1.0" is that clone's `make signoff` at commit 710ef53, with the RTL
+before the changes above. Run "Sub-bank, wait order" is the partition on
+the RTL of main.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed; `--release` also SIGNOFF PASS | "Release 1.0", with databases byte-equal to "Sub-bank, ECO slew check" |
-| Partition setup and hold, extracted | met at SS and FF | +15.7 ps setup, +6.4 ps hold | same |
-| Partition routing, DRC, LVS | clean | 0 overflows, 0 router violations; routing, drc and lvs pass | same |
-| Partition slew | 320 ps | no pin over | same |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (in release 1.0 also with `--release`, which was not run on the new partition) | "Sub-bank, wait order" |
+| Partition setup and hold, extracted | met at SS and FF | +0.3 ps setup, +4.7 ps hold | same |
+| Partition routing, DRC, LVS | clean | 0 overflows, 0 router violations after the ECO; routing, drc and lvs pass | same |
+| Partition slew | 320 ps | no pin over (worst 0.3196 ns) | same |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 groups passed; failed: ir, clocks; open: slack, electrical; `--release`: SIGNOFF FAIL, 26 passed, failed: ir, slack, clocks, electrical | "Release 1.0" |
 | Top setup, extracted | met at SS and FF | +17.1 ps at SS, met at every corner in func and shift | same |
 | Top hold, extracted | met at SS and FF | met at every corner in func; shift -8.3 ps at FF on one endpoint (`scan_in[18]` to `u_subbank_4/scan_in[2]`) | same |
@@ -66,14 +84,14 @@ figure names its run; runs/runs.rst gives their commits and records. Run
 | Read-hit latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | Response throughput, read hits to distinct lines that visit the sub-banks in turn | at least 51.2 GB/s | 51.2 GB/s (also at 8 entries) | bench `+test=workload`, `make bench-workload-8` |
 | Request rate | at least 800 per us | 800 per us (also at 8 entries) | same |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 in control at both levels, each level's one survivor equivalent at the ports; a second draw (`--seed 2`) gives 30 of 30 and 19 of 20 at the top, 29 of 30 and 18 of 20 in the partition, every survivor equivalent; the top's default draw again 29 of 30 and 20 of 20 on the RTL of commit 85170b4 | "Mutants, a second draw", commit b174d2c |
-| Coverage | 90% of lines and branches | 100% at both levels | same |
-| Scan chains | 4 a partition, 4 at the top, 36 port pairs | shift simulation passes through all 36 chains of both levels' final netlists | "Release 1.0" |
-| Cells as placed | about 241,000 for the slice | partition 27,122 placed and 38,375 in its signed-off final, besides 4,996 tap cells; top 82,363 placed and 92,792 after global-route repair, tap cells included | "Sub-bank, estimates from extraction", "Sub-bank, ECO slew check", "Release 1.0" |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 at the top (one more proved equivalent) and 20 of 20 in control on the RTL of main; the survivor (`entry_write` with `lookup_valid` stuck at 1) is equivalent at the ports, because a registered response lookup implies a valid lookup stage | `signoff run --only lock,design,bench,mutants,coverage` at commit cf1347c |
+| Coverage | 90% of lines and branches | 100% of 985 lines and 363 branches | same |
+| Scan chains | 4 a partition, 4 at the top, 36 port pairs | shift simulation passes through all 36 chains of both levels' final netlists; through the 4 of the new partition's | "Release 1.0", "Sub-bank, wait order" |
+| Cells as placed | about 241,000 for the slice | partition 33,587 placed and 44,344 after global-route repair, tap cells included ("Sub-bank, wait order"); top 82,363 placed and 92,792 after global-route repair, tap cells included (release 1.0) | "Sub-bank, wait order", "Release 1.0" |
 | Top outline | about 1.9:1, channels at most 12 um | 881.28 x 462.24 um (1.91:1), 10.8 um channels | "Floorplan", Top level |
-| SLVT share | at most 32% of cells | 3.95% in the partition, 0.60% at the top | `make vt-share`, "Release 1.0" |
-| RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | partition -0.20%, 50 of 272 endpoints over 15 ps (largest 34.7 ps); top -2.06%, 125 of 237 over (largest 188.8 ps); no per-layer value found that passes | `make rc-correlation`, "Release 1.0"; "Correlation and margin record" |
-| Stage margins | place 62, tree 20, global route 15 ps | partition: placement -67.9 ps, tree -56.3 ps, global route -15.0 ps to the routed result; top: placement -31.9 ps, tree -31.8 ps, global route +43.5 ps (met at every stage in run "Home slice, hold across the divided clock") | `make stage-margins`, "Release 1.0" |
+| SLVT share | at most 32% of cells | 3.49% in the partition, 0.60% at the top | `make vt-share`, "Sub-bank, wait order", "Release 1.0" |
+| RC correlation | total capacitance within 5%, 200 worst endpoints within 15 ps | partition -1.03%, 38 of 235 endpoints over 15 ps (largest 58.2 ps); top -2.06%, 125 of 237 over (largest 188.8 ps); no per-layer value found that passes | `make rc-correlation`, "Sub-bank, wait order", "Release 1.0"; "Correlation and margin record" |
+| Stage margins | place 62, tree 20, global route 15 ps | partition: placement -90.5 ps, tree -85.5 ps, global route -36.9 ps to the routed result ("Sub-bank, wait order"); top: placement -31.9 ps, tree -31.8 ps, global route +43.5 ps (met at every stage in run "Home slice, hold across the divided clock") | `make stage-margins`, "Release 1.0" |
 | Flat timing | met | met in both modes at SS and FF: func +15.6 ps setup at SS, +2.0 ps hold at FF; shift hold +2.0 ps at FF | `make flat-timing`, "Release 1.0" |
 
 ## Tools
@@ -92,6 +110,7 @@ repository. The technology set-up is generated into `build/tech/` at build time.
 | `make ci` | the landing checks: sign-off's lock, design, bench, mutants and coverage checks, the partition through global placement with the floorplan check, `signoff run --early` on both levels, the partition's scan shift simulation, the four-state check, the reset reach check and the reference model's self-test |
 | `make bench` | every testbench run under Verilator |
 | `make bench-workload-8` | the workload at eight transaction entries |
+| `make bench-wait-8` | the `waitorder` run at eight transaction entries |
 | `make xcheck` | four-state Icarus simulation, no unknown control output after reset |
 | `make reset-reach` | no asynchronously asserted reset reaches the data or enable of a flop that it does not reset, on the RTL |
 | `make model` | the Murphi models (outside CI) |
@@ -104,7 +123,7 @@ repository. The technology set-up is generated into `build/tech/` at build time.
 | `make signoff` | every level to GDS with its hand-off views, then `signoff` on both and our own checks (about 7 hours at `THREADS=8` from an empty `build/`, outside CI; stage times in the flow document); it fails until every step passes, and each step leaves its log and status in `build/checks/signoff/` |
 | `make check-floorplan` | the placed partition against the floorplan and scan targets |
 
-The test command is `make ci`. A trial of `.ci/run` (`make ci THREADS=8`) in a fresh clone with an empty HOME passed all seven steps at commit 718ef5e in 22 min 42 s, beside the top's ECO at 8 threads (15 min 52 s alone at commit 9d88a18). The reset reach check came later and fails on ten registers of `lite_regs`, so `make ci` fails until they are fixed. `build/` may be a link to a cache folder. Every
+The test command is `make ci`. A trial of `.ci/run` (`make ci THREADS=8`) in a fresh clone with an empty HOME passed all eight steps at commit b04ab59 in 14 min 29 s, beside a partition sign-off run and the top's global route. `build/` may be a link to a cache folder. Every
 stage reruns only when the content of its inputs changes.
 
 ## Layout of the repository
