@@ -121,6 +121,18 @@ placement``, and a second whole run on the same databases reads:
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS home_subbank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The partition's sign-off configuration was then brought to the new
+constraints (zero minimum delay budgeted at the scan and test inputs in
+both modes) and its bench list to the top's (``waitorder`` in place of
+``credits``, which runs inside ``resets``). On the same databases that run
+passed every group but record, which lacked the ``waitorder`` figures; they
+were recorded with ``--record --only bench`` and the whole run repeated
+(see the run table for its verdict). Its mutants run left two survivors,
+both equivalent at the ports: a constant bit of the request queue that the
+top never reads (``req_out_data[81]``, listed in the specification, "RTL
+freeze"), and a term of ``wait_ready`` that matters only in a lookup cycle,
+in which nothing issues.
+
 Setup is +0.3 ps at SS (``rsp_in_data[350]`` to ``_44715_/D``), hold
 +4.7 ps at FF in both modes (``unb_in_data[14]`` to ``_44880_/D``), and the
 worst slew is 0.3196 ns against 0.32 ns. The scan inputs, now at zero

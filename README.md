@@ -123,7 +123,7 @@ repository. The technology set-up is generated into `build/tech/` at build time.
 | `make signoff` | every level to GDS with its hand-off views, then `signoff` on both and our own checks (about 7 hours at `THREADS=8` from an empty `build/`, outside CI; stage times in the flow document); it fails until every step passes, and each step leaves its log and status in `build/checks/signoff/` |
 | `make check-floorplan` | the placed partition against the floorplan and scan targets |
 
-The test command is `make ci`. A trial of `.ci/run` (`make ci THREADS=8`) in a fresh clone with an empty HOME passed all eight steps at commit b04ab59 in 14 min 29 s, beside a partition sign-off run and the top's global route. `build/` may be a link to a cache folder. Every
+The test command is `make ci`. A trial of `.ci/run` (`make ci THREADS=8`) in a fresh clone with an empty HOME passed all eight steps at commit c3bf7e8 in 13 min 5 s, beside a partition sign-off run and the top's detailed route. `build/` may be a link to a cache folder. Every
 stage reruns only when the content of its inputs changes.
 
 ## Layout of the repository
