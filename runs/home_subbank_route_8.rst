@@ -128,10 +128,10 @@ both modes) and its bench list to the top's (``waitorder`` in place of
 passed every group but record, which lacked the ``waitorder`` figures; they
 were recorded with ``--record --only bench`` and the whole run repeated
 (see the run table for its verdict). Its mutants run left two survivors,
-both equivalent at the ports: a constant bit of the request queue that the
-top never reads (``req_out_data[81]``, listed in the specification, "RTL
-freeze"), and a term of ``wait_ready`` that matters only in a lookup cycle,
-in which nothing issues.
+both equivalent at the ports by our reading of the RTL: a constant bit of
+the sharer field of a queued request flit (bit 7 of 82), which the top's
+egress reads only to fan out an Inv, and a term of ``wait_ready`` that
+matters only in a lookup cycle, in which nothing issues.
 
 Setup is +0.3 ps at SS (``rsp_in_data[350]`` to ``_44715_/D``), hold
 +4.7 ps at FF in both modes (``unb_in_data[14]`` to ``_44880_/D``), and the
