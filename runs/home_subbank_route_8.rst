@@ -127,7 +127,8 @@ both modes) and its bench list to the top's (``waitorder`` in place of
 ``credits``, which runs inside ``resets``). On the same databases that run
 passed every group but record, which lacked the ``waitorder`` figures; they
 were recorded with ``--record --only bench`` and the whole run repeated
-(see the run table for its verdict). Its mutants run left two survivors,
+at ``-j 6``: SIGNOFF PASS, 29 groups, record 29 of 29 items, with the same
+slacks. Its mutants run left two survivors,
 both equivalent at the ports by our reading of the RTL: a constant bit of
 the sharer field of a queued request flit (bit 7 of 82), which the top's
 egress reads only to fan out an Inv, and a term of ``wait_ready`` that
