@@ -373,12 +373,12 @@ Runs
      - no overflow
      - 1 router violation after 8 iterations, 0 after the ECO; drc, lvs and routing pass
      - 33,587 cells placed, 44,344 after global-route repair
-   * - Home slice, wait order, to global route
+   * - Home slice, wait order, to detailed route
      - ``home_slice``
-     - global route; RTL after release 1.0 on the partition of run "Sub-bank, wait order", flow of commit 687ebef, 10 threads; detailed route started, not recorded
-     - +0.5 placed, +20.1 after the tree, -118.2 before and -57.7 after global-route repair
-     - -401.8 (global route)
-     - -7.3 placed, +9.7 after the tree, +0.9 at global route
+     - detailed route; RTL after release 1.0 on the partition of run "Sub-bank, wait order", flow of commit 687ebef, 10 threads; ECO started, not recorded
+     - +0.5 placed, +20.1 after the tree, -118.2 before and -57.7 after global-route repair, -50.6 routed before the ECO (flow)
+     - -401.8 (global route), -272.0 (routed)
+     - -7.3 placed, +9.7 after the tree, +0.9 at global route, -11.6 routed (flow)
      - 709 at the first global route (636 on M6)
-     - not routed
+     - 0 router violations after 6 iterations, 3,969 s
      - 82,414 cells placed and 90,616 after the tree stage, 92,408 after global-route repair, tap cells included

@@ -1,5 +1,5 @@
-Home slice, wait order, to global route
-=======================================
+Home slice, wait order, to detailed route
+=========================================
 
 The first top on the RTL after release 1.0, built on the partition of run
 "Sub-bank, wait order" (its routed views), at 10 threads, with the flow of
@@ -36,7 +36,10 @@ The worst path after repair is the one of release 1.0, the egress from
                 44.9    2.8 2150.9 v _63330_/D (SDFHx1_ASAP7_75t_L)
                              -57.7   slack (VIOLATED)
 
-The detailed route was started after the global route. Its result, the ECO
-and the top's sign-off on the new partition are not part of this record.
-The top's shift-mode hold at the partitions' ``scan_in`` pins, which the
-partition's new constraints address, is therefore not yet judged.
+The detailed route ended with 0 violations after 6 iterations, in 3,969 s
+at 10 threads (9 iterations and 6,011 s at 8 threads in run "Release 1.0").
+Extracted before the ECO, the flow reads -50.6 ps setup (TNS -272.0) and
+-11.6 ps hold (-24.9 and -21.5 ps in run "Release 1.0"). The ECO was started
+on the routed database and had not ended when this record was written. The
+top's sign-off on the new partition, and with it the shift-mode hold at the
+partitions' ``scan_in`` pins, is not yet judged.

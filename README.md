@@ -29,10 +29,10 @@ The partition's scan and test inputs now have the zero minimum input delay
 that the top gives them, and the clock tree drives a far SRAM's clock
 through a tap buffer. The partition was built again with all of this at
 10 threads (run "Sub-bank, wait order"), and sign-off reads SIGNOFF PASS
-with +0.3 ps setup and +4.7 ps hold. A top on that partition has reached
-global route (-57.7 ps setup after repair, run "Home slice, wait order, to
-global route") but has not been routed or judged, so the top's figures
-below are those of release 1.0.
+with +0.3 ps setup and +4.7 ps hold. A top on that partition has been routed
+with no router violation (-50.6 ps setup and -11.6 ps hold before its ECO,
+run "Home slice, wait order, to detailed route") but has not been through
+its ECO or judged, so the top's figures below are those of release 1.0.
 
 The release's top misses are:
 
