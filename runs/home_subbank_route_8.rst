@@ -140,6 +140,15 @@ worst slew is 0.3196 ns against 0.32 ns. The scan inputs, now at zero
 minimum delay, are not among the worst hold paths in shift mode. Sign-off
 took 25 min at ``-j 4`` beside the top's route.
 
+``signoff run --release`` on the same databases (``-j 4``, 22 min, beside
+the top's ECO) also reads SIGNOFF PASS with the same 29 groups and slacks:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1293 s
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS home_subbank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Our own checks on the same build:
 
 - ``make vt-share``: 3.49% SLVT, pass.
