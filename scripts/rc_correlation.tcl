@@ -14,20 +14,17 @@ proc finish {failures} {
 }
 
 # INPUTS
-# Both phases look for every file, so that a problems extraction stops the
-# check before the long estimate session. An extraction older than the
-# global route belongs to an earlier build.
+# Both phases look for every file, so that a problem stops the check before
+# the long estimate session. The extraction before the ECO is made from the
+# routed database of the same build as the global route.
 set problems {}
 foreach file [list build/tech/asap7.tcl flow/$level/setup.tcl $root/$level/groute.odb \
         $root/$level/route.odb $root/$level/eco_before.spef] {
     if {![file exists $file]} { lappend problems "$file missing" }
 }
 if {[llength $problems]} { finish $problems }
-foreach file [list $root/$level/route.odb $root/$level/eco_before.spef] {
-    if {[file mtime $file] < [file mtime $root/$level/groute.odb]} {
-        lappend problems "$file is older than groute.odb"
-    }
-}
+source scripts/stamp_chain.tcl
+set problems [stamp_chain_problems $root/$level {groute route eco}]
 if {[llength $problems]} { finish $problems }
 
 # The flow's own procedures load libraries and set the wire estimates.

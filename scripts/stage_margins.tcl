@@ -43,16 +43,13 @@ foreach stage {place cts groute eco_before} {
         continue
     }
     set wns($stage) $value
-    set written($stage) [file mtime $file]
 }
 if {[llength $failures]} { finish }
 
-# A summary older than the stage before it comes from an earlier build.
-foreach {earlier later} {place cts cts groute groute eco_before} {
-    if {$written($later) < $written($earlier)} {
-        lappend failures "${later}_summary.txt is older than ${earlier}_summary.txt"
-    }
-}
+# Every summary is written with its stage's database, so the summaries
+# belong to one build when the stamps chain from placement to the ECO.
+source scripts/stamp_chain.tcl
+lappend failures {*}[stamp_chain_problems $root/$level {place stitch cts groute route eco}]
 
 # MOVES TO THE EXTRACTED RESULT
 puts [format "routed setup WNS %.1f ps (SS, extracted, before the ECO)" $wns(eco_before)]
