@@ -578,6 +578,18 @@ settings:
      - -68.4
      - -24.9
      - -31.9, -31.8, +43.5
+   * - "Sub-bank, wait order"
+     - -0.0
+     - -5.0
+     - -53.6
+     - -90.5
+     - -90.5, -85.5, -36.9
+   * - "Home slice, wait order"
+     - +0.5
+     - +20.1
+     - -57.7
+     - -50.6
+     - -51.1, -70.7, +7.1
 
 The partition misses at placement and after the tree. Its routed worst path
 is one AO21x1 that drives 27.8 fF of wire at 360 ps of slew into
@@ -619,3 +631,19 @@ through the channel stages, and the routed worst path is ``_57005_/D`` at
 -24.9 ps. The endpoint correlation reads 125 of 237 endpoints over 15 ps and
 -2.06% total capacitance. The largest difference is 188.8 ps at
 ``u_subbank_7/way_mask[4]`` (62.8 ps estimated, 251.6 ps extracted).
+
+Runs "Sub-bank, wait order" and "Home slice, wait order" are the two levels
+of run "Release 1.1", laid out again on the RTL after release 1.0. The
+partition misses all three margins. Its routed worst path is one AO21x1 that
+drives 32.3 fF of wire, which global-route repair again saw short, and the
+ECO repairs it on the extracted wires (sign-off +0.3 ps). The endpoint
+correlation reads 38 of 235 endpoints over 15 ps and -1.03% total
+capacitance, the largest difference 58.2 ps at ``_45094_/D``.
+
+The top meets the placement and global-route margins and misses the tree
+margin. Its tree stage ended at +20.1 ps and its global-route repair at
+-57.7 ps, again on the egress from ``u_subbank_0`` through the channel
+stages, so the move from the tree (-70.7 ps) is the global router's share
+once more. The endpoint correlation reads 113 of 228 endpoints over 15 ps and
+-1.82% total capacitance, the largest difference 217.8 ps at
+``u_subbank_3/rsp_in_data[68]`` (35.1 ps estimated, 252.9 ps extracted).

@@ -121,7 +121,7 @@ Entries marked planned have not been run yet.
      - minor
      - No change to the plan. Counted with the band tracks the demand is about 2,000
        of 3,700 (near 55%), and global routing of the top must confirm it.
-     - top global-route congestion report: not yet confirmed. With 5 congestion iterations the global route left 10,910 overflows, 10,818 of them on M6 over the third and fourth columns (run "Home slice, select trees"), most of them at the power grid's via stacks rather than from bus demand; with short stacks it left 1,347, 1,031 on M6 (run "Home slice, short via stacks"); with the estimates of "Correlation and margin record" and a repeater at the east strip's edge it left 672, 607 on M6, all of them between 200 and 300 um from the south edge over the third and fourth columns, where both rows' egress buses turn towards the shared landing band (run "Home slice, reset copies"); 486, 427 on M6, in run "Home slice, deciding registers together"; 552, 465 on M6, in run "Release 1.0", where the detailed router then ended with 0 violations. The demand there is higher than the count by cut assumes, and the global router's overflow there is still open
+     - top global-route congestion report: not yet confirmed. With 5 congestion iterations the global route left 10,910 overflows, 10,818 of them on M6 over the third and fourth columns (run "Home slice, select trees"), most of them at the power grid's via stacks rather than from bus demand; with short stacks it left 1,347, 1,031 on M6 (run "Home slice, short via stacks"); with the estimates of "Correlation and margin record" and a repeater at the east strip's edge it left 672, 607 on M6, all of them between 200 and 300 um from the south edge over the third and fourth columns, where both rows' egress buses turn towards the shared landing band (run "Home slice, reset copies"); 486, 427 on M6, in run "Home slice, deciding registers together"; 552, 465 on M6, in run "Release 1.0", and 709, 636 on M6, in run "Home slice, wait order", where the detailed router then ended with 0 violations each time. The demand there is higher than the count by cut assumes, and the global router's overflow there is still open
    * - R12
      - A sender that left reset holding a full set of credits could send flits to a
        receiver still in reset, which dropped them.

@@ -323,5 +323,13 @@ of detailed route in run "Release 1.0"). The partition's sign-off run took
 share the machine, because each holds about 15 GB in its routing check.
 Run times do not repeat as results do.
 
+At 10 threads the layouts of run "Release 1.1" took these times for the
+stages that ran in one go (runs "Sub-bank, wait order" and "Home slice,
+wait order"): the partition's placement 160 s, tree 148 s, global route
+190 s, detailed route 1,190 s, ECO 484 s and final 48 s, and the top's grid
+250 s, placement 534 s, tree 368 s, global route 1,583 s, detailed route
+3,969 s, ECO 2,273 s (31 min of it the whole-top detailed route) and final
+128 s. The top's sign-off in that run took 37 minutes, beside its own checks.
+
 Not measured: the set-up generation alone (it prints no time) and memory,
 except for the ECO's detailed route.

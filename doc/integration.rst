@@ -7,12 +7,12 @@ The slice is delivered as a hard block with its own clock tree, power grid and s
 chains, and the tile sees it only through the views listed under `Hand-off views`_.
 The ports, messages and registers are specified in "Home slice interface".
 
-The figures in these notes come from the routed databases of one ``make signoff``
-at commit 3f78168, run "Home slice, clean checkout" for the top and run "Sub-bank,
-channel blockages" for the partition, except the top's IR figures under `Power`_,
-which come from run "Release 1.0".
-The slice is not signed off yet, and the open items that the tile sees are listed
-under `Open items`_.
+The figures in these notes come from run "Release 1.1" (``make signoff
+THREADS=10`` at commit 72316dc) for both levels, read from its routed databases,
+hand-off views, sign-off reports and our own checks, except where a section names
+another run.
+The slice is not signed off yet, and its open items are listed under
+`Open items`_.
 
 Outline and pins
 ----------------
@@ -90,15 +90,15 @@ The slice uses every routing layer of the kit:
 - M5 straps feed the partitions and the top's channels, strips and bands.
 - M8 and M9 carry the top's grid.
 
-The LEF view closes M1 to M9 over the whole outline, so tile signals must be
-routed around the slice.
+The LEF view closes M1 to M9 over the outline from y 2.14 um to the north edge, so
+tile signals must be routed around the slice.
 V9 and Pad are left free above it for the bumps that land on the M9 straps.
 
 Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are the M9 straps of the top's grid.
-There are 137 on ``VDD`` and 138 on ``VSS``.
+There are 136 on ``VDD`` and 137 on ``VSS``.
 They are 1.8 um wide and run from south to north (y 2.15 to 460.09 um), with one
 strap of each net every 6.4 um.
 Below them the grid has M8 straps 1.8 um wide, one of each net every 10.8 um.
@@ -129,19 +129,29 @@ shared out between the levels, whose drops add.
      - Source
    * - ``home_subbank``
      - 1%
-     - 0.47%
-     - sign-off, run "Sub-bank, channel blockages"
+     - 0.44% (``VDD``) and 0.42% (``VSS``)
+     - sign-off, run "Release 1.1"
    * - ``home_slice``
      - 2%
-     - 1.41% (``VDD``) and 1.68% (``VSS``) at the top's cells, 1.33% along the
+     - 1.555% (``VDD``) and 2.087% (``VSS``) at the top's cells, 1.33% along the
        partitions' pins
-     - ``make ir-partitions``, run "Release 1.0"
+     - ``make ir-partitions``, run "Release 1.1"
 
-A partition's cells therefore see about 1.33% + 0.47% = 1.80%.
+A partition's cells therefore see about 1.33% + 0.44% = 1.77%.
+The top's own cells miss their share on ``VSS`` by 0.09%.
+The worst ``VSS`` node is on M1 at (435.807, 280.8) um, in the channel between
+the second and third columns, under a cluster of the clock tree's delay buffers.
+Sign-off takes the SRAMs' power only from their Liberty views and its
+configuration, so these figures are estimates.
+
 Sign-off's own IR check of the top draws each partition's current at one node in
-the middle of the partition. On the release database it fails at 11.99% on VDD
-and 10.02% on VSS (run "Release 1.0"), which is the listed fault of the command.
-``make ir-partitions`` stands in for it and covers the partition's share as well.
+the middle of the partition.
+In run "Release 1.1" it fails at 12.04% on ``VDD`` and 10.06% on ``VSS``, which is
+the listed fault of the command.
+``make ir-partitions`` stands in for it.
+It spreads each partition's current (105.9 mA, from the 66.73 mW of the
+partition's own sign-off run) over the partition's supply pins, and covers the
+partition's share as well.
 
 Clocks
 ------
@@ -159,8 +169,8 @@ budget of the paths that it launches and added to that of the paths that it
 captures, and the reverse for hold.
 The table gives the mean arrival after the ``clk`` pin, as ``make handoff`` measures
 it on the routed top with the partitions by their views, one corner a session
-(run "Home slice, clean checkout").
-Sign-off reads the same 846.7 ps at SS.
+(run "Release 1.1").
+Sign-off reads the same means at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -170,20 +180,21 @@ Sign-off reads the same 846.7 ps at SS.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 846.7
-     - 684.8
-     - 592.6
+     - 915.4
+     - 701.0
+     - 578.7
    * - ``lite_clk``
-     - 643.9
-     - 467.1
-     - 363.4
+     - 850.5
+     - 613.4
+     - 474.2
 
 The means are the same in shift mode.
-The partition's own mean is 290.9, 223.3 and 186.4 ps.
+The partition's own mean is 284.0, 218.0 and 181.8 ps.
 
 The Liberty views also carry ``min_clock_tree_path`` and ``max_clock_tree_path``
 on ``clk``.
-At SS the maximum (585.2 ps) reads below the minimum (612.7 ps).
+At every corner the maximum for a rising edge reads below the minimum, 677.5 ps
+against 815.0 ps at SS.
 We have not traced the cause, so the tile should balance to the mean arrival in the
 table instead.
 
@@ -330,10 +341,10 @@ Inputs are timed as driven by ``BUFx4_ASAP7_75t_L``, and outputs with a load of
      - 5 ns
 
 The next table gives the slice's worst port slacks in functional mode, as sign-off
-times the top (run "Home slice, clean checkout").
-We read them back from the routed top with its SPEF and the partitions by their
-views, the committed SDC and one corner a session.
-This gives sign-off's figures wherever its report lists the same path.
+times the top (run "Release 1.1").
+We read them back from sign-off's database and extraction of the routed top, with
+the partitions by their views, the committed SDC and one corner a session.
+They agree with sign-off's report wherever it lists the same path.
 
 .. list-table::
    :header-rows: 1
@@ -346,61 +357,61 @@ This gives sign-off's figures wherever its report lists the same path.
      - FF setup
      - FF hold
    * - west inputs (flits)
-     - 280.2
-     - 41.8
-     - 393.8
-     - 17.8
-     - 458.4
-     - -5.1
+     - 18.4
+     - 44.9
+     - 213.7
+     - 33.0
+     - 318.3
+     - 24.9
    * - west outputs (credits)
-     - 540.7
-     - 142.9
-     - 585.4
-     - 94.4
-     - 612.7
-     - 61.5
+     - 449.0
+     - 108.7
+     - 532.6
+     - 65.1
+     - 579.5
+     - 38.2
    * - east outputs (flits)
-     - 502.5
-     - 66.3
-     - 565.3
-     - 53.5
-     - 601.4
-     - 44.3
+     - 489.3
+     - 60.0
+     - 558.8
+     - 44.8
+     - 599.1
+     - 33.9
    * - east inputs (credits)
-     - 340.4
-     - 56.9
-     - 437.7
-     - 39.4
-     - 475.2
-     - 10.5
+     - 290.2
+     - 69.7
+     - 411.1
+     - 51.1
+     - 465.2
+     - 26.2
    * - ``lite_phase``
-     - 385.5
-     - 260.6
-     - 496.3
-     - 163.5
-     - 566.1
-     - 104.7
+     - 326.0
+     - 336.3
+     - 437.1
+     - 236.7
+     - 505.7
+     - 174.9
    * - ``s_axil_*`` inputs
-     - 656.7
+     - 619.3
      - 38.7
-     - 795.0
-     - 24.0
-     - 870.7
-     - 13.8
+     - 769.8
+     - 25.4
+     - 852.2
+     - 12.8
    * - ``s_axil_*`` outputs
-     - 889.5
-     - 97.2
-     - 949.0
-     - 66.8
-     - 984.2
-     - 47.7
+     - 890.3
+     - 102.4
+     - 948.7
+     - 69.3
+     - 983.3
+     - 49.3
 
 Slacks are in ps.
-Every budget is met but for hold on ``unb_in_valid`` at FF (-5.1 ps), which is one
-of the hold misses listed in ``signoff/pending``.
-In shift mode every port has 4,044 ps of setup slack or more, and hold reads -6.2 ps
-at SS from ``scan_in[35]`` and -5.1 ps at FF from ``unb_in_valid`` (sign-off's
-report of the same run).
+Every budget is met at every corner.
+The least margin is setup on the west inputs at SS, 18.4 ps from
+``rsp_in_data[575]``.
+In shift mode every port has 3,988 ps of setup slack or more, and the least hold
+slack is 9.9 ps, at FF from ``scan_in[35]`` (sign-off's report of the same run).
 
 Hand-off views
 --------------
@@ -412,9 +423,8 @@ The partition's set in ``build/handoff/home_subbank/`` holds the same views of
 ``home_subbank``, from which the slice was built, and is needed for the slice's
 netlist and parasitics.
 None of them is committed.
-On copies of the databases of runs "Home slice, clean checkout" and "Sub-bank,
-channel blockages" both sets took 13 min at ``THREADS=2``, with the stages before
-them already up to date.
+In run "Release 1.1" at ``THREADS=10`` the top's set took 6.5 min with its
+abstracts, and the partition's set 2 min, because its abstracts were up to date.
 
 .. list-table::
    :header-rows: 1
@@ -483,6 +493,8 @@ Liberty views against flat timing
 We compared the slice's Liberty views once with flat timing on the slice's port
 paths, at each corner, on the views of runs "Home slice, clean checkout" and
 "Sub-bank, channel blockages".
+We have not repeated it on the views of run "Release 1.1", so every figure in this
+section is of those older views.
 Both sides were timed in sta with the same constraints.
 
 - The flat side read both final netlists and every SPEF, as ``make flat-timing``
@@ -490,8 +502,8 @@ Both sides were timed in sta with the same constraints.
 - The view side read a wrapper that instantiates the slice as the cell of its view,
   and its AXI4-Lite paths took the multicycle above.
 - Both used the SDC's clocks, uncertainty, 5% derates, driving cell and load, with
-  port delays counted from the ideal ``clk`` edge plus the mean arrival of the
-  table under `Clocks`_.
+  port delays counted from the ideal ``clk`` edge plus the mean arrival that
+  ``make handoff`` measured on those runs.
 
 The table gives the worst port slack of each group, flat against the view, in ps.
 
@@ -645,28 +657,38 @@ Open items
 ----------
 
 ``signoff/pending`` lists every open item of the slice.
-Those that the tile sees are:
+In run "Release 1.1" the partition reads SIGNOFF PASS with 29 groups passed, also
+with ``--release``, and the top reads SIGNOFF FAIL with 26 groups passed.
+The top meets setup and hold at every corner in both modes, with +13.2 ps setup at
+SS and +5.0 ps hold at FF, and its clock slew is met.
+Its slack and clocks groups failed only because their pending rows had nothing left
+to cover, and both pass when they are run again on the same build without those
+rows (``signoff run --only slack,clocks``).
+Flat timing across both levels passes as well.
 
-- setup at SS (-225.9 ps) and hold at FF (-100.0 ps) on partition outputs into the
-  east landing registers, inside the slice
-- hold at one input port, -5.1 ps at FF on ``unb_in_valid`` (see `Timing at the
-  ports`_)
-- one short in LVS and 4 router violations, at one place in the west strip
-- 5,652 pins over the slew limit at SS
-- sign-off's static IR check, which drew each partition at one node on that
-  database (see `Power`_)
+The items that remain open are:
 
-A later top (run "Home slice, deciding registers together"), routed with no
-router violation and judged without its ECO, reads -0.1 ps setup, -33.9 ps
-hold at SS and -21.3 ps at FF, 2,218 pins over the slew limit, 175 clock
-pins over the clock slew limit at TT, and a crossings failure at the strips'
-reset stages, for which the RTL has since been changed. Its LVS passes. Its
-views have not been written, and the figures of these notes are not taken
-from it.
+- The channel-stage slew.
+  2,190 pins are over the 320 ps slew limit at SS (worst 0.964 ns at
+  ``channel_repeater_2923/A``), 1,749 at TT and 1,554 at FF, in both modes.
+  No pin is over its capacitance limit.
+- Sign-off's static IR check of the top, which fails at 12.04% on ``VDD`` and
+  10.06% on ``VSS`` because of the command's listed fault (see `Power`_).
+- ``make ir-partitions``, which stands in for that check and reads 2.087% on
+  ``VSS`` at the top's cells, 0.09% over the top's share (see `Power`_).
+- ``make rc-correlation``, which fails at both levels on endpoint slacks.
+  Total capacitance is within the 5% limit, -1.82% at the top and -1.03% at the
+  partition, but 113 of 228 compared endpoints at the top and 38 of 235 at the
+  partition differ by more than 15 ps.
+- ``make stage-margins``, which fails at both levels.
+  From the tree to the routed result before the ECO the top's worst slack moved
+  -70.7 ps against a 20 ps margin.
+  The partition's moved -90.5 ps from placement, -85.5 ps from the tree and
+  -36.9 ps from global route, against margins of 62, 20 and 15 ps.
 
-The newest top (run "Home slice, hold across the divided clock"), also judged
-without its ECO, reads -5.9 ps setup at SS and hold misses of up to 107.8 ps on
-the scan hops between ``lite_clk`` and ``clk`` registers, 2,280 pins over the slew
-limit and 7 shorts at the router's 45 violations. Its crossings, clocks, macros and
-IR checks pass. Its views have not been written either.
-
+At the partition the last two checks stopped on a file-date test within the run,
+and their figures here come from running them again on the same build.
+Both compare the flow's estimates with the extracted result, and neither changes
+the hand-off views.
+The pending list also holds the wait buffer's guarantee, whose exceptions are given
+in "Home slice interface", Retry, and two of which have no test of their own.

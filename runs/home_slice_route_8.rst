@@ -1,5 +1,5 @@
-Home slice, wait order, to detailed route
-=========================================
+Home slice, wait order
+======================
 
 The first top on the RTL after release 1.0, built on the partition of run
 "Sub-bank, wait order" (its routed views), at 10 threads, with the flow of
@@ -39,7 +39,30 @@ The worst path after repair is the one of release 1.0, the egress from
 The detailed route ended with 0 violations after 6 iterations, in 3,969 s
 at 10 threads (9 iterations and 6,011 s at 8 threads in run "Release 1.0").
 Extracted before the ECO, the flow reads -50.6 ps setup (TNS -272.0) and
--11.6 ps hold (-24.9 and -21.5 ps in run "Release 1.0"). The ECO was started
-on the routed database and had not ended when this record was written. The
-top's sign-off on the new partition, and with it the shift-mode hold at the
-partitions' ``scan_in`` pins, is not yet judged.
+-11.6 ps hold (-24.9 and -21.5 ps in run "Release 1.0").
+
+ECO
+---
+
+The first ECO run was cut short in its detailed route and was started again
+on the same routed database (``FLOW_THREADS=10 tclsh flow/stage.tcl
+home_slice eco``). It took 2,273 s, of which 31 minutes are the
+detailed route over the whole top (749 violations after the first
+iteration, 0 after the sixth).
+
+.. code-block:: text
+
+   eco_before: worst setup slack -50.6 ps, total -272.0 ps, worst hold -11.6 ps
+   eco: round 1, 15 paths within the margin, 99 cells swapped, setup 4.7 ps
+   eco: round 2, 2 paths within the margin, 16 cells swapped, setup 12.5 ps
+   eco: 72 cells new, resized or moved, 144 nets to route again
+   eco: worst setup slack 12.4 ps, total 0.0 ps, worst hold -0.3 ps
+   eco: 0 violations left by the detailed router
+
+The one hold miss that the flow reports, -0.3 ps at ``_57057_/SI``, is a
+scan hop between two ``lite_clk`` registers. The flow's session has SS and
+FF loaded together, and its capture path reads the SS delays behind the
+``lite_clk`` gate (844.6 ps against a launch at 442.2 ps, with -386.5 ps of
+reconvergence credit), the fault of the two-corner session that
+``divided_hold.tcl`` avoids with one corner a session. Sign-off times each
+corner on its own and judges this hop.

@@ -373,12 +373,21 @@ Runs
      - no overflow
      - 1 router violation after 8 iterations, 0 after the ECO; drc, lvs and routing pass
      - 33,587 cells placed, 44,344 after global-route repair
-   * - Home slice, wait order, to detailed route
+   * - Home slice, wait order
      - ``home_slice``
-     - detailed route; RTL after release 1.0 on the partition of run "Sub-bank, wait order", flow of commit 687ebef, 10 threads; ECO started, not recorded
-     - +0.5 placed, +20.1 after the tree, -118.2 before and -57.7 after global-route repair, -50.6 routed before the ECO (flow)
-     - -401.8 (global route), -272.0 (routed)
-     - -7.3 placed, +9.7 after the tree, +0.9 at global route, -11.6 routed (flow)
+     - ECO; RTL after release 1.0 on the partition of run "Sub-bank, wait order", flow of commit 687ebef, 10 threads
+     - +0.5 placed, +20.1 after the tree, -118.2 before and -57.7 after global-route repair, -50.6 routed before the ECO, +12.4 after the ECO (flow)
+     - -401.8 (global route), -272.0 (routed), 0 after the ECO
+     - -7.3 placed, +9.7 after the tree, +0.9 at global route, -11.6 routed, -0.3 after the ECO (flow, two-corner session)
      - 709 at the first global route (636 on M6)
-     - 0 router violations after 6 iterations, 3,969 s
+     - 0 router violations after 6 iterations, 3,969 s, and after the ECO's 6
      - 82,414 cells placed and 90,616 after the tree stage, 92,408 after global-route repair, tap cells included
+   * - Release 1.1
+     - ``home_slice`` and ``home_subbank`` (the databases of runs "Home slice, wait order" and "Sub-bank, wait order")
+     - sign-off after the ECO; ``make signoff THREADS=10`` at commit 72316dc
+     - +13.2 at SS (sign-off, top); +0.3 (sign-off, partition)
+     - 0
+     - +5.0 at FF (sign-off, top); +4.7 (sign-off, partition)
+     - as the two runs
+     - 0 router violations; drc, lvs and routing pass at both levels; top: 2,190 slew pins at SS, clock slew met
+     - as the two runs
