@@ -217,7 +217,7 @@ Entries marked planned have not been run yet.
      - serious
      - No change. The Retry keeps requests from waiting at the input for entries.
        The interface's guarantee names this exception.
-     - none
+     - ``+test=waitorder`` (cases entries held and entry back)
    * - W2
      - Rounds record cores, not requests. A core that is refused for line A leaves
        its round when another of its requests is served, so A can be refused again.
@@ -231,7 +231,8 @@ Entries marked planned have not been run yet.
      - serious
      - The guarantee holds for a request that reaches the west port again within
        40 cycles of its Retry leaving the east port.
-     - ``+test=waitorder`` (requests sent again at once)
+     - ``+test=waitorder`` (requests sent again at once, and 39 cycles after their Retry
+       in case late resend)
    * - W4
      - A request's mask names the entries that block it. A victim line is free
        before its entry closes, so later requests to that line can be served before

@@ -3515,6 +3515,13 @@ module home_slice_tb;
     expect_result(core, line, OP_RETRY, what);
   endtask
 
+  task automatic refuse_beyond_buffer(int subbank, string what, output line_t line, output line_t other);
+    line = fresh_line(subbank, empty_set());
+    other = fresh_line(subbank, empty_set());
+    fill_wait_buffer(line, other, what);
+    refuse_core(20, line, $sformatf("%s, beyond a full wait buffer", what));
+  endtask
+
   // Core 20 leaves its round with a request on a free line, so core 21 is parked in the place that frees.
   task automatic round_left(int subbank);
     line_t line;
@@ -3523,12 +3530,9 @@ module home_slice_tb;
     int mark;
     string what;
     what = $sformatf("waitorder case round left, sub-bank %0d", subbank);
-    line = fresh_line(subbank, empty_set());
-    other = fresh_line(subbank, empty_set());
-    free_line = fresh_line(subbank, empty_set());
-    fill_wait_buffer(line, other, what);
-    refuse_core(20, line, $sformatf("%s, beyond a full wait buffer", what));
+    refuse_beyond_buffer(subbank, what, line, other);
 
+    free_line = fresh_line(subbank, empty_set());
     core_request(20, free_line, OP_GETS, 0);
     wait_answer(20, free_line, 200);
     expect_result(20, free_line, OP_DATAE, $sformatf("%s, refused core on a free line", what));
@@ -3560,10 +3564,7 @@ module home_slice_tb;
     int mark;
     string what;
     what = $sformatf("waitorder case round kept, sub-bank %0d", subbank);
-    line = fresh_line(subbank, empty_set());
-    other = fresh_line(subbank, empty_set());
-    fill_wait_buffer(line, other, what);
-    refuse_core(20, line, $sformatf("%s, beyond a full wait buffer", what));
+    refuse_beyond_buffer(subbank, what, line, other);
 
     mark = seen.size();
     release_line(other, 0);
@@ -3593,10 +3594,7 @@ module home_slice_tb;
     int mark;
     string what;
     what = $sformatf("waitorder case parked again, sub-bank %0d", subbank);
-    line = fresh_line(subbank, empty_set());
-    other = fresh_line(subbank, empty_set());
-    fill_wait_buffer(line, other, what);
-    refuse_core(20, line, $sformatf("%s, beyond a full wait buffer", what));
+    refuse_beyond_buffer(subbank, what, line, other);
 
     mark = seen.size();
     release_line(line, 0);
@@ -3665,6 +3663,166 @@ module home_slice_tb;
     set_way_mask(8'hFF);
   endtask
 
+  // ENTRIES HELD
+  // Core 3 holds every transaction entry but one. With one way allowed, core 0's miss takes the last one and
+  // evicts the line that core 2 owns, whose recall answer is slowed so that core 11's request for it is
+  // parked behind that entry, after core 10's request for core 0's line. When the entry closes, the older
+  // request takes it, so core 11's request must get the 16-cycle Retry, or data when another entry comes
+  // back with it.
+  task automatic entries_held(int subbank, bit entry_back);
+    line_t line;
+    line_t victim;
+    line_t fill;
+    line_t filled[$];
+    int set;
+    int mark;
+    longint retried;
+    longint unblocked;
+    string what;
+    what = $sformatf("waitorder case entries held, sub-bank %0d", subbank);
+    if (entry_back) what = $sformatf("waitorder case entry back, sub-bank %0d", subbank);
+    set = empty_set();
+    line = fresh_line(subbank, set);
+    victim = fresh_line(subbank, set);
+    make_owned(2, victim, 1'b1);
+
+    // every entry but one held
+    /*verilator unroll_disable*/
+    for (int entry = 1; entry < TXN_ENTRIES; entry++) begin
+      fill = fresh_line(subbank, empty_set());
+      filled.push_back(fill);
+      hold_unblock[fill] = 1'b1;
+      core_request(3, fill, OP_GETS, 0);
+    end
+    foreach (filled[index]) wait_answer(3, filled[index], 400);
+    foreach (filled[index]) expect_data(3, filled[index], $sformatf("%s, held entry", what));
+    settle(400, what);
+
+    // last entry, and two requests parked behind it
+    set_way_mask(8'h01);
+    answer_fixed[2] = 40;
+    hold_unblock[line] = 1'b1;
+    mark = seen.size();
+    core_request(0, line, OP_GETM, 0);
+    wait_recall(mark, 2, victim, 200);
+    answer_fixed.delete(2);
+    core_request(10, line, OP_GETS, 0);
+    cycles(4);
+    core_request(11, victim, OP_GETS, 0);
+    set_way_mask(8'hFF);
+    wait_answer(0, line, 400);
+    expect_result(0, line, OP_DATAM, $sformatf("%s, last entry", what));
+    cycles(40);
+    expect_waiting(10, line, $sformatf("%s, request for the line of the last entry", what));
+    expect_waiting(11, victim, $sformatf("%s, request for the victim of the last entry", what));
+
+    // blocking entry closes
+    mark = seen.size();
+    release_line(line, 0);
+    hold_unblock[line] = 1'b1;
+    if (entry_back) release_line(filled[0], 0);
+    wait_answer(10, line, 200);
+    expect_data(10, line, $sformatf("%s, older replay", what));
+    wait_answer(11, victim, 200);
+    cycles(40);
+    expect_seen(mark, NET_RSP, OP_RETRY, 11, victim, entry_back ? 0 : 1, what);
+    expect_seen(mark, NET_RSP, OP_DATAE, 11, victim, entry_back ? 1 : 0, what);
+    retried = first_seen(mark, NET_RSP, OP_RETRY, victim);
+    unblocked = last_sent(mark, NET_UNB, OP_UNBLOCK, 0);
+    if (retried >= 0 && retried - unblocked < 16)
+      fail($sformatf("%s: Retry to core 11 %0d cycles after the blocking entry's Unblock, before 16 cycles without an entry", what,
+                     retried - unblocked));
+
+    // entries released, request sent again
+    release_unblocks();
+    if (!entry_back) begin
+      settle(400, what);
+      core_request(11, victim, OP_GETS, 0);
+      wait_answer(11, victim, 400);
+      expect_data(11, victim, $sformatf("%s, request sent again", what));
+    end
+    drain(600);
+  endtask
+
+  // LATE RESENDS
+  // A refused core drives its request 38 cycles after the step in which its Retry is sampled. The slice
+  // sees 39 cycles between the two edges, one inside the 40 that the interface allows.
+  localparam int RESEND_DELAY = 38;
+
+  task automatic resend_late(int core, line_t line, longint retried, string what);
+    while (cycle < retried + RESEND_DELAY - 1) @(stepped);
+    core_request(core, line, OP_GETS, 0);
+    cycles(1);
+    if (pending_issue[key(core, line)] < 0 || pending_issue[key(core, line)] - retried >= 40)
+      fail($sformatf("bench: %s: core %0d did not send again within 40 cycles of its Retry", what, core));
+  endtask
+
+  // A new core asks for the line two cycles ahead of the late resend. It must be refused, because the
+  // free place is kept for the refused core. Its own Retry cycle is returned.
+  task automatic rival_of_resend(int core, int rival, line_t line, longint retried, string what, output longint rival_retried);
+    int mark;
+    mark = seen.size();
+    while (cycle < retried + RESEND_DELAY - 3) @(stepped);
+    core_request(rival, line, OP_GETS, 0);
+    resend_late(core, line, retried, what);
+    wait_answer(rival, line, 200);
+    expect_result(rival, line, OP_RETRY, $sformatf("%s, new core ahead of a late resend", what));
+    rival_retried = first_seen(mark, NET_RSP, OP_RETRY, line);
+  endtask
+
+  // Core 20 is refused, and its late request takes the place that has freed meanwhile. Core 21, refused as
+  // its rival, takes the next place in the second round, and core 22, refused as the rival of core 21, gets
+  // its data once the line is free.
+  task automatic round_late(int subbank);
+    line_t line;
+    line_t other;
+    longint retried;
+    int mark;
+    string what;
+    what = $sformatf("waitorder case late resend, sub-bank %0d", subbank);
+    mark = seen.size();
+    refuse_beyond_buffer(subbank, what, line, other);
+    retried = first_seen(mark, NET_RSP, OP_RETRY, line);
+
+    // first round
+    release_line(other, 0);
+    rival_of_resend(20, 21, line, retried, what, retried);
+
+    // second round
+    release_line(line, 0);
+    hold_unblock[line] = 1'b1;
+    rival_of_resend(21, 22, line, retried, what, retried);
+    wait_answer(10, line, 200);
+    expect_data(10, line, $sformatf("%s, first replay", what));
+    cycles(10);
+    /*verilator unroll_disable*/
+    for (int core = 11; core < 13; core++) expect_waiting(core, line, $sformatf("%s, replay behind a new transaction", what));
+    expect_waiting(20, line, $sformatf("%s, first round in its kept place", what));
+    expect_waiting(21, line, $sformatf("%s, second round in its kept place", what));
+
+    // line free
+    release_unblocks();
+    resend_late(22, line, retried, what);
+    /*verilator unroll_disable*/
+    for (int core = 11; core < 13; core++) wait_answer(core, line, 400);
+    /*verilator unroll_disable*/
+    for (int core = 20; core < 23; core++) wait_answer(core, line, 400);
+    wait_answer(13, other, 400);
+    /*verilator unroll_disable*/
+    for (int core = 11; core < 13; core++) expect_data(core, line, $sformatf("%s, parked request", what));
+    /*verilator unroll_disable*/
+    for (int core = 20; core < 23; core++) expect_data(core, line, $sformatf("%s, refused core", what));
+    expect_data(13, other, $sformatf("%s, parked request", what));
+    drain(600);
+  endtask
+
+  // The sets are taken again after each core reset, which clears the tags.
+  task automatic restart_case();
+    core_reset(8, 0);
+    wait_ready();
+    next_set = 32;
+  endtask
+
   // Every agent answers at once, and a Retry is followed at once by the same request. The Unblock is queued
   // with a delay of one cycle, because a delay of zero would put it on the port within the data's own cycle.
   task automatic test_waitorder();
@@ -3691,27 +3849,29 @@ module home_slice_tb;
     wait_case("2", OP_GETS, 2, 1'b1, getm_delay);
 
     // rounds, with every Retry left unanswered
-    // The sets are taken again after each core reset, which clears the tags.
     resend_retry = 1'b0;
     keep_log = 1'b1;
     /*verilator unroll_disable*/
     for (int subbank = 0; subbank < 8; subbank++) begin
-      core_reset(8, 0);
-      wait_ready();
-      next_set = 32;
+      restart_case();
       round_left(subbank);
-      core_reset(8, 0);
-      wait_ready();
-      next_set = 32;
+      restart_case();
       round_kept(subbank);
-      core_reset(8, 0);
-      wait_ready();
-      next_set = 32;
+      restart_case();
       replay_outside_round(subbank);
-      core_reset(8, 0);
-      wait_ready();
-      next_set = 32;
+      restart_case();
       no_way_round(subbank);
+    end
+
+    // entries held, and refused requests sent again late
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++) begin
+      restart_case();
+      entries_held(subbank, 1'b0);
+      restart_case();
+      entries_held(subbank, 1'b1);
+      restart_case();
+      round_late(subbank);
     end
   endtask
 
