@@ -36,6 +36,9 @@ miss is listed with its figure and cause in `signoff/pending`. The RTL
 changes made after freeze are listed with their reasons in the
 specification, "RTL freeze". No ECO script or patch is tied to an older
 layout. Both levels use the flow's one ECO stage with their own settings.
+Since the release, the testbench's `waitorder` run has three more cases, for
+the Retry of a parked request and for refused cores that send again late
+(design review W1 and W3); the RTL is unchanged.
 
 ![Routed home slice](doc/images/home_slice_final.png)
 
