@@ -227,30 +227,41 @@ module sb_inq
     wait_free_any = !(&wait_valid);
   end
 
-  // PLACES KEPT FOR REFUSED CORES
-  // A core refused for a full wait buffer joins the current round if none is open,
-  // and the next one otherwise. While a round is open, only its cores take places.
-  // Both rounds are given up when a place has stayed free for KEEP_CYCLES cycles
-  // without one of their cores, so cores that do not send their requests again
-  // cannot stop the others for long.
+  // PLACES KEPT FOR REFUSED REQUESTS
+  // A request refused for a full wait buffer joins the current round if none is open,
+  // and the next one otherwise. A core stands in the rounds for one refused request at a
+  // time, recorded by its line, and only the parking or service of that request ends the
+  // standing, so the core's other requests cannot take it away. While a round is open,
+  // only its requests take places. Both rounds are given up when a place has stayed free
+  // for KEEP_CYCLES cycles without one of their requests, so cores that do not send their
+  // requests again cannot stop the others for long.
   logic [CORES-1:0] round_cores;
   logic [CORES-1:0] next_round_cores;
+  logic [TAG_W+SET_W-1:0] standing_line [CORES];
   logic [5:0] round_idle;
   logic round_open;
-  logic candidate_admitted;
-  logic lookup_admitted;
+  sb_req_t new_request;
+  logic [NODE_W-1:0] event_node;
+  logic [TAG_W+SET_W-1:0] event_line;
+  logic event_standing;                         // the request that its core stands for
+  logic event_admitted;
   logic place_new;
 
+  // Issue and lookup never fall in the same cycle, and a replay needs no admission,
+  // so one comparison serves the new request at issue and the request at lookup.
+  assign new_request = new_from_queue ? request_queue[0] : request_input;
+  assign event_node = lookup_valid ? lookup_node : new_request.node;
+  assign event_line = lookup_valid ? {lookup_tag, lookup_set} : {new_request.tag, new_request.set};
+  assign event_standing = standing_line[event_node[4:0]] == event_line;
   assign round_open = round_cores != '0;
-  assign candidate_admitted = !round_open || round_cores[candidate.node[4:0]];
-  assign lookup_admitted = !round_open || round_cores[lookup_node[4:0]];
-  assign place_new = wait_free_any && candidate_admitted;
+  assign event_admitted = !round_open || (round_cores[event_node[4:0]] && event_standing);
+  assign place_new = wait_free_any && event_admitted;
 
   // A replay keeps its own slot through its lookup
   logic lookup_replay;
   logic [1:0] lookup_slot;
 
-  assign wait_no_place = !lookup_replay && !(wait_free_any && lookup_admitted);
+  assign wait_no_place = !lookup_replay && !(wait_free_any && event_admitted);
 
   // ARBITRATION
   logic [4:0] retry_timer;
@@ -479,37 +490,44 @@ module sb_inq
     end
   end
 
-  // ROUNDS OF REFUSED CORES
-  // Issue and lookup never fall in the same cycle, so one core at most is
-  // refused or given its place in a cycle.
-  logic [NODE_W-1:0] event_node;
+  // ROUNDS OF REFUSED REQUESTS
+  // One request at most is refused or given its place in a cycle.
   logic lookup_new_request;
   logic refused;
   logic served;
+  logic standing_taken;
+  logic standing_left;
   logic [CORES-1:0] round_after;
   logic [CORES-1:0] next_round_after;
   logic round_expired;
   logic round_progress;
 
-  assign event_node = lookup_valid ? lookup_node : candidate.node;
   assign lookup_new_request = lookup_valid && lookup_request && !lookup_replay;
   assign refused = (request_go && !replay_any && blocked && !place_new)
                    || (lookup_new_request && wait_needed && wait_no_place);
   assign served = park_new || (lookup_new_request && !(wait_needed && wait_no_place));
+  assign standing_taken = refused && !round_cores[event_node[4:0]] && !next_round_cores[event_node[4:0]];
+  assign standing_left = served && event_standing;
   assign round_expired = round_idle == 6'(KEEP_CYCLES);
-  assign round_progress = served && round_cores[event_node[4:0]];
+  assign round_progress = standing_left && round_cores[event_node[4:0]];
 
   always_comb begin
     round_after = round_cores;
     next_round_after = next_round_cores;
-    if (served) begin
+    if (standing_left) begin
       round_after[event_node[4:0]] = 1'b0;
       next_round_after[event_node[4:0]] = 1'b0;
     end
-    if (refused && !round_open) begin
+    if (standing_taken && !round_open) begin
       round_after[event_node[4:0]] = 1'b1;
-    end else if (refused && !round_cores[event_node[4:0]]) begin
+    end else if (standing_taken) begin
       next_round_after[event_node[4:0]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (standing_taken) begin
+      standing_line[event_node[4:0]] <= event_line;
     end
   end
 
