@@ -183,6 +183,57 @@ proc insert_delay {name parent_delay target step arrival_var children_var} {
     return $inserted
 }
 
+# Delay buffers of each chain in front of a balance point, in a line from
+# the point toward the chain's driver, spacing um apart. Stacked at the
+# point, the 24 buffers in front of the channel region's driver and the
+# driver itself set the top's worst static drop (2.087% on VSS in run
+# "Release 1.1"). Spread over the whole line to a distant driver, a chain
+# runs slower than its steps and the balance target rises.
+proc spread_delay_chains {stops spacing} {
+    global block
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach name $stops {
+        set pin [get_pins $name]
+        set chain {}
+        set net [get_nets -of_objects $pin]
+        while 1 {
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1} break
+            set cell [get_cells -of_objects $driver]
+            if {![string match clock_delay* [get_full_name $cell]]} break
+            lappend chain $cell
+            set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+        }
+        if {[llength $chain] < 2 || [llength $driver] != 1} continue
+
+        lassign [pin_location $pin] x0 y0
+        lassign [pin_location $driver] x1 y1
+        set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
+        if {$length < $spacing} {
+            set unit_x 0.0
+            set unit_y 1.0
+        } else {
+            set unit_x [expr {($x1 - $x0) / $length}]
+            set unit_y [expr {($y1 - $y0) / $length}]
+        }
+        set index 1
+        foreach cell $chain {
+            set x [expr {$x0 + $unit_x * $spacing * $index}]
+            set y [expr {$y0 + $unit_y * $spacing * $index}]
+            set x [expr {min(max($x * $dbu, [$core xMin]), [$core xMax])}]
+            set y [expr {min(max($y * $dbu, [$core yMin]), [$core yMax])}]
+            set db_cell [sta::sta_to_db_inst $cell]
+            $db_cell setLocation [expr {round($x)}] [expr {round($y)}]
+            $db_cell setPlacementStatus PLACED
+            incr index
+            incr moved
+        }
+    }
+    return $moved
+}
+
 proc build_clock_tree {} {
     global block design tech
 
@@ -540,6 +591,7 @@ proc build_clock_tree {} {
         puts [format "clock tree: pass %d, latest group %.1f ps, target %.1f ps, %d delay buffers" \
             $pass $latest $target $inserted]
         if {!$inserted} break
+        puts "clock tree: [spread_delay_chains $stops 0.54] delay buffers spread along their chains"
         legalize
     }
 }
