@@ -3463,7 +3463,7 @@ module home_slice_tb;
     if (other_line) set_way_mask(8'hFF);
   endtask
 
-  // ROUNDS OF REFUSED CORES
+  // ROUNDS OF REFUSED REQUESTS
   // Cores 0 and 1 keep two lines of one sub-bank blocked by holding their Unblocks, cores 10 to 13 fill the
   // wait buffer behind them, and core 20 is refused. Nobody sends a refused request again by itself. Each
   // case runs in every sub-bank.
@@ -3522,14 +3522,16 @@ module home_slice_tb;
     refuse_core(20, line, $sformatf("%s, beyond a full wait buffer", what));
   endtask
 
-  // Core 20 leaves its round with a request on a free line, so core 21 is parked in the place that frees.
-  task automatic round_left(int subbank);
+  // Core 20's read of a free line is served while it stands for the blocked line. Only the refused request's
+  // own parking or service ends the standing, so core 21's blocked request is refused although a place has
+  // freed, and core 20's resend takes the kept place.
+  task automatic standing_kept(int subbank);
     line_t line;
     line_t other;
     line_t free_line;
     int mark;
     string what;
-    what = $sformatf("waitorder case round left, sub-bank %0d", subbank);
+    what = $sformatf("waitorder case standing kept, sub-bank %0d", subbank);
     refuse_beyond_buffer(subbank, what, line, other);
 
     free_line = fresh_line(subbank, empty_set());
@@ -3540,19 +3542,20 @@ module home_slice_tb;
     mark = seen.size();
     release_line(other, 0);
     wait_recall(mark, 1, other, 200);
-    core_request(21, line, OP_GETS, 0);
+    refuse_core(21, line, $sformatf("%s, blocked request while the kept place waits", what));
+    core_request(20, line, OP_GETS, 0);
     cycles(40);
-    expect_waiting(21, line, $sformatf("%s, blocked request with a place free and no round", what));
+    expect_waiting(20, line, $sformatf("%s, refused core in its kept place", what));
 
     release_line(line, 0);
     /*verilator unroll_disable*/
     for (int core = 10; core < 13; core++) wait_answer(core, line, 400);
-    wait_answer(21, line, 400);
+    wait_answer(20, line, 400);
     wait_answer(13, other, 400);
     /*verilator unroll_disable*/
     for (int core = 10; core < 13; core++) expect_data(core, line, $sformatf("%s, parked request", what));
+    expect_data(20, line, $sformatf("%s, refused core", what));
     expect_data(13, other, $sformatf("%s, parked request", what));
-    expect_data(21, line, $sformatf("%s, request parked after the round", what));
     drain(600);
   endtask
 
@@ -3854,7 +3857,7 @@ module home_slice_tb;
     /*verilator unroll_disable*/
     for (int subbank = 0; subbank < 8; subbank++) begin
       restart_case();
-      round_left(subbank);
+      standing_kept(subbank);
       restart_case();
       round_kept(subbank);
       restart_case();
