@@ -3828,10 +3828,17 @@ module home_slice_tb;
 
   // Every agent answers at once, and a Retry is followed at once by the same request. The Unblock is queued
   // with a delay of one cycle, because a delay of zero would put it on the port within the data's own cycle.
+  // +group=streams, rounds or entries runs one group of cases, and +subbank=N one sub-bank.
   task automatic test_waitorder();
     int getm_delay;
+    string group;
+    int only_subbank;
     getm_delay = 200;
+    group = "all";
+    only_subbank = -1;
     void'($value$plusargs("getm_delay=%d", getm_delay));
+    void'($value$plusargs("group=%s", group));
+    void'($value$plusargs("subbank=%d", only_subbank));
     if (!$test$plusargs("cycles=")) cycle_limit = 150000;
     memory_read_min = 0;
     memory_read_max = 0;
@@ -3843,19 +3850,22 @@ module home_slice_tb;
     resend_retry = 1'b1;
     keep_log = 1'b0;
     bring_up();
-    wait_case("1", OP_GETS, 3, 1'b0, getm_delay);
-    core_reset(8, 0);
-    wait_ready();
-    wait_case("1b", OP_GETM, 3, 1'b0, getm_delay);
-    core_reset(8, 0);
-    wait_ready();
-    wait_case("2", OP_GETS, 2, 1'b1, getm_delay);
+    if (group inside {"all", "streams"}) begin
+      wait_case("1", OP_GETS, 3, 1'b0, getm_delay);
+      core_reset(8, 0);
+      wait_ready();
+      wait_case("1b", OP_GETM, 3, 1'b0, getm_delay);
+      core_reset(8, 0);
+      wait_ready();
+      wait_case("2", OP_GETS, 2, 1'b1, getm_delay);
+    end
 
     // rounds, with every Retry left unanswered
     resend_retry = 1'b0;
     keep_log = 1'b1;
     /*verilator unroll_disable*/
     for (int subbank = 0; subbank < 8; subbank++) begin
+      if (!(group inside {"all", "rounds"}) || only_subbank >= 0 && subbank != only_subbank) continue;
       restart_case();
       standing_kept(subbank);
       restart_case();
@@ -3869,6 +3879,7 @@ module home_slice_tb;
     // entries held, and refused requests sent again late
     /*verilator unroll_disable*/
     for (int subbank = 0; subbank < 8; subbank++) begin
+      if (!(group inside {"all", "entries"}) || only_subbank >= 0 && subbank != only_subbank) continue;
       restart_case();
       entries_held(subbank, 1'b0);
       restart_case();
