@@ -333,6 +333,14 @@ module home_slice_tb;
   bit resend_retry = 1'b0;
   bit returns_owned[32];
 
+  // reads of other lines by one core
+  bit side_on = 1'b0;
+  int side_core = 5;
+  line_t side_lines[$];
+  int side_period = 16;
+  int side_index = 0;
+  longint side_next = 0;
+
   // waits of every request, from the core's first send to its data
   typedef struct {
     logic [3:0] opcode;
@@ -832,6 +840,7 @@ module home_slice_tb;
     writeback_open.delete();
     watched.delete();
     stream_on = 1'b0;
+    side_on = 1'b0;
     /*verilator unroll_disable*/
     for (int core = 0; core < 32; core++) core_pending[core] = 0;
     /*verilator unroll_disable*/
@@ -1115,6 +1124,17 @@ module home_slice_tb;
     end
   endfunction
 
+  // The side core reads the next of its lines in every slot, unless that line's read is still open.
+  function automatic void generate_side_reads();
+    line_t line;
+    if (!side_on || stop_in_reset || cycle < side_next || side_lines.size() == 0) return;
+    side_next = cycle + side_period;
+    line = side_lines[side_index];
+    side_index = (side_index + 1) % side_lines.size();
+    if (pending_op.exists(key(side_core, line)) || state_of(side_core, line) != CORE_I) return;
+    core_request(side_core, line, OP_GETS, 0);
+  endfunction
+
   // WAIT WATCH
   // A send counts from the cycle in which the core issues its request, so that a wait for a request credit
   // counts too.
@@ -1197,7 +1217,7 @@ module home_slice_tb;
   endfunction
 
   // Requests still open count with their waits so far.
-  function automatic void finish_watch(longint misses);
+  function automatic void stop_watch();
     foreach (watched[index]) begin
       $display("- waitorder case %s: core %0d %s for line %h still open, first sent in cycle %0d", watch_name,
                int'(index[43:LINE_ADDR_W]), request_name(watched[index].opcode), line_t'(index), watched[index].first_send);
@@ -1205,12 +1225,16 @@ module home_slice_tb;
       if (watched[index].waiting && cycle - watched[index].last_send > longest_silent) longest_silent = cycle - watched[index].last_send;
       if (watched[index].retries > most_retries) most_retries = watched[index].retries;
     end
+    watch_waits = 1'b0;
+    watched.delete();
+  endfunction
+
+  function automatic void finish_watch(longint misses);
+    stop_watch();
     $display("FIGURE waitorder_%s_silent_cycles %0d", watch_name, longest_silent);
     $display("FIGURE waitorder_%s_data_cycles %0d", watch_name, longest_data);
     $display("FIGURE waitorder_%s_retries %0d", watch_name, most_retries);
     $display("FIGURE waitorder_%s_misses %0d", watch_name, misses);
-    watch_waits = 1'b0;
-    watched.delete();
   endfunction
 
   always @(negedge clk) begin
@@ -1222,6 +1246,7 @@ module home_slice_tb;
     memory_step();
     generate_traffic();
     generate_stream();
+    generate_side_reads();
     check_waits();
     drive_inputs();
     if (cycle >= cycle_limit) begin
@@ -3819,6 +3844,105 @@ module home_slice_tb;
     drain(600);
   endtask
 
+  // STANDING THROUGH OTHER READS
+  // Cores 8 to 31 keep line X blocked as in case 1, so that the wait buffer stays full, while core 5 reads
+  // lines of other sets of the same sub-bank, which are all hits. Core 5's GetM, for X itself or in case no
+  // way found for a line of X's set that can take only X's way, must keep its standing through those reads.
+  // Two rounds hold at most 48 requests besides the GetM, since cores 8 to 31 stand at most once in each, and
+  // at most three parked requests are older than it. Each of these takes one transaction on X, about 18
+  // cycles long here, so with its own wait at the input and its Invs the GetM must have data within 1,200
+  // cycles of its send.
+  int standing_limit = 1200;
+
+  task automatic standing_case(int subbank, bit no_way, int getm_delay);
+    line_t line;
+    line_t target;
+    line_t lines[$];
+    int set;
+    int mark;
+    int sent_mark;
+    int retries;
+    longint sent_at;
+    longint retried;
+    longint resent;
+    longint resend_gap;
+    string what;
+    what = $sformatf("%s, sub-bank %0d", no_way ? "no way found" : "blocked line", subbank);
+    if (no_way) set_way_mask(8'h01);
+    set = empty_set();
+    line = fresh_line(subbank, set);
+    target = no_way ? fresh_line(subbank, set) : line;
+    side_lines.delete();
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 8; index++) side_lines.push_back(fresh_line(subbank, empty_set()));
+    lines = side_lines;
+    lines.push_front(line);
+    start_watch(what);
+
+    // every line shared by cores 0 and 1
+    foreach (lines[index]) begin
+      core_request(0, lines[index], OP_GETS, 0);
+      wait_answer(0, lines[index], 600);
+      expect_result(0, lines[index], OP_DATAE, $sformatf("waitorder case %s, first reader", what));
+      core_request(1, lines[index], OP_GETS, 0);
+      wait_answer(1, lines[index], 600);
+      expect_result(1, lines[index], OP_DATAS, $sformatf("waitorder case %s, second reader", what));
+    end
+
+    // stream on X and core 5's reads
+    stream_line = line;
+    stream_opcode = OP_GETS;
+    stream_period = 3;
+    stream_core = 8;
+    stream_next = cycle;
+    stream_on = 1'b1;
+    side_core = 5;
+    side_index = 0;
+    side_next = cycle;
+    side_on = 1'b1;
+    cycles(getm_delay);
+    mark = seen.size();
+    sent_mark = sent.size();
+    core_request(5, target, OP_GETM, 0);
+    sent_at = cycle;
+
+    // GetM served within the bound
+    /*verilator unroll_disable*/
+    while (cycle - sent_at < standing_limit && pending_op.exists(key(5, target))) @(stepped);
+    retries = count_seen(mark, NET_RSP, OP_RETRY, 5, target);
+    if (pending_op.exists(key(5, target)))
+      fail($sformatf("waitorder case %s: core 5 GetM for line %h has no data %0d cycles after its send, after %0d Retries",
+                     what, target, cycle - sent_at, retries));
+    else
+      expect_result(5, target, OP_DATAM, $sformatf("waitorder case %s, GetM behind the stream", what));
+
+    // resend delays
+    resend_gap = 0;
+    /*verilator unroll_disable*/
+    for (int index = mark; index < seen.size(); index++) begin
+      if (seen[index].net != NET_RSP || seen[index].opcode != OP_RETRY || seen[index].node != 5 || seen[index].line != target)
+        continue;
+      retried = seen[index].cycle;
+      resent = -1;
+      /*verilator unroll_disable*/
+      for (int later = sent_mark; later < sent.size() && resent < 0; later++)
+        if (sent[later].net == NET_REQ && sent[later].node == 5 && sent[later].line == target && sent[later].cycle > retried)
+          resent = sent[later].cycle;
+      if (resent >= 0 && resent - retried > resend_gap) resend_gap = resent - retried;
+    end
+    $display("- waitorder case %s: GetM open %0d cycles, %0d Retries, %0d reads of X served, resends up to %0d cycles after Retry",
+             what, cycle - sent_at, retries, count_seen(mark, NET_RSP, OP_DATAS, -1, line), resend_gap);
+
+    // load stopped, every request answered
+    stream_on = 1'b0;
+    side_on = 1'b0;
+    drain(2000);
+    stop_watch();
+    register_check(REG_EVT_REQUESTS, 32'(count_requests), $sformatf("EVT_REQUESTS after waitorder case %s", what));
+    register_check(REG_EVT_RESPONSES, 32'(count_responses), $sformatf("EVT_RESPONSES after waitorder case %s", what));
+    if (no_way) set_way_mask(8'hFF);
+  endtask
+
   // The sets are taken again after each core reset, which clears the tags.
   task automatic restart_case();
     core_reset(8, 0);
@@ -3828,7 +3952,7 @@ module home_slice_tb;
 
   // Every agent answers at once, and a Retry is followed at once by the same request. The Unblock is queued
   // with a delay of one cycle, because a delay of zero would put it on the port within the data's own cycle.
-  // +group=streams, rounds or entries runs one group of cases, and +subbank=N one sub-bank.
+  // +group=streams, rounds, entries or standing runs one group of cases, and +subbank=N one sub-bank.
   task automatic test_waitorder();
     int getm_delay;
     string group;
@@ -3886,6 +4010,19 @@ module home_slice_tb;
       entries_held(subbank, 1'b1);
       restart_case();
       round_late(subbank);
+    end
+
+    // standing kept through core 5's other reads, with every Retry answered at once
+    void'($value$plusargs("side_period=%d", side_period));
+    void'($value$plusargs("standing_limit=%d", standing_limit));
+    resend_retry = 1'b1;
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++) begin
+      if (!(group inside {"all", "standing"}) || only_subbank >= 0 && subbank != only_subbank) continue;
+      restart_case();
+      standing_case(subbank, 1'b0, getm_delay);
+      restart_case();
+      standing_case(subbank, 1'b1, getm_delay);
     end
   endtask
 
