@@ -3943,6 +3943,112 @@ module home_slice_tb;
     if (no_way) set_way_mask(8'hFF);
   endtask
 
+  // ONE CORE, TWO LINES
+  // Core 20 is refused for line A and then for line B of the same sub-bank, and core 21 for A after them.
+  // Every Retry is answered at once, so a request that has had no Retry for 40 cycles while still open is
+  // parked. The second request of core 20 must not take the place kept for its first, and takes standing
+  // only at a refusal after the first is parked, so it joins the round behind core 21.
+  localparam int PARKED_QUIET = 40;
+
+  function automatic bit parked_since(int mark, int core, line_t line);
+    return pending_op.exists(key(core, line)) && count_seen(mark, NET_RSP, OP_RETRY, core, line) == 0;
+  endfunction
+
+  function automatic void expect_parked(int mark, int core, line_t line, string what);
+    if (!parked_since(mark, core, line))
+      fail($sformatf("%s: core %0d GetS for line %h is not parked, %0d Retries in the last %0d cycles", what, core, line,
+                     count_seen(mark, NET_RSP, OP_RETRY, core, line), PARKED_QUIET));
+  endfunction
+
+  function automatic void expect_refused(int mark, int core, line_t line, string what);
+    if (count_seen(mark, NET_RSP, OP_RETRY, core, line) == 0)
+      fail($sformatf("%s: core %0d GetS for line %h had no Retry in the last %0d cycles, expected it refused", what, core, line,
+                     PARKED_QUIET));
+  endfunction
+
+  // The replays have settled 20 cycles after a place frees, and the next 40 cycles show which requests are
+  // parked.
+  task automatic quiet_window(output int mark);
+    cycles(20);
+    mark = seen.size();
+    cycles(PARKED_QUIET);
+  endtask
+
+  task automatic one_core_two_lines(int subbank);
+    line_t line;
+    line_t other;
+    int start;
+    int mark;
+    string what;
+    what = $sformatf("one core, two lines, sub-bank %0d", subbank);
+    line = fresh_line(subbank, empty_set());
+    other = fresh_line(subbank, empty_set());
+    start_watch(what);
+    fill_wait_buffer(line, other, $sformatf("waitorder case %s", what));
+
+    // refused beyond the full buffer
+    start = seen.size();
+    core_request(20, line, OP_GETS, 0);
+    cycles(4);
+    core_request(20, other, OP_GETS, 0);
+    cycles(4);
+    core_request(21, line, OP_GETS, 0);
+    quiet_window(mark);
+    expect_refused(mark, 20, line, $sformatf("waitorder case %s, first line beyond a full wait buffer", what));
+    expect_refused(mark, 20, other, $sformatf("waitorder case %s, second line beyond a full wait buffer", what));
+    expect_refused(mark, 21, line, $sformatf("waitorder case %s, other core beyond a full wait buffer", what));
+
+    // first place, to core 20's first line
+    mark = seen.size();
+    release_line(other, 0);
+    hold_unblock[other] = 1'b1;
+    wait_recall(mark, 1, other, 200);
+    wait_answer(13, other, 200);
+    expect_data(13, other, $sformatf("waitorder case %s, replay on the second line", what));
+    quiet_window(mark);
+    expect_parked(mark, 20, line, $sformatf("waitorder case %s, standing request in the first kept place", what));
+    expect_refused(mark, 20, other, $sformatf("waitorder case %s, second line while the first stands", what));
+    expect_refused(mark, 21, line, $sformatf("waitorder case %s, other core while the first round is open", what));
+
+    // second place, to core 21
+    release_line(line, 0);
+    hold_unblock[line] = 1'b1;
+    wait_answer(10, line, 200);
+    expect_data(10, line, $sformatf("waitorder case %s, first replay", what));
+    quiet_window(mark);
+    expect_parked(mark, 20, line, $sformatf("waitorder case %s, first line behind a new transaction", what));
+    expect_parked(mark, 21, line, $sformatf("waitorder case %s, other core in the second kept place", what));
+    expect_refused(mark, 20, other, $sformatf("waitorder case %s, second line in the round after core 21", what));
+
+    // third place, to core 20's second line
+    release_line(line, 0);
+    hold_unblock[line] = 1'b1;
+    wait_answer(11, line, 200);
+    expect_data(11, line, $sformatf("waitorder case %s, second replay", what));
+    quiet_window(mark);
+    expect_parked(mark, 20, other, $sformatf("waitorder case %s, second line in the third kept place", what));
+    expect_parked(mark, 20, line, $sformatf("waitorder case %s, first line behind a new transaction", what));
+    expect_parked(mark, 21, line, $sformatf("waitorder case %s, other core behind a new transaction", what));
+    $display("- waitorder case %s: Retries to core 20 for A %0d and B %0d, to core 21 for A %0d", what,
+             count_seen(start, NET_RSP, OP_RETRY, 20, line), count_seen(start, NET_RSP, OP_RETRY, 20, other),
+             count_seen(start, NET_RSP, OP_RETRY, 21, line));
+
+    // lines free, every request served
+    release_unblocks();
+    wait_answer(12, line, 400);
+    wait_answer(20, line, 400);
+    wait_answer(21, line, 400);
+    wait_answer(20, other, 400);
+    expect_data(12, line, $sformatf("waitorder case %s, parked request", what));
+    expect_data(20, line, $sformatf("waitorder case %s, first line", what));
+    expect_data(21, line, $sformatf("waitorder case %s, other core", what));
+    expect_data(20, other, $sformatf("waitorder case %s, second line", what));
+    drain(600);
+    stop_watch();
+    register_check(REG_EVT_REQUESTS, 32'(count_requests), $sformatf("EVT_REQUESTS after waitorder case %s", what));
+    register_check(REG_EVT_RESPONSES, 32'(count_responses), $sformatf("EVT_RESPONSES after waitorder case %s", what));
+  endtask
+
   // The sets are taken again after each core reset, which clears the tags.
   task automatic restart_case();
     core_reset(8, 0);
@@ -4012,7 +4118,7 @@ module home_slice_tb;
       round_late(subbank);
     end
 
-    // standing kept through core 5's other reads, with every Retry answered at once
+    // standing kept through core 5's other reads and core 20's second line, with every Retry answered at once
     void'($value$plusargs("side_period=%d", side_period));
     void'($value$plusargs("standing_limit=%d", standing_limit));
     resend_retry = 1'b1;
@@ -4023,6 +4129,8 @@ module home_slice_tb;
       standing_case(subbank, 1'b0, getm_delay);
       restart_case();
       standing_case(subbank, 1'b1, getm_delay);
+      restart_case();
+      one_core_two_lines(subbank);
     end
   endtask
 
