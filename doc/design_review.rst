@@ -14,6 +14,9 @@ now hold the fixes.
 A second review of the amended plan found the cases S1 to S6.
 A review of the wait buffer's replay order and rounds of refused cores found W1 to
 W5. It was made after that change had been written and tested.
+A review of the change that keeps each refused request's standing until that request
+itself is parked or served found W6 and W7. It was made after the RTL of the change
+had been written, and before its tests.
 Every later change to the architecture gets the same review before it is built, and
 its findings are added to this table.
 
@@ -222,8 +225,9 @@ Entries marked planned have not been run yet.
      - Rounds record cores, not requests. A core that is refused for line A leaves
        its round when another of its requests is served, so A can be refused again.
      - serious
-     - No change. The guarantee is stated per core.
-     - ``+test=waitorder`` (case round left)
+     - Each core's standing records the line of its refused request, and only that
+       request's parking or service ends it.
+     - ``+test=waitorder`` (cases standing kept, blocked line and no way found)
    * - W3
      - The 64 cycles after which rounds are given up run from the moment a place is
        free, not from the Retry, so a core that sends its request again late by the
@@ -246,3 +250,21 @@ Entries marked planned have not been run yet.
      - minor
      - The sentence names the Retry.
      - ``+test=waitorder`` (case 2)
+   * - W6
+     - The 64 cycles after which rounds are given up leave about 15 cycles for the
+       slice's own delays of a Retry and of the request's next issue, when the core
+       sends it again 40 cycles after the Retry. Under heavy traffic in the sub-bank
+       the delays are longer, and a request with standing in the next round also
+       loses it when a request of the current round comes back late.
+     - serious
+     - No change. The guarantee ("Home slice interface", Retry) names the condition
+       that every request with standing reaches issue again within the 64 cycles.
+     - ``+test=waitorder`` (case late resend, 39 cycles, without other traffic)
+   * - W7
+     - A core has standing for one refused request a sub-bank. A core that keeps
+       sending new requests to that sub-bank, each refused just before its refused
+       GetM comes back, keeps the GetM from ever taking the standing.
+     - serious
+     - No change. Standing in the order of refusal would need a record of every
+       refused request. The guarantee names the case.
+     - ``+test=waitorder`` (case one core, two lines)

@@ -498,16 +498,35 @@ The 16 cycles are counted while the request is next to issue and lacks an entry 
 output space. The count restarts whenever a request issues.
 A request blocked by its line needs no entry, so it goes to the wait buffer whenever
 the buffer has a place for it, however long entries have been busy.
-Once a full wait buffer has refused a core, the places that free up are kept for the
-refused cores in rounds. A core refused while a round is open joins the next round,
-and a core leaves its round when a request of its own is parked or served.
-Both rounds are given up when a place has stayed free for 64 cycles without one of
-their cores taking it.
+Once a full wait buffer has refused a request, the places that free up are kept for
+refused requests in rounds.
+In each sub-bank a core has standing for one refused request at a time.
+A request that is refused while no other request of its core to that sub-bank has
+standing takes it, in the current round if none is open and in the next round
+otherwise.
+It keeps its standing, and its round, until it is itself parked or served.
+The core's other requests, served or refused, do not end it.
+A request refused while another request of its core has standing gets none.
+While a round is open, only the requests with standing in it take places, and once
+the last of them has taken one, the next round becomes the current round.
+Both rounds are given up when a place has been free for 64 cycles in a row without a
+request with standing taking one, and a core reset clears them.
 Parked requests whose blocking entries have closed are replayed oldest first.
-A core whose refused request reaches the west port again within 40 cycles of its
-Retry leaving the east port therefore gets a place within two rounds of refused
-cores, and a request that waits is served after a bounded number of transactions on
-its line or set, unless the 16-cycle Retry answers it first.
+
+A request with standing therefore gets a place within two rounds, provided that it
+and the other requests with standing in those rounds reach issue again before the
+64 cycles run out.
+A Retry leaves the east port at least 6 cycles after its request issued, and a
+request issues at least 3 cycles after it reaches the west port.
+A request that reaches the west port again within 40 cycles of its Retry leaving the
+east port meets the condition while the sub-bank and the egress hold its Retry and
+its next issue up for no more than about 15 cycles in all.
+Under heavy traffic to the same sub-bank they can hold it up for longer.
+The refused requests of one core to one sub-bank get places one at a time, so a
+request can also be refused without bound while its core keeps sending new requests
+to that sub-bank that are refused just ahead of its return.
+A request that waits is served after a bounded number of transactions on its line
+or set, unless the 16-cycle Retry answers it first.
 Once the 16 cycles have passed, the request issues as soon as response-network space
 is free: as an ordinary request if an entry and request-network space have come back
 by then, and with Retry otherwise.

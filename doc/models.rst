@@ -324,7 +324,7 @@ What the models leave out
 - The pipeline model has no top level (no ingress, egress, landing registers or
   credits), and the output queues drain whenever the model chooses.
 - The pipeline model's cores send nothing again after Retry, so the places that
-  the sub-bank keeps for refused cores are not modelled, and neither is the
+  the sub-bank keeps for refused requests are not modelled, and neither is the
   16-cycle Retry of a replay.
 
 - Resets, the AXI4-Lite registers and the event counters are in none of the

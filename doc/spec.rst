@@ -284,12 +284,17 @@ The response output queue holds 3 flits and the request output queue 4.
 A request that cannot reserve its space or a free entry for 16 cycles is answered
 with Retry, which needs one response slot. One timer serves whichever request is
 next, replay or new, and restarts whenever a request-side operation issues. The wait buffer holds 4 requests. A
-request that must wait when it has no place is answered with Retry, and its core
-joins a round of refused cores (a 32-bit vector), or the next round while one is
-open. While a round is open, only its cores take the places that free up, and a
-core leaves it when a request of its own is parked or served (looked up and not
-answered with Retry). Both rounds are
-cleared when a place has stayed free for 64 cycles without one of their cores.
+request that must wait when it has no place is answered with Retry. If its core
+has no standing yet, the request takes it. The core joins a round of refused cores
+(a 32-bit vector), or the next round while one is open, and the request's line is
+recorded for that core (35 bits a core). While a round is open, only a request
+whose core is in the round and whose line is the one recorded for that core takes
+a place that frees up. A standing ends when its own request is parked or served
+(looked up and not answered with Retry), and no other request of the core ends
+it. Both rounds are cleared when a place has been free for 64 cycles in a row
+without a request with standing taking one. Issue never falls in the lookup
+cycle of the operation ahead, so at most one request is parked or refused in a
+cycle, and one comparison with the recorded lines serves both stages.
 
 Victim choice
 ~~~~~~~~~~~~~
@@ -581,3 +586,13 @@ Two more changes followed from failing checks after release 1.0.
   "Clocks, resets and test" above). ``make reset-reach`` failed on ten registers
   of ``lite_regs`` before the change and passes after it. A two-state
   simulation cannot show this fault.
+
+One more change followed from failing tests after release 1.1. The rounds
+recorded cores only, and a core left its round when any request of its own
+was parked or served. A GetM refused for a full wait buffer therefore lost its
+standing each time one of its core's reads of another line was served, and it
+was refused without bound (the ``waitorder`` cases blocked line and no way
+found).
+Each core's standing now records the line of the refused request, and only
+that request ends it (see "Output reservation" above and "Home slice
+interface", Retry). The sub-bank gains 1,120 registers, 35 for each core.
