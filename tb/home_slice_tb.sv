@@ -1440,6 +1440,16 @@ module home_slice_tb;
     return -1;
   endfunction
 
+  function automatic longint last_retry(int mark, int node, line_t line);
+    longint found;
+    found = -1;
+    /*verilator unroll_disable*/
+    for (int index = mark; index < seen.size(); index++)
+      if (seen[index].net == NET_RSP && seen[index].opcode == OP_RETRY && seen[index].node == node && seen[index].line == line)
+        found = seen[index].cycle;
+    return found;
+  endfunction
+
   function automatic longint last_sent(int mark, int net, logic [3:0] opcode, int node);
     longint found;
     found = -1;
@@ -4049,6 +4059,71 @@ module home_slice_tb;
     register_check(REG_EVT_RESPONSES, 32'(count_responses), $sformatf("EVT_RESPONSES after waitorder case %s", what));
   endtask
 
+  // STANDING ENDED BY SERVICE
+  // Core 2 holds line A blocked with nothing parked on it, and the wait buffer is full on lines B and C. Core
+  // 20 is refused for A and core 21 for B after it, in the next round. A then closes, so core 20's resend is
+  // served at lookup, which must end its standing and its round. Once core 13's replay frees a place, core 21
+  // must park within 40 cycles, well ahead of the 64-cycle give-up, since each resend comes back within about
+  // 25 cycles of its Retry here.
+  localparam int SERVED_BOUND = 40;
+
+  task automatic standing_served(int subbank);
+    line_t line;
+    line_t blocked;
+    line_t other;
+    int mark;
+    longint freed;
+    string what;
+    what = $sformatf("waitorder case standing served, sub-bank %0d", subbank);
+    line = fresh_line(subbank, empty_set());
+    blocked = fresh_line(subbank, empty_set());
+    other = fresh_line(subbank, empty_set());
+    start_watch(what);
+    hold_unblock[line] = 1'b1;
+    expect_answer(2, line, OP_DATAM, $sformatf("%s, owner of line A", what));
+    fill_wait_buffer(blocked, other, what);
+
+    // both refused beyond the full buffer
+    core_request(20, line, OP_GETS, 0);
+    cycles(4);
+    core_request(21, blocked, OP_GETS, 0);
+    quiet_window(mark);
+    expect_refused(mark, 20, line, $sformatf("%s, line A beyond a full wait buffer", what));
+    expect_refused(mark, 21, blocked, $sformatf("%s, line B beyond a full wait buffer", what));
+
+    // A served at lookup with no place free
+    release_line(line, 0);
+    wait_answer(20, line, 200);
+    expect_data(20, line, $sformatf("%s, line A served at lookup", what));
+
+    // place freed, core 21 parked
+    mark = seen.size();
+    release_line(other, 0);
+    wait_recall(mark, 1, other, 200);
+    freed = cycle;
+    cycles(SERVED_BOUND);
+    mark = seen.size();
+    cycles(PARKED_QUIET);
+    expect_parked(mark, 21, blocked, $sformatf("%s, line B %0d cycles after a place freed", what, SERVED_BOUND));
+    $display("- %s: last Retry to core 21 %0d cycles from the recall that freed the place", what,
+             last_retry(0, 21, blocked) - freed);
+
+    // lines free, every request served
+    release_unblocks();
+    /*verilator unroll_disable*/
+    for (int core = 10; core < 13; core++) wait_answer(core, blocked, 400);
+    wait_answer(21, blocked, 400);
+    wait_answer(13, other, 400);
+    /*verilator unroll_disable*/
+    for (int core = 10; core < 13; core++) expect_data(core, blocked, $sformatf("%s, parked request", what));
+    expect_data(21, blocked, $sformatf("%s, line B", what));
+    expect_data(13, other, $sformatf("%s, parked request", what));
+    drain(600);
+    stop_watch();
+    register_check(REG_EVT_REQUESTS, 32'(count_requests), $sformatf("EVT_REQUESTS after %s", what));
+    register_check(REG_EVT_RESPONSES, 32'(count_responses), $sformatf("EVT_RESPONSES after %s", what));
+  endtask
+
   // The sets are taken again after each core reset, which clears the tags.
   task automatic restart_case();
     core_reset(8, 0);
@@ -4118,7 +4193,8 @@ module home_slice_tb;
       round_late(subbank);
     end
 
-    // standing kept through core 5's other reads and core 20's second line, with every Retry answered at once
+    // standing kept through core 5's other reads and core 20's second line and ended by service, with every
+    // Retry answered at once
     void'($value$plusargs("side_period=%d", side_period));
     void'($value$plusargs("standing_limit=%d", standing_limit));
     resend_retry = 1'b1;
@@ -4131,6 +4207,8 @@ module home_slice_tb;
       standing_case(subbank, 1'b1, getm_delay);
       restart_case();
       one_core_two_lines(subbank);
+      restart_case();
+      standing_served(subbank);
     end
   endtask
 
