@@ -227,7 +227,8 @@ Entries marked planned have not been run yet.
      - serious
      - Each core's standing records the line of its refused request, and only that
        request's parking or service ends it.
-     - ``+test=waitorder`` (cases standing kept, blocked line and no way found)
+     - ``+test=waitorder`` (cases standing kept, blocked line, no way found and
+       standing served)
    * - W3
      - The 64 cycles after which rounds are given up run from the moment a place is
        free, not from the Retry, so a core that sends its request again late by the

@@ -391,3 +391,21 @@ Runs
      - as the two runs
      - 0 router violations; drc, lvs and routing pass at both levels; top: 2,190 slew pins at SS, clock slew met
      - as the two runs
+   * - Sub-bank, per-request standing
+     - ``home_subbank``
+     - sign-off after the ECO; RTL of commit a4c6b4f (standing recorded by line), flow of release 1.1, 10 threads
+     - -1.0 placed, -7.0 after the tree, -130.4 before and -112.7 after global-route repair, -26.3 routed before the ECO, +0.1 after the ECO (flow), -8.5 (sign-off)
+     - -1,988.8 (global route), -411.5 (routed), 0 after the ECO (flow)
+     - +2.4 after the tree, -11.2 at global route, -11.4 routed, +1.2 after the ECO (flow), +6.6 (sign-off)
+     - no overflow
+     - 3 router violations after the route, 2 after the ECO (one M2 short, reported twice); sign-off routing and lvs fail on the short; 48 slew pins
+     - 38,410 cells placed, 52,254 after global-route repair
+   * - Home slice, per-request standing
+     - ``home_slice``
+     - ECO; RTL of commit a4c6b4f on the partition of run "Sub-bank, per-request standing", tree of commit b7a147d, 10 threads
+     - -0.6 placed, +21.3 after the tree, -110.6 before and -77.8 after global-route repair, -57.2 routed before the ECO, +15.8 after the ECO (flow)
+     - -363.2 (routed), 0 after the ECO (flow)
+     - -7.3 placed, +8.3 after the tree, -10.7 at global route, -12.9 routed, -2.8 after the ECO (flow, two-corner session)
+     - 575 at the first global route (531 on M6)
+     - 0 router violations after 10 iterations, 3,874 s, and after the ECO
+     - 82,421 cells placed, 90,583 after the tree stage, 92,695 after global-route repair, tap cells included

@@ -36,9 +36,33 @@ miss is listed with its figure and cause in `signoff/pending`. The RTL
 changes made after freeze are listed with their reasons in the
 specification, "RTL freeze". No ECO script or patch is tied to an older
 layout. Both levels use the flow's one ECO stage with their own settings.
-Since the release, the testbench's `waitorder` run has three more cases, for
-the Retry of a parked request and for refused cores that send again late
-(design review W1 and W3); the RTL is unchanged.
+The figures of this page are those of release 1.1.
+
+**Main is ahead of the release and is not laid out cleanly yet.** Its RTL
+keeps each refused request's standing in the wait buffer's rounds until that
+request itself is parked or served, because a GetM behind a full wait
+buffer could be refused without bound while its core's reads of other lines
+were served (the specification, "RTL freeze"). The testbench's `waitorder`
+run has the cases blocked line, no way found and standing kept, which fail
+in every sub-bank on the release's RTL, and standing served and one core,
+two lines. The top's
+tree spreads each delay chain along its path, for the IR hot spot above.
+The partition built on the new RTL (run "Sub-bank, per-request standing")
+fails sign-off. Its ECO route leaves one M2 short (routing and lvs), setup
+misses by 8.5 ps on an input path, and 48 scan-enable pins are over the
+slew limit. The top built on that partition (run "Home slice, per-request
+standing") meets setup at every corner in sign-off, but misses hold by
+19.0 ps at SS on one input path (`rsp_out_credit`), and 23 clock pins are
+over the 60 ps slew limit at TT. `make ir-partitions` still fails, at
+2.052% on VSS (1.664% on VDD), under the channel region's clock driver and
+a BUFx16f beside it among the channel repeaters, so spreading the delay
+chain did not cure it. The partition's placement and tree margins are met
+for the first time, but its move from global route (+86.4 ps) and the
+top's moves from the tree (-78.5 ps) and from global route (+20.6 ps, met
+in release 1.1) are larger than in either release. Every miss is listed in
+`signoff/pending`. Release 1.1 is still the last release, and the next one
+waits for both levels to be built again on a partition that passes
+sign-off.
 
 ![Routed home slice](doc/images/home_slice_final.png)
 
