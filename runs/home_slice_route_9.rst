@@ -139,3 +139,16 @@ west strip. Its cause was not traced further. The ir group passed at 1.40%
 on VDD and 1.78% on VSS, but its script gave every partition 0.0 W,
 because the partition's sign-off output of this build was in a folder of
 its own, so that figure counts no partition current.
+
+The run's verdict is SIGNOFF FAIL with 25 groups passing. Besides slack
+and clocks, levels fails because the partition's own report fails.
+Electrical stays open on the listed channel-stage slew, now 2,159 pins at
+SS with the worst at 0.8184 ns (2,190 and 0.964 ns in run "Release 1.1"),
+1,682 at TT and 1,476 at FF. drc passes on 837 of the 4,183 windows.
+
+The top's figures were not committed to ``runs/signoff.csv``. Its power
+figure (30.39 mW) counts no partition, for the reason above. The top's ECO
+ran while ``flow/eco.tcl`` in the working tree held the trial leftover step
+of run "Sub-bank, per-request standing". The step did not run, since the
+route had no violation, but the ECO's stamp names that content. The next
+``make`` therefore runs the top's ECO again with the committed script.

@@ -42,15 +42,15 @@ home_subbank,bench_waitorder_2_data_cycles,724
 home_subbank,bench_waitorder_2_misses,15
 home_subbank,bench_waitorder_2_retries,14
 home_subbank,bench_waitorder_2_silent_cycles,211
-home_subbank,cell_area_um2,5579.33
+home_subbank,cell_area_um2,6705.09
 home_subbank,core_area_um2,35313.9
 home_subbank,die_area_um2,36956.2
 home_subbank,excepted_endpoints,0
 home_subbank,exceptions,4
-home_subbank,hold_slack_ns,0.005996
+home_subbank,hold_slack_ns,0.006647
 home_subbank,period_ns,1.25
-home_subbank,power_mw,66.4509
-home_subbank,setup_slack_ns,0.015212
-home_subbank,synth_cells,25848
-home_subbank,timed_endpoints,31202
-home_subbank,wire_length_um,426064
+home_subbank,power_mw,67.389
+home_subbank,setup_slack_ns,-0.008503
+home_subbank,synth_cells,29598
+home_subbank,timed_endpoints,36074
+home_subbank,wire_length_um,460100

@@ -53,7 +53,8 @@ misses by 8.5 ps on an input path, and 48 scan-enable pins are over the
 slew limit. The top built on that partition (run "Home slice, per-request
 standing") meets setup at every corner in sign-off, but misses hold by
 19.0 ps at SS on one input path (`rsp_out_credit`), and 23 clock pins are
-over the 60 ps slew limit at TT. `make ir-partitions` still fails, at
+over the 60 ps slew limit at TT. The listed channel-stage slew is down to
+2,159 pins at SS (worst 0.8184 ns). `make ir-partitions` still fails, at
 2.052% on VSS (1.664% on VDD), under the channel region's clock driver and
 a BUFx16f beside it among the channel repeaters, so spreading the delay
 chain did not cure it. The partition's placement and tree margins are met
@@ -135,7 +136,7 @@ repository. The technology set-up is generated into `build/tech/` at build time.
 | `make signoff` | every level to GDS with its hand-off views, then `signoff` on both and our own checks (about 7 hours at `THREADS=8` from an empty `build/`, outside CI; stage times in the flow document); it fails until every step passes, and each step leaves its log and status in `build/checks/signoff/` |
 | `make check-floorplan` | the placed partition against the floorplan and scan targets |
 
-The test command is `make ci`. A trial of `.ci/run` (`make ci THREADS=8`) in a fresh clone with an empty HOME passed all eight steps at commit a04a7ee in 12 min 47 s, with 29 of 30 mutants and 20 of 20 in control caught. `build/` may be a link to a cache folder. Every
+The test command is `make ci`. A trial of `.ci/run` (`make ci THREADS=8`) in a fresh clone with an empty HOME passed all eight steps at commit e24cd24 in 15 min 25 s, beside a sign-off run, with 29 of 30 mutants (one more proved equivalent) and 20 of 20 in control caught. `build/` may be a link to a cache folder. Every
 stage reruns only when the content of its inputs changes.
 
 ## Layout of the repository
