@@ -445,8 +445,14 @@ proc build_clock_tree {} {
             lappend leaf_nets [get_full_name $net]
         }
     }
+    # The builder runs without its own long-wire repair. Its repeater on a
+    # leaf net made the leaf look like an inner net to the split below, so a
+    # west strip leaf of 31 registers over 356 um stayed whole, and repair
+    # chained three BUFx16f along it (224 ps of clock slew at TT in run
+    # "Home slice, per-request standing"). Long nets are repeated after the
+    # split instead.
     clock_tree_synthesis -clk_nets $leaf_nets -root_buf $strong_buffer -buf_list $tech(clock_buffers) \
-        -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets -apply_ndr none
+        -sink_clustering_enable -sink_clustering_max_diameter 30 -apply_ndr none
     legalize
 
     # LONG LEAVES
