@@ -127,6 +127,19 @@ proc clock_loads {net stops} {
     return $loads
 }
 
+# Buffers that the clock reaches from a net through buffers alone
+proc clock_buffers {net} {
+    set found {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {![get_property $cell is_buffer]} continue
+        set next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {$next in {"" NULL}} continue
+        lappend found $cell {*}[clock_buffers $next]
+    }
+    return $found
+}
+
 # Mean of the rising clock tree delays that a partition's Liberty view
 # gives for its clock pin
 proc partition_insertion {liberty pin_name} {
@@ -531,6 +544,56 @@ proc build_clock_tree {} {
     # divided clock"), and the scan hops between the two failed hold.
     estimate_parasitics -placement
     repair_clock_nets
+    legalize
+
+    # CHANNEL DRIVERS ON THE STRAPS
+    # The rows of a channel between partition columns reach its one or two
+    # pairs of M5 supply straps only along their M1 and M2 rails. The tree's
+    # strong buffers in a channel are moved onto the nearest pair. The
+    # channel region's BUFx12f and a BUFx16f repeater beside it stood 4.5 um
+    # east of the only pair and set the top's worst static drop, 6.1 mV of
+    # it along the rail (2.052% on VSS in run "Home slice, per-request
+    # standing").
+    set m5 [[ord::get_db_tech] findLayer M5]
+    foreach net_name {VDD VSS} {
+        set lengths [dict create]
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [$wire getTechLayer] ne $m5} continue
+                dict incr lengths [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire getDY]
+            }
+        }
+        # Straps that run the length of a channel, not only across a crossing
+        set straps($net_name) {}
+        dict for {x length} $lengths {
+            if {$length > 100 * $dbu} {
+                lappend straps($net_name) $x
+            }
+        }
+    }
+    set pairs {}
+    foreach x $straps(VSS) {
+        set beside [lindex [lsort -real -index 1 [lmap other $straps(VDD) {list $other [expr {abs($other - $x)}]}]] 0 0]
+        lappend pairs [expr {($x + $beside) / 2.0 / $dbu}]
+    }
+    set moved 0
+    foreach cell [lsort -unique [clock_buffers $clock_net]] {
+        if {![regexp {^BUFx(\d+)} [get_property $cell ref_name] -> drive] || $drive < 12} continue
+        set db_cell [sta::sta_to_db_inst $cell]
+        set box [$db_cell getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        foreach x1 [lrange $column_x1 0 end-1] x0 [lrange $column_x0 1 end] {
+            if {$x < $x1 || $x > $x0} continue
+            set inside [lmap pair $pairs {expr {$pair > $x1 && $pair < $x0 ? [list $pair [expr {abs($pair - $x)}]] : [continue]}}]
+            if {![llength $inside]} {
+                fail "no supply strap pair on M5 between $x1 and $x0 um"
+            }
+            set strap [lindex [lsort -real -index 1 $inside] 0 0]
+            $db_cell setLocation [expr {round($strap * $dbu - [$box getDX] / 2.0)}] [$box yMin]
+            incr moved
+        }
+    }
+    puts "clock tree: $moved strong buffers moved onto the channel straps"
     legalize
 
     # BALANCE
