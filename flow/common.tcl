@@ -292,6 +292,14 @@ proc load_corners {corners} {
 # Clocks propagated through the built tree. The SDC is read again because
 # its port budgets count from the mean arrival at the registers once the
 # tree stands.
+#
+# A stage reads it only once its wires are estimated or extracted. The
+# budgets count from the register nearest the mean, which is chosen as the
+# SDC is read, and sign-off chooses it on the extracted wires. Chosen on no
+# wires in the top's ECO, the reference register was clocked about 72 ps
+# later at SS than sign-off's, so the hold from rsp_out_credit to
+# _57096_/D read +52.9 ps there and was left at -19.0 ps (run "Home slice,
+# per-request standing").
 proc read_constraints_after_tree {} {
     set ::clock_tree_built 1
     read_constraints

@@ -10,6 +10,7 @@ read_db $database
 set block [ord::get_db_block]
 set_dont_use_cells
 set_parasitic_estimates
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 drop_scan_control_paths
@@ -23,7 +24,6 @@ if {![llength $generated] || ![llength $masters]} {
 }
 set_false_path -hold -from [all_clocks] -to $masters
 set_false_path -hold -from $generated -to $generated
-estimate_parasitics -placement
 set before [worst_slack -min]
 set cells_before [llength [$block getInsts]]
 
