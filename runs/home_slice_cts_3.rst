@@ -73,6 +73,11 @@ netlist and solve phases then ran as in ``make ir-partitions``, with
      - 1.341%, 1.345%
      - 1.341%, 1.345%
 
+A second copy had the tree's rule itself applied: all 37 strong clock
+buffers in the channels centred on their nearest strap pair, rows kept and
+overlaps left unlegalized. It read the same, 1.733% on VSS and 1.545% on
+VDD.
+
 Clock slew in the west strip
 ----------------------------
 
@@ -179,12 +184,6 @@ placement with the three changes:
    * - after the tree: setup, hold, cells
      - +21.3 ps, +8.3 ps, 90,583
      - +20.1 ps, +9.1 ps, 90,513
-   * - global route before repair: setup, hold
-     - -110.6 ps, -26.9 ps
-     - -94.9 ps, -3.8 ps
-   * - global route after repair: setup, hold, cells
-     - -77.8 ps, -10.7 ps, 92,695
-     - -137.2 ps, -3.9 ps, 92,302
    * - first global route overflow (M4, M6)
      - 575 (18, 531)
      - 650 (49, 574)
@@ -192,20 +191,51 @@ placement with the three changes:
      - 17
      - 22
 
-The worst path after global-route repair runs from ``u_subbank_0`` to the
-egress landing register ``_63330_``. Its cells and buffers stand where they
-stood in the run, but the incremental route left two of its long nets
-(``net9909`` and ``net7782``) on M2 and M3, where the run had them on M4 to
-M7. The global-route stage on the run's own tree with the new scripts read
--110.6 ps and -2.5 ps before repair and -127.3 ps and +3.2 ps after it, with
-the same two nets on M2 and M3, so the loss does not come from the tree.
+Global route was run on both trees, with the stage as committed before and
+with the SDC read again on the global-route estimates. The stage is
+deterministic: the run's tree with the old script gave the run's figures
+exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree, global-route script
+     - Before repair: setup, hold (ps)
+     - After repair: setup, hold (ps)
+     - ``net9909`` and ``net7782``
+   * - run's tree, as in the run
+     - -110.6, -26.9
+     - -77.8, -10.7
+     - M4 to M7
+   * - run's tree, SDC read on the estimates
+     - -110.6, -2.5
+     - -127.3, +3.2
+     - M2 and M3
+   * - new tree, as in the run
+     - -94.9, -3.8
+     - -136.7, -14.0
+     - M2 and M3
+   * - new tree, SDC read on the estimates (kept)
+     - -94.9, -3.8
+     - -137.2, -3.9
+     - M2 and M3
+
+After repair the worst paths run from ``u_subbank_0`` to its egress
+landing registers (``_63330_``, ``_63334_``, ``_63337_``) in the three new
+cases. Their cells and buffers stand where they stood in the run, and
+legalization after the repair moves the same few of them, so the nets are
+routed again incrementally. In the run the router put the two long ones on
+M4 to M7, and in the three other cases on M2 and M3, which costs about
+60 ps. Either change alone tips that layer choice, so the loss is the
+incremental route's and is left open here. The ECO still works on the
+extracted wires of these nets.
 
 Not checked
 -----------
 
 - No layout after global route was made, so sign-off's clocks, slack and
   ir groups and ``make ir-partitions`` on a routed result are open.
-- The drop trial moved only the two drivers. The other 35 strong buffers
-  that the tree now moves were not moved in the copy.
+- The drop trials kept every other cell in place, so the cells that the
+  legalizer moves aside for the strong buffers were not moved.
 - The hold figures after repair come from the repair's own session, not
   from a one-corner session on an extraction of the repaired route.
