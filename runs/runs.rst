@@ -409,3 +409,12 @@ Runs
      - 575 at the first global route (531 on M6)
      - 0 router violations after 10 iterations, 3,874 s, and after the ECO
      - 82,421 cells placed, 90,583 after the tree stage, 92,695 after global-route repair, tap cells included
+   * - Home slice, channel drivers, leaf split and port references
+     - ``home_slice``
+     - global route; trial from the stitched placement of run "Home slice, per-request standing" with commits e6cb0ff to a0caa60, 3 threads
+     - +20.1 after the tree, -94.9 before and -137.2 after global-route repair
+     - -550.8 (global route)
+     - +9.1 after the tree, -3.9 at global route
+     - 650 at the first global route (574 on M6)
+     - not routed
+     - 90,513 cells after the tree stage, 92,302 after global-route repair, tap cells included
