@@ -500,31 +500,26 @@ A request blocked by its line needs no entry, so it goes to the wait buffer when
 the buffer has a place for it, however long entries have been busy.
 Once a full wait buffer has refused a request, the places that free up are kept for
 refused requests in rounds.
-In each sub-bank a core has standing for one refused request at a time.
-A request that is refused while no other request of its core to that sub-bank has
-standing takes it, in the current round if none is open and in the next round
-otherwise.
-It keeps its standing, and its round, until it is itself parked or served.
-The core's other requests, served or refused, do not end it.
-A request refused while another request of its core has standing gets none.
-While a round is open, only the requests with standing in it take places, and once
-the last of them has taken one, the next round becomes the current round.
-Both rounds are given up when a place has been free for 64 cycles in a row without a
-request with standing taking one, and a core reset clears them.
+Each sub-bank records a request that it refuses for lack of a place by its core and
+line, in the current round if none is open and in the next round otherwise.
+A request that is refused again keeps its record and its round.
+The record ends when the request is itself parked or served, or when 32 more requests
+have been refused by that sub-bank since its latest refusal.
+Other requests, of its own core or of others, served or refused, do not end it.
+While a round is open, only the requests recorded in it take places, and once the
+last of them has taken one or lost its record, the next round becomes the current
+round.
+A core reset clears the records.
 Parked requests whose blocking entries have closed are replayed oldest first.
 
-A request with standing therefore gets a place within two rounds, provided that it
-and the other requests with standing in those rounds reach issue again before the
-64 cycles run out.
-A Retry leaves the east port at least 6 cycles after its request issued, and a
-request issues at least 3 cycles after it reaches the west port.
-A request that reaches the west port again within 40 cycles of its Retry leaving the
-east port meets the condition while the sub-bank and the egress hold its Retry and
-its next issue up for no more than about 15 cycles in all.
-Under heavy traffic to the same sub-bank they can hold it up for longer.
-The refused requests of one core to one sub-bank get places one at a time, so a
-request can also be refused without bound while its core keeps sending new requests
-to that sub-bank that are refused just ahead of its return.
+A refused request therefore takes a place, or is served, within two rounds, and no
+more than 62 other requests take places after its first refusal and before it does.
+The condition is that fewer than 32 other Retries for lines of its sub-bank leave the
+east port between any two of its own Retries in a row.
+Each refusal before the request's next issue sends its Retry ahead of the request's
+next answer, so the count at the port bounds the refusals that can end its record.
+The count includes the Retries after 16 cycles without an entry, which do not count
+inside the sub-bank.
 A request that waits is served after a bounded number of transactions on its line
 or set, unless the 16-cycle Retry answers it first.
 Once the 16 cycles have passed, the request issues as soon as response-network space

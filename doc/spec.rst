@@ -284,17 +284,33 @@ The response output queue holds 3 flits and the request output queue 4.
 A request that cannot reserve its space or a free entry for 16 cycles is answered
 with Retry, which needs one response slot. One timer serves whichever request is
 next, replay or new, and restarts whenever a request-side operation issues. The wait buffer holds 4 requests. A
-request that must wait when it has no place is answered with Retry. If its core
-has no standing yet, the request takes it. The core joins a round of refused cores
-(a 32-bit vector), or the next round while one is open, and the request's line is
-recorded for that core (35 bits a core). While a round is open, only a request
-whose core is in the round and whose line is the one recorded for that core takes
-a place that frees up. A standing ends when its own request is parked or served
-(looked up and not answered with Retry), and no other request of the core ends
-it. Both rounds are cleared when a place has been free for 64 cycles in a row
-without a request with standing taking one. Issue never falls in the lookup
-cycle of the operation ahead, so at most one request is parked or refused in a
-cycle, and one comparison with the recorded lines serves both stages.
+request that must wait when it has no place is answered with Retry.
+
+The places that free up are then kept for refused requests in rounds. A table of
+32 records holds refused requests by core and line (40 bits each), with a bit that
+puts each in the current or the next round. A 5-bit count of refusals selects the
+slot that each refusal writes. A request refused for lack of a place is written
+there, in the current round if none is open and in the next round otherwise. A
+request that matches a record is written there with that record's round, and its
+old slot is cleared. The slot written at a refusal holds the record of exactly 32
+refusals before, which ends then, so the table never runs out and needs no
+stamps. A record also ends when its own request is parked or served (looked up
+and not answered with Retry). While a round is open, only a request that matches
+a record of the current round takes a place that frees up. Once the current round
+has no record left, the next round becomes the current one.
+
+Issue never falls in the lookup cycle of the operation ahead, so at most one
+request is parked or refused in a cycle, and one comparison of the new request at
+issue, or of the request at lookup, against all 32 records serves both stages.
+The table adds 1,344 registers to the sub-bank. The partition's cell area at
+floorplan is then 5,035 um2, for a utilization of 0.549 of the fixed core (run
+"Sub-bank, request records").
+
+Each refusal answers its request with Retry through the sub-bank's response queue,
+which keeps its order up to the east port. So the refusals between a request's
+refusal and its next issue are among the Retries for lines of its sub-bank that leave
+between its Retry and its next answer, and the interface states the condition with
+that count.
 
 Victim choice
 ~~~~~~~~~~~~~

@@ -70,7 +70,6 @@ module sb_inq
   localparam int UNB_DEPTH = 4;
   localparam int WAIT_DEPTH = 4;
   localparam int RETRY_CYCLES = 16;
-  localparam int KEEP_CYCLES = 63;
 
   // INPUT REGISTERS
   logic request_input_valid;
@@ -228,22 +227,27 @@ module sb_inq
   end
 
   // PLACES KEPT FOR REFUSED REQUESTS
-  // A request refused for a full wait buffer joins the current round if none is open,
-  // and the next one otherwise. A core stands in the rounds for one refused request at a
-  // time, recorded by its line, and only the parking or service of that request ends the
-  // standing, so the core's other requests cannot take it away. While a round is open,
-  // only its requests take places. Both rounds are given up when a place has stayed free
-  // for KEEP_CYCLES cycles without one of their requests, so cores that do not send their
-  // requests again cannot stop the others for long.
-  logic [CORES-1:0] round_cores;
-  logic [CORES-1:0] next_round_cores;
-  logic [TAG_W+SET_W-1:0] standing_line [CORES];
-  logic [5:0] round_idle;
+  // A request refused for a full wait buffer is recorded by core and line, in the current
+  // round if none is open and in the next one otherwise. While a round is open, only its
+  // recorded requests take places. A record ends when its own request is parked or served,
+  // or at the RECORDS-th refusal after its latest one, so that a request whose core does
+  // not send it again cannot stop the others for long.
+  // Each refusal writes its record into the slot that the refusal count selects, which
+  // holds the record of exactly RECORDS refusals ago. A request refused again moves its
+  // record there with its round, so the slots need no stamps and never run out.
+  localparam int RECORDS = 32;
+
+  logic [RECORDS-1:0] record_valid;
+  logic [RECORDS-1:0] record_current;           // in the current round, else in the next
+  logic [4:0] record_node [RECORDS];
+  logic [TAG_W+SET_W-1:0] record_line [RECORDS];
+  logic [4:0] refusal_count;
   logic round_open;
   sb_req_t new_request;
   logic [NODE_W-1:0] event_node;
   logic [TAG_W+SET_W-1:0] event_line;
-  logic event_standing;                         // the request that its core stands for
+  logic [RECORDS-1:0] event_match;
+  logic event_recorded;
   logic event_admitted;
   logic place_new;
 
@@ -252,9 +256,16 @@ module sb_inq
   assign new_request = new_from_queue ? request_queue[0] : request_input;
   assign event_node = lookup_valid ? lookup_node : new_request.node;
   assign event_line = lookup_valid ? {lookup_tag, lookup_set} : {new_request.tag, new_request.set};
-  assign event_standing = standing_line[event_node[4:0]] == event_line;
-  assign round_open = round_cores != '0;
-  assign event_admitted = !round_open || (round_cores[event_node[4:0]] && event_standing);
+
+  always_comb begin
+    for (int i = 0; i < RECORDS; i++) begin
+      event_match[i] = record_valid[i] && record_node[i] == event_node[4:0] && record_line[i] == event_line;
+    end
+  end
+
+  assign event_recorded = event_match != '0;
+  assign round_open = (record_valid & record_current) != '0;
+  assign event_admitted = !round_open || (event_match & record_current) != '0;
   assign place_new = wait_free_any && event_admitted;
 
   // A replay keeps its own slot through its lookup
@@ -495,62 +506,50 @@ module sb_inq
   logic lookup_new_request;
   logic refused;
   logic served;
-  logic standing_taken;
-  logic standing_left;
-  logic [CORES-1:0] round_after;
-  logic [CORES-1:0] next_round_after;
-  logic round_expired;
-  logic round_progress;
+  logic event_current;
+  logic [RECORDS-1:0] record_written;
+  logic [RECORDS-1:0] valid_after;
+  logic [RECORDS-1:0] current_after;
 
   assign lookup_new_request = lookup_valid && lookup_request && !lookup_replay;
   assign refused = (request_go && !replay_any && blocked && !place_new)
                    || (lookup_new_request && wait_needed && wait_no_place);
   assign served = park_new || (lookup_new_request && !(wait_needed && wait_no_place));
-  assign standing_taken = refused && !round_cores[event_node[4:0]] && !next_round_cores[event_node[4:0]];
-  assign standing_left = served && event_standing;
-  assign round_expired = round_idle == 6'(KEEP_CYCLES);
-  assign round_progress = standing_left && round_cores[event_node[4:0]];
+  assign event_current = event_recorded ? (event_match & record_current) != '0 : !round_open;
+  assign record_written = refused ? RECORDS'(1) << refusal_count : '0;
 
+  // The next round becomes the current one as soon as the current one is empty
   always_comb begin
-    round_after = round_cores;
-    next_round_after = next_round_cores;
-    if (standing_left) begin
-      round_after[event_node[4:0]] = 1'b0;
-      next_round_after[event_node[4:0]] = 1'b0;
+    valid_after = record_valid;
+    current_after = record_current;
+    if (refused || served) begin
+      valid_after = valid_after & ~event_match;
     end
-    if (standing_taken && !round_open) begin
-      round_after[event_node[4:0]] = 1'b1;
-    end else if (standing_taken) begin
-      next_round_after[event_node[4:0]] = 1'b1;
+    valid_after = valid_after | record_written;
+    if (refused) begin
+      current_after[refusal_count] = event_current;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (standing_taken) begin
-      standing_line[event_node[4:0]] <= event_line;
+    if ((valid_after & current_after) == '0) begin
+      current_after = valid_after;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      round_cores <= '0;
-      next_round_cores <= '0;
-      round_idle <= '0;
+      record_valid <= '0;
+      refusal_count <= '0;
     end else begin
-      if (round_expired) begin
-        round_cores <= '0;
-        next_round_cores <= '0;
-      end else if (round_after == '0) begin
-        round_cores <= next_round_after;
-        next_round_cores <= '0;
-      end else begin
-        round_cores <= round_after;
-        next_round_cores <= next_round_after;
-      end
-      if (!round_open || round_progress || round_expired) begin
-        round_idle <= '0;
-      end else if (wait_free_any) begin
-        round_idle <= round_idle + 1'b1;
+      record_valid <= valid_after;
+      refusal_count <= refusal_count + 5'(refused);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_current <= current_after;
+    for (int i = 0; i < RECORDS; i++) begin
+      if (record_written[i]) begin
+        record_node[i] <= event_node[4:0];
+        record_line[i] <= event_line;
       end
     end
   end
