@@ -502,24 +502,28 @@ Once a full wait buffer has refused a request, the places that free up are kept 
 refused requests in rounds.
 Each sub-bank records a request that it refuses for lack of a place by its core and
 line, in the current round if none is open and in the next round otherwise.
-A request that is refused again keeps its record and its round.
-The record ends when the request is itself parked or served, or when 32 more requests
-have been refused by that sub-bank since its latest refusal.
-Other requests, of its own core or of others, served or refused, do not end it.
+A recorded request that is answered with Retry again, for either reason, keeps its
+record and its round.
+The record ends when the request is itself parked or served, or when 32 Retries to
+other requests have left the sub-bank since its own latest Retry.
 While a round is open, only the requests recorded in it take places, and once the
 last of them has taken one or lost its record, the next round becomes the current
 round.
+A request refused in the cycle that the current round loses its last record joins
+the next round, which becomes current at once.
 A core reset clears the records.
 Parked requests whose blocking entries have closed are replayed oldest first.
 
 A refused request therefore takes a place, or is served, within two rounds, and no
 more than 62 other requests take places after its first refusal and before it does.
-The condition is that fewer than 32 other Retries for lines of its sub-bank leave the
-east port between any two of its own Retries in a row.
-Each refusal before the request's next issue sends its Retry ahead of the request's
-next answer, so the count at the port bounds the refusals that can end its record.
-The count includes the Retries after 16 cycles without an entry, which do not count
-inside the sub-bank.
+The condition is that fewer than 32 Retries for other lines or cores of its
+sub-bank leave the east port between any two of its own Retries in a row.
+A sub-bank's Retries leave the east port in the order that it gives them, so that
+count is the one that the sub-bank keeps.
+The Retry after 16 cycles without an entry or output space can still answer a
+recorded request each time it returns, as it can a parked one.
+A recorded request that a core does not send again holds its round until 32 further
+Retries have left, and the places that free up meanwhile stay empty.
 A request that waits is served after a bounded number of transactions on its line
 or set, unless the 16-cycle Retry answers it first.
 Once the 16 cycles have passed, the request issues as soon as response-network space

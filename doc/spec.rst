@@ -288,29 +288,30 @@ request that must wait when it has no place is answered with Retry.
 
 The places that free up are then kept for refused requests in rounds. A table of
 32 records holds refused requests by core and line (40 bits each), with a bit that
-puts each in the current or the next round. A 5-bit count of refusals selects the
-slot that each refusal writes. A request refused for lack of a place is written
-there, in the current round if none is open and in the next round otherwise. A
-request that matches a record is written there with that record's round, and its
-old slot is cleared. The slot written at a refusal holds the record of exactly 32
-refusals before, which ends then, so the table never runs out and needs no
-stamps. A record also ends when its own request is parked or served (looked up
-and not answered with Retry). While a round is open, only a request that matches
-a record of the current round takes a place that frees up. Once the current round
-has no record left, the next round becomes the current one.
+puts each in the current or the next round. Every Retry of the sub-bank, for a full
+wait buffer or after 16 cycles, writes the slot that a 5-bit count of its Retries
+selects. A request refused for lack of a place is written there, in the current
+round if none is open and in the next round otherwise. A request that matches a
+record, whichever Retry it gets, is written there with that record's round, and its
+old slot is cleared. The match is taken first, so a request whose own record is in
+the slot keeps it. Otherwise the slot holds the record of exactly 32 Retries
+before, which ends then, so the table never runs out and needs no stamps. A Retry
+to a replay, or to a request with no record after 16 cycles, only clears the
+slot. A record also ends when its own request is parked or served (looked up and
+not answered with Retry). While a round is open, only a request that matches a
+record of the current round takes a place that frees up. Once the current round
+has no record left, the next round becomes the current one in the same cycle.
 
 Issue never falls in the lookup cycle of the operation ahead, so at most one
-request is parked or refused in a cycle, and one comparison of the new request at
-issue, or of the request at lookup, against all 32 records serves both stages.
-The table adds 1,344 registers to the sub-bank. The partition's cell area at
-floorplan is then 5,035 um2, for a utilization of 0.549 of the fixed core (run
-"Sub-bank, request records").
+request is parked or answered with Retry in a cycle, and one comparison of the
+new request at issue, or of the request at lookup, against all 32 records serves
+both stages. The table adds 1,344 registers to the sub-bank. The partition's cell
+area at floorplan is then 5,013 um2, for a utilization of 0.548 of the core that
+the outline fixed at RTL freeze (run "Sub-bank, request records").
 
-Each refusal answers its request with Retry through the sub-bank's response queue,
-which keeps its order up to the east port. So the refusals between a request's
-refusal and its next issue are among the Retries for lines of its sub-bank that leave
-between its Retry and its next answer, and the interface states the condition with
-that count.
+A sub-bank's responses pass through its response queue and its one-entry landing
+register in order, so its Retries leave the east port in the order given, and
+the count that the interface states at the port is the sub-bank's own.
 
 Victim choice
 ~~~~~~~~~~~~~
@@ -590,7 +591,7 @@ Two more changes followed from failing checks after release 1.0.
   refused at every arrival while later requests took the places that freed
   up. The bench's ``waitorder`` test failed on both. The sub-bank now
   replays the oldest ready request, keeps a replay's slot and age through its
-  lookup, and keeps freed places for refused cores in rounds (see
+  lookup, and keeps freed places for refused requests in rounds (see
   "Pipeline", "Same-line check" and "Output reservation" above, and "Home
   slice interface", Retry).
 - A core reset could leave ``WAY_MASK`` with bits of both the old and a newly
@@ -603,12 +604,14 @@ Two more changes followed from failing checks after release 1.0.
   of ``lite_regs`` before the change and passes after it. A two-state
   simulation cannot show this fault.
 
-One more change followed from failing tests after release 1.1. The rounds
+Two more changes followed from failing tests after release 1.1. The rounds
 recorded cores only, and a core left its round when any request of its own
-was parked or served. A GetM refused for a full wait buffer therefore lost its
-standing each time one of its core's reads of another line was served, and it
-was refused without bound (the ``waitorder`` cases blocked line and no way
-found).
-Each core's standing now records the line of the refused request, and only
-that request ends it (see "Output reservation" above and "Home slice
-interface", Retry). The sub-bank gains 1,120 registers, 35 for each core.
+was parked or served, so a GetM refused for a full wait buffer was refused
+without bound while its core's reads of other lines were served (the
+``waitorder`` cases blocked line and no way found). A core then stood for one
+refused request at a time, and a GetM refused while a read of its own core
+stood got nothing, so reads sent again sooner kept it from ever taking a place
+(design review W7, the ``waitorder`` case own reads). Each refused request now
+has a record of its own, by core and line, in a table of 32 that every Retry of
+the sub-bank advances (see "Output reservation" above and "Home slice
+interface", Retry). The 64-cycle give-up of the rounds is gone.

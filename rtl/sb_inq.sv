@@ -230,18 +230,19 @@ module sb_inq
   // A request refused for a full wait buffer is recorded by core and line, in the current
   // round if none is open and in the next one otherwise. While a round is open, only its
   // recorded requests take places. A record ends when its own request is parked or served,
-  // or at the RECORDS-th refusal after its latest one, so that a request whose core does
-  // not send it again cannot stop the others for long.
-  // Each refusal writes its record into the slot that the refusal count selects, which
-  // holds the record of exactly RECORDS refusals ago. A request refused again moves its
-  // record there with its round, so the slots need no stamps and never run out.
+  // or at the RECORDS-th Retry of the sub-bank after its own latest Retry, so that a
+  // request whose core does not send it again cannot stop the others for long.
+  // Every Retry writes the slot that the Retry count selects, which holds the record of
+  // exactly RECORDS Retries ago. A recorded request that gets a Retry of either kind moves
+  // its record there with its round, so the slots need no stamps and never run out, and
+  // the count is the one that the east port shows.
   localparam int RECORDS = 32;
 
   logic [RECORDS-1:0] record_valid;
   logic [RECORDS-1:0] record_current;           // in the current round, else in the next
   logic [4:0] record_node [RECORDS];
   logic [TAG_W+SET_W-1:0] record_line [RECORDS];
-  logic [4:0] refusal_count;
+  logic [4:0] retry_count;
   logic round_open;
   sb_req_t new_request;
   logic [NODE_W-1:0] event_node;
@@ -506,7 +507,12 @@ module sb_inq
   logic lookup_new_request;
   logic refused;
   logic served;
+  logic retry_issue;
+  logic retry_lookup;
+  logic retried;
+  logic retried_new;
   logic event_current;
+  logic [RECORDS-1:0] retry_slot;
   logic [RECORDS-1:0] record_written;
   logic [RECORDS-1:0] valid_after;
   logic [RECORDS-1:0] current_after;
@@ -515,19 +521,27 @@ module sb_inq
   assign refused = (request_go && !replay_any && blocked && !place_new)
                    || (lookup_new_request && wait_needed && wait_no_place);
   assign served = park_new || (lookup_new_request && !(wait_needed && wait_no_place));
+
+  // Retries of both kinds, at issue or at lookup. A replay has no record, and at issue
+  // the comparison holds the new request, not the replay.
+  assign retry_issue = request_go && !act_wait && !act_lookup;
+  assign retry_lookup = lookup_new_request && wait_needed && wait_no_place;
+  assign retried = retry_issue || retry_lookup;
+  assign retried_new = retry_lookup || (retry_issue && !replay_any);
   assign event_current = event_recorded ? (event_match & record_current) != '0 : !round_open;
-  assign record_written = refused ? RECORDS'(1) << refusal_count : '0;
+  assign retry_slot = RECORDS'(1) << retry_count;
+  assign record_written = refused || (retried_new && event_recorded) ? retry_slot : '0;
 
   // The next round becomes the current one as soon as the current one is empty
   always_comb begin
     valid_after = record_valid;
     current_after = record_current;
-    if (refused || served) begin
+    if (retried_new || served) begin
       valid_after = valid_after & ~event_match;
     end
-    valid_after = valid_after | record_written;
-    if (refused) begin
-      current_after[refusal_count] = event_current;
+    if (retried) begin
+      valid_after = (valid_after & ~retry_slot) | record_written;
+      current_after[retry_count] = event_current;
     end
     if ((valid_after & current_after) == '0) begin
       current_after = valid_after;
@@ -537,10 +551,10 @@ module sb_inq
   always_ff @(posedge clk) begin
     if (reset) begin
       record_valid <= '0;
-      refusal_count <= '0;
+      retry_count <= '0;
     end else begin
       record_valid <= valid_after;
-      refusal_count <= refusal_count + 5'(refused);
+      retry_count <= retry_count + 5'(retried);
     end
   end
 
