@@ -292,6 +292,14 @@ proc load_corners {corners} {
 # Clocks propagated through the built tree. The SDC is read again because
 # its port budgets count from the mean arrival at the registers once the
 # tree stands.
+#
+# The SDC picks the register nearest that mean as the budgets' reference
+# pin when it is read, so the session's wires must be annotated or
+# estimated first. Read on bare wires, it picked a register 19 ps early at
+# SS on the routed partition: the flow then read the input paths 19 ps
+# better than sign-off for setup and 16 ps worse at FF for hold, and hold
+# repair put four surplus buffers on rsp_in_data[177], which then missed
+# setup by 8.5 ps in sign-off (run "Sub-bank, per-request standing").
 proc read_constraints_after_tree {} {
     set ::clock_tree_built 1
     read_constraints

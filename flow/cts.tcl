@@ -140,8 +140,8 @@ puts "cts: $index SRAM clock buffers on [llength $leaves] ungated leaves"
 # Hold is repaired at the fast corner with a margin kept for the difference
 # between estimated and extracted wires.
 set_propagated_clock [all_clocks]
-read_constraints_after_tree
 estimate_parasitics -placement
+read_constraints_after_tree
 repair_clock_nets
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $design(cts_setup_margin_ps)

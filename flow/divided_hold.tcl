@@ -10,6 +10,7 @@ read_db $database
 set block [ord::get_db_block]
 set_dont_use_cells
 set_parasitic_estimates
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 drop_scan_control_paths

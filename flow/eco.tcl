@@ -11,7 +11,6 @@ set block [ord::get_db_block]
 puts "eco: [rename_nets_apart $block] nets renamed apart from instances and ports"
 set_dont_use_cells
 set_parasitic_estimates
-read_constraints_after_tree
 
 # EXTRACTED TIMING
 # The repair works on the routed wires. Nets that it changes get placement
@@ -28,6 +27,7 @@ if {[catch {exec openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2
 foreach corner {SS FF} {
     read_spef -corner $corner $build/eco_before.spef
 }
+read_constraints_after_tree
 est::set_parasitics_src placement
 report_stage_timing eco_before
 

@@ -3,7 +3,6 @@ source flow/common.tcl
 load_corners {SS FF}
 read_db $build/eco.odb
 set block [ord::get_db_block]
-read_constraints_after_tree
 
 # Cells added after the grid stage have their supply pins tied here.
 global_connect
@@ -38,4 +37,5 @@ write_spef $build/final.spef
 foreach corner {SS FF} {
     read_spef -corner $corner $build/final.spef
 }
+read_constraints_after_tree
 report_stage_timing final

@@ -5,6 +5,7 @@ read_db $build/cts.odb
 set block [ord::get_db_block]
 set_dont_use_cells
 set_parasitic_estimates
+estimate_parasitics -placement
 read_constraints_after_tree
 
 # LAYERS
