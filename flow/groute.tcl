@@ -59,7 +59,35 @@ if {$incremental} {
         -congestion_report_file $build/reports/groute_congestion.rpt
 }
 
+# SLEW ON THE GLOBAL ROUTES
+# The repair above judges the nets that it makes by placement estimates,
+# and the global routes of some of them are far longer. wire18107, which
+# it put in to drive 16 flops 50 um north of the tag SRAM channel, read
+# 75 ps of slew by placement and 483 ps on its global route, and those
+# flops were the worst 16 endpoints, down to -112.7 ps (run "Sub-bank,
+# per-request standing"). Every pin over its limit on the global routes is
+# repaired on them, and the changed nets are routed again, in up to three
+# rounds.
+proc limit_violations {report} {
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set channel [open $report]
+    set count [llength [regexp -all -inline -line {\(VIOLATED\)$} [read $channel]]]
+    close $channel
+    return $count
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -global_routing
+    set violations [limit_violations $build/reports/groute_limits.txt]
+    puts "groute: $violations pins over their slew or capacitance limit on the global routes"
+    if {!$violations || $round == 4} break
+    global_route -start_incremental
+    repair_design
+    legalize
+    global_route -end_incremental -allow_congestion -congestion_iterations $iterations \
+        -congestion_report_file $build/reports/groute_congestion.rpt
+}
+
 write_guides $build/route.guide
-estimate_parasitics -global_routing
 report_stage_timing groute
 write_stage groute
