@@ -67,7 +67,7 @@ if {$incremental} {
 # flops were the worst 16 endpoints, down to -112.7 ps (run "Sub-bank,
 # per-request standing"). Every pin over its limit on the global routes is
 # repaired on them, and the changed nets are routed again, in up to three
-# rounds.
+# rounds. A level can leave this out with design(groute_buffer_slew).
 proc limit_violations {report} {
     report_check_types -max_slew -max_capacitance -violators > $report
     set channel [open $report]
@@ -76,11 +76,12 @@ proc limit_violations {report} {
     return $count
 }
 
-for {set round 1} {$round <= 4} {incr round} {
+set rounds [expr {![info exists design(groute_buffer_slew)] || $design(groute_buffer_slew) ? 4 : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -global_routing
     set violations [limit_violations $build/reports/groute_limits.txt]
     puts "groute: $violations pins over their slew or capacitance limit on the global routes"
-    if {!$violations || $round == 4} break
+    if {!$violations || $round == $rounds} break
     global_route -start_incremental
     repair_design
     legalize

@@ -127,6 +127,7 @@ set design(groute_critical_pct) 5                ;# worst-slack nets routed firs
 # across the divided clock").
 set design(groute_iterations) 5                  ;# congestion iterations of the global router, 15 unless set
 set design(groute_incremental) 1                 ;# after repair, route again only the nets that changed
+set design(groute_buffer_slew) 0                 ;# a buffer cannot stand over a partition, as in the ECO
 
 # STREAM-OUT
 set design(partition_gds) build/home_subbank/final.gds
