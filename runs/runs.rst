@@ -409,3 +409,12 @@ Runs
      - 575 at the first global route (531 on M6)
      - 0 router violations after 10 iterations, 3,874 s, and after the ECO
      - 82,421 cells placed, 90,583 after the tree stage, 92,695 after global-route repair, tap cells included
+   * - Sub-bank, stage trials on the per-request standing layout
+     - ``home_subbank``
+     - global route, from the tree database of run "Sub-bank, per-request standing", commits 4bf92aa and 5bc5ba0, 3 threads
+     - -9.3 after the tree stage run again; -51.3 at global route on the earlier tree database (-74.1 without the repair on the global routes)
+     - -2,714.9 at global route (-4,242.7 without)
+     - +2.6 after the tree stage run again, -12.6 at global route
+     - not counted
+     - not routed
+     - 51,933 cells after global route
