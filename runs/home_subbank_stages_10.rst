@@ -127,8 +127,8 @@ M2 across the cell on the track that ``A2`` had used (y = 70.623 um). ``A2``
 was then reached on y = 70.659 um, under ``net5717``'s M2, and the router
 left the short there. The rails take the seventh track, and no strap or
 supply via stands within 2 um. Taking up the 106 signal nets within 1 um of the short
-and routing them again left 124 violations after several iterations, so
-that was not kept.
+and routing them again left 38 violations after 11 iterations, where we
+stopped it, so that was not kept.
 
 Not run
 -------
