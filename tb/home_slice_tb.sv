@@ -1783,6 +1783,16 @@ module home_slice_tb;
         fail($sformatf("Retry case: core %0d did not receive exactly one answer", core));
     end
 
+    // Refused cores send again until served, so that no record of theirs is left to hold the
+    // wait buffer's places in later cases.
+    /*verilator unroll_disable*/
+    for (int core = 12; core < 20; core++) begin
+      if (result_op[key(core, line)] != OP_RETRY) continue;
+      serve(core, line, OP_GETS, answer);
+      if (!(answer inside {OP_DATAS, OP_DATAE}))
+        fail($sformatf("Retry case: core %0d received %s when it sent its request again", core, response_name(answer)));
+    end
+
     // Four requests blocked on one line fill the wait buffer of its sub-bank, and a fifth is retried.
     /*verilator unroll_disable*/
     for (int subbank = 0; subbank < 8; subbank++) begin
