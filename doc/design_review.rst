@@ -17,10 +17,14 @@ W5. It was made after that change had been written and tested.
 A review of the change that keeps each refused request's standing until that request
 itself is parked or served found W6 and W7. It was made after the RTL of the change
 had been written, and before its tests.
-A review of the table of refused requests, which replaced the standing of one
+A review of a first table of refused requests, which replaced the standing of one
 request a core, found W8 to W11. It was made on the specification and interface
-text of the change, after its first RTL had been written and before any layout,
-and the RTL and the documents were changed for W8 and W9 before their tests.
+text of that table, after its first RTL had been written and before any layout.
+That table ended a record 32 Retries after its request's latest one, and a
+testbench case (own reads) then showed that with eight reads of the GetM's core
+and a resend 30 cycles after each Retry, 32 to 35 other Retries fell between two
+of the GetM's. The records now end only by their own request's parking or
+service, or by the give-up of their round, and the rows give the fix as built.
 Every later change to the architecture gets the same review before it is built, and
 its findings are added to this table.
 
@@ -229,8 +233,8 @@ Entries marked planned have not been run yet.
      - Rounds record cores, not requests. A core that is refused for line A leaves
        its round when another of its requests is served, so A can be refused again.
      - serious
-     - Each refused request has its own record by core and line, and only its
-       parking or service, or 32 Retries to others after its own, ends it.
+     - Each refused request has its own record by core and line, and only its own
+       parking or service, or the give-up of its round, ends it.
      - ``+test=waitorder`` (cases standing kept, blocked line, no way found and
        standing served)
    * - W3
@@ -238,10 +242,9 @@ Entries marked planned have not been run yet.
        free, not from the Retry, so a core that sends its request again late by the
        mesh's round trip loses its place.
      - serious
-     - The give-up by time is gone. A record ends after 32 Retries to other
-       requests, a count that the east port shows.
-     - ``+test=waitorder`` (requests sent again at once, and 39 cycles after their Retry
-       in case late resend)
+     - The give-up is counted in refusals made with a place free, from the last
+       return of a request of the round, so the time a core takes does not count.
+     - ``+test=waitorder`` (case late resend, 200 cycles after the Retry)
    * - W4
      - A request's mask names the entries that block it. A victim line is free
        before its entry closes, so later requests to that line can be served before
@@ -262,18 +265,16 @@ Entries marked planned have not been run yet.
        the delays are longer, and a request with standing in the next round also
        loses it when a request of the current round comes back late.
      - serious
-     - A record ends by count, not by time. The guarantee ("Home slice interface",
-       Retry) holds while fewer than 32 Retries to other requests of the sub-bank
-       leave the east port between two Retries of the request.
-     - ``+test=waitorder`` (case late resend, 39 cycles, without other traffic)
+     - The guarantee ("Home slice interface", Retry) is stated with two counts at
+       the ports: the requests with Retry as their latest answer when a request is
+       first refused, and the other Retries between two Retries of the request.
+     - ``+test=waitorder`` (case own reads, which checks the second count)
    * - W7
      - A core has standing for one refused request a sub-bank. A core that keeps
        sending new requests to that sub-bank, each refused just before its refused
        GetM comes back, keeps the GetM from ever taking the standing.
      - serious
      - Each refused request has a record of its own in a table of 32 a sub-bank.
-       Every Retry writes the slot that a count of Retries selects, so the table
-       never runs out.
      - ``+test=waitorder`` (cases one core, two lines and own reads)
    * - W8
      - A recorded request that gets the Retry after 16 cycles without an entry did
@@ -281,30 +282,29 @@ Entries marked planned have not been run yet.
        that Retry. With 20 refusals before it and 12 after, both under the limit,
        the record ended and the request joined a later round, again and again.
      - serious
-     - Every Retry advances the count, and a recorded request renews its record
-       with either kind. The guarantee names the 16-cycle Retry as its exception.
-     - ``+test=waitorder`` (planned)
+     - Records no longer end by a count of Retries. The give-up count of the round
+       restarts when a request of the round comes back with either kind of Retry.
+     - ``+test=waitorder`` (case renewed by the 16-cycle Retry)
    * - W9
      - A request refused again exactly 32 Retries after its own last one finds its
        own record in the slot to be written. The documents left open whether that
        record ends first, so the request would lose its round.
      - moderate
-     - The match is taken first, and the request keeps its record. The documents
-       say so, and that a request refused as the current round empties joins the
-       next round, which becomes current at once.
-     - ``+test=waitorder`` (planned)
+     - The slots written by count are gone, and a record stays where it was taken
+       until its request is parked or served or its round is given up.
+     - ``+test=waitorder`` (case own slot)
    * - W10
      - A recorded request whose core never sends it again holds its round for up to
        31 further Retries, and every place that frees up meanwhile stays empty.
      - moderate
-     - No change. The hold is bounded, as the 64-cycle give-up was before. The
-       interface states it.
-     - ``+test=waitorder`` (case late resend)
+     - No change. The hold ends at the round's give-up, 64 refusals with a place
+       free, where the 64-cycle give-up ended it before, so a request that needs a
+       place meanwhile can be refused up to 64 times. The interface states it.
+     - ``+test=directed`` (Retry case, whose refused cores send again)
    * - W11
      - The table raises the partition's cell area at floorplan to 5,013 um2, a
        utilization of 0.548, against the 53% from which the outline was sized.
      - moderate
-     - No change. The outline is fixed at RTL freeze. The utilization stays within
-       the 0.02 that the floorplan check allows, and the table keeps 40 bits a
-       record and no stamps.
+     - No change. The outline is fixed at RTL freeze. The table as built reads
+       5,008 um2 and 0.548, within the 0.02 that the floorplan check allows.
      - ``make check-floorplan`` in CI

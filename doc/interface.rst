@@ -500,30 +500,36 @@ A request blocked by its line needs no entry, so it goes to the wait buffer when
 the buffer has a place for it, however long entries have been busy.
 Once a full wait buffer has refused a request, the places that free up are kept for
 refused requests in rounds.
-Each sub-bank records a request that it refuses for lack of a place by its core and
-line, in the current round if none is open and in the next round otherwise.
-A recorded request that is answered with Retry again, for either reason, keeps its
-record and its round.
-The record ends when the request is itself parked or served, or when 32 Retries to
-other requests have left the sub-bank since its own latest Retry.
+Each sub-bank records up to 32 requests that it refuses for lack of a place, by core
+and line, in the current round if none is open and in the next round otherwise.
+A request refused while all 32 records are taken gets none, and is recorded at a later
+refusal once one is free.
+A recorded request keeps its record and its round through later Retries of either
+kind, until it is itself parked or served.
 While a round is open, only the requests recorded in it take places, and once the
-last of them has taken one or lost its record, the next round becomes the current
-round.
-A request refused in the cycle that the current round loses its last record joins
-the next round, which becomes current at once.
+last of them has taken one, the next round becomes the current round.
+The current round is given up, and its records cleared, at the 64th refusal made
+while a place was free, counted from the last time that one of its requests came back.
 A core reset clears the records.
 Parked requests whose blocking entries have closed are replayed oldest first.
 
-A refused request therefore takes a place, or is served, within two rounds, and no
-more than 62 other requests take places after its first refusal and before it does.
-The condition is that fewer than 32 Retries for other lines or cores of its
-sub-bank leave the east port between any two of its own Retries in a row.
-A sub-bank's Retries leave the east port in the order that it gives them, so that
-count is the one that the sub-bank keeps.
+A recorded request therefore takes a place, or is served, within two rounds, and no
+more than 62 other requests take places after it is recorded and before it does.
+Two conditions, both counted at the ports, make this hold for every request that is
+refused for lack of a place:
+
+- When its first Retry leaves the east port, fewer than 32 other requests of its
+  sub-bank have Retry as their latest answer, so that a record was free for it. A
+  request keeps Retry as its latest answer until it receives data, so a request that
+  its core never sends again counts until then.
+- Fewer than 64 Retries to other requests of its sub-bank leave the east port between
+  any two of its own Retries in a row.
+
 The Retry after 16 cycles without an entry or output space can still answer a
 recorded request each time it returns, as it can a parked one.
-A recorded request that a core does not send again holds its round until 32 further
-Retries have left, and the places that free up meanwhile stay empty.
+A recorded request that its core never sends again holds its round until 64 requests
+have been refused with a place free, and the places that free up meanwhile stay
+empty, so a request that needs one can be refused up to 64 times.
 A request that waits is served after a bounded number of transactions on its line
 or set, unless the 16-cycle Retry answers it first.
 Once the 16 cycles have passed, the request issues as soon as response-network space

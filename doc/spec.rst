@@ -288,30 +288,30 @@ request that must wait when it has no place is answered with Retry.
 
 The places that free up are then kept for refused requests in rounds. A table of
 32 records holds refused requests by core and line (40 bits each), with a bit that
-puts each in the current or the next round. Every Retry of the sub-bank, for a full
-wait buffer or after 16 cycles, writes the slot that a 5-bit count of its Retries
-selects. A request refused for lack of a place is written there, in the current
-round if none is open and in the next round otherwise. A request that matches a
-record, whichever Retry it gets, is written there with that record's round, and its
-old slot is cleared. The match is taken first, so a request whose own record is in
-the slot keeps it. Otherwise the slot holds the record of exactly 32 Retries
-before, which ends then, so the table never runs out and needs no stamps. A Retry
-to a replay, or to a request with no record after 16 cycles, only clears the
-slot. A record also ends when its own request is parked or served (looked up and
-not answered with Retry). While a round is open, only a request that matches a
-record of the current round takes a place that frees up. Once the current round
+puts each in the current or the next round. A request refused for lack of a place
+that matches no record takes the lowest free record, in the current round if none
+is open and in the next round otherwise. With no record free, it is refused
+without one. A record ends only when its own request is parked or served (looked
+up and not answered with Retry), so the order of a core's requests and the Retries
+of the sub-bank do not move it. While a round is open, only a request that matches
+a record of the current round takes a place that frees up. Once the current round
 has no record left, the next round becomes the current one in the same cycle.
 
-Issue never falls in the lookup cycle of the operation ahead, so at most one
-request is parked or answered with Retry in a cycle, and one comparison of the
-new request at issue, or of the request at lookup, against all 32 records serves
-both stages. The table adds 1,344 registers to the sub-bank. The partition's cell
-area at floorplan is then 5,013 um2, for a utilization of 0.548 of the core that
-the outline fixed at RTL freeze (run "Sub-bank, request records").
+A 6-bit count of refusals made while a place was free is kept for the current
+round. It restarts when a request of the round takes a place, is served, or comes
+back and is answered with Retry of either kind, and at the 64th such refusal the
+round's records are cleared. Between two returns of a request of the current round,
+every counted refusal sends a Retry to another request ahead of its next answer,
+because a sub-bank's responses pass through its response queue and its one-entry
+landing register in order. The interface therefore states the condition as a count
+of Retries at the east port.
 
-A sub-bank's responses pass through its response queue and its one-entry landing
-register in order, so its Retries leave the east port in the order given, and
-the count that the interface states at the port is the sub-bank's own.
+Issue never falls in the lookup cycle of the operation ahead, so at most one
+request is parked or refused in a cycle, and one comparison of the new request at
+issue, or of the request at lookup, against all 32 records serves both stages.
+The table adds 1,344 registers to the sub-bank. The partition's cell area at
+floorplan is then 5,008 um2, for a utilization of 0.548 of the core that the
+outline fixed at RTL freeze (run "Sub-bank, request records").
 
 Victim choice
 ~~~~~~~~~~~~~
@@ -612,6 +612,6 @@ without bound while its core's reads of other lines were served (the
 refused request at a time, and a GetM refused while a read of its own core
 stood got nothing, so reads sent again sooner kept it from ever taking a place
 (design review W7, the ``waitorder`` case own reads). Each refused request now
-has a record of its own, by core and line, in a table of 32 that every Retry of
-the sub-bank advances (see "Output reservation" above and "Home slice
-interface", Retry). The 64-cycle give-up of the rounds is gone.
+has a record of its own, by core and line, in a table of 32 (see "Output
+reservation" above and "Home slice interface", Retry). The rounds are given up
+after 64 refusals with a place free, not after 64 free cycles.

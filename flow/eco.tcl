@@ -237,7 +237,17 @@ if {[llength $macro_clocks]} {
 }
 
 # SETUP
-repair_timing -setup -repair_tns 100 -setup_margin $design(eco_setup_margin_ps)
+# The incremental global router can stop this repair with GRT-0703 (no
+# routed segment reaches a pin), as it did in its first iteration on run
+# "Sub-bank, request records" with setup already met at +1.3 ps. The margin
+# repair is then left out, and the stage fails only if setup is missed.
+if {[catch {repair_timing -setup -repair_tns 100 -setup_margin $design(eco_setup_margin_ps)} message]} {
+    set setup [worst_slack -max -scene SS]
+    if {$setup < 0} {
+        fail "setup repair stopped with setup at [format %.1f $setup] ps: $message"
+    }
+    puts [format "eco: setup repair stopped, setup %.1f ps met, margin repair left out: %s" $setup $message]
+}
 
 # PIN CONTACTS ON GCELL EDGES
 # A routed wire that meets a pin on the pin's own layer exactly on a gcell

@@ -228,21 +228,19 @@ module sb_inq
 
   // PLACES KEPT FOR REFUSED REQUESTS
   // A request refused for a full wait buffer is recorded by core and line, in the current
-  // round if none is open and in the next one otherwise. While a round is open, only its
-  // recorded requests take places. A record ends when its own request is parked or served,
-  // or at the RECORDS-th Retry of the sub-bank after its own latest Retry, so that a
-  // request whose core does not send it again cannot stop the others for long.
-  // Every Retry writes the slot that the Retry count selects, which holds the record of
-  // exactly RECORDS Retries ago. A recorded request that gets a Retry of either kind moves
-  // its record there with its round, so the slots need no stamps and never run out, and
-  // the count is the one that the east port shows.
+  // round if none is open and in the next one otherwise, while the table has a free record.
+  // While a round is open, only its recorded requests take places. A record ends when its
+  // own request is parked or served. The current round is given up after GIVE_UP_REFUSALS
+  // refusals with a place free while none of its requests has come back, so that requests
+  // whose cores do not send them again cannot keep the places for long.
   localparam int RECORDS = 32;
+  localparam int GIVE_UP_REFUSALS = 64;
 
   logic [RECORDS-1:0] record_valid;
   logic [RECORDS-1:0] record_current;           // in the current round, else in the next
   logic [4:0] record_node [RECORDS];
   logic [TAG_W+SET_W-1:0] record_line [RECORDS];
-  logic [4:0] retry_count;
+  logic [5:0] round_idle;                       // refusals with a place free since the round was seen
   logic round_open;
   sb_req_t new_request;
   logic [NODE_W-1:0] event_node;
@@ -507,13 +505,14 @@ module sb_inq
   logic lookup_new_request;
   logic refused;
   logic served;
+  logic round_progress;
+  logic idle_refusal;
   logic retry_issue;
-  logic retry_lookup;
-  logic retried;
   logic retried_new;
-  logic event_current;
-  logic [RECORDS-1:0] retry_slot;
-  logic [RECORDS-1:0] record_written;
+  logic round_seen;
+  logic give_up;
+  logic [RECORDS-1:0] record_first_free;
+  logic [RECORDS-1:0] record_taken;
   logic [RECORDS-1:0] valid_after;
   logic [RECORDS-1:0] current_after;
 
@@ -521,27 +520,36 @@ module sb_inq
   assign refused = (request_go && !replay_any && blocked && !place_new)
                    || (lookup_new_request && wait_needed && wait_no_place);
   assign served = park_new || (lookup_new_request && !(wait_needed && wait_no_place));
+  assign round_progress = served && (event_match & record_current) != '0;
+  assign idle_refusal = refused && wait_free_any;
 
-  // Retries of both kinds, at issue or at lookup. A replay has no record, and at issue
-  // the comparison holds the new request, not the replay.
+  // A request of the current round that comes back and gets either kind of Retry shows
+  // that its core still sends it. A replay has no record, and at issue the comparison
+  // holds the new request, not the replay.
   assign retry_issue = request_go && !act_wait && !act_lookup;
-  assign retry_lookup = lookup_new_request && wait_needed && wait_no_place;
-  assign retried = retry_issue || retry_lookup;
-  assign retried_new = retry_lookup || (retry_issue && !replay_any);
-  assign event_current = event_recorded ? (event_match & record_current) != '0 : !round_open;
-  assign retry_slot = RECORDS'(1) << retry_count;
-  assign record_written = refused || (retried_new && event_recorded) ? retry_slot : '0;
+  assign retried_new = (lookup_new_request && wait_needed && wait_no_place) || (retry_issue && !replay_any);
+  assign round_seen = retried_new && (event_match & record_current) != '0;
+  assign give_up = idle_refusal && round_idle == 6'(GIVE_UP_REFUSALS - 1);
+
+  always_comb begin
+    for (int i = 0; i < RECORDS; i++) begin
+      record_first_free[i] = !record_valid[i] && (~record_valid & ((RECORDS'(1) << i) - 1'b1)) == '0;
+    end
+    record_taken = refused && !event_recorded ? record_first_free : '0;
+  end
 
   // The next round becomes the current one as soon as the current one is empty
   always_comb begin
-    valid_after = record_valid;
-    current_after = record_current;
-    if (retried_new || served) begin
+    valid_after = record_valid | record_taken;
+    if (served) begin
       valid_after = valid_after & ~event_match;
     end
-    if (retried) begin
-      valid_after = (valid_after & ~retry_slot) | record_written;
-      current_after[retry_count] = event_current;
+    if (give_up) begin
+      valid_after = valid_after & ~(record_valid & record_current);
+    end
+    current_after = record_current & ~record_taken;
+    if (!round_open) begin
+      current_after = current_after | record_taken;
     end
     if ((valid_after & current_after) == '0) begin
       current_after = valid_after;
@@ -551,17 +559,21 @@ module sb_inq
   always_ff @(posedge clk) begin
     if (reset) begin
       record_valid <= '0;
-      retry_count <= '0;
+      round_idle <= '0;
     end else begin
       record_valid <= valid_after;
-      retry_count <= retry_count + 5'(retried);
+      if (!round_open || round_progress || round_seen || give_up) begin
+        round_idle <= '0;
+      end else if (idle_refusal) begin
+        round_idle <= round_idle + 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     record_current <= current_after;
     for (int i = 0; i < RECORDS; i++) begin
-      if (record_written[i]) begin
+      if (record_taken[i]) begin
         record_node[i] <= event_node[4:0];
         record_line[i] <= event_line;
       end
