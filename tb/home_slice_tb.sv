@@ -333,6 +333,11 @@ module home_slice_tb;
   bit resend_retry = 1'b0;
   bit returns_owned[32];
 
+  // Retries answered late, keyed by {core, line}. A negative delay leaves the resend to the test.
+  int resend_after[logic [43:0]];
+  longint resend_due[logic [43:0]];
+  logic [3:0] resend_opcode[logic [43:0]];
+
   // reads of other lines by one core
   bit side_on = 1'b0;
   int side_core = 5;
@@ -340,6 +345,12 @@ module home_slice_tb;
   int side_period = 16;
   int side_index = 0;
   longint side_next = 0;
+
+  // reads of its own set by one core, a fixed number kept open
+  bit own_on = 1'b0;
+  line_t own_lines[$];
+  int own_open = 6;
+  int own_index = 0;
 
   // waits of every request, from the core's first send to its data
   typedef struct {
@@ -577,7 +588,14 @@ module home_slice_tb;
     result_op[index] = opcode;
     if (watch_waits) watch_answer(core, line, opcode);
     if (opcode == OP_RETRY) begin
-      if (resend_retry) core_request(core, line, asked, 0);
+      if (!resend_retry) return;
+      if (!resend_after.exists(index)) begin
+        core_request(core, line, asked, 0);
+      end
+      else if (resend_after[index] >= 0) begin
+        resend_due[index] = cycle + resend_after[index];
+        resend_opcode[index] = asked;
+      end
       return;
     end
     if (asked == OP_GETS && !(opcode inside {OP_DATAS, OP_DATAE}) || asked == OP_GETM && opcode != OP_DATAM)
@@ -841,6 +859,9 @@ module home_slice_tb;
     watched.delete();
     stream_on = 1'b0;
     side_on = 1'b0;
+    own_on = 1'b0;
+    resend_due.delete();
+    resend_opcode.delete();
     /*verilator unroll_disable*/
     for (int core = 0; core < 32; core++) core_pending[core] = 0;
     /*verilator unroll_disable*/
@@ -1135,6 +1156,34 @@ module home_slice_tb;
     core_request(side_core, line, OP_GETS, 0);
   endfunction
 
+  // Whenever fewer than own_open of its reads are open, the side core reads the next of its lines that it
+  // neither holds nor waits on.
+  function automatic void generate_own_reads();
+    int open;
+    line_t line;
+    if (!own_on || stop_in_reset || own_lines.size() == 0) return;
+    open = 0;
+    foreach (own_lines[index]) if (pending_op.exists(key(side_core, own_lines[index]))) open++;
+    /*verilator unroll_disable*/
+    for (int step = 0; step < own_lines.size() && open < own_open; step++) begin
+      line = own_lines[own_index];
+      own_index = (own_index + 1) % own_lines.size();
+      if (pending_op.exists(key(side_core, line)) || state_of(side_core, line) != CORE_I) continue;
+      core_request(side_core, line, OP_GETS, 0);
+      open++;
+    end
+  endfunction
+
+  function automatic void resend_late_retries();
+    logic [43:0] due[$];
+    foreach (resend_due[index]) if (resend_due[index] <= cycle) due.push_back(index);
+    foreach (due[index]) begin
+      core_request(int'(due[index][43:LINE_ADDR_W]), line_t'(due[index]), resend_opcode[due[index]], 0);
+      resend_due.delete(due[index]);
+      resend_opcode.delete(due[index]);
+    end
+  endfunction
+
   // WAIT WATCH
   // A send counts from the cycle in which the core issues its request, so that a wait for a request credit
   // counts too.
@@ -1247,6 +1296,8 @@ module home_slice_tb;
     generate_traffic();
     generate_stream();
     generate_side_reads();
+    generate_own_reads();
+    resend_late_retries();
     check_waits();
     drive_inputs();
     if (cycle >= cycle_limit) begin
@@ -3557,9 +3608,9 @@ module home_slice_tb;
     refuse_core(20, line, $sformatf("%s, beyond a full wait buffer", what));
   endtask
 
-  // Core 20's read of a free line is served while it stands for the blocked line. Only the refused request's
-  // own parking or service ends the standing, so core 21's blocked request is refused although a place has
-  // freed, and core 20's resend takes the kept place.
+  // Core 20's read of a free line is served while its request for the blocked line is recorded. Only the
+  // refused request's own parking or service ends the record, so core 21's blocked request is refused
+  // although a place has freed, and core 20's resend takes the kept place.
   task automatic standing_kept(int subbank);
     line_t line;
     line_t other;
@@ -3783,16 +3834,16 @@ module home_slice_tb;
   endtask
 
   // LATE RESENDS
-  // A refused core drives its request 38 cycles after the step in which its Retry is sampled. The slice
-  // sees 39 cycles between the two edges, one inside the 40 that the interface allows.
-  localparam int RESEND_DELAY = 38;
+  // A refused core drives its request 200 cycles after the step in which its Retry is sampled. A record has
+  // no time limit, and far fewer than 32 requests are refused meanwhile, so the kept place must wait for it.
+  localparam int RESEND_DELAY = 200;
 
   task automatic resend_late(int core, line_t line, longint retried, string what);
     while (cycle < retried + RESEND_DELAY - 1) @(stepped);
     core_request(core, line, OP_GETS, 0);
     cycles(1);
-    if (pending_issue[key(core, line)] < 0 || pending_issue[key(core, line)] - retried >= 40)
-      fail($sformatf("bench: %s: core %0d did not send again within 40 cycles of its Retry", what, core));
+    if (pending_issue[key(core, line)] < 0 || pending_issue[key(core, line)] - retried > RESEND_DELAY)
+      fail($sformatf("bench: %s: core %0d did not send again %0d cycles after its Retry", what, core, RESEND_DELAY));
   endtask
 
   // A new core asks for the line two cycles ahead of the late resend. It must be refused, because the
@@ -3808,9 +3859,9 @@ module home_slice_tb;
     rival_retried = first_seen(mark, NET_RSP, OP_RETRY, line);
   endtask
 
-  // Core 20 is refused, and its late request takes the place that has freed meanwhile. Core 21, refused as
-  // its rival, takes the next place in the second round, and core 22, refused as the rival of core 21, gets
-  // its data once the line is free.
+  // Core 20 is refused, and its late request takes the place that has been free for most of its delay. Core
+  // 21, refused as its rival, takes the next place in the second round, and core 22, refused as the rival of
+  // core 21, gets its data once the line is free.
   task automatic round_late(int subbank);
     line_t line;
     line_t other;
@@ -3857,11 +3908,11 @@ module home_slice_tb;
   // STANDING THROUGH OTHER READS
   // Cores 8 to 31 keep line X blocked as in case 1, so that the wait buffer stays full, while core 5 reads
   // lines of other sets of the same sub-bank, which are all hits. Core 5's GetM, for X itself or in case no
-  // way found for a line of X's set that can take only X's way, must keep its standing through those reads.
-  // Two rounds hold at most 48 requests besides the GetM, since cores 8 to 31 stand at most once in each, and
-  // at most three parked requests are older than it. Each of these takes one transaction on X, about 18
-  // cycles long here, so with its own wait at the input and its Invs the GetM must have data within 1,200
-  // cycles of its send.
+  // way found for a line of X's set that can take only X's way, must keep its record through those reads.
+  // Two rounds hold at most 48 requests besides the GetM, since each of cores 8 to 31 has at most one request
+  // open, and at most three parked requests are older than it. Each of these takes one transaction on X,
+  // about 18 cycles long here, so with its own wait at the input and its Invs the GetM must have data within
+  // 1,200 cycles of its send.
   int standing_limit = 1200;
 
   task automatic standing_case(int subbank, bit no_way, int getm_delay);
@@ -3955,9 +4006,10 @@ module home_slice_tb;
 
   // ONE CORE, TWO LINES
   // Core 20 is refused for line A and then for line B of the same sub-bank, and core 21 for A after them.
-  // Every Retry is answered at once, so a request that has had no Retry for 40 cycles while still open is
-  // parked. The second request of core 20 must not take the place kept for its first, and takes standing
-  // only at a refusal after the first is parked, so it joins the round behind core 21.
+  // Every Retry is answered at once unless the case holds it, so a request that has had no Retry for 40
+  // cycles while still open is parked. Each refused request has a record of its own, so B is recorded at
+  // its first refusal in the round after A, together with core 21. While core 21 holds back its resend, B
+  // must take the second place.
   localparam int PARKED_QUIET = 40;
 
   function automatic bit parked_since(int mark, int core, line_t line);
@@ -4016,29 +4068,36 @@ module home_slice_tb;
     wait_answer(13, other, 200);
     expect_data(13, other, $sformatf("waitorder case %s, replay on the second line", what));
     quiet_window(mark);
-    expect_parked(mark, 20, line, $sformatf("waitorder case %s, standing request in the first kept place", what));
-    expect_refused(mark, 20, other, $sformatf("waitorder case %s, second line while the first stands", what));
+    expect_parked(mark, 20, line, $sformatf("waitorder case %s, first line in the first kept place", what));
+    expect_refused(mark, 20, other, $sformatf("waitorder case %s, second line in the round after the first", what));
     expect_refused(mark, 21, line, $sformatf("waitorder case %s, other core while the first round is open", what));
 
-    // second place, to core 21
+    // core 21 holds its resend
+    resend_after[key(21, line)] = -1;
+    /*verilator unroll_disable*/
+    for (int wait_cycle = 0; wait_cycle < 200 && pending_op.exists(key(21, line)); wait_cycle++) @(stepped);
+    expect_result(21, line, OP_RETRY, $sformatf("waitorder case %s, other core before it holds its resend", what));
+
+    // second place, to core 20's second line
     release_line(line, 0);
     hold_unblock[line] = 1'b1;
     wait_answer(10, line, 200);
     expect_data(10, line, $sformatf("waitorder case %s, first replay", what));
     quiet_window(mark);
     expect_parked(mark, 20, line, $sformatf("waitorder case %s, first line behind a new transaction", what));
-    expect_parked(mark, 21, line, $sformatf("waitorder case %s, other core in the second kept place", what));
-    expect_refused(mark, 20, other, $sformatf("waitorder case %s, second line in the round after core 21", what));
+    expect_parked(mark, 20, other, $sformatf("waitorder case %s, second line in the second kept place", what));
 
-    // third place, to core 20's second line
+    // third place, to core 21
+    resend_after.delete(key(21, line));
+    core_request(21, line, OP_GETS, 0);
     release_line(line, 0);
     hold_unblock[line] = 1'b1;
     wait_answer(11, line, 200);
     expect_data(11, line, $sformatf("waitorder case %s, second replay", what));
     quiet_window(mark);
-    expect_parked(mark, 20, other, $sformatf("waitorder case %s, second line in the third kept place", what));
+    expect_parked(mark, 21, line, $sformatf("waitorder case %s, other core in the third kept place", what));
     expect_parked(mark, 20, line, $sformatf("waitorder case %s, first line behind a new transaction", what));
-    expect_parked(mark, 21, line, $sformatf("waitorder case %s, other core behind a new transaction", what));
+    expect_parked(mark, 20, other, $sformatf("waitorder case %s, second line behind a new transaction", what));
     $display("- waitorder case %s: Retries to core 20 for A %0d and B %0d, to core 21 for A %0d", what,
              count_seen(start, NET_RSP, OP_RETRY, 20, line), count_seen(start, NET_RSP, OP_RETRY, 20, other),
              count_seen(start, NET_RSP, OP_RETRY, 21, line));
@@ -4062,9 +4121,9 @@ module home_slice_tb;
   // STANDING ENDED BY SERVICE
   // Core 2 holds line A blocked with nothing parked on it, and the wait buffer is full on lines B and C. Core
   // 20 is refused for A and core 21 for B after it, in the next round. A then closes, so core 20's resend is
-  // served at lookup, which must end its standing and its round. Once core 13's replay frees a place, core 21
-  // must park within 40 cycles, well ahead of the 64-cycle give-up, since each resend comes back within about
-  // 25 cycles of its Retry here.
+  // served at lookup, which must end its record and its round. Once core 13's replay frees a place, core 21
+  // must park within 40 cycles. Otherwise core 20's record would last until 32 more refusals, and core 21
+  // alone is refused only about once in 25 cycles here.
   localparam int SERVED_BOUND = 40;
 
   task automatic standing_served(int subbank);
@@ -4124,6 +4183,118 @@ module home_slice_tb;
     register_check(REG_EVT_RESPONSES, 32'(count_responses), $sformatf("EVT_RESPONSES after %s", what));
   endtask
 
+  // OWN READS
+  // With one way allowed, line X holds way 0 of set S and cores 8 to 31 keep it blocked as in case 1. Core 5
+  // keeps own_open reads of ten other lines of S open. Each is a miss that must wait for the way, so its own
+  // reads are refused again and again beside its GetM for line N of S, which it sends again own_resend cycles
+  // after each Retry while the reads go again at once. The GetM must still take a place within two rounds.
+  // That is guaranteed only while fewer than 32 other Retries for lines of the sub-bank leave between two of
+  // its Retries in a row, so the case checks this count at the port and fails as not applicable above it.
+  // With these settings the GetM had data 783 cycles after its send, after 5 Retries. Over 384 nearby
+  // settings that kept the condition (3 to 8 reads, resends 0 to 30 cycles late, GetM sent 100 to 400
+  // cycles in, for N or X) the worst was 1,608 cycles and 14 Retries. The bounds leave about 25% over those.
+  int own_resend = 20;
+  int own_start = 200;
+  int own_limit = 2000;
+  int own_retry_limit = 18;
+  bit own_getm_x = 1'b0;
+
+  task automatic own_reads(int subbank);
+    line_t line;
+    line_t target;
+    int set;
+    int mark;
+    int retries;
+    int between;
+    int most_between;
+    bit counting;
+    longint sent_at;
+    longint open_cycles;
+    longint last_retried;
+    string what;
+    what = $sformatf("waitorder case own reads, sub-bank %0d", subbank);
+    set_way_mask(8'h01);
+    set = empty_set();
+    line = fresh_line(subbank, set);
+    target = own_getm_x ? line : fresh_line(subbank, set);
+    own_lines.delete();
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 10; index++) own_lines.push_back(fresh_line(subbank, set));
+    start_watch(what);
+
+    // X in way 0
+    core_request(0, line, OP_GETS, 0);
+    wait_answer(0, line, 600);
+    expect_result(0, line, OP_DATAE, $sformatf("%s, first reader", what));
+    core_request(1, line, OP_GETS, 0);
+    wait_answer(1, line, 600);
+    expect_result(1, line, OP_DATAS, $sformatf("%s, second reader", what));
+
+    // stream on X and core 5's reads of S
+    stream_line = line;
+    stream_opcode = OP_GETS;
+    stream_period = 3;
+    stream_core = 8;
+    stream_next = cycle;
+    stream_on = 1'b1;
+    side_core = 5;
+    own_index = 0;
+    own_on = 1'b1;
+    cycles(own_start);
+
+    // GetM for N, sent again late
+    mark = seen.size();
+    resend_after[key(5, target)] = own_resend;
+    core_request(5, target, OP_GETM, 0);
+    sent_at = cycle;
+    /*verilator unroll_disable*/
+    while (cycle - sent_at < own_limit && (pending_op.exists(key(5, target)) || resend_due.exists(key(5, target)))) @(stepped);
+    open_cycles = cycle - sent_at;
+    retries = count_seen(mark, NET_RSP, OP_RETRY, 5, target);
+    last_retried = last_retry(mark, 5, target) - sent_at;
+
+    // other Retries of the sub-bank between two of the GetM's
+    most_between = 0;
+    between = 0;
+    counting = 1'b0;
+    /*verilator unroll_disable*/
+    for (int index = mark; index < seen.size(); index++) begin
+      if (seen[index].net != NET_RSP || seen[index].opcode != OP_RETRY) continue;
+      if (seen[index].node == 5 && seen[index].line == target) begin
+        if (counting && between > most_between) most_between = between;
+        between = 0;
+        counting = 1'b1;
+      end
+      else if (subbank_of(seen[index].line, hash_active_model) == 3'(subbank)) begin
+        between++;
+      end
+    end
+    $display("- %s: GetM open %0d cycles, %0d Retries, the last at %0d cycles, at most %0d other Retries of the sub-bank between two",
+             what, open_cycles, retries, last_retried, most_between);
+
+    // GetM served within the bounds, where the guarantee applies
+    if (most_between >= 32)
+      fail($sformatf("%s does not apply: %0d other Retries of sub-bank %0d between two Retries of core 5's GetM", what,
+                     most_between, subbank));
+    else if (pending_op.exists(key(5, target)) || resend_due.exists(key(5, target)))
+      fail($sformatf("%s: core 5 GetM for line %h has no data %0d cycles after its send, after %0d Retries", what, target,
+                     open_cycles, retries));
+    else
+      expect_result(5, target, OP_DATAM, $sformatf("%s, GetM beside its own reads", what));
+    if (retries > own_retry_limit)
+      fail($sformatf("%s: core 5 GetM for line %h had %0d Retries, more than %0d", what, target, retries, own_retry_limit));
+
+    // load stopped, every request answered
+    stream_on = 1'b0;
+    own_on = 1'b0;
+    drain(2000);
+    resend_after.delete();
+    stop_watch();
+    register_check(REG_EVT_REQUESTS, 32'(count_requests), $sformatf("EVT_REQUESTS after %s", what));
+    register_check(REG_EVT_RESPONSES, 32'(count_responses), $sformatf("EVT_RESPONSES after %s", what));
+    set_way_mask(8'hFF);
+  endtask
+
   // The sets are taken again after each core reset, which clears the tags.
   task automatic restart_case();
     core_reset(8, 0);
@@ -4133,7 +4304,8 @@ module home_slice_tb;
 
   // Every agent answers at once, and a Retry is followed at once by the same request. The Unblock is queued
   // with a delay of one cycle, because a delay of zero would put it on the port within the data's own cycle.
-  // +group=streams, rounds, entries or standing runs one group of cases, and +subbank=N one sub-bank.
+  // +group=streams, rounds, entries or standing runs one group of cases, +group=own only the case own reads,
+  // and +subbank=N one sub-bank.
   task automatic test_waitorder();
     int getm_delay;
     string group;
@@ -4193,22 +4365,31 @@ module home_slice_tb;
       round_late(subbank);
     end
 
-    // standing kept through core 5's other reads and core 20's second line and ended by service, with every
-    // Retry answered at once
+    // records kept through core 5's reads and core 20's second line, ended by service, and a GetM beside its
+    // core's own reads of its set, with every Retry answered at once unless a case holds it
     void'($value$plusargs("side_period=%d", side_period));
     void'($value$plusargs("standing_limit=%d", standing_limit));
+    void'($value$plusargs("own_open=%d", own_open));
+    void'($value$plusargs("own_resend=%d", own_resend));
+    void'($value$plusargs("own_start=%d", own_start));
+    void'($value$plusargs("own_limit=%d", own_limit));
+    own_getm_x = $test$plusargs("own_getm_x");
     resend_retry = 1'b1;
     /*verilator unroll_disable*/
     for (int subbank = 0; subbank < 8; subbank++) begin
-      if (!(group inside {"all", "standing"}) || only_subbank >= 0 && subbank != only_subbank) continue;
+      if (!(group inside {"all", "standing", "own"}) || only_subbank >= 0 && subbank != only_subbank) continue;
+      if (group != "own") begin
+        restart_case();
+        standing_case(subbank, 1'b0, getm_delay);
+        restart_case();
+        standing_case(subbank, 1'b1, getm_delay);
+        restart_case();
+        one_core_two_lines(subbank);
+        restart_case();
+        standing_served(subbank);
+      end
       restart_case();
-      standing_case(subbank, 1'b0, getm_delay);
-      restart_case();
-      standing_case(subbank, 1'b1, getm_delay);
-      restart_case();
-      one_core_two_lines(subbank);
-      restart_case();
-      standing_served(subbank);
+      own_reads(subbank);
     end
   endtask
 
