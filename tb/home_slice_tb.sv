@@ -1834,6 +1834,17 @@ module home_slice_tb;
         fail($sformatf("Retry case: core %0d did not receive exactly one answer", core));
     end
 
+    // Refused requests are sent again until served, which ends their records. Left alone, they would keep
+    // their round open until 32 more refusals in sub-bank 2 and take the places of the next case.
+    /*verilator unroll_disable*/
+    for (int core = 12; core < 20; core++) begin
+      logic [3:0] answer;
+      if (!result_op.exists(key(core, line))) continue;
+      if (result_op[key(core, line)] != OP_RETRY) continue;
+      serve(core, line, OP_GETS, answer);
+      expect_data(core, line, "Retry case, request sent again");
+    end
+
     // Four requests blocked on one line fill the wait buffer of its sub-bank, and a fifth is retried.
     /*verilator unroll_disable*/
     for (int subbank = 0; subbank < 8; subbank++) begin
