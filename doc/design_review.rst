@@ -17,6 +17,14 @@ W5. It was made after that change had been written and tested.
 A review of the change that keeps each refused request's standing until that request
 itself is parked or served found W6 and W7. It was made after the RTL of the change
 had been written, and before its tests.
+A review of a first table of refused requests, which replaced the standing of one
+request a core, found W8 to W11. It was made on the specification and interface
+text of that table, after its first RTL had been written and before any layout.
+That table ended a record 32 Retries after its request's latest one, and a
+testbench case (own reads) then showed that with eight reads of the GetM's core
+and a resend 30 cycles after each Retry, 32 to 35 other Retries fell between two
+of the GetM's. The records now end only by their own request's parking or
+service, or by the give-up of their round, and the rows give the fix as built.
 Every later change to the architecture gets the same review before it is built, and
 its findings are added to this table.
 
@@ -225,8 +233,8 @@ Entries marked planned have not been run yet.
      - Rounds record cores, not requests. A core that is refused for line A leaves
        its round when another of its requests is served, so A can be refused again.
      - serious
-     - Each core's standing records the line of its refused request, and only that
-       request's parking or service ends it.
+     - Each refused request has its own record by core and line, and only its own
+       parking or service, or the give-up of its round, ends it.
      - ``+test=waitorder`` (cases standing kept, blocked line, no way found and
        standing served)
    * - W3
@@ -234,10 +242,9 @@ Entries marked planned have not been run yet.
        free, not from the Retry, so a core that sends its request again late by the
        mesh's round trip loses its place.
      - serious
-     - The guarantee holds for a request that reaches the west port again within
-       40 cycles of its Retry leaving the east port.
-     - ``+test=waitorder`` (requests sent again at once, and 39 cycles after their Retry
-       in case late resend)
+     - The give-up is counted in refusals made with a place free, from the last
+       return of a request of the round, so the time a core takes does not count.
+     - ``+test=waitorder`` (case late resend, 200 cycles after the Retry)
    * - W4
      - A request's mask names the entries that block it. A victim line is free
        before its entry closes, so later requests to that line can be served before
@@ -258,14 +265,46 @@ Entries marked planned have not been run yet.
        the delays are longer, and a request with standing in the next round also
        loses it when a request of the current round comes back late.
      - serious
-     - No change. The guarantee ("Home slice interface", Retry) names the condition
-       that every request with standing reaches issue again within the 64 cycles.
-     - ``+test=waitorder`` (case late resend, 39 cycles, without other traffic)
+     - The guarantee ("Home slice interface", Retry) is stated with two counts at
+       the ports: the requests with Retry as their latest answer when a request is
+       first refused, and the other Retries between two Retries of the request.
+     - ``+test=waitorder`` (case own reads, which checks the second count)
    * - W7
      - A core has standing for one refused request a sub-bank. A core that keeps
        sending new requests to that sub-bank, each refused just before its refused
        GetM comes back, keeps the GetM from ever taking the standing.
      - serious
-     - No change. Standing in the order of refusal would need a record of every
-       refused request. The guarantee names the case.
-     - ``+test=waitorder`` (case one core, two lines)
+     - Each refused request has a record of its own in a table of 32 a sub-bank.
+     - ``+test=waitorder`` (cases one core, two lines and own reads)
+   * - W8
+     - A recorded request that gets the Retry after 16 cycles without an entry did
+       not renew its record, while the guarantee's count at the port restarted at
+       that Retry. With 20 refusals before it and 12 after, both under the limit,
+       the record ended and the request joined a later round, again and again.
+     - serious
+     - Records no longer end by a count of Retries. The give-up count of the round
+       restarts when a request of the round comes back with either kind of Retry.
+     - ``+test=waitorder`` (case renewed by the 16-cycle Retry)
+   * - W9
+     - A request refused again exactly 32 Retries after its own last one finds its
+       own record in the slot to be written. The documents left open whether that
+       record ends first, so the request would lose its round.
+     - moderate
+     - The slots written by count are gone, and a record stays where it was taken
+       until its request is parked or served or its round is given up.
+     - ``+test=waitorder`` (case own slot)
+   * - W10
+     - A recorded request whose core never sends it again holds its round for up to
+       31 further Retries, and every place that frees up meanwhile stays empty.
+     - moderate
+     - No change. The hold ends at the round's give-up, 64 refusals with a place
+       free, where the 64-cycle give-up ended it before, so a request that needs a
+       place meanwhile can be refused up to 64 times. The interface states it.
+     - ``+test=directed`` (Retry case, whose refused cores send again)
+   * - W11
+     - The table raises the partition's cell area at floorplan to 5,013 um2, a
+       utilization of 0.548, against the 53% from which the outline was sized.
+     - moderate
+     - No change. The outline is fixed at RTL freeze. The table as built reads
+       5,008 um2 and 0.548, within the 0.02 that the floorplan check allows.
+     - ``make check-floorplan`` in CI

@@ -500,31 +500,36 @@ A request blocked by its line needs no entry, so it goes to the wait buffer when
 the buffer has a place for it, however long entries have been busy.
 Once a full wait buffer has refused a request, the places that free up are kept for
 refused requests in rounds.
-In each sub-bank a core has standing for one refused request at a time.
-A request that is refused while no other request of its core to that sub-bank has
-standing takes it, in the current round if none is open and in the next round
-otherwise.
-It keeps its standing, and its round, until it is itself parked or served.
-The core's other requests, served or refused, do not end it.
-A request refused while another request of its core has standing gets none.
-While a round is open, only the requests with standing in it take places, and once
-the last of them has taken one, the next round becomes the current round.
-Both rounds are given up when a place has been free for 64 cycles in a row without a
-request with standing taking one, and a core reset clears them.
+Each sub-bank records up to 32 requests that it refuses for lack of a place, by core
+and line, in the current round if none is open and in the next round otherwise.
+A request refused while all 32 records are taken gets none, and is recorded at a later
+refusal once one is free.
+A recorded request keeps its record and its round through later Retries of either
+kind, until it is itself parked or served.
+While a round is open, only the requests recorded in it take places, and once the
+last of them has taken one, the next round becomes the current round.
+The current round is given up, and its records cleared, at the 64th refusal made
+while a place was free, counted from the last time that one of its requests came back.
+A core reset clears the records.
 Parked requests whose blocking entries have closed are replayed oldest first.
 
-A request with standing therefore gets a place within two rounds, provided that it
-and the other requests with standing in those rounds reach issue again before the
-64 cycles run out.
-A Retry leaves the east port at least 6 cycles after its request issued, and a
-request issues at least 3 cycles after it reaches the west port.
-A request that reaches the west port again within 40 cycles of its Retry leaving the
-east port meets the condition while the sub-bank and the egress hold its Retry and
-its next issue up for no more than about 15 cycles in all.
-Under heavy traffic to the same sub-bank they can hold it up for longer.
-The refused requests of one core to one sub-bank get places one at a time, so a
-request can also be refused without bound while its core keeps sending new requests
-to that sub-bank that are refused just ahead of its return.
+A recorded request therefore takes a place, or is served, within two rounds, and no
+more than 62 other requests take places after it is recorded and before it does.
+Two conditions, both counted at the ports, make this hold for every request that is
+refused for lack of a place:
+
+- When its first Retry leaves the east port, fewer than 32 other requests of its
+  sub-bank have Retry as their latest answer, so that a record was free for it. A
+  request keeps Retry as its latest answer until it receives data, so a request that
+  its core never sends again counts until then.
+- Fewer than 64 Retries to other requests of its sub-bank leave the east port between
+  any two of its own Retries in a row.
+
+The Retry after 16 cycles without an entry or output space can still answer a
+recorded request each time it returns, as it can a parked one.
+A recorded request that its core never sends again holds its round until 64 requests
+have been refused with a place free, and the places that free up meanwhile stay
+empty, so a request that needs one can be refused up to 64 times.
 A request that waits is served after a bounded number of transactions on its line
 or set, unless the 16-cycle Retry answers it first.
 Once the 16 cycles have passed, the request issues as soon as response-network space

@@ -284,17 +284,34 @@ The response output queue holds 3 flits and the request output queue 4.
 A request that cannot reserve its space or a free entry for 16 cycles is answered
 with Retry, which needs one response slot. One timer serves whichever request is
 next, replay or new, and restarts whenever a request-side operation issues. The wait buffer holds 4 requests. A
-request that must wait when it has no place is answered with Retry. If its core
-has no standing yet, the request takes it. The core joins a round of refused cores
-(a 32-bit vector), or the next round while one is open, and the request's line is
-recorded for that core (35 bits a core). While a round is open, only a request
-whose core is in the round and whose line is the one recorded for that core takes
-a place that frees up. A standing ends when its own request is parked or served
-(looked up and not answered with Retry), and no other request of the core ends
-it. Both rounds are cleared when a place has been free for 64 cycles in a row
-without a request with standing taking one. Issue never falls in the lookup
-cycle of the operation ahead, so at most one request is parked or refused in a
-cycle, and one comparison with the recorded lines serves both stages.
+request that must wait when it has no place is answered with Retry.
+
+The places that free up are then kept for refused requests in rounds. A table of
+32 records holds refused requests by core and line (40 bits each), with a bit that
+puts each in the current or the next round. A request refused for lack of a place
+that matches no record takes the lowest free record, in the current round if none
+is open and in the next round otherwise. With no record free, it is refused
+without one. A record ends only when its own request is parked or served (looked
+up and not answered with Retry), so the order of a core's requests and the Retries
+of the sub-bank do not move it. While a round is open, only a request that matches
+a record of the current round takes a place that frees up. Once the current round
+has no record left, the next round becomes the current one in the same cycle.
+
+A 6-bit count of refusals made while a place was free is kept for the current
+round. It restarts when a request of the round takes a place, is served, or comes
+back and is answered with Retry of either kind, and at the 64th such refusal the
+round's records are cleared. Between two returns of a request of the current round,
+every counted refusal sends a Retry to another request ahead of its next answer,
+because a sub-bank's responses pass through its response queue and its one-entry
+landing register in order. The interface therefore states the condition as a count
+of Retries at the east port.
+
+Issue never falls in the lookup cycle of the operation ahead, so at most one
+request is parked or refused in a cycle, and one comparison of the new request at
+issue, or of the request at lookup, against all 32 records serves both stages.
+The table adds 1,344 registers to the sub-bank. The partition's cell area at
+floorplan is then 5,008 um2, for a utilization of 0.548 of the core that the
+outline fixed at RTL freeze (run "Sub-bank, request records").
 
 Victim choice
 ~~~~~~~~~~~~~
@@ -574,7 +591,7 @@ Two more changes followed from failing checks after release 1.0.
   refused at every arrival while later requests took the places that freed
   up. The bench's ``waitorder`` test failed on both. The sub-bank now
   replays the oldest ready request, keeps a replay's slot and age through its
-  lookup, and keeps freed places for refused cores in rounds (see
+  lookup, and keeps freed places for refused requests in rounds (see
   "Pipeline", "Same-line check" and "Output reservation" above, and "Home
   slice interface", Retry).
 - A core reset could leave ``WAY_MASK`` with bits of both the old and a newly
@@ -587,12 +604,14 @@ Two more changes followed from failing checks after release 1.0.
   of ``lite_regs`` before the change and passes after it. A two-state
   simulation cannot show this fault.
 
-One more change followed from failing tests after release 1.1. The rounds
+Two more changes followed from failing tests after release 1.1. The rounds
 recorded cores only, and a core left its round when any request of its own
-was parked or served. A GetM refused for a full wait buffer therefore lost its
-standing each time one of its core's reads of another line was served, and it
-was refused without bound (the ``waitorder`` cases blocked line and no way
-found).
-Each core's standing now records the line of the refused request, and only
-that request ends it (see "Output reservation" above and "Home slice
-interface", Retry). The sub-bank gains 1,120 registers, 35 for each core.
+was parked or served, so a GetM refused for a full wait buffer was refused
+without bound while its core's reads of other lines were served (the
+``waitorder`` cases blocked line and no way found). A core then stood for one
+refused request at a time, and a GetM refused while a read of its own core
+stood got nothing, so reads sent again sooner kept it from ever taking a place
+(design review W7, the ``waitorder`` case own reads). Each refused request now
+has a record of its own, by core and line, in a table of 32 (see "Output
+reservation" above and "Home slice interface", Retry). The rounds are given up
+after 64 refusals with a place free, not after 64 free cycles.

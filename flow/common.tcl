@@ -293,13 +293,14 @@ proc load_corners {corners} {
 # its port budgets count from the mean arrival at the registers once the
 # tree stands.
 #
-# A stage reads it only once its wires are estimated or extracted. The
-# budgets count from the register nearest the mean, which is chosen as the
-# SDC is read, and sign-off chooses it on the extracted wires. Chosen on no
-# wires in the top's ECO, the reference register was clocked about 72 ps
-# later at SS than sign-off's, so the hold from rsp_out_credit to
-# _57096_/D read +52.9 ps there and was left at -19.0 ps (run "Home slice,
-# per-request standing").
+# A stage reads it only once its wires are estimated or extracted, because
+# the budgets count from the register nearest the mean, which is chosen as
+# the SDC is read, and sign-off chooses it on the extracted wires. Chosen
+# on bare wires, it ran 19 ps early at SS on the routed partition, where
+# hold repair then left rsp_in_data[177] 8.5 ps short of setup (run
+# "Sub-bank, per-request standing"), and 72 ps late in the top's ECO, which
+# left the hold from rsp_out_credit to _57096_/D at -19.0 ps (run "Home
+# slice, per-request standing").
 proc read_constraints_after_tree {} {
     set ::clock_tree_built 1
     read_constraints

@@ -70,7 +70,6 @@ module sb_inq
   localparam int UNB_DEPTH = 4;
   localparam int WAIT_DEPTH = 4;
   localparam int RETRY_CYCLES = 16;
-  localparam int KEEP_CYCLES = 63;
 
   // INPUT REGISTERS
   logic request_input_valid;
@@ -228,22 +227,26 @@ module sb_inq
   end
 
   // PLACES KEPT FOR REFUSED REQUESTS
-  // A request refused for a full wait buffer joins the current round if none is open,
-  // and the next one otherwise. A core stands in the rounds for one refused request at a
-  // time, recorded by its line, and only the parking or service of that request ends the
-  // standing, so the core's other requests cannot take it away. While a round is open,
-  // only its requests take places. Both rounds are given up when a place has stayed free
-  // for KEEP_CYCLES cycles without one of their requests, so cores that do not send their
-  // requests again cannot stop the others for long.
-  logic [CORES-1:0] round_cores;
-  logic [CORES-1:0] next_round_cores;
-  logic [TAG_W+SET_W-1:0] standing_line [CORES];
-  logic [5:0] round_idle;
+  // A request refused for a full wait buffer is recorded by core and line, in the current
+  // round if none is open and in the next one otherwise, while the table has a free record.
+  // While a round is open, only its recorded requests take places. A record ends when its
+  // own request is parked or served. The current round is given up after GIVE_UP_REFUSALS
+  // refusals with a place free while none of its requests has come back, so that requests
+  // whose cores do not send them again cannot keep the places for long.
+  localparam int RECORDS = 32;
+  localparam int GIVE_UP_REFUSALS = 64;
+
+  logic [RECORDS-1:0] record_valid;
+  logic [RECORDS-1:0] record_current;           // in the current round, else in the next
+  logic [4:0] record_node [RECORDS];
+  logic [TAG_W+SET_W-1:0] record_line [RECORDS];
+  logic [5:0] round_idle;                       // refusals with a place free since the round was seen
   logic round_open;
   sb_req_t new_request;
   logic [NODE_W-1:0] event_node;
   logic [TAG_W+SET_W-1:0] event_line;
-  logic event_standing;                         // the request that its core stands for
+  logic [RECORDS-1:0] event_match;
+  logic event_recorded;
   logic event_admitted;
   logic place_new;
 
@@ -252,9 +255,16 @@ module sb_inq
   assign new_request = new_from_queue ? request_queue[0] : request_input;
   assign event_node = lookup_valid ? lookup_node : new_request.node;
   assign event_line = lookup_valid ? {lookup_tag, lookup_set} : {new_request.tag, new_request.set};
-  assign event_standing = standing_line[event_node[4:0]] == event_line;
-  assign round_open = round_cores != '0;
-  assign event_admitted = !round_open || (round_cores[event_node[4:0]] && event_standing);
+
+  always_comb begin
+    for (int i = 0; i < RECORDS; i++) begin
+      event_match[i] = record_valid[i] && record_node[i] == event_node[4:0] && record_line[i] == event_line;
+    end
+  end
+
+  assign event_recorded = event_match != '0;
+  assign round_open = (record_valid & record_current) != '0;
+  assign event_admitted = !round_open || (event_match & record_current) != '0;
   assign place_new = wait_free_any && event_admitted;
 
   // A replay keeps its own slot through its lookup
@@ -495,62 +505,77 @@ module sb_inq
   logic lookup_new_request;
   logic refused;
   logic served;
-  logic standing_taken;
-  logic standing_left;
-  logic [CORES-1:0] round_after;
-  logic [CORES-1:0] next_round_after;
-  logic round_expired;
   logic round_progress;
+  logic idle_refusal;
+  logic retry_issue;
+  logic retried_new;
+  logic round_seen;
+  logic give_up;
+  logic [RECORDS-1:0] record_first_free;
+  logic [RECORDS-1:0] record_taken;
+  logic [RECORDS-1:0] valid_after;
+  logic [RECORDS-1:0] current_after;
 
   assign lookup_new_request = lookup_valid && lookup_request && !lookup_replay;
   assign refused = (request_go && !replay_any && blocked && !place_new)
                    || (lookup_new_request && wait_needed && wait_no_place);
   assign served = park_new || (lookup_new_request && !(wait_needed && wait_no_place));
-  assign standing_taken = refused && !round_cores[event_node[4:0]] && !next_round_cores[event_node[4:0]];
-  assign standing_left = served && event_standing;
-  assign round_expired = round_idle == 6'(KEEP_CYCLES);
-  assign round_progress = standing_left && round_cores[event_node[4:0]];
+  assign round_progress = served && (event_match & record_current) != '0;
+  assign idle_refusal = refused && wait_free_any;
+
+  // A request of the current round that comes back and gets either kind of Retry shows
+  // that its core still sends it. A replay has no record, and at issue the comparison
+  // holds the new request, not the replay.
+  assign retry_issue = request_go && !act_wait && !act_lookup;
+  assign retried_new = (lookup_new_request && wait_needed && wait_no_place) || (retry_issue && !replay_any);
+  assign round_seen = retried_new && (event_match & record_current) != '0;
+  assign give_up = idle_refusal && round_idle == 6'(GIVE_UP_REFUSALS - 1);
 
   always_comb begin
-    round_after = round_cores;
-    next_round_after = next_round_cores;
-    if (standing_left) begin
-      round_after[event_node[4:0]] = 1'b0;
-      next_round_after[event_node[4:0]] = 1'b0;
+    for (int i = 0; i < RECORDS; i++) begin
+      record_first_free[i] = !record_valid[i] && (~record_valid & ((RECORDS'(1) << i) - 1'b1)) == '0;
     end
-    if (standing_taken && !round_open) begin
-      round_after[event_node[4:0]] = 1'b1;
-    end else if (standing_taken) begin
-      next_round_after[event_node[4:0]] = 1'b1;
-    end
+    record_taken = refused && !event_recorded ? record_first_free : '0;
   end
 
-  always_ff @(posedge clk) begin
-    if (standing_taken) begin
-      standing_line[event_node[4:0]] <= event_line;
+  // The next round becomes the current one as soon as the current one is empty
+  always_comb begin
+    valid_after = record_valid | record_taken;
+    if (served) begin
+      valid_after = valid_after & ~event_match;
+    end
+    if (give_up) begin
+      valid_after = valid_after & ~(record_valid & record_current);
+    end
+    current_after = record_current & ~record_taken;
+    if (!round_open) begin
+      current_after = current_after | record_taken;
+    end
+    if ((valid_after & current_after) == '0) begin
+      current_after = valid_after;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      round_cores <= '0;
-      next_round_cores <= '0;
+      record_valid <= '0;
       round_idle <= '0;
     end else begin
-      if (round_expired) begin
-        round_cores <= '0;
-        next_round_cores <= '0;
-      end else if (round_after == '0) begin
-        round_cores <= next_round_after;
-        next_round_cores <= '0;
-      end else begin
-        round_cores <= round_after;
-        next_round_cores <= next_round_after;
-      end
-      if (!round_open || round_progress || round_expired) begin
+      record_valid <= valid_after;
+      if (!round_open || round_progress || round_seen || give_up) begin
         round_idle <= '0;
-      end else if (wait_free_any) begin
+      end else if (idle_refusal) begin
         round_idle <= round_idle + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_current <= current_after;
+    for (int i = 0; i < RECORDS; i++) begin
+      if (record_taken[i]) begin
+        record_node[i] <= event_node[4:0];
+        record_line[i] <= event_line;
       end
     end
   end

@@ -418,3 +418,12 @@ Runs
      - 650 at the first global route (574 on M6)
      - not routed
      - 90,513 cells after the tree stage, 92,302 after global-route repair, tap cells included
+   * - Sub-bank, stage trials on the per-request standing layout
+     - ``home_subbank``
+     - global route, from the tree database of run "Sub-bank, per-request standing", commits 4bf92aa and 5bc5ba0, 3 threads
+     - -9.3 after the tree stage run again; -51.3 at global route on the earlier tree database (-74.1 without the repair on the global routes)
+     - -2,714.9 at global route (-4,242.7 without)
+     - +2.6 after the tree stage run again, -12.6 at global route
+     - not counted
+     - not routed
+     - 51,933 cells after global route
