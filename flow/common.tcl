@@ -293,14 +293,13 @@ proc load_corners {corners} {
 # its port budgets count from the mean arrival at the registers once the
 # tree stands.
 #
-# A stage reads it only once its wires are estimated or extracted, because
-# the budgets count from the register nearest the mean, which is chosen as
-# the SDC is read, and sign-off chooses it on the extracted wires. Chosen
-# on bare wires, it ran 19 ps early at SS on the routed partition, where
-# hold repair then left rsp_in_data[177] 8.5 ps short of setup (run
-# "Sub-bank, per-request standing"), and 72 ps late in the top's ECO, which
-# left the hold from rsp_out_credit to _57096_/D at -19.0 ps (run "Home
-# slice, per-request standing").
+# The SDC picks the register nearest that mean as the budgets' reference
+# pin when it is read, so the session's wires must be annotated or
+# estimated first. Read on bare wires, it picked a register 19 ps early at
+# SS on the routed partition: the flow then read the input paths 19 ps
+# better than sign-off for setup and 16 ps worse at FF for hold, and hold
+# repair put four surplus buffers on rsp_in_data[177], which then missed
+# setup by 8.5 ps in sign-off (run "Sub-bank, per-request standing").
 proc read_constraints_after_tree {} {
     set ::clock_tree_built 1
     read_constraints

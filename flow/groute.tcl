@@ -41,7 +41,6 @@ global_route -congestion_iterations $iterations -verbose -allow_congestion {*}$r
 # and legalization touch are routed again, with the rest of the routes kept:
 # at the top a whole second route took as long as the first (over two hours).
 estimate_parasitics -global_routing
-read_constraints_after_tree
 report_stage_timing groute_before_repair
 est::set_parasitics_src placement
 set incremental [expr {[info exists design(groute_incremental)] && $design(groute_incremental)}]
