@@ -24,6 +24,7 @@ if {![llength $generated] || ![llength $masters]} {
 }
 set_false_path -hold -from [all_clocks] -to $masters
 set_false_path -hold -from $generated -to $generated
+estimate_parasitics -placement
 set before [worst_slack -min]
 set cells_before [llength [$block getInsts]]
 
