@@ -25,6 +25,8 @@ testbench case (own reads) then showed that with eight reads of the GetM's core
 and a resend 30 cycles after each Retry, 32 to 35 other Retries fell between two
 of the GetM's. The records now end only by their own request's parking or
 service, or by the give-up of their round, and the rows give the fix as built.
+A review of the table as built found W12 to W14, after its RTL had been written
+and while the partition was being laid out.
 Every later change to the architecture gets the same review before it is built, and
 its findings are added to this table.
 
@@ -300,11 +302,39 @@ Entries marked planned have not been run yet.
      - No change. The hold ends at the round's give-up, 64 refusals with a place
        free, where the 64-cycle give-up ended it before, so a request that needs a
        place meanwhile can be refused up to 64 times. The interface states it.
-     - ``+test=directed`` (Retry case, whose refused cores send again)
+     - planned: a waitorder case with a request that is never sent again
    * - W11
      - The table raises the partition's cell area at floorplan to 5,013 um2, a
        utilization of 0.548, against the 53% from which the outline was sized.
      - moderate
-     - No change. The outline is fixed at RTL freeze. The table as built reads
-       5,008 um2 and 0.548, within the 0.02 that the floorplan check allows.
+     - No change. The outline is fixed at RTL freeze, sized from 53%. The table as
+       built reads 5,008 um2 and 0.548. The floorplan check allows 0.02 about the
+       53%, a tolerance of the project and not of the specification.
      - ``make check-floorplan`` in CI
+   * - W12
+     - The interface checked the free record only at a request's first Retry, which
+       can be the 16-cycle Retry. Refused later with all records taken, the request
+       got none, and new requests of served cores took each record that freed.
+     - serious
+     - The condition holds at every Retry of the request ("Home slice interface",
+       Retry).
+     - planned
+   * - W13
+     - The motivating traffic (24 cores on one blocked line and a core's eight reads)
+       gives 32 other requests that can hold records at once, so the 32 records can
+       all be taken when the GetM is first refused, and it then gets one only by
+       winning a race.
+     - moderate
+     - Open. The interface's first condition names the limit. A larger table
+       does not fit the fixed outline within the floorplan check.
+     - ``+test=waitorder`` (case own reads, which counts the requests with Retry
+       as their latest answer)
+   * - W14
+     - A request of the current round that gets the 16-cycle Retry each time it
+       comes back restarts the give-up count, so while the request network stays
+       congested it keeps every free place and a request that needs only a place
+       is refused meanwhile.
+     - moderate
+     - No change. The 16-cycle Retry needs an entry or request-network space to
+       stay missing, which cores and memory free (W1). The interface names it.
+     - none

@@ -508,8 +508,10 @@ A recorded request keeps its record and its round through later Retries of eithe
 kind, until it is itself parked or served.
 While a round is open, only the requests recorded in it take places, and once the
 last of them has taken one, the next round becomes the current round.
-The current round is given up, and its records cleared, at the 64th refusal made
-while a place was free, counted from the last time that one of its requests came back.
+The current round is given up, and its records cleared, at the 64th request refused
+for lack of a place while a place was free. The count restarts whenever one of the
+round's requests comes back (and is parked, served or answered with Retry of either
+kind), at a give-up, and whenever a round becomes current.
 A core reset clears the records.
 Parked requests whose blocking entries have closed are replayed oldest first.
 
@@ -518,10 +520,10 @@ more than 62 other requests take places after it is recorded and before it does.
 Two conditions, both counted at the ports, make this hold for every request that is
 refused for lack of a place:
 
-- When its first Retry leaves the east port, fewer than 32 other requests of its
-  sub-bank have Retry as their latest answer, so that a record was free for it. A
-  request keeps Retry as its latest answer until it receives data, so a request that
-  its core never sends again counts until then.
+- Whenever one of its Retries leaves the east port, fewer than 32 other requests of
+  its sub-bank have Retry as their latest answer, so that a record was free for it.
+  A request keeps Retry as its latest answer until it receives data, so a parked
+  request, or one that its core never sends again, counts until then.
 - Fewer than 64 Retries to other requests of its sub-bank leave the east port between
   any two of its own Retries in a row.
 

@@ -297,10 +297,12 @@ of the sub-bank do not move it. While a round is open, only a request that match
 a record of the current round takes a place that frees up. Once the current round
 has no record left, the next round becomes the current one in the same cycle.
 
-A 6-bit count of refusals made while a place was free is kept for the current
-round. It restarts when a request of the round takes a place, is served, or comes
-back and is answered with Retry of either kind, and at the 64th such refusal the
-round's records are cleared. Between two returns of a request of the current round,
+A 6-bit count of refusals for lack of a place made while a place was free is kept
+for the current round. It restarts when a request of the round takes a place, is
+served, or comes back and is answered with Retry of either kind, when no round is
+open and at a give-up. A round that becomes current does so at the service or
+give-up of the last record of the one before, so its count starts at zero. At the
+64th counted refusal the round's records are cleared. Between two returns of a request of the current round,
 every counted refusal sends a Retry to another request ahead of its next answer,
 because a sub-bank's responses pass through its response queue and its one-entry
 landing register in order. The interface therefore states the condition as a count
