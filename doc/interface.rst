@@ -528,7 +528,8 @@ refused for lack of a place:
   any two of its own Retries in a row.
 
 The Retry after 16 cycles without an entry or output space can still answer a
-recorded request each time it returns, as it can a parked one.
+recorded request each time it returns, as it can a parked one, and while a request
+of the current round is answered so, the round is not given up.
 A recorded request that its core never sends again holds its round until 64 requests
 have been refused with a place free, and the places that free up meanwhile stay
 empty, so a request that needs one can be refused up to 64 times.

@@ -4198,11 +4198,12 @@ module home_slice_tb;
   // keeps own_open reads of ten other lines of S open. Each is a miss that must wait for the way, so its own
   // reads are refused again and again beside its GetM for line N of S, which it sends again own_resend cycles
   // after each Retry while the reads go again at once. The GetM must still take a place within two rounds.
-  // That is guaranteed only while fewer than 32 other Retries for lines of the sub-bank leave between two of
-  // its Retries in a row, so the case checks this count at the port and fails as not applicable above it.
-  // With these settings the GetM had data 783 cycles after its send, after 5 Retries. Over 384 nearby
-  // settings that kept the condition (3 to 8 reads, resends 0 to 30 cycles late, GetM sent 100 to 400
-  // cycles in, for N or X) the worst was 1,608 cycles and 14 Retries. The bounds leave about 25% over those.
+  // That is guaranteed only while, at each of its Retries, fewer than 32 other requests of the sub-bank have
+  // Retry as their latest answer, and fewer than 64 other Retries for lines of the sub-bank leave between two of
+  // its Retries in a row. The case checks both counts at the port and fails as not applicable above them.
+  // With these settings the GetM had data 783 cycles after its send, after 5 Retries. Over 36 settings
+  // (3, 5 or 8 reads, resends 0, 15 or 30 cycles late, GetM sent 100 to 250 cycles in) the worst was 1,101
+  // cycles and 12 Retries. The bounds leave more than 25% over those.
   int own_resend = 20;
   int own_start = 200;
   int own_limit = 2000;
@@ -4217,6 +4218,9 @@ module home_slice_tb;
     int retries;
     int between;
     int most_between;
+    int most_waiting;
+    int stream_mark;
+    bit waiting[logic [43:0]];
     bit counting;
     longint sent_at;
     longint open_cycles;
@@ -4241,6 +4245,7 @@ module home_slice_tb;
     expect_result(1, line, OP_DATAS, $sformatf("%s, second reader", what));
 
     // stream on X and core 5's reads of S
+    stream_mark = seen.size();
     stream_line = line;
     stream_opcode = OP_GETS;
     stream_period = 3;
@@ -4263,29 +4268,40 @@ module home_slice_tb;
     retries = count_seen(mark, NET_RSP, OP_RETRY, 5, target);
     last_retried = last_retry(mark, 5, target) - sent_at;
 
-    // other Retries of the sub-bank between two of the GetM's
+    // other Retries of the sub-bank between two of the GetM's, and requests left at Retry at each of them
     most_between = 0;
+    most_waiting = 0;
     between = 0;
     counting = 1'b0;
+    waiting.delete();
     /*verilator unroll_disable*/
-    for (int index = mark; index < seen.size(); index++) begin
-      if (seen[index].net != NET_RSP || seen[index].opcode != OP_RETRY) continue;
+    for (int index = stream_mark; index < seen.size(); index++) begin
+      if (seen[index].net != NET_RSP || seen[index].node >= 32) continue;
+      if (subbank_of(seen[index].line, hash_active_model) != 3'(subbank)) continue;
+      if (seen[index].opcode inside {OP_DATAS, OP_DATAE, OP_DATAM}) begin
+        waiting.delete(key(seen[index].node, seen[index].line));
+        continue;
+      end
+      if (seen[index].opcode != OP_RETRY) continue;
       if (seen[index].node == 5 && seen[index].line == target) begin
         if (counting && between > most_between) most_between = between;
+        if (waiting.size() - int'(waiting.exists(key(5, target))) > most_waiting)
+          most_waiting = waiting.size() - int'(waiting.exists(key(5, target)));
         between = 0;
         counting = 1'b1;
       end
-      else if (subbank_of(seen[index].line, hash_active_model) == 3'(subbank)) begin
+      else if (index >= mark) begin
         between++;
       end
+      waiting[key(seen[index].node, seen[index].line)] = 1'b1;
     end
-    $display("- %s: GetM open %0d cycles, %0d Retries, the last at %0d cycles, at most %0d other Retries of the sub-bank between two",
-             what, open_cycles, retries, last_retried, most_between);
+    $display("- %s: GetM open %0d cycles, %0d Retries, the last at %0d cycles, at most %0d other Retries of the sub-bank between two, at most %0d other requests at Retry",
+             what, open_cycles, retries, last_retried, most_between, most_waiting);
 
     // GetM served within the bounds, where the guarantee applies
-    if (most_between >= 32)
-      fail($sformatf("%s does not apply: %0d other Retries of sub-bank %0d between two Retries of core 5's GetM", what,
-                     most_between, subbank));
+    if (most_between >= 64 || most_waiting >= 32)
+      fail($sformatf("%s does not apply: %0d other Retries of sub-bank %0d between two Retries of core 5's GetM, %0d other requests at Retry",
+                     what, most_between, subbank, most_waiting));
     else if (pending_op.exists(key(5, target)) || resend_due.exists(key(5, target)))
       fail($sformatf("%s: core 5 GetM for line %h has no data %0d cycles after its send, after %0d Retries", what, target,
                      open_cycles, retries));
