@@ -3864,6 +3864,225 @@ module home_slice_tb;
     drain(600);
   endtask
 
+  // RECORDS RENEWED AND KEPT
+  // Cores 21 to 27 are refused in turn for the blocked line A, one at a time, so that the Retries between
+  // two of core 20's own are set exactly. Each rival is refused again every seventh turn and keeps its
+  // record in the round after core 20's.
+  localparam int RECORD_SLOTS = 32;
+  localparam int RIVALS = 7;
+
+  function automatic int retries_between(longint first, longint last, int subbank, int core, line_t line);
+    int total;
+    total = 0;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < seen.size(); index++) begin
+      if (seen[index].net != NET_RSP || seen[index].opcode != OP_RETRY) continue;
+      if (seen[index].cycle <= first || seen[index].cycle >= last) continue;
+      if (seen[index].node == core && seen[index].line == line) continue;
+      if (subbank_of(seen[index].line, hash_active_model) == subbank) total++;
+    end
+    return total;
+  endfunction
+
+  task automatic refuse_rivals(line_t line, int count, inout int turn, input string what);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < count; index++) begin
+      refuse_core(21 + turn % RIVALS, line, $sformatf("%s, rival beyond a full wait buffer", what));
+      turn++;
+    end
+  endtask
+
+  function automatic string outcome(int mark, int core, line_t line);
+    if (count_seen(mark, NET_RSP, OP_RETRY, core, line) != 0) return $sformatf("refused in cycle %0d", last_retry(mark, core, line));
+    if (pending_op.exists(key(core, line))) return "parked";
+    return "served";
+  endfunction
+
+  // Core 21 asks for A two cycles ahead of core 20's return, once a place has freed. Only core 20 is in
+  // the current round, so core 21 must be refused and core 20 parked.
+  task automatic place_to_record(line_t line, line_t other, line_t target, string what, output longint returned);
+    int mark;
+    longint rival_sent;
+    mark = seen.size();
+    release_line(other, 0);
+    wait_recall(mark, 1, other, 200);
+    mark = seen.size();
+    core_request(21, line, OP_GETS, 0);
+    cycles(2);
+    core_request(20, target, OP_GETS, 0);
+    cycles(40);
+    expect_refused(mark, 21, line, $sformatf("%s, rival at the place kept for core 20", what));
+    expect_parked(mark, 20, target, $sformatf("%s, core 20 in the place kept for its round", what));
+    rival_sent = -1;
+    if (pending_issue.exists(key(21, line))) rival_sent = pending_issue[key(21, line)];
+    returned = -1;
+    if (pending_issue.exists(key(20, target))) returned = pending_issue[key(20, target)];
+    $display("- %s: core 21 sent in cycle %0d and %s, core 20 sent in cycle %0d and %s", what, rival_sent, outcome(mark, 21, line),
+             returned, outcome(mark, 20, target));
+  endtask
+
+  // The next place goes to the rivals' round, and core 21 takes it.
+  task automatic place_to_rival(line_t line, string what);
+    int mark;
+    release_line(line, 0);
+    hold_unblock[line] = 1'b1;
+    wait_answer(10, line, 200);
+    expect_data(10, line, $sformatf("%s, first replay", what));
+    mark = seen.size();
+    core_request(21, line, OP_GETS, 0);
+    cycles(40);
+    expect_parked(mark, 21, line, $sformatf("%s, rival in the next place", what));
+  endtask
+
+  // Core 20 is refused for line B, which core 2 holds. B is then freed and its entry taken at once by core
+  // 3, which holds every other entry, so core 20's return gets the 16-cycle Retry. The rivals take 20
+  // Retries before that one and 14 after it, so a record left in the slot of the first Retry would have
+  // ended before core 20 returns to the place that frees.
+  localparam int RENEW_BEFORE = 20;
+  localparam int RENEW_AFTER = 14;
+
+  task automatic record_renewed(int subbank);
+    line_t line;
+    line_t other;
+    line_t target;
+    line_t fill;
+    line_t filled[$];
+    int turn;
+    int mark;
+    int earlier;
+    int later;
+    longint first_retry;
+    longint renewed;
+    longint returned;
+    longint latency;
+    string what;
+    what = $sformatf("waitorder case renewed by the 16-cycle Retry, sub-bank %0d", subbank);
+    line = fresh_line(subbank, empty_set());
+    other = fresh_line(subbank, empty_set());
+    target = fresh_line(subbank, empty_set());
+
+    // every entry held
+    hold_unblock[target] = 1'b1;
+    expect_answer(2, target, OP_DATAM, $sformatf("%s, owner of line B", what));
+    /*verilator unroll_disable*/
+    for (int entry = 3; entry < TXN_ENTRIES; entry++) begin
+      fill = fresh_line(subbank, empty_set());
+      filled.push_back(fill);
+      hold_unblock[fill] = 1'b1;
+      core_request(3, fill, OP_GETS, 0);
+    end
+    foreach (filled[index]) wait_answer(3, filled[index], 400);
+    foreach (filled[index]) expect_data(3, filled[index], $sformatf("%s, held entry", what));
+    settle(400, what);
+    fill_wait_buffer(line, other, what);
+
+    // first refusal, then rivals
+    mark = seen.size();
+    refuse_core(20, target, $sformatf("%s, line B beyond a full wait buffer", what));
+    first_retry = last_retry(mark, 20, target);
+    turn = 0;
+    refuse_rivals(line, RENEW_BEFORE, turn, what);
+
+    // B free, its entry taken again
+    release_line(target, 0);
+    cycles(4);
+    fill = fresh_line(subbank, empty_set());
+    filled.push_back(fill);
+    hold_unblock[fill] = 1'b1;
+    core_request(3, fill, OP_GETS, 0);
+    wait_answer(3, fill, 200);
+    expect_data(3, fill, $sformatf("%s, entry freed by line B", what));
+
+    // 16-cycle Retry
+    refuse_core(20, target, $sformatf("%s, line B free with every entry held", what));
+    renewed = last_retry(mark, 20, target);
+    latency = -1;
+    if (latency_of.exists(key(20, target))) latency = latency_of[key(20, target)];
+    if (latency < 16)
+      fail($sformatf("%s: core 20 Retry for free line B %0d cycles after its send, expected the 16-cycle Retry", what, latency));
+
+    // entries back, B held by core 4, more rivals
+    foreach (filled[index]) release_line(filled[index], 0);
+    cycles(20);
+    hold_unblock[target] = 1'b1;
+    expect_answer(4, target, OP_DATAM, $sformatf("%s, new owner of line B", what));
+    refuse_rivals(line, RENEW_AFTER, turn, what);
+
+    // kept place
+    place_to_record(line, other, target, what, returned);
+    earlier = retries_between(first_retry, renewed, subbank, 20, target);
+    later = retries_between(renewed, returned, subbank, 20, target);
+    $display("- %s: other Retries at the east port, %0d between core 20's in cycles %0d and %0d, %0d more to its return, %0d in all",
+             what, earlier, first_retry, renewed, later, earlier + later);
+    if (earlier >= RECORD_SLOTS || later >= RECORD_SLOTS || earlier + later < RECORD_SLOTS)
+      fail($sformatf("bench: %s: %0d and %0d other Retries, expected each under %0d and %0d or more in all", what, earlier, later,
+                     RECORD_SLOTS, RECORD_SLOTS));
+    place_to_rival(line, what);
+
+    // lines free, every request served
+    release_unblocks();
+    /*verilator unroll_disable*/
+    for (int core = 11; core < 13; core++) wait_answer(core, line, 400);
+    wait_answer(21, line, 400);
+    wait_answer(20, target, 400);
+    /*verilator unroll_disable*/
+    for (int core = 11; core < 13; core++) expect_data(core, line, $sformatf("%s, parked request", what));
+    expect_data(21, line, $sformatf("%s, rival", what));
+    expect_data(20, target, $sformatf("%s, line B", what));
+    expect_data(13, other, $sformatf("%s, parked request", what));
+    drain(600);
+  endtask
+
+  // Core 20 is refused for A, the rivals take exactly 31 Retries, and core 20 is refused again as the 32nd
+  // Retry after its own. That Retry writes the slot that holds core 20's record, which must move with its
+  // round rather than end.
+  task automatic record_own_slot(int subbank);
+    line_t line;
+    line_t other;
+    int turn;
+    int mark;
+    int between;
+    longint first_retry;
+    longint second_retry;
+    longint returned;
+    string what;
+    what = $sformatf("waitorder case own slot, sub-bank %0d", subbank);
+    line = fresh_line(subbank, empty_set());
+    other = fresh_line(subbank, empty_set());
+    fill_wait_buffer(line, other, what);
+
+    // refused, 31 rivals, refused again
+    mark = seen.size();
+    refuse_core(20, line, $sformatf("%s, first refusal beyond a full wait buffer", what));
+    first_retry = last_retry(mark, 20, line);
+    turn = 0;
+    refuse_rivals(line, RECORD_SLOTS - 1, turn, what);
+    refuse_core(20, line, $sformatf("%s, second refusal beyond a full wait buffer", what));
+    second_retry = last_retry(mark, 20, line);
+    between = retries_between(first_retry, second_retry, subbank, 20, line);
+    if (between != RECORD_SLOTS - 1)
+      fail($sformatf("bench: %s: %0d other Retries between core 20's two, expected %0d", what, between, RECORD_SLOTS - 1));
+
+    // kept place
+    place_to_record(line, other, line, what, returned);
+    $display("- %s: other Retries at the east port, %0d between core 20's in cycles %0d and %0d, %0d more to its return",
+             what, between, first_retry, second_retry, retries_between(second_retry, returned, subbank, 20, line));
+    place_to_rival(line, what);
+
+    // lines free, every request served
+    release_unblocks();
+    /*verilator unroll_disable*/
+    for (int core = 11; core < 13; core++) wait_answer(core, line, 400);
+    wait_answer(20, line, 400);
+    wait_answer(21, line, 400);
+    /*verilator unroll_disable*/
+    for (int core = 11; core < 13; core++) expect_data(core, line, $sformatf("%s, parked request", what));
+    expect_data(20, line, $sformatf("%s, refused core", what));
+    expect_data(21, line, $sformatf("%s, rival", what));
+    expect_data(13, other, $sformatf("%s, parked request", what));
+    drain(600);
+  endtask
+
   // STANDING THROUGH OTHER READS
   // Cores 8 to 31 keep line X blocked as in case 1, so that the wait buffer stays full, while core 5 reads
   // lines of other sets of the same sub-bank, which are all hits. Core 5's GetM, for X itself or in case no
@@ -4143,7 +4362,7 @@ module home_slice_tb;
 
   // Every agent answers at once, and a Retry is followed at once by the same request. The Unblock is queued
   // with a delay of one cycle, because a delay of zero would put it on the port within the data's own cycle.
-  // +group=streams, rounds, entries or standing runs one group of cases, and +subbank=N one sub-bank.
+  // +group=streams, rounds, entries, records or standing runs one group of cases, and +subbank=N one sub-bank.
   task automatic test_waitorder();
     int getm_delay;
     string group;
@@ -4201,6 +4420,16 @@ module home_slice_tb;
       entries_held(subbank, 1'b1);
       restart_case();
       round_late(subbank);
+    end
+
+    // records renewed by the 16-cycle Retry, and a refusal in the record's own slot
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++) begin
+      if (!(group inside {"all", "records"}) || only_subbank >= 0 && subbank != only_subbank) continue;
+      restart_case();
+      record_renewed(subbank);
+      restart_case();
+      record_own_slot(subbank);
     end
 
     // standing kept through core 5's other reads and core 20's second line and ended by service, with every
