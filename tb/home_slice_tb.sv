@@ -3928,8 +3928,9 @@ module home_slice_tb;
     hold_unblock[line] = 1'b1;
     wait_answer(10, line, 200);
     expect_data(10, line, $sformatf("%s, first replay", what));
+    // Core 21 is still parked here only if it took the place kept for core 20.
     mark = seen.size();
-    core_request(21, line, OP_GETS, 0);
+    if (!pending_op.exists(key(21, line))) core_request(21, line, OP_GETS, 0);
     cycles(40);
     expect_parked(mark, 21, line, $sformatf("%s, rival in the next place", what));
   endtask
@@ -4014,6 +4015,7 @@ module home_slice_tb;
     later = retries_between(renewed, returned, subbank, 20, target);
     $display("- %s: other Retries at the east port, %0d between core 20's in cycles %0d and %0d, %0d more to its return, %0d in all",
              what, earlier, first_retry, renewed, later, earlier + later);
+    $display("- %s: core 20 Retry for free line B %0d cycles after its send", what, latency);
     if (earlier >= RECORD_SLOTS || later >= RECORD_SLOTS || earlier + later < RECORD_SLOTS)
       fail($sformatf("bench: %s: %0d and %0d other Retries, expected each under %0d and %0d or more in all", what, earlier, later,
                      RECORD_SLOTS, RECORD_SLOTS));
