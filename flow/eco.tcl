@@ -227,9 +227,12 @@ if {[info exists design(eco_macro_hold_uncertainty_ps)]} {
 }
 unset_dont_use $delay_cells
 
-if {[info exists design(scan_in_hold)] && $design(scan_in_hold)} {
-    keep_scan_input_hold
-}
+# The flow times the shift paths with the functional clock and the scan
+# inputs' 1000 ps budget, while sign-off times them only in shift mode at
+# 100 MHz. Their setup is left out here at both levels, so that their hold
+# can be repaired. On run "Sub-bank, request records" the route read -50.2
+# ps of hold from scan_in[1] to _52702_/SI with +48.6 ps of such setup.
+keep_scan_input_hold
 repair_timing -hold -hold_margin $design(eco_hold_margin_ps) -max_buffer_percent 10
 set_dont_use $delay_cells
 if {[llength $macro_clocks]} {
