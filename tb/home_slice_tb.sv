@@ -4321,6 +4321,256 @@ module home_slice_tb;
     set_way_mask(8'hFF);
   endtask
 
+  // ROUNDS GIVEN UP
+  // A round is given up at the 64th refusal for lack of a place made while a place was free, provided that
+  // none of its own requests comes back meanwhile. The cases below send only one request again at once, so
+  // its Retries at the port are exactly the counted refusals.
+  localparam int GIVEUP_REFUSALS = 64;
+  localparam int RECORDS = 32;
+
+  // A request is taken as parked once it has gone PARKED_QUIET cycles without a Retry while still open.
+  task automatic wait_parked(int mark, int core, line_t line, int limit, output int retries);
+    longint quiet_from;
+    longint retried;
+    quiet_from = cycle;
+    /*verilator unroll_disable*/
+    for (int wait_cycle = 0; wait_cycle < limit; wait_cycle++) begin
+      if (!pending_op.exists(key(core, line))) break;
+      retried = last_retry(mark, core, line);
+      if (retried > quiet_from) quiet_from = retried;
+      if (cycle - quiet_from >= PARKED_QUIET) break;
+      @(stepped);
+    end
+    retries = count_seen(mark, NET_RSP, OP_RETRY, core, line);
+  endtask
+
+  // Core 20 is refused beyond the full wait buffer and never sends its request again, so its round holds the
+  // place that core 13's replay frees. Core 21's request must be refused until its own 64th refusal gives
+  // that round up, and must be parked at its next send.
+  task automatic never_sent_again(int subbank);
+    line_t line;
+    line_t other;
+    int mark;
+    int retries;
+    longint sent_at;
+    longint last_retried;
+    string outcome;
+    string what;
+    what = $sformatf("waitorder case never sent again, sub-bank %0d", subbank);
+    line = fresh_line(subbank, empty_set());
+    other = fresh_line(subbank, empty_set());
+    fill_wait_buffer(line, other, what);
+
+    // core 20 recorded and gone
+    resend_after[key(20, line)] = -1;
+    refuse_core(20, line, $sformatf("%s, beyond a full wait buffer", what));
+
+    // one place freed
+    mark = seen.size();
+    release_line(other, 0);
+    wait_recall(mark, 1, other, 200);
+    wait_answer(13, other, 200);
+    expect_data(13, other, $sformatf("%s, replay that frees a place", what));
+    cycles(20);
+
+    // core 21 sent again at once
+    mark = seen.size();
+    core_request(21, line, OP_GETS, 0);
+    sent_at = cycle;
+    wait_parked(mark, 21, line, 4000, retries);
+    last_retried = last_retry(mark, 21, line);
+    outcome = "then answered";
+    if (pending_op.exists(key(21, line))) outcome = "then parked";
+    $display("- %s: core 21 refused %0d times with a place free, the last Retry %0d cycles after its send, %s",
+             what, retries, last_retried < 0 ? 0 : last_retried - sent_at, outcome);
+    if (!pending_op.exists(key(21, line)))
+      expect_waiting(21, line, $sformatf("%s, request beside a round that is given up", what));
+    else if (retries < GIVEUP_REFUSALS)
+      fail($sformatf("%s: core 21 GetS for line %h parked after %0d Retries, before core 20's round is given up at %0d refusals with a place free",
+                     what, line, retries, GIVEUP_REFUSALS));
+    else if (retries > GIVEUP_REFUSALS || cycle - last_retry(mark, 21, line) < PARKED_QUIET)
+      fail($sformatf("%s: core 21 GetS for line %h had %0d Retries in %0d cycles, no place after %0d refusals with a place free",
+                     what, line, retries, cycle - sent_at, GIVEUP_REFUSALS));
+
+    // lines free, every request served
+    release_unblocks();
+    /*verilator unroll_disable*/
+    for (int core = 10; core < 13; core++) wait_answer(core, line, 400);
+    wait_answer(21, line, 400);
+    /*verilator unroll_disable*/
+    for (int core = 10; core < 13; core++) expect_data(core, line, $sformatf("%s, parked request", what));
+    expect_data(21, line, $sformatf("%s, request parked after the give-up", what));
+    resend_after.delete();
+    drain(600);
+    register_check(REG_EVT_REQUESTS, 32'(count_requests), $sformatf("EVT_REQUESTS after %s", what));
+    register_check(REG_EVT_RESPONSES, 32'(count_responses), $sformatf("EVT_RESPONSES after %s", what));
+  endtask
+
+  // Cores 10 to 13 fill the wait buffer on line A, and lines A and B stay blocked. Cores 14 to 29 are refused
+  // once for B and once for A and never send again, which takes all 32 records: core 14's B request alone in
+  // the current round, the others in the next. Core 30's request for A, sent again at once, is refused with
+  // no record. Serving the B requests frees 16 records, and core 30 must take one at its next Retry, in
+  // the round after the A requests. Core 31 is recorded after it in the same round and never sends again.
+  // Once a place is free, core 30 must be refused until the A requests' round is given up, and then take the
+  // place ahead of core 31, where a request left without a record would wait for core 31's round too.
+  task automatic full_table(int subbank);
+    line_t line;
+    line_t other;
+    int start;
+    int mark;
+    int serve_mark;
+    int resumed;
+    int retries;
+    int full_retries;
+    int full_fewest;
+    int recorded_count;
+    int most_after;
+    int others;
+    longint recorded_at;
+    longint sent_at;
+    bit waiting[logic [43:0]];
+    string what;
+    what = $sformatf("waitorder case full table, sub-bank %0d", subbank);
+    line = fresh_line(subbank, empty_set());
+    other = fresh_line(subbank, empty_set());
+    start = seen.size();
+
+    // A and B blocked, wait buffer full on A
+    hold_unblock[line] = 1'b1;
+    hold_unblock[other] = 1'b1;
+    expect_answer(0, line, OP_DATAM, $sformatf("%s, owner of line A", what));
+    expect_answer(1, other, OP_DATAM, $sformatf("%s, owner of line B", what));
+    /*verilator unroll_disable*/
+    for (int core = 10; core < 14; core++) begin
+      core_request(core, line, OP_GETS, 0);
+      cycles(4);
+    end
+    cycles(30);
+    /*verilator unroll_disable*/
+    for (int core = 10; core < 14; core++) expect_waiting(core, line, $sformatf("%s, parked", what));
+
+    // 32 records, none sent again
+    /*verilator unroll_disable*/
+    for (int core = 14; core < 30; core++) begin
+      resend_after[key(core, other)] = -1;
+      refuse_core(core, other, $sformatf("%s, line B beyond a full wait buffer", what));
+    end
+    /*verilator unroll_disable*/
+    for (int core = 14; core < 30; core++) begin
+      resend_after[key(core, line)] = -1;
+      refuse_core(core, line, $sformatf("%s, line A beyond a full wait buffer", what));
+    end
+
+    // 33rd request, with every record taken
+    core_request(30, line, OP_GETS, 0);
+    cycles(100);
+    mark = seen.size();
+    cycles(PARKED_QUIET);
+    expect_refused(mark, 30, line, $sformatf("%s, request with every record taken", what));
+
+    // B served, records freed
+    serve_mark = seen.size();
+    release_line(other, 0);
+    /*verilator unroll_disable*/
+    for (int core = 14; core < 30; core++) begin
+      resend_after.delete(key(core, other));
+      core_request(core, other, OP_GETS, 0);
+      wait_answer(core, other, 400);
+      expect_data(core, other, $sformatf("%s, line B served", what));
+      cycles(4);
+    end
+    resend_after[key(31, line)] = -1;
+    refuse_core(31, line, $sformatf("%s, line A after the records freed", what));
+
+    // core 30 held while core 10's replay frees a place
+    resend_after[key(30, line)] = -1;
+    /*verilator unroll_disable*/
+    for (int wait_cycle = 0; wait_cycle < 200 && pending_op.exists(key(30, line)); wait_cycle++) @(stepped);
+    expect_result(30, line, OP_RETRY, $sformatf("%s, request held before a place frees", what));
+    release_line(line, 0);
+    hold_unblock[line] = 1'b1;
+    wait_answer(10, line, 200);
+    expect_data(10, line, $sformatf("%s, replay that frees a place", what));
+    cycles(40);
+    /*verilator unroll_disable*/
+    for (int core = 11; core < 14; core++) expect_waiting(core, line, $sformatf("%s, replay behind a new transaction", what));
+
+    // core 30 sent again at once
+    resend_after.delete(key(30, line));
+    resumed = seen.size();
+    core_request(30, line, OP_GETS, 0);
+    sent_at = cycle;
+    wait_parked(resumed, 30, line, 4000, retries);
+
+    // requests of the sub-bank left at Retry at each Retry of core 30
+    full_retries = 0;
+    full_fewest = RECORDS * 2;
+    recorded_count = -1;
+    recorded_at = -1;
+    most_after = 0;
+    waiting.delete();
+    /*verilator unroll_disable*/
+    for (int index = start; index < seen.size(); index++) begin
+      if (seen[index].net != NET_RSP || seen[index].node >= 32) continue;
+      if (subbank_of(seen[index].line, hash_active_model) != 3'(subbank)) continue;
+      if (seen[index].opcode inside {OP_DATAS, OP_DATAE, OP_DATAM}) begin
+        waiting.delete(key(seen[index].node, seen[index].line));
+        continue;
+      end
+      if (seen[index].opcode != OP_RETRY) continue;
+      if (seen[index].node == 30 && seen[index].line == line) begin
+        others = waiting.size() - int'(waiting.exists(key(30, line)));
+        if (index < serve_mark) begin
+          full_retries++;
+          if (others < full_fewest) full_fewest = others;
+        end
+        else if (recorded_at < 0 && others < RECORDS) begin
+          recorded_count = others;
+          recorded_at = seen[index].cycle;
+        end
+        else if (recorded_at >= 0 && others > most_after) begin
+          most_after = others;
+        end
+      end
+      waiting[key(seen[index].node, seen[index].line)] = 1'b1;
+    end
+    $display("- %s: core 30 refused %0d times with at least %0d other requests at Retry, first Retry with %0d others in cycle %0d, at most %0d others later",
+             what, full_retries, full_fewest, recorded_count, recorded_at, most_after);
+    $display("- %s: core 30 refused %0d times with a place free, the last Retry %0d cycles after its send", what, retries,
+             last_retry(resumed, 30, line) < 0 ? 0 : last_retry(resumed, 30, line) - sent_at);
+
+    // table full, then a record free at a later Retry
+    if (full_retries == 0 || full_fewest < RECORDS)
+      fail($sformatf("%s does not apply: %0d Retries of core 30 with every record taken, as few as %0d other requests at Retry",
+                     what, full_retries, full_fewest));
+    if (recorded_at < 0 || most_after >= RECORDS)
+      fail($sformatf("%s does not apply: no Retry of core 30 with fewer than %0d other requests at Retry after B was served, or %0d later",
+                     what, RECORDS, most_after));
+
+    // place taken at the give-up of the round ahead
+    if (!pending_op.exists(key(30, line)))
+      expect_waiting(30, line, $sformatf("%s, recorded request beside a round that is given up", what));
+    else if (retries < GIVEUP_REFUSALS)
+      fail($sformatf("%s: core 30 GetS for line %h parked after %0d Retries, before the round of the A requests is given up at %0d",
+                     what, line, retries, GIVEUP_REFUSALS));
+    else if (retries > GIVEUP_REFUSALS || cycle - last_retry(resumed, 30, line) < PARKED_QUIET)
+      fail($sformatf("%s: core 30 GetS for line %h had %0d Retries in %0d cycles with a place free, no place within two rounds",
+                     what, line, retries, cycle - sent_at));
+
+    // lines free, every request served
+    release_unblocks();
+    /*verilator unroll_disable*/
+    for (int core = 11; core < 14; core++) wait_answer(core, line, 400);
+    wait_answer(30, line, 400);
+    /*verilator unroll_disable*/
+    for (int core = 11; core < 14; core++) expect_data(core, line, $sformatf("%s, parked request", what));
+    expect_data(30, line, $sformatf("%s, recorded request", what));
+    resend_after.delete();
+    drain(600);
+    register_check(REG_EVT_REQUESTS, 32'(count_requests), $sformatf("EVT_REQUESTS after %s", what));
+    register_check(REG_EVT_RESPONSES, 32'(count_responses), $sformatf("EVT_RESPONSES after %s", what));
+  endtask
+
   // The sets are taken again after each core reset, which clears the tags.
   task automatic restart_case();
     core_reset(8, 0);
@@ -4330,8 +4580,8 @@ module home_slice_tb;
 
   // Every agent answers at once, and a Retry is followed at once by the same request. The Unblock is queued
   // with a delay of one cycle, because a delay of zero would put it on the port within the data's own cycle.
-  // +group=streams, rounds, entries or standing runs one group of cases, +group=own only the case own reads,
-  // and +subbank=N one sub-bank.
+  // +group=streams, rounds, entries, standing or giveup runs one group of cases, +group=own only the case own
+  // reads, and +subbank=N one sub-bank.
   task automatic test_waitorder();
     int getm_delay;
     string group;
@@ -4416,6 +4666,17 @@ module home_slice_tb;
       end
       restart_case();
       own_reads(subbank);
+    end
+
+    // rounds given up, and the table of records full
+    if (group inside {"all", "giveup"} && !$test$plusargs("cycles=")) cycle_limit += 60000;
+    /*verilator unroll_disable*/
+    for (int subbank = 0; subbank < 8; subbank++) begin
+      if (!(group inside {"all", "giveup"}) || only_subbank >= 0 && subbank != only_subbank) continue;
+      restart_case();
+      never_sent_again(subbank);
+      restart_case();
+      full_table(subbank);
     end
   endtask
 
