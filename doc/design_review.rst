@@ -302,7 +302,7 @@ Entries marked planned have not been run yet.
      - No change. The hold ends at the round's give-up, 64 refusals with a place
        free, where the 64-cycle give-up ended it before, so a request that needs a
        place meanwhile can be refused up to 64 times. The interface states it.
-     - planned: a waitorder case with a request that is never sent again
+     - ``+test=waitorder`` (case never sent again)
    * - W11
      - The table raises the partition's cell area at floorplan to 5,013 um2, a
        utilization of 0.548, against the 53% from which the outline was sized.
@@ -318,7 +318,7 @@ Entries marked planned have not been run yet.
      - serious
      - The condition holds at every Retry of the request ("Home slice interface",
        Retry).
-     - planned
+     - ``+test=waitorder`` (case full table)
    * - W13
      - The motivating traffic (24 cores on one blocked line and a core's eight reads)
        gives 32 other requests that can hold records at once, so the 32 records can
