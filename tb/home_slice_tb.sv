@@ -4626,6 +4626,76 @@ module home_slice_tb;
     register_check(REG_EVT_RESPONSES, 32'(count_responses), $sformatf("EVT_RESPONSES after %s", what));
   endtask
 
+  // As in never sent again, core 20's round holds the freed place, but core 21's record is the 21st of 32,
+  // between 30 requests refused for A and B that are never sent again. Core 21 must again be refused exactly
+  // until the 64th refusal gives core 20's round up, and then be parked as a request of the next round. A
+  // request whose record were not found would find the table full, get none, and wait for that round too.
+  task automatic late_slot(int subbank);
+    line_t line;
+    line_t other;
+    line_t lines[2];
+    int cores[$];
+    int taken;
+    int mark;
+    int retries;
+    longint sent_at;
+    string what;
+    what = $sformatf("waitorder case late slot, sub-bank %0d", subbank);
+    line = fresh_line(subbank, empty_set());
+    other = fresh_line(subbank, empty_set());
+    fill_wait_buffer(line, other, what);
+    lines[0] = other;
+    lines[1] = line;
+    cores = {2, 3, 4, 5, 6, 7, 8, 9, 14, 15, 16, 17, 18, 19, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31};
+
+    // core 20 alone in the current round, then 19 records, core 21 and 11 more, none sent again
+    resend_after[key(20, line)] = -1;
+    refuse_core(20, line, $sformatf("%s, first record", what));
+    taken = 0;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 2 * cores.size() && taken < 30; index++) begin
+      if (taken == 19) begin
+        resend_after[key(21, line)] = -1;
+        refuse_core(21, line, $sformatf("%s, record 21", what));
+      end
+      resend_after[key(cores[index % cores.size()], lines[index / cores.size()])] = -1;
+      refuse_core(cores[index % cores.size()], lines[index / cores.size()], $sformatf("%s, record beside", what));
+      taken++;
+    end
+
+    // one place freed
+    mark = seen.size();
+    release_line(other, 0);
+    wait_recall(mark, 1, other, 200);
+    wait_answer(13, other, 200);
+    expect_data(13, other, $sformatf("%s, replay that frees a place", what));
+    cycles(20);
+
+    // core 21 sent again at once
+    resend_after.delete(key(21, line));
+    mark = seen.size();
+    core_request(21, line, OP_GETS, 0);
+    sent_at = cycle;
+    wait_parked(mark, 21, line, 8000, retries);
+    $display("- %s: core 21 refused %0d times with a place free, %0d cycles after its send", what, retries, cycle - sent_at);
+    if (!pending_op.exists(key(21, line)))
+      expect_waiting(21, line, $sformatf("%s, request of the next round", what));
+    else if (retries != GIVEUP_REFUSALS || cycle - last_retry(mark, 21, line) < PARKED_QUIET)
+      fail($sformatf("%s: core 21 GetS for line %h had %0d Retries in %0d cycles, expected a place after exactly %0d",
+                     what, line, retries, cycle - sent_at, GIVEUP_REFUSALS));
+
+    // lines free, every request served
+    release_unblocks();
+    /*verilator unroll_disable*/
+    for (int core = 10; core < 13; core++) wait_answer(core, line, 400);
+    wait_answer(21, line, 400);
+    /*verilator unroll_disable*/
+    for (int core = 10; core < 13; core++) expect_data(core, line, $sformatf("%s, parked request", what));
+    expect_data(21, line, $sformatf("%s, request of the next round", what));
+    resend_after.delete();
+    drain(600);
+  endtask
+
   // Cores 10 to 13 fill the wait buffer on line A, and lines A and B stay blocked. Cores 14 to 29 are refused
   // once for B and once for A and never send again, which takes all 32 records: core 14's B request alone in
   // the current round, the others in the next. Core 30's request for A, sent again at once, is refused with
@@ -4905,6 +4975,8 @@ module home_slice_tb;
       if (!(group inside {"all", "giveup"}) || only_subbank >= 0 && subbank != only_subbank) continue;
       restart_case();
       never_sent_again(subbank);
+      restart_case();
+      late_slot(subbank);
       restart_case();
       full_table(subbank);
     end
