@@ -427,3 +427,12 @@ Runs
      - not counted
      - not routed
      - 51,933 cells after global route
+   * - Sub-bank, request records
+     - ``home_subbank``
+     - ECO, stopped with 36 router violations; RTL of commit 3223e40 (a table of 32 refused requests), 10 threads
+     - -2.7 placed, -26.2 after the tree, -28.5 at global route, -47.0 routed before the ECO, -37.2 after the ECO (flow)
+     - -896.2 (global route), -10,609 (routed), -2,269 after the ECO (flow)
+     - +22.6 placed, -37.8 after the tree, -50.2 at global route, -31.0 routed, +5.4 after the ECO (flow)
+     - no overflow
+     - 24 router violations after the route, 36 after the ECO, in the tag SRAMs' pin channel
+     - 38,755 cells placed, 54,385 after global-route repair; 5,008 um2 of cells at floorplan (0.548)

@@ -39,31 +39,25 @@ layout. Both levels use the flow's one ECO stage with their own settings.
 The figures of this page are those of release 1.1.
 
 **Main is ahead of the release and is not laid out cleanly yet.** Its RTL
-keeps each refused request's standing in the wait buffer's rounds until that
-request itself is parked or served, because a GetM behind a full wait
-buffer could be refused without bound while its core's reads of other lines
-were served (the specification, "RTL freeze"). The testbench's `waitorder`
-run has the cases blocked line, no way found and standing kept, which fail
-in every sub-bank on the release's RTL, and standing served and one core,
-two lines. The top's
-tree spreads each delay chain along its path, for the IR hot spot above.
-The partition built on the new RTL (run "Sub-bank, per-request standing")
-fails sign-off. Its ECO route leaves one M2 short (routing and lvs), setup
-misses by 8.5 ps on an input path, and 48 scan-enable pins are over the
-slew limit. The top built on that partition (run "Home slice, per-request
-standing") meets setup at every corner in sign-off, but misses hold by
-19.0 ps at SS on one input path (`rsp_out_credit`), and 23 clock pins are
-over the 60 ps slew limit at TT. The listed channel-stage slew is down to
-2,159 pins at SS (worst 0.8184 ns). `make ir-partitions` still fails, at
-2.052% on VSS (1.664% on VDD), under the channel region's clock driver and
-a BUFx16f beside it among the channel repeaters, so spreading the delay
-chain did not cure it. The partition's placement and tree margins are met
-for the first time, but its move from global route (+86.4 ps) and the
-top's moves from the tree (-78.5 ps) and from global route (+20.6 ps, met
-in release 1.1) are larger than in either release. Every miss is listed in
-`signoff/pending`. Release 1.1 is still the last release, and the next one
-waits for both levels to be built again on a partition that passes
-sign-off.
+gives every request that a full wait buffer refuses a record of its own,
+by core and line, in a table of 32 a sub-bank, so that a GetM behind a full
+wait buffer can no longer be refused without bound while its core's own
+reads of other lines are refused and served beside it (the specification,
+"Output reservation" and "RTL freeze"). The testbench's `waitorder` run
+has the cases own reads, one core, two lines and late resend, which fail
+in every sub-bank on the RTL before, and the groups records and giveup for
+the table's rules. The partition built on this RTL (run "Sub-bank, request
+records") stopped in its ECO: the detailed router left 36 violations in
+the tag SRAMs' pin channel, and setup misses by 37.2 ps on input registers
+on the flow's own extraction, so neither level has been signed off on it.
+The top's tree now moves its strong channel buffers onto the channel's
+supply straps and splits every leaf before repeating long nets (run "Home
+slice, channel drivers, leaf split and port references"). On copies of the
+last top, that took `make ir-partitions` to 1.733% on VSS and 1.545% on VDD,
+within the top's 2% share. These changes have not been laid out at the top.
+The top and partition figures in `signoff/pending` are those of the last
+runs that reached sign-off, on the RTL before. Release 1.1 is still the
+last release.
 
 ![Routed home slice](doc/images/home_slice_final.png)
 
