@@ -4626,11 +4626,11 @@ module home_slice_tb;
     register_check(REG_EVT_RESPONSES, 32'(count_responses), $sformatf("EVT_RESPONSES after %s", what));
   endtask
 
-  // As in never sent again, core 20's round holds the freed place, but core 21's record is the 21st of 32,
-  // between 30 requests refused for A and B that are never sent again. Core 21 must again be refused exactly
+  // As in never sent again, core 20's round holds the freed place, but core 21's record comes after ahead
+  // others, among 32 records whose other 30 requests, for A and B, are never sent again. Core 21 must again be refused exactly
   // until the 64th refusal gives core 20's round up, and then be parked as a request of the next round. A
   // request whose record were not found would find the table full, get none, and wait for that round too.
-  task automatic late_slot(int subbank);
+  task automatic late_slot(int subbank, int ahead);
     line_t line;
     line_t other;
     line_t lines[2];
@@ -4640,7 +4640,7 @@ module home_slice_tb;
     int retries;
     longint sent_at;
     string what;
-    what = $sformatf("waitorder case late slot, sub-bank %0d", subbank);
+    what = $sformatf("waitorder case late slot, record %0d, sub-bank %0d", ahead + 2, subbank);
     line = fresh_line(subbank, empty_set());
     other = fresh_line(subbank, empty_set());
     fill_wait_buffer(line, other, what);
@@ -4648,13 +4648,13 @@ module home_slice_tb;
     lines[1] = line;
     cores = {2, 3, 4, 5, 6, 7, 8, 9, 14, 15, 16, 17, 18, 19, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31};
 
-    // core 20 alone in the current round, then 19 records, core 21 and 11 more, none sent again
+    // core 20 alone in the current round, then the records ahead, core 21 and the rest, none sent again
     resend_after[key(20, line)] = -1;
     refuse_core(20, line, $sformatf("%s, first record", what));
     taken = 0;
     /*verilator unroll_disable*/
     for (int index = 0; index < 2 * cores.size() && taken < 30; index++) begin
-      if (taken == 19) begin
+      if (taken == ahead) begin
         resend_after[key(21, line)] = -1;
         refuse_core(21, line, $sformatf("%s, record 21", what));
       end
@@ -4976,7 +4976,9 @@ module home_slice_tb;
       restart_case();
       never_sent_again(subbank);
       restart_case();
-      late_slot(subbank);
+      late_slot(subbank, 19);
+      restart_case();
+      late_slot(subbank, 3);
       restart_case();
       full_table(subbank);
     end

@@ -130,7 +130,7 @@ repository. The technology set-up is generated into `build/tech/` at build time.
 | `make signoff` | every level to GDS with its hand-off views, then `signoff` on both and our own checks (about 7 hours at `THREADS=8` from an empty `build/`, outside CI; stage times in the flow document); it fails until every step passes, and each step leaves its log and status in `build/checks/signoff/` |
 | `make check-floorplan` | the placed partition against the floorplan and scan targets |
 
-The test command is `make ci`. A trial of `.ci/run` (`make ci THREADS=8`) in a fresh clone with an empty HOME passed all eight steps at commit e24cd24 in 15 min 25 s, beside a sign-off run, with 29 of 30 mutants (one more proved equivalent) and 20 of 20 in control caught. `build/` may be a link to a cache folder. Every
+The test command is `make ci`. A trial of `.ci/run` (`make ci THREADS=8`) in a fresh clone with an empty HOME passed all eight steps at commit 2b6b9c4 in 14 min 34 s, with 28 of 30 mutants (one more proved equivalent) and 20 of 20 in control caught. `build/` may be a link to a cache folder. Every
 stage reruns only when the content of its inputs changes.
 
 ## Layout of the repository
